@@ -1,10 +1,16 @@
 # Own checks of the built layout, beyond what the sign-off command measures
 
-# Read the final netlists and parasitics of the sign-off runs, or OWN_STAGE=clock (route, final) for a stage database
+# Read the final netlists and parasitics of the sign-off runs, or OWN_STAGE=clock (route, final) for a stage database.
+# OWN_TOP_RUN and OWN_BAND_RUN name the runs under build/signoff, and OWN_SOURCE the source tree whose bench the
+# netlist simulations use: OWN_TOP_RUN=kowmung_feq_eco1 OWN_BAND_RUN=feq_band_eco1 OWN_SOURCE=build/eco1/src
+# judges the release 1.1 ECO.
 OWN_STAGE ?= signoff
+OWN_TOP_RUN ?= kowmung_feq
+OWN_BAND_RUN ?= feq_band
+OWN_SOURCE ?= .
 ifeq ($(OWN_STAGE),signoff)
-OWN_TOP := build/signoff/kowmung_feq
-OWN_BAND := build/signoff/feq_band
+OWN_TOP := build/signoff/$(OWN_TOP_RUN)
+OWN_BAND := build/signoff/$(OWN_BAND_RUN)
 OWN_DEF := $(OWN_TOP)/layout/final.def
 OWN_BAND_DEF := $(OWN_BAND)/layout/final.def
 else
@@ -15,7 +21,8 @@ OWN_BAND_DEF := build/feq_band/final.def
 endif
 
 OWN_ENV = TOP_DIR=$(OWN_TOP) BAND_DIR=$(OWN_BAND) LEVEL=kowmung_feq BUILD_DIR=build/kowmung_feq \
-  PLACE_ROUTE="$(PLACE_ROUTE)" SIMULATION="$(SIMULATION)" BAND_DEF=$(OWN_BAND_DEF) KIT_LEFS="$(KIT_LEFS)"
+  PLACE_ROUTE="$(PLACE_ROUTE)" SIMULATION="$(SIMULATION)" BAND_DEF=$(OWN_BAND_DEF) KIT_LEFS="$(KIT_LEFS)" \
+  BENCH_DIR=$(OWN_SOURCE)
 # The checks that own-checks runs, in this order
 OWN_CHECKS := own-timing own-latency own-power own-scan own-reset own-bus-plan own-antenna own-ir-share
 

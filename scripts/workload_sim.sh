@@ -120,7 +120,7 @@ module workload_probe;
 
 endmodule
 EOF
-echo tb/kowmung_feq_tb.sv >> "$out_dir/netlist.f"
+echo "${BENCH_DIR:-.}/tb/kowmung_feq_tb.sv" >> "$out_dir/netlist.f"
 echo "$out_dir/workload_probe.sv" >> "$out_dir/netlist.f"
 
 # Run the workload
