@@ -19,6 +19,11 @@ check:
    check_bus_plan: all passed
    own checks: 6 passed
 
+The own checks read the netlists and parasitics of these two sign-off
+runs. The flat check printed its verdict and no figure. Run again on the
+same layouts and parasitics in ``handoff-1``, it gave setup +0.969 ns at
+slow and hold +0.006 ns at fast.
+
 The partition's run took 13 minutes and the top's 15, most of each in
 DRC. A clean clone of the same sources built both levels to GDS in under
 two minutes, and both GDS files were bit for bit those of the working

@@ -16,6 +16,8 @@ beside the partition pins that the top's checks can't judge
 (``top-antenna``), the partition's timing views and the flow's own
 extraction on wires whose capacitance is scaled to each corner as the
 sign-off's parasitics are, and the outline goals of the locked limits.
+The own checks read the netlists and the parasitics that the sign-off
+runs of this make signoff wrote, at each corner.
 
 .. code-block:: text
 
@@ -65,8 +67,8 @@ sign-off's antenna check passes without seeing what the own check sees.
    * - top setup, slow / hold, fast (ns)
      - +2.593 / +0.109
      - +2.215 / +0.081
-   * - flat setup, slow / hold, fast (ns)
-     - +1.65 / +0.069
+   * - flat setup, slow / hold, fast (ns), the sign-off's parasitics
+     - +0.969 / +0.006 (``handoff-1``)
      - +0.969 / +0.077
    * - top cell area (um2)
      - 113,068
@@ -89,8 +91,14 @@ views now carry the slow corner's larger wire capacitance, which adds
 about 0.10 ns to the partition's clock-to-output, and because the
 rebuilt top placed its repair differently. The worst flat path now lies
 inside each partition, from ``u_schedule.beat_lead`` into the lane's
-multiplier, at the partition's own slack. Why ``make-signoff-2`` gave a
-larger flat figure on the same partition layout was not traced.
+multiplier, at the partition's own slack. Every flat figure in this
+table was timed by ``own-timing`` with the parasitics that the sign-off
+extracted in the run named, partition and top alike. The log of
+``make-signoff-2`` printed the verdict of its flat check and no figure,
+so its column gives the same check run again on its layouts in
+``handoff-1``. The +1.65 ns that an earlier version of this table gave
+came from the first flat run, on the partition of ``band-signoff-1``
+(+1.623 ns alone), before the partition's ECO brought it to +0.970 ns.
 
 The top's IR drop rose from 0.055% to 0.069% with fewer diodes and a
 different placement of its repair, and stays far below its limit.
