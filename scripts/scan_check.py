@@ -5,12 +5,19 @@ import random
 import re
 import subprocess
 import sys
+from collections import Counter
 
 sys.path.insert(0, os.path.dirname(__file__))
 import netlist
 
 PATTERN_BITS = 96
 TRANSPARENT = re.compile(r"sg13g2_(buf|dlygate\w+|inv)_\d+$")
+
+# Sequential cells kept off the chains by design, and why
+EXCLUDED = {
+    "clock gates": "their latch holds the enable of a gated clock, and test_mode holds every gate open",
+    "memories": "the SRAMs have their BIST inputs tied off and are tested through the register port",
+}
 
 
 def fail(message):
@@ -34,14 +41,95 @@ def output_pins(liberty):
     return outputs
 
 
+def sequential_cells(liberty):
+    """Kind of each sequential cell in the kit's Liberty: flops, latches or clock gates"""
+    kinds = {}
+    cell = None
+    for line in open(liberty):
+        match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+        if match:
+            cell = match.group(1)
+        elif cell and "clock_gating_integrated_cell" in line:
+            kinds[cell] = "clock gates"
+        elif cell and re.match(r"\s*ff\s*\(", line):
+            kinds.setdefault(cell, "flops")
+        elif cell and re.match(r"\s*latch\s*\(", line):
+            kinds.setdefault(cell, "latches")
+    if "flops" not in kinds.values():
+        fail(f"no flop found in {liberty}")
+    return kinds
+
+
+def census(module, kinds, memory_libs, partitions):
+    """Sequential instances of a module by kind: flops, latches, clock gates, memories or partitions"""
+    found = {}
+    for instance in module.instances:
+        if instance.cell in partitions:
+            kind = "partitions"
+        elif instance.cell in kinds:
+            kind = kinds[instance.cell]
+        elif instance.cell.startswith("sg13g2_"):
+            continue
+        elif os.path.exists(os.path.join(memory_libs, f"{instance.cell}_typ_1p20V_25C.lib")):
+            kind = "memories"
+        else:
+            fail(f"{instance.name} of {module.name} is a {instance.cell}, neither a kit cell, a memory nor a partition")
+        found.setdefault(kind, []).append(instance)
+    return found
+
+
+def count(level, found, chained, passed, partitions):
+    """Flops on the chains against every flop of a level, with what is left off by design.
+    partitions gives each partition cell's count and its chains' heads."""
+    flops = {instance.name for instance in found.get("flops", [])}
+    total = len(flops)
+    on_chains = len(flops & set(chained))
+    excluded = {kind: Counter(instance.cell for instance in found.get(kind, [])) for kind in EXCLUDED}
+    good = True
+
+    # Add each partition, whose chains must all be passed once
+    for instance in found.get("partitions", []):
+        inner, heads = partitions[instance.cell]
+        pins = sorted(pin for other, pin in passed if other is instance)
+        if pins != sorted(heads):
+            print(f"scan: {level}: the chains pass {instance.name} through {pins}, not {sorted(heads)}")
+            good = False
+        total += inner["total"]
+        on_chains += inner["on_chains"] if pins == sorted(heads) else 0
+        for kind in EXCLUDED:
+            excluded[kind] += inner["excluded"][kind]
+
+    # Name the flops that no chain reaches, and any latch, which no chain can take
+    left = sorted(flops - set(chained))
+    if left:
+        print(f"scan: {level}: {len(left)} of its flops on no chain, as {', '.join(left[:5])}")
+        good = False
+    latches = found.get("latches", [])
+    if latches:
+        print(f"scan: {level}: {len(latches)} of its latches on no chain, as {latches[0].name} ({latches[0].cell})")
+        total += len(latches)
+        good = False
+    for kind, reason in EXCLUDED.items():
+        if excluded[kind]:
+            cells = ", ".join(f"{number} {cell}" for cell, number in sorted(excluded[kind].items()))
+            print(f"scan: {level} leaves {sum(excluded[kind].values())} {kind} off the chains ({cells}), since {reason}")
+    inside = total - len(flops) - len(latches)
+    within = f" ({len(flops)} of its own, {inside} in its partitions)" if inside else ""
+    print(f"scan: {level} flops: {on_chains} on chains of {total}{within}, "
+          f"{sum(sum(cells.values()) for cells in excluded.values())} other sequential cells excluded"
+          + ("" if good else ": FAIL"))
+    return good, {"total": total, "on_chains": on_chains, "excluded": excluded}
+
+
 def trace(module, readers, head, partitions, tails):
-    """Flops and inversions from a head net to a tail port, through buffers and partitions"""
+    """Flops, partition chains and inversions from a head net to a tail port, through buffers"""
     net = head
-    flops = 0
+    flops = []
+    passed = []
     inverted = False
     for _ in range(len(module.instances) + 1):
         if net in tails:
-            return flops, inverted, net
+            return flops, passed, inverted, net
         found = []
         queue = [(net, False)]
         seen = set()
@@ -66,17 +154,16 @@ def trace(module, readers, head, partitions, tails):
         kind, where, flipped = found[0]
         inverted ^= flipped
         if kind == "port":
-            return flops, inverted, where
+            return flops, passed, inverted, where
         if kind == "flop":
-            flops += 1
+            flops.append(where.name)
             net = where.pins.get("Q")
             if net is None:
                 fail(f"scan flop {where.name} drives nothing from Q")
         else:
             instance, pin = where
-            length, parity = partitions[instance.cell][pin]
-            flops += length
-            inverted ^= parity
+            passed.append(where)
+            inverted ^= partitions[instance.cell][pin][1]
             net = instance.pins.get(pin.replace("scan_in", "scan_out"))
             if net is None:
                 fail(f"{instance.name} {pin} has no scan output connected")
@@ -84,17 +171,24 @@ def trace(module, readers, head, partitions, tails):
 
 
 def chains_of(module, outputs, partitions):
-    """Length and inversion of each chain, by scan input"""
+    """Length and inversion of each chain by scan input, with the flops and partition chains that they pass"""
     readers = netlist.loads(module, outputs)
     heads = netlist.port_bits(module, "scan_in")
     tails = set(netlist.port_bits(module, "scan_out"))
     chains = {}
+    chained = []
+    passed = []
     for head in heads:
-        length, inverted, tail = trace(module, readers, head, partitions, tails)
+        flops, through, inverted, tail = trace(module, readers, head, partitions, tails)
         if tail != head.replace("scan_in", "scan_out"):
             fail(f"the chain from {head} ends at {tail}")
+        length = len(flops) + sum(partitions[instance.cell][pin][0] for instance, pin in through)
         chains[head] = (length, inverted)
-    return chains
+        chained += flops
+        passed += through
+    if len(set(chained)) != len(chained):
+        fail(f"a flop of {module.name} is on two chains")
+    return chains, chained, passed
 
 
 def bench(module, chains, patterns):
@@ -175,6 +269,7 @@ def main():
     band_netlist = os.path.join(os.environ["BAND_DIR"], "layout", "final.v")
     top_netlist = os.path.join(os.environ["TOP_DIR"], "layout", "final.v")
     liberty = os.path.join(os.environ["PLATFORM_DIR"], "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
+    memory_libs = os.path.join(os.environ["SRAM_DIR"], "lib")
     simulator = os.environ.get("SIMULATION", "").split()
     if not simulator:
         fail("no simulator given (SIMULATION)")
@@ -189,16 +284,22 @@ def main():
     modules = netlist.read(band_netlist)
     band = modules["feq_band"]
     outputs |= {("feq_band", port) for port in band.ports if band.directions[port] == "output"}
-    band_chains = chains_of(band, outputs, {})
-    partitions = {"feq_band": {head: chain for head, chain in band_chains.items()}}
-    module = band
-    chains = band_chains
+    band_chains, band_chained, _ = chains_of(band, outputs, {})
+    module, chains, chained, passed = band, band_chains, band_chained, []
     if level == "kowmung_feq":
         module = netlist.read(top_netlist)["kowmung_feq"]
-        chains = chains_of(module, outputs, partitions)
+        chains, chained, passed = chains_of(module, outputs, {"feq_band": band_chains})
     for head, (length, inverted) in chains.items():
         print(f"scan: {level} chain {head} -> {head.replace('scan_in', 'scan_out')}: {length} flops"
               + (", inverted" if inverted else ""))
+
+    # Count every flop of the level against the chains, the partition's first
+    kinds = sequential_cells(liberty)
+    counted, band_count = count("feq_band", census(band, kinds, memory_libs, {}), band_chained, [], {})
+    if level == "kowmung_feq":
+        partitions = {"feq_band": (band_count, list(band_chains))}
+        top_counted, _ = count(level, census(module, kinds, memory_libs, partitions), chained, passed, partitions)
+        counted = counted and top_counted
 
     # Shift a random pattern through every chain at once
     ordered = [chains[f"scan_in[{index}]"] for index in range(len(chains))]
@@ -235,6 +336,8 @@ def main():
             where = f", first wrong bit {first}" if int(first) >= 0 else ""
             print(f"scan: chain {chain} did not return its pattern after {length} cycles{where}")
             failed = True
+    if not counted:
+        failed = True
     print(f"scan: {level}: {'FAIL' if failed else 'PASS'}")
     sys.exit(1 if failed else 0)
 

@@ -77,6 +77,16 @@ python3 $cases/tie_pins.py "$BAND_DIR/layout/final.v" "$broken/layout/final.v" '
 expect_refusal "scan shift with a flop that lost its scan enable" "did not return its pattern" \
     env BAND_DIR="$broken" OUT_DIR=$work/scan python3 scripts/scan_check.py feq_band
 
+# Scan: one flop taken off its chain at each level, with the chain closed around it
+unchained=$(bad_level unchained_flop feq_band "$BAND_DIR")
+python3 $cases/unchain_flop.py "$BAND_DIR/layout/final.v" "$unchained/layout/final.v" '^u_schedule\.slot\['
+expect_refusal "scan count with a partition flop off its chain" "of its flops on no chain" \
+    env BAND_DIR="$unchained" OUT_DIR=$work/scan_unchained_band python3 scripts/scan_check.py feq_band
+unchained=$(bad_level unchained_flop kowmung_feq "$TOP_DIR")
+python3 $cases/unchain_flop.py "$TOP_DIR/layout/final.v" "$unchained/layout/final.v" '^u_ahb_slave\.'
+expect_refusal "scan count with a flop of the top off its chain" "of its flops on no chain" \
+    env TOP_DIR="$unchained" OUT_DIR=$work/scan_unchained_top python3 scripts/scan_check.py kowmung_feq
+
 # Reset: the error FIFO's pointers without reset
 unreset=$(bad_level lost_reset kowmung_feq "$TOP_DIR")
 python3 $cases/tie_pins.py "$TOP_DIR/layout/final.v" "$unreset/layout/final.v" '^u_report\.(write|read)_pointer' RESET_B "1'b1"
