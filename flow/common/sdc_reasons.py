@@ -65,6 +65,15 @@ def shape(line):
     return words[0], frozenset(flags), tuple(sorted(numbers)), objects
 
 
+def find_reason(found, reasons):
+    """Comments above the source exception that a written one comes from, or None"""
+    command, flags, numbers, objects = found
+    for (other, comments, path) in reasons:
+        if other[:3] == (command, flags, numbers) and objects and all(item in other[3] for item in objects):
+            return comments
+    return None
+
+
 def main(written_path, source_path, out_path):
     reasons = []
     for path in sources(source_path):
@@ -77,6 +86,8 @@ def main(written_path, source_path, out_path):
     out = []
     index = 0
     matched = 0
+    notes = None
+    converted = None
     while index < len(lines):
         start = index
         text = lines[index].rstrip()
@@ -84,19 +95,25 @@ def main(written_path, source_path, out_path):
             index += 1
             text = text[:-1] + " " + lines[index].strip()
         index += 1
+
+        # Keep the comments that the views stage wrote, and the exception that a conversion names
+        if text.startswith("#"):
+            notes = len(out) if notes is None else notes
+            match = re.match(r"^# Converted from: (set_\w+ .*?\]\s+[-0-9.]+),", text)
+            converted = shape(match.group(1)) if match else converted
+            out.extend(lines[start:index])
+            continue
         found = shape(text.strip())
         if found:
-            command, flags, numbers, objects = found
-            reason = None
-            for (other, comments, path) in reasons:
-                if other[:3] == (command, flags, numbers) and objects and all(item in other[3] for item in objects):
-                    reason = comments
-                    break
+            reason = find_reason(found, reasons) or (converted and find_reason(converted, reasons))
             if reason is None:
                 print(f"sdc reasons: FAIL, no written reason for '{text.strip()}' in {source_path} or the files it sources")
                 return 1
-            out.extend(reason)
+            position = len(out) if notes is None else notes
+            out[position:position] = reason
             matched += 1
+        notes = None
+        converted = None
         out.extend(lines[start:index])
     open(out_path, "w").write("\n".join(out))
     print(f"sdc reasons: {matched} exceptions of {written_path} given their reasons, {out_path} written")
