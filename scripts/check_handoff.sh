@@ -74,10 +74,14 @@ then
     failed=1
 fi
 
-# Hold the constraints to the sign-off's helper being absent and to a reason above every exception
+# Hold the constraints to the sign-off's helper being absent, to port bounds against the clock pins and to a reason above every exception
 for sdc in "$views"/*/*.sdc; do
     if grep -n "^source\|-reference_pin\|at_mean_arrival\|mean_clock_arrival" "$sdc" | head -1 | grep .; then
         echo "check-handoff: FAIL, $sdc still leans on the sign-off's helper"
+        failed=1
+    fi
+    if grep -n "^set_m[axin]*_delay .*-ignore_clock_latency.*get_ports" "$sdc" | head -1 | grep .; then
+        echo "check-handoff: FAIL, $sdc bounds a port ignoring clock latency, which a timing model can't carry"
         failed=1
     fi
     unexplained=$(awk '/^(set_false_path|set_multicycle_path|set_max_delay|set_min_delay|set_case_analysis|set_disable_timing|set_clock_groups|create_generated_clock)/ && previous !~ /^#/ { print FNR ": " $0 } { previous = $0 }' "$sdc")
@@ -87,7 +91,7 @@ for sdc in "$views"/*/*.sdc; do
         failed=1
     fi
 done
-echo "check-handoff: constraints read alone and give every exception its reason"
+echo "check-handoff: constraints read alone, bound the ports against the clock pins and give every exception its reason"
 
 # Run one step of the Tcl check in a session of its own
 run_step() {
@@ -128,50 +132,82 @@ if ! env TOP_DIR="$flat/kowmung_feq" BAND_DIR="$flat/feq_band" SDC_DIR="$views/k
 fi
 cat "$work/timing/summary.txt"
 
-# Compare the ports' slack on the top's slow timing model with flat timing
-run_step model STEP=model CORNER=slow MODE=func
-python3 - "$work/timing/func-slow/port_slacks.tsv" "$work/model_port_slacks.tsv" "$tolerance" <<'EOF'
+# Time the views flat once more on the project's own constraints, whose reset bound ignores clock latency
+if ! env TOP_DIR="$flat/kowmung_feq" BAND_DIR="$flat/feq_band" PORT_SLACKS=1 \
+    MODES="$modes" CORNERS="$corners" OUT_DIR="$work/reference" sh scripts/flat_timing.sh > "$work/reference.log" 2>&1; then
+    grep "FAIL\|could not\|negative" "$work/reference.log" | head -5
+    echo "check-handoff: flat timing of the views on the project's constraints failed, see $work/reference.log"
+    failed=1
+fi
+
+# Compare the ports' slack on the top's timing model with flat timing, in every mode and corner
+for mode in $modes; do
+    for corner in $corners; do
+        run_step "model-$mode-$corner" STEP=model CORNER=$corner MODE=$mode
+        if ! python3 - "$work/timing/$mode-$corner/port_slacks.tsv" "$work/reference/$mode-$corner/port_slacks.tsv" \
+            "$work/model_${mode}_${corner}_port_slacks.tsv" "$tolerance" "$mode at $corner" <<'EOF'
 import csv
 import sys
 
-# The main reset is bounded by a maximum delay that ignores clock latency, which a timing model can't hold
-bounded_alone = {"rst_n"}
+# The main reset is bounded by a maximum delay that ignores clock latency. The delivered constraints hold that
+# bound against the clock pins, so neither the model nor flat timing on them may beat the project's constraints.
+bounded = {"rst_n"}
 
-flat_path, model_path, tolerance = sys.argv[1], sys.argv[2], float(sys.argv[3])
+flat_path, reference_path, model_path, tolerance, where = sys.argv[1:6]
+tolerance = float(tolerance)
 try:
-    flat = {row["port"]: row for row in csv.DictReader(open(flat_path), delimiter="\t")}
-    model = {row["port"]: row for row in csv.DictReader(open(model_path), delimiter="\t")}
+    flat, reference, model = ({row["port"]: row for row in csv.DictReader(open(path), delimiter="\t")}
+                              for path in (flat_path, reference_path, model_path))
 except (OSError, KeyError) as error:
     print(f"check-handoff: FAIL, port slacks can't be read: {error}")
     sys.exit(1)
-if not flat or set(flat) != set(model):
-    print(f"check-handoff: FAIL, the model and flat timing list different ports ({len(model)} and {len(flat)})")
+if not flat or set(flat) != set(model) or set(flat) != set(reference) or not bounded <= set(flat):
+    print(f"check-handoff: FAIL, the model and flat timing list different ports in {where} "
+          f"({len(model)}, {len(flat)} and {len(reference)})")
     sys.exit(1)
 worst = (0.0, "", "")
 faults = []
 for port in sorted(flat):
     for side in ("setup_ns", "hold_ns"):
+        check = side[:-3]
+        if port in bounded:
+            values = {"model": model[port][side], "flat": reference[port][side], "delivered": flat[port][side]}
+            if "none" in values.values():
+                if len(set(values.values())) > 1:
+                    faults.append(f"{port} {check} in {where}: "
+                                  + ", ".join(f"{key} {value}" for key, value in values.items()))
+                continue
+            project = float(values["flat"])
+            for key, name in (("model", "the model"), ("delivered", "the delivered constraints")):
+                gap = float(values[key]) - project
+                if gap > tolerance:
+                    faults.append(f"{port} {check} in {where}: {key} {values[key]}, flat {values['flat']}, "
+                                  f"{name} optimistic by {gap:.3f} ns")
+            print(f"check-handoff: {port} {check} in {where}: model {values['model']}, flat {values['flat']} "
+                  f"on the project's constraints and {values['delivered']} on the delivered ones, "
+                  f"the model {project - float(values['model']):.3f} ns pessimistic")
+            continue
         one, other = flat[port][side], model[port][side]
         if "none" in (one, other):
             if one != other:
-                faults.append(f"{port} {side[:-3]}: flat {one}, model {other}")
+                faults.append(f"{port} {check} in {where}: flat {one}, model {other}")
             continue
         gap = abs(float(one) - float(other))
-        if port in bounded_alone:
-            print(f"check-handoff: note: {port} {side[:-3]} differs by {gap:.3f} ns (flat {one}, model {other}), not compared")
-            continue
         if gap > worst[0]:
-            worst = (gap, port, side[:-3])
+            worst = (gap, port, check)
         if gap > tolerance:
-            faults.append(f"{port} {side[:-3]}: flat {one}, model {other}")
-print(f"check-handoff: {len(flat)} ports, the model within {worst[0]:.3f} ns of flat timing ({worst[1]} {worst[2]}), limit {tolerance} ns")
+            faults.append(f"{port} {check} in {where}: flat {one}, model {other}")
+print(f"check-handoff: {where}, {len(flat) - len(bounded)} ports, the model within {worst[0]:.3f} ns of flat timing "
+      f"({worst[1]} {worst[2]}), limit {tolerance} ns")
 for fault in faults[:5]:
     print(f"check-handoff: FAIL, {fault}")
 sys.exit(1 if faults else 0)
 EOF
-if [ $? -ne 0 ]; then
-    failed=1
-fi
+        then
+            failed=1
+        fi
+    done
+done
 
 if [ $failed -ne 0 ]; then
     echo "check-handoff: FAIL"

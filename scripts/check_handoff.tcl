@@ -238,8 +238,9 @@ if {$step eq "model"} {
   if {[regexp -line {^.*(WARNING|ERROR)(?!.*current_design).*$} $messages line]} {
     fail "constraints: $line"
   }
-  write_port_slacks $work/model_port_slacks.tsv
-  puts "check model: port slacks of $mode at $corner written to $work/model_port_slacks.tsv"
+  set table $work/model_${mode}_${corner}_port_slacks.tsv
+  write_port_slacks $table
+  puts "check model: port slacks of $mode at $corner written to $table"
   finish
 }
 

@@ -8,10 +8,10 @@ failures=0
 rm -rf "$work"
 mkdir -p "$work"
 
-# Damage a copy of the views, and run the check on it, which must fail for the expected reason
+# Damage a copy of the views, and run the check on it, which must fail for each expected reason
 expect_refusal() {
     kind=$1
-    reason=$2
+    shift
     copy=$work/$kind
     echo "test: check-handoff on views with damaged $kind"
     if ! python3 tests/cases/own/damage_view.py "$views" "$copy/views" "$kind"; then
@@ -24,18 +24,23 @@ expect_refusal() {
         tail -5 "$log"
         echo "test: check-handoff passed the damaged $kind: FAILED"
         failures=$((failures + 1))
-    elif ! grep -q "$reason" "$log"; then
-        tail -5 "$log"
-        echo "test: check-handoff failed without saying '$reason': FAILED"
-        failures=$((failures + 1))
-    else
-        grep "$reason" "$log" | head -2
-        echo "test: check-handoff refused the damaged $kind as expected"
+        return
     fi
+    for reason in "$@"; do
+        if ! grep -q "$reason" "$log"; then
+            tail -5 "$log"
+            echo "test: check-handoff failed without saying '$reason': FAILED"
+            failures=$((failures + 1))
+            return
+        fi
+        grep "$reason" "$log" | head -2
+    done
+    echo "test: check-handoff refused the damaged $kind as expected"
 }
 
 expect_refusal spef "loaded nets have no parasitics"
 expect_refusal setup "FAIL, tone_data\[0\] setup"
+expect_refusal reset "ignoring clock latency" "FAIL, rst_n setup in func at slow: model .* the model optimistic"
 
 if [ $failures -ne 0 ]; then
     echo "test-check-handoff: $failures FAILED"

@@ -44,5 +44,19 @@ elif kind == "setup":
     later = re.sub(r"-?\d+\.\d+", lambda value: f"{float(value.group(0)) + 0.1:.5f}", text[check:end])
     replace(path, text[:check] + later + text[end:])
     print(f"moved the setup check of tone_data[0] in {path} by 0.1 ns")
+elif kind == "reset":
+    # Put the reset bound that ignores clock latency back into the top's constraints of func at slow
+    path = f"{copy}/kowmung_feq/kowmung_feq_func_slow.sdc"
+    text = open(path).read()
+    pattern = re.compile(r"# Converted from: (set_max_delay [^\n]*?\{rst_n\}[^\n]*?), against [^\n]*\n"
+                         r"set_max_delay -from \[get_ports \{rst_n\}\][^\n]*\n")
+    bounds = list(pattern.finditer(text))
+    if not bounds:
+        sys.exit(f"no converted bound of rst_n in {path}")
+    for bound in reversed(bounds[1:]):
+        text = text[:bound.start()] + text[bound.end():]
+    original = bounds[0].group(1)
+    replace(path, text[:bounds[0].start()] + original + "\n" + text[bounds[0].end():])
+    print(f"put '{original}' back in {path} for {len(bounds)} bounds against the clock pins")
 else:
-    sys.exit(f"unknown damage {kind}: spef or setup")
+    sys.exit(f"unknown damage {kind}: spef, setup or reset")
