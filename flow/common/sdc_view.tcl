@@ -30,11 +30,39 @@ close $channel
 # Join the continued lines of each command
 set lines [split [regsub -all {\\\n\s*} $text " "] \n]
 
+# Interpolate a block's latest insertion delay from its timing model, at the slew on its clock pin
+proc block_insertion {pin} {
+  global block_views corner
+  set cell [get_property [$pin instance] ref_name]
+  set liberty [dict get $block_views $cell]/${cell}_$corner.lib
+  set channel [open $liberty]
+  set text [read $channel]
+  close $channel
+  set name [get_property [$pin port] name]
+  set at [string first "pin(\"$name\")" $text]
+  if {$at < 0 || ![regexp -start $at {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text \
+          -> template values]} {
+    error "sdc: no insertion delay of $name in $liberty"
+  }
+  if {![regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"\)} $template] $text -> steps]} {
+    error "sdc: no template $template in $liberty"
+  }
+  set steps [split $steps ,]
+  set values [split $values ,]
+  set slew [get_property $pin slew_max]
+  set last [expr {[llength $steps] - 2}]
+  for {set index 0} {$index < $last && $slew > [lindex $steps [expr {$index + 1}]]} {incr index} {}
+  set low [lindex $steps $index]
+  set share [expr {($slew - $low) / ([lindex $steps [expr {$index + 1}]] - $low)}]
+  expr {[lindex $values $index] + $share * ([lindex $values [expr {$index + 1}]] - [lindex $values $index])}
+}
+
 # Turn a maximum delay from input ports that ignores clock latency into a bound for each clock that the
-# ports reach, less the latest early clock arrival at its registers. A timing model holds its checks
-# against the clock pin and can't carry the old form. The new bounds are never looser, and tighter by
-# the clock uncertainty and the spread of arrival among the registers.
+# ports reach, less the latest early clock arrival at its registers, a block's insertion delay included.
+# A timing model holds its checks against the clock pin and can't carry the old form. The new bounds are
+# never looser, and tighter by the clock uncertainty and the spread of arrival among the registers.
 proc port_bound {line} {
+  global block_views
   if {![regexp {^set_max_delay -ignore_clock_latency -from \[get_ports \{([^\}]+)\}\] (-?[0-9.]+)$} $line \
           -> ports bound]} {
     error "sdc: can't turn '$line' into a bound against the clock pins"
@@ -56,9 +84,13 @@ proc port_bound {line} {
       continue
     }
     set name [get_name $clock]
-    with_output_to_variable report [list report_arrival -digits 6 [get_property $end endpoint_clock_pin]]
+    set clock_pin [get_property $end endpoint_clock_pin]
+    with_output_to_variable report [list report_arrival -digits 6 $clock_pin]
     if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):" $report -> early]} {
       error "sdc: no arrival of $name at the register of [get_full_name $pin]"
+    }
+    if {[dict exists $block_views [get_property [$clock_pin instance] ref_name]]} {
+      set early [expr {$early + [block_insertion $clock_pin]}]
     }
     if {![dict exists $latest $name] || $early > [dict get $latest $name]} {
       dict set latest $name $early
