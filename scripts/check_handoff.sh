@@ -183,9 +183,10 @@ for port in sorted(flat):
                 if gap > tolerance:
                     faults.append(f"{port} {check} in {where}: {key} {values[key]}, flat {values['flat']}, "
                                   f"{name} optimistic by {gap:.3f} ns")
+            margin = project - float(values["model"])
             print(f"check-handoff: {port} {check} in {where}: model {values['model']}, flat {values['flat']} "
                   f"on the project's constraints and {values['delivered']} on the delivered ones, "
-                  f"the model {project - float(values['model']):.3f} ns pessimistic")
+                  f"the model {abs(margin):.3f} ns {'pessimistic' if margin >= 0 else 'optimistic'}")
             continue
         one, other = flat[port][side], model[port][side]
         if "none" in (one, other):
