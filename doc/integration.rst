@@ -14,8 +14,10 @@ from a clean checkout. It built both levels, signed them off, ran the own
 checks, and wrote and read back the views that ``make handoff`` builds
 from those layouts. The sign-off's figures are those of ``release-1.0``,
 the release sign-off of both levels on the same layouts, which repeated
-every recorded figure of the sign-off in ``make-signoff-3``. Each figure
-is named with its run. The function,
+every recorded figure of the sign-off in ``make-signoff-3``. The
+hand-off views are those of ``handoff-2``, which wrote them again from
+the same layouts with the bound of ``rst_n`` held against the clock pins.
+Each figure is named with its run. The function,
 registers and protocols are given in *Kowmung-FEQ interface* and
 *Kowmung-FEQ specification*.
 
@@ -43,7 +45,7 @@ included so that you can time the block flat.
    * - ``kowmung_feq_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - the top's parasitics at each corner; the partitions' are in ``feq_band_CORNER.spef``, one file for all four instances
    * - ``kowmung_feq_func_CORNER.sdc``, ``kowmung_feq_shift_CORNER.sdc``
-     - the constraints of each mode at each corner, with the port delays as numbers against the clock pins
+     - the constraints of each mode at each corner, with the port delays and the bound of ``rst_n`` as numbers against the clock pins
    * - ``SHA256SUMS``
      - the checksums of the files above, for ``sha256sum -c``
 
@@ -58,10 +60,12 @@ fast, as the sign-off's parasitics are, and resistance is nominal.
 The timing models hold the block's 5% derates in their setup and hold
 checks, and none in their delay arcs. Time them with your own derates
 applied, which then reach the clock-to-output and clock tree arcs only.
-Timed so, with the constraints of the ``func`` mode, the slow model of
-the top gives every port but ``rst_n`` the slack of flat timing within
-15 ps (``make-signoff-3``), and ``make check-handoff`` holds that to 25 ps.
-``rst_n`` is taken up under *What is estimated or unchecked*.
+Timed so, with the constraints of either mode, the model of the top gives
+every port but ``rst_n`` the slack of flat timing within 15 ps at every
+corner (``handoff-2``), and ``make check-handoff`` holds that to 25 ps.
+For ``rst_n`` the check holds the model to flat timing under the block's
+own bound. The model may give less slack than flat timing, but at most
+25 ps more (see *Port budgets*).
 
 Outline and pins
 ----------------
@@ -342,6 +346,49 @@ mode and then stay constant. ``rst_n`` is asynchronous, so its path to
 every register is bounded by a maximum delay of 10 ns that ignores clock
 latency, and it has no hold check.
 
+A timing model holds its checks against the clock pin and can't carry a
+bound that ignores latency. The delivered constraints therefore bound
+``rst_n`` to each clock, counted from the clock pin, by 10 ns less the
+latest early clock arrival at the registers that ``rst_n`` reaches in
+that mode, a partition's registers counted with its insertion delay.
+These bounds are never looser than 10 ns at any register, and tighter by
+the clock uncertainty of 0.3 ns and the spread of arrival (``handoff-2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``func``
+     - ``clk``
+     - 7.0534
+     - 8.1715
+     - 8.7927
+   * - ``func``
+     - ``hclk``
+     - 8.8764
+     - 9.3038
+     - 9.5406
+   * - ``shift``
+     - ``clk``
+     - 6.8052
+     - 8.0232
+     - 8.6902
+   * - ``shift``
+     - ``hclk``
+     - 8.8764
+     - 9.3038
+     - 9.5406
+
+Timed with them, the top's model reads ``rst_n`` 0.38 to 0.57 ns
+pessimistic in ``shift`` and 1.29 to 2.93 ns pessimistic in ``func``
+against flat timing under the 10 ns bound, the most at slow. The model
+holds no case analysis, so in ``func`` it keeps the paths through the
+synchronizers' test bypass, which only ``shift`` uses (``handoff-2``).
+
 The constraint files give the same budgets as numbers against the clock
 pin. An input's maximum adds the latest arrival of the clock at the
 block's reference register, and its minimum the earliest. An output's
@@ -409,7 +456,10 @@ is the ``shift`` mode of the constraints. The shift mode met setup by
 3.99 ns at slow and hold by 0.081 ns at fast (``release-1.0``). The
 chain lengths were traced through the final netlists, and a 96-bit
 pattern shifted through each chain unchanged (own check ``own-scan`` in
-``make-signoff-3``).
+``make-signoff-3``). The same check counts every sequential cell against
+the chains. All 9,442 flops are on chains, 1,082 of the top and 2,090 in
+each partition, and only the 17 clock gates and the 12 SRAMs are left off
+(``own-scan`` in ``handoff-2``).
 
 .. list-table::
    :header-rows: 1
@@ -469,12 +519,13 @@ What is estimated or unchecked
   slow and fast RC corners. On them a partition's worst setup slack is
   0.864 ns (``make-signoff-3``), against 0.970 ns on the sign-off's own
   extraction (``release-1.0``).
-* Only the slow model of the top, in the ``func`` mode, was compared with
-  flat timing. The typical and fast models were read back and not
-  compared.
-* The model of ``rst_n`` is 0.16 ns optimistic, since a model can't carry
-  a bound that ignores clock latency. Time that bound flat if you need it
-  exactly.
+* The partition's timing models were read back and not compared with
+  flat timing. Its constraints hold its bound of ``rst_n`` in the same
+  way as the top's.
+* The bound of ``rst_n`` in the delivered constraints is pessimistic, by
+  up to 2.93 ns on the top's model in ``func`` at slow (``handoff-2``).
+  Time the 10 ns bound flat with the block's own constraints if you need
+  it exactly.
 * The top was closed and signed off against the partition's timing
   models, which are the files delivered here. Flat timing of both levels
   with the sign-off's parasitics gave setup +0.969 ns at slow and hold

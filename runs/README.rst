@@ -253,6 +253,14 @@ the real track capacity. Area is the standard-cell area without macros.
      - 0
      - 0
      - 290,980 (partition), 106,940 (top)
+   * - ``handoff-2``
+     - hand-off views of both levels on the layouts of ``make-signoff-3`` with the bound of ``rst_n`` against the clock pins, read back in both modes at every corner, and the scan count
+     - +0.864 (estimate, the router's extraction)
+     - 0
+     - +0.077 (estimate)
+     -
+     -
+     -
 
 The layouts that ``make`` now builds are those of ``make-signoff-3``.
 ``signoff.csv`` holds the main figures of that run at each level, which
