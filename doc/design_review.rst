@@ -139,3 +139,71 @@ the test or run that covers it. Bench runs are named by their plusargs.
        reads of held values and of ``CMD`` writes, at three clock phases.
        It refuses a copy whose slave sees the reset late, whether the
        read-data register is reset or not.
+
+Release 1.1 change
+------------------
+
+The report step (``REPORTSTEP``) changes the interface, so it was
+reviewed in the same way, from the requirements, the plan's section on
+release 1.1, and the released specification, interface and report RTL.
+Steps 0 to 3 on the 1.0 drain, back-to-back reports, ``err_ready`` held
+low or toggling, register writes at every point of a report and both
+resets in mid-drain held. The four findings below concern how the change
+is made and judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The own checks read the 1.0 sign-off run, while the ECO's run is
+       written to a folder of its own, so flat timing, latency, idle
+       ratio, scan, bus plan and antenna all pass on 1.0. The ECO rewires
+       nets of ``err_req`` and ``acc_wdata`` that end on partition pins,
+       where the worst antenna ratio was 198.45 of 200, and the sign-off's
+       antenna check can't see through the abstract.
+     - serious
+     - Every own check takes the sign-off run as a parameter and runs on
+       the ECO's run in ``make signoff``. Nets that end on partition pins
+       keep their 1.0 wiring where the change allows. The antenna item of
+       ``signoff/pending`` is listed for the ECO's configuration too, with
+       ``own-antenna`` standing in.
+     - The own checks on the ECO's run in ``make signoff``, and
+       ``own-antenna``'s worst ratio before and after (``eco1``)
+   * - E2
+     - The partition is tested inside the top's bench, so its 1.0 run
+       names ``kfq_hub.v``, ``kfq_report.v`` and the bench with their 1.0
+       checksums, and the ECO configuration's ``levels`` check finds them
+       changed.
+     - moderate
+     - The partition is judged again, on its unchanged GDS, around the
+       patched top RTL and bench (``signoff/feq_band_eco1.toml``).
+     - ``levels`` of the ECO's configuration, and the partition's GDS
+       checksum equal to that of 1.0
+   * - E3
+     - Synthesis gives plain flops for ``STEP``, and an ECO stage that
+       runs no scan replacement leaves them off every chain. The scan
+       check traces chains without counting the flops left off them, and
+       equivalence covers the functional mode only, so a stuck ``STEP``
+       bit escapes test.
+     - serious
+     - The ECO stage makes the new flops scan flops and stitches them into
+       a ``clk`` chain. The scan check compares the flops on chains with
+       every flop of the level.
+     - ``own-scan`` on the ECO's netlist, and ``make test-own-checks``,
+       in which a flop left off its chain fails the check
+   * - E4
+     - Were ``STEP`` held in ``REPORT`` bits 5 to 4, a 1.0 driver that
+       writes ``REPORT`` = 0xFFFFFFFF (legal in 1.0, where only bit 0 is
+       taken) would arm with step 3 and get 512 words, with ``err_last``
+       on tone 1016 of band 3.
+     - serious
+     - ``STEP`` is a register of its own, ``REPORTSTEP`` at 0x00C, reset
+       to 0, which 1.0 software never writes.
+     - ``test=report_step``: a report armed with ``REPORT`` = 0xFFFFFFFF
+       after reset, all 4,096 words compared with the model
