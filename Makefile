@@ -16,7 +16,7 @@ TOP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib build/feq_ban
 KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 CORNERS := slow typ fast
 
-.PHONY: all band top views-feq_band handoff check-handoff test-check-handoff images clock-report check-floorplan test-check-floorplan test-flow-checks test-bench-faults ci ci-bench ci-equivalence ci-early-feq_band ci-early-kowmung_feq signoff \
+.PHONY: all band top eco1 views-feq_band handoff check-handoff test-check-handoff images clock-report check-floorplan test-check-floorplan test-flow-checks test-bench-faults ci ci-bench ci-equivalence ci-early-feq_band ci-early-kowmung_feq signoff \
   signoff-feq_band signoff-kowmung_feq own-checks FORCE
 
 .SECONDARY:
@@ -164,6 +164,72 @@ build/feq_band/views/feq_band_slow.lib: build/feq_band/views.sum
 	    > build/feq_band/logs/views_$$corner.log 2>&1 || { tail -30 build/feq_band/logs/views_$$corner.log; exit 1; }; \
 	done
 	@echo "feq_band views: done"
+
+# Release 1.1: the report step as a functional ECO of the top's routed 1.0 database
+# The release 1.0 source and flow stay as they are. The change stands as a patch of the source, applied to a copy.
+
+ECO_PATCH := eco/reportstep.patch
+ECO_ITEMS := rtl tb model doc design.json designs tests scripts tools
+ECO_DIR := build/kowmung_feq_eco1
+
+build/eco1/sources.sum: $(ECO_PATCH) flow/common/eco_sources.py $(shell find $(ECO_ITEMS) -type f -not -name '*.pyc' -not -name '*.png') FORCE
+	$(call checksum,$(ECO_ITEMS))
+
+build/eco1/design.json: build/eco1/sources.sum
+	@python3 flow/common/eco_sources.py $(ECO_PATCH) build/eco1 $(ECO_ITEMS)
+
+ECO_TOP_RTL = build/eco1/src/rtl/kowmung_feq.v $(wildcard build/eco1/src/rtl/kfq_*.v) \
+  build/eco1/src/rtl/feq_clock_gate.v build/eco1/src/rtl/feq_sync2.v
+
+$(ECO_DIR)/synth.sum: build/eco1/design.json tools/synth.tcl $(wildcard flow/kowmung_feq/constraints/*.sdc) \
+  build/feq_band/views/feq_band_slow.lib FORCE
+	$(call checksum,$(TOP_LIBS) $(ECO_TOP_RTL))
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.sum
+	@echo "kowmung_feq ECO synthesis: started"
+	@mkdir -p $(ECO_DIR)/logs
+	@SYNTH_TOP=kowmung_feq SYNTH_NETLIST=$@ SYNTH_RTL="$(ECO_TOP_RTL)" SYNTH_PARAMETERS="" \
+	  SYNTH_LIBS="$(TOP_LIBS)" SYNTH_LEFS="$(KIT_LEFS)" SYNTH_SDC=flow/kowmung_feq/constraints/func.sdc \
+	  $(SYNTHESIS) > $(ECO_DIR)/logs/synth.log 2>&1 || { tail -30 $(ECO_DIR)/logs/synth.log; exit 1; }
+	@grep -h "^cells\|^registers\|^area\|^worst slack" $(ECO_DIR)/logs/synth.log
+	@echo "kowmung_feq ECO synthesis: done"
+
+# Compare the patched netlist with the release netlist cone by cone
+$(ECO_DIR)/patch.json: $(ECO_DIR)/synth.v build/kowmung_feq/synth.v flow/common/eco_cones.py
+	@python3 flow/common/eco_cones.py build/kowmung_feq/synth.v $(ECO_DIR)/synth.v $@ \
+	  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib build/feq_band/views/feq_band_slow.lib \
+	  > $(ECO_DIR)/logs/patch.log 2>&1 || { tail -20 $(ECO_DIR)/logs/patch.log; exit 1; }
+	@grep -v "^eco: changed" $(ECO_DIR)/logs/patch.log
+
+$(ECO_DIR)/final.sum: $(ECO_DIR)/patch.json build/kowmung_feq/final.odb flow/kowmung_feq/eco1.tcl $(subst %,kowmung_feq,$(STAGE_INPUTS)) flow/common/eco_cones.py FORCE
+	$(call checksum)
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.sum
+	@echo "kowmung_feq ECO: started"
+	@mkdir -p $(ECO_DIR)/logs
+	@start=$$(date +%s); \
+	LEVEL=kowmung_feq BUILD_DIR=$(ECO_DIR) ECO_START=build/kowmung_feq/final.odb ECO_PATCH=$(ECO_DIR)/patch.json \
+	  $(PLACE_ROUTE) flow/kowmung_feq/eco1.tcl > $(ECO_DIR)/logs/eco.log 2>&1 \
+	  || { tail -30 $(ECO_DIR)/logs/eco.log; echo "kowmung_feq ECO: FAILED"; exit 1; }; \
+	grep -h "^eco:\|^scan:\|^placement:\|^route:\|^repair:\|^checks:" $(ECO_DIR)/logs/eco.log | grep -v "cells removed that"; \
+	echo "kowmung_feq ECO: done in $$(($$(date +%s) - start)) s"
+
+$(ECO_DIR)/gds.sum: $(ECO_DIR)/final.odb build/feq_band/final.gds flow/common/gds.py $(PLATFORM_DIR)/sg13g2.lyt \
+  $(PLATFORM_DIR)/sg13g2.map FORCE
+	$(call checksum,$(KIT_LEFS) build/feq_band/views/feq_band.lef $(CELL_GDS))
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/gds.sum
+	@echo "kowmung_feq ECO gds: started"
+	@DESIGN=kowmung_feq DEF=$(ECO_DIR)/final.def GDS=$@ KLAYOUT_TECH=$(PLATFORM_DIR)/sg13g2.lyt LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	  LEFS="$(KIT_LEFS) build/feq_band/views/feq_band.lef" CELL_GDS="$(CELL_GDS)" BLOCK_GDS="feq_band=build/feq_band/final.gds" \
+	  ALLOW_EMPTY="$(GDS_EMPTY)" klayout -zz -r flow/common/gds.py > $(ECO_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/gds.log; echo "kowmung_feq ECO gds: FAILED"; exit 1; }
+	@if grep -q "Invalid via name\|Macro not found" $(ECO_DIR)/logs/gds.log; then \
+	  grep -m 5 "Invalid via name\|Macro not found" $(ECO_DIR)/logs/gds.log; echo "kowmung_feq ECO gds: FAILED, views missing"; rm -f $@; exit 1; fi
+	@grep "^gds: wrote" $(ECO_DIR)/logs/gds.log
+	@echo "kowmung_feq ECO gds: done"
+
+eco1: $(ECO_DIR)/final.gds
 
 # Hand-off views of each level for the chip, in a folder of its own
 

@@ -1,0 +1,832 @@
+# Report step ECO of the routed top
+
+source flow/common/kit.tcl
+source flow/common/checks.tcl
+source flow/common/scan.tcl
+source flow/$level/setup.tcl
+file mkdir $build_dir/reports
+set started [clock seconds]
+
+read_kit {slow fast}
+read_db $::env(ECO_START)
+set clock_tree_built 1
+read_constraints
+set_routing_layers -signal $signal_layers
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Time the release layout on extracted wires
+extract_wires $build_dir/start.spef
+report_setup start
+report_wns -min -digits 3
+set slack [dict create start [list [sta::worst_slack -max] [sta::worst_slack -min]]]
+
+# Record every release cell and the wiring of every net
+proc is_filler {inst} {
+  return [[$inst getMaster] isFiller]
+}
+
+proc wire_print {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set words {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    lappend words [$wire getOpcode $i] [$wire getData $i]
+  }
+  return [zlib crc32 [join $words ,]]
+}
+
+proc touches_partition {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Name the pins of each net with their cells' masters and places, to find the nets that an edit touched
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set entries [lmap bterm [$net getBTerms] {$bterm getName}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+    [$inst getOrient] [$inst getPlacementStatus]]
+}
+set start_wires {}
+set partition_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set start_wires [$net getName] [wire_print $net]
+  if {[touches_partition $net]} {
+    lappend partition_nets [$net getName]
+  }
+}
+set start_pins [net_pins]
+puts "eco: release layout has [llength [$block getInsts]] cells, [dict size $start_wires] signal nets,\
+  [llength $partition_nets] of them on partition pins"
+
+# Read the patch
+# The router's Tcl has no JSON reader, so the patch is read through Python as nested Tcl lists.
+set patch [exec python3 -c {
+import json, sys
+def tcl(value):
+    if isinstance(value, dict):
+        return "{" + " ".join(tcl(key) + " " + tcl(item) for key, item in value.items()) + "}"
+    if isinstance(value, list):
+        return "{" + " ".join(tcl(item) for item in value) + "}"
+    return "{" + str(value) + "}"
+print(tcl(json.load(open(sys.argv[1])))[1:-1])
+} $::env(ECO_PATCH)]
+puts "eco: patch of [dict size [dict get $patch cells]] gates, [dict size [dict get $patch new_registers]] registers,\
+  [llength [dict get $patch changed_endpoints]] endpoints"
+
+# Write a netlist name as the database keeps it, with escaped brackets
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc point_of {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc mean {points} {
+  set count [expr {double([llength $points])}]
+  return [list [expr {round([::tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / $count)}] \
+    [expr {round([::tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count)}]]
+}
+
+# Find the pin behind a reference of the patch; an input port stands for its buffer's input
+proc reference_pin {ref} {
+  set block [ord::get_db_block]
+  if {[dict exists $ref port]} {
+    set bterm [$block findBTerm [dict get $ref port]]
+    if {$bterm eq "NULL"} {
+      return NULL
+    }
+    set loads [lmap iterm [[$bterm getNet] getITerms] {
+      expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp" ? $iterm : [continue]}
+    }]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      return [lindex $loads 0]
+    }
+    return $bterm
+  }
+  set inst [$block findInst [db_name [dict get $ref instance]]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [dict get $ref pin]]
+}
+
+# Find the routed net of a reference: a pin's own net, or the output of an input port's buffer
+proc reference_net {ref} {
+  set pin [reference_pin $ref]
+  if {$pin eq "NULL"} {
+    return NULL
+  }
+  if {[dict exists $ref port] && [string match *dbITerm $pin]} {
+    return [[[$pin getInst] findITerm X] getNet]
+  }
+  return [$pin getNet]
+}
+
+# Choose the net of a list of equal references for a pin at a point
+# A net off the partitions comes first, since a partition's nets keep their release wiring, then the nearest one.
+proc choose_net {refs point} {
+  set best {}
+  foreach ref $refs {
+    set net [reference_net $ref]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set near [tcl::mathfunc::min {*}[lmap term [concat [$net getITerms] [$net getBTerms]] {distance [point_of $term] $point}]]
+    lappend best [list $net [touches_partition $net] $near]
+  }
+  if {![llength $best]} {
+    error "eco: no reference of [lindex $refs 0] is in the layout"
+  }
+  return [lindex [lsort -integer -index 1 [lsort -integer -index 2 $best]] 0 0]
+}
+
+# Choose the clock or reset net of a new register: that of the nearest release register on the same net
+# in the netlist, whose net can take one more load within the kit's fanout limit of 8
+proc choose_register_net {refs pin point} {
+  set block [ord::get_db_block]
+  set best {}
+  foreach ref $refs {
+    if {![dict exists $ref load] || [dict get $ref pin] ne $pin} continue
+    set inst [$block findInst [db_name [dict get $ref instance]]]
+    if {$inst eq "NULL" || [$inst findITerm SCD] eq "NULL"} continue
+    set net [[$inst findITerm $pin] getNet]
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {$loads >= 8} continue
+    lappend best [list $net [distance [point_of $inst] $point]]
+  }
+  if {![llength $best]} {
+    error "eco: no release register with room on its $pin net"
+  }
+  return [lindex [lsort -integer -index 1 $best] 0 0]
+}
+
+# Connect a pin, and keep the nets that lost a load for the sweep
+set released {}
+proc attach {iterm net} {
+  global released
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    lappend released [$old getName]
+  }
+  $iterm connect $net
+}
+
+proc new_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet [db_name $name]]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [db_name $name]]
+  }
+  return $net
+}
+
+# Mend the layout from here on, with the router following every change
+global_route -start_incremental
+
+# Create the new gates and registers, the registers as scan flops
+set new_cells {}
+dict for {name cell} [dict get $patch cells] {
+  set inst [odb::dbInst_create $block [$db findMaster [dict get $cell master]] eco1_[string trim $name _]]
+  dict set new_cells $inst [dict get $cell pins]
+}
+dict for {name register} [dict get $patch new_registers] {
+  set master [dict get $scan_twins [dict get $register master]]
+  set inst [odb::dbInst_create $block [$db findMaster $master] [db_name [dict get $register instance]]]
+  dict set new_cells $inst [dict get $register pins]
+}
+
+# Gather what pulls on each new cell: the pins of the release nets it joins, the endpoints it drives,
+# and the new cells on its new nets
+set pulls {}
+set drivers {}
+dict for {inst pins} $new_cells {
+  dict set pulls $inst {}
+  dict for {pin ref} $pins {
+    if {[dict exists $ref new] && [[$inst findITerm $pin] isOutputSignal]} {
+      dict set drivers [dict get $ref new] $inst
+    }
+  }
+}
+set members {}
+dict for {inst pins} $new_cells {
+  dict for {pin ref} $pins {
+    if {[dict exists $ref new]} {
+      dict lappend members [dict get $ref new] $inst
+    } elseif {[dict exists $ref old] && $pin ni {CLK RESET_B}} {
+      foreach old [dict get $ref old] {
+        set term [reference_pin $old]
+        if {$term ne "NULL"} {
+          dict lappend pulls $inst [point_of $term]
+        }
+      }
+    }
+  }
+}
+set endpoints {}
+foreach change [dict get $patch changed_endpoints] {
+  if {[dict exists $change port]} {
+    set bterm [$block findBTerm [dict get $change port]]
+    set driver [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+    set term $bterm
+    if {[llength $driver] == 1 && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      set term [$driver findITerm A]
+    }
+  } else {
+    set term [[$block findInst [db_name [dict get $change old_instance]]] findITerm [dict get $change pin]]
+  }
+  lappend endpoints [list $term [dict get $change net]]
+  if {[dict exists $change net new]} {
+    dict lappend pulls [dict get $drivers [dict get $change net new]] [point_of $term]
+  }
+}
+
+# Place each new cell at the mean of what pulls on it, the new cells among them, until the places settle
+set centre [mean [concat {*}[dict values $pulls]]]
+set targets {}
+dict for {inst points} $pulls {
+  dict set targets $inst $centre
+}
+for {set round 0} {$round < 100} {incr round} {
+  dict for {inst points} $pulls {
+    foreach {pin ref} [dict get $new_cells $inst] {
+      if {![dict exists $ref new]} continue
+      foreach other [dict get $members [dict get $ref new]] {
+        if {$other ne $inst} {
+          lappend points [dict get $targets $other]
+        }
+      }
+    }
+    if {[llength $points]} {
+      dict set targets $inst [mean $points]
+    }
+  }
+}
+
+# Connect the new cells: new nets by name, constants to a tie cell each, release nets by choice
+set ties 0
+dict for {inst pins} $new_cells {
+  set point [dict get $targets $inst]
+  dict for {pin ref} $pins {
+    set iterm [$inst findITerm $pin]
+    if {[dict exists $ref new]} {
+      set net [new_net [dict get $ref new]]
+    } elseif {[dict exists $ref const]} {
+      set tie [odb::dbInst_create $block [$db findMaster [expr {[dict get $ref const] ? "sg13g2_tiehi" : "sg13g2_tielo"}]] \
+        eco1_tie_[incr ties]]
+      set net [odb::dbNet_create $block eco1_tie_$ties]
+      [lindex [lmap term [$tie getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] connect $net
+      dict set new_cells $tie {}
+      dict set targets $tie $point
+    } elseif {$pin in {CLK RESET_B}} {
+      set net [choose_register_net [dict get $ref old] $pin $point]
+    } else {
+      set net [choose_net [dict get $ref old] $point]
+    }
+    attach $iterm $net
+  }
+}
+
+# Reconnect the changed endpoints
+foreach endpoint $endpoints {
+  lassign $endpoint term ref
+  if {[dict exists $ref new]} {
+    set net [new_net [dict get $ref new]]
+  } else {
+    set net [choose_net [dict get $ref old] [point_of $term]]
+  }
+  if {[string match *dbBTerm $term]} {
+    lappend released [[$term getNet] getName]
+    $term disconnect
+    $term connect $net
+  } else {
+    attach $term $net
+  }
+}
+puts "eco: [dict size $new_cells] cells added, [llength $endpoints] endpoints reconnected"
+
+# Stitch the new registers into the nearest link of a clk chain between two release flops of the hub or the report
+# A link is taken only where the first flop's output runs straight to the next one's scan input and neither is a
+# synchronizer's first stage.
+set registers [lmap name [dict keys [dict get $patch new_registers]] {
+  $block findInst [db_name [dict get $patch new_registers $name instance]]
+}]
+set middle [mean [lmap inst $registers {dict get $targets $inst}]]
+set links {}
+set drain {^u_(hub|report)\.}
+foreach next [scan_flops] {
+  if {$next in $registers || ![regexp $drain [$next getName]] || [string match $sync_first_stage [$next getName]]} continue
+  set net [[$next findITerm SCD] getNet]
+  set driver [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  if {[llength $driver] != 1 || [[[lindex $driver 0] getMTerm] getName] ne "Q"} continue
+  set previous [[lindex $driver 0] getInst]
+  if {[$previous findITerm SCD] eq "NULL" || $previous in $registers || ![regexp $drain [$previous getName]]
+      || [string match $sync_first_stage [$previous getName]]} continue
+  if {[clock_root [$next findITerm CLK]] ne "clk" || [clock_root [$previous findITerm CLK]] ne "clk"} continue
+  lappend links [list $previous $next [expr {[distance [point_of $previous] $middle] + [distance [point_of $next] $middle]}]]
+}
+if {![llength $links]} {
+  error "scan: no straight clk link between two flops of the hub or the report"
+}
+lassign [lindex [lsort -integer -index 2 $links] 0] previous next
+set enable [[$previous findITerm SCE] getNet]
+set net [[$previous findITerm Q] getNet]
+set order [lsort -integer -index 1 [lmap inst $registers {list $inst [distance [point_of $previous] [dict get $targets $inst]]}]]
+foreach inst [lmap entry $order {lindex $entry 0}] {
+  attach [$inst findITerm SCD] $net
+  attach [$inst findITerm SCE] $enable
+  set net [[$inst findITerm Q] getNet]
+}
+attach [$next findITerm SCD] $net
+puts "scan: [llength $registers] flops stitched between [$previous getName] and [$next getName]"
+
+# Sweep the cells that drive nothing any more, with their nets, until none is left
+# Registers, partitions, clock tree cells and the clock gates stay whatever they drive, and a diode goes only with its net.
+proc kept {inst} {
+  if {[$inst isBlock] || [$inst findITerm SCD] ne "NULL" || [regexp {^sg13g2_(s?df|dl[hl]|s?lgcp)} [[$inst getMaster] getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc drives_something {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set swept {}
+set queue $released
+while {[llength $queue]} {
+  set queue [lassign $queue name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [drives_something $net]} continue
+  set outputs [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  if {[llength $outputs]} {
+    set inst [[lindex $outputs 0] getInst]
+    if {[kept $inst]} continue
+    set others [lmap iterm [$inst getITerms] {
+      expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net ? [$iterm getNet] : [continue]}
+    }]
+    if {[llength [lmap other $others {expr {[drives_something $other] ? $other : [continue]}}]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [[$iterm getNet] getName]
+      }
+    }
+    lappend swept [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+  foreach iterm [$net getITerms] {
+    lappend swept [[$iterm getInst] getName]
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+}
+puts "eco: [llength $swept] cells removed that drove nothing: [join $swept { }]"
+
+# Find each cell a free stretch of row near its target, and take out the fill cells in that stretch
+# Every cell that is not fill, apart from those to be placed, blocks its sites. So do the fences, which the detailed
+# placer keeps for their members, and the Metal1 wiring of the partition nets, which would have to give way to the
+# cell's own Metal1.
+proc make_room {cells targets} {
+  global partition_nets
+  set block [ord::get_db_block]
+  set moving [dict create]
+  foreach inst $cells {
+    dict set moving $inst 1
+  }
+  set keep_out {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set metal1 [[[ord::get_db] getTech] findLayer Metal1]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach name $partition_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getBottomLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {$layer eq $metal1} {
+        lappend keep_out [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  set taken {}
+  set fill {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] || [dict exists $moving $inst] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[is_filler $inst]} {
+      dict lappend fill [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    } else {
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set first_row [lindex [$block getRows] 0]
+  set row_height [[$first_row getSite] getHeight]
+  set bottom_row [tcl::mathfunc::min {*}[lmap row [$block getRows] {lindex [$row getOrigin] 1}]]
+  foreach box $keep_out {
+    lassign $box left bottom right upper
+    for {set y [expr {$bottom_row + max(0, ($bottom - $bottom_row) / $row_height) * $row_height}]} {$y < $upper} {incr y $row_height} {
+      dict lappend taken $y [list $left $right]
+    }
+  }
+  set free {}
+  foreach row [$block getRows] {
+    set site [$row getSite]
+    set width [$site getWidth]
+    lassign [$row getOrigin] x y
+    set end [expr {$x + [$row getSiteCount] * $width}]
+    set blocked [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+    set spans {}
+    set from $x
+    foreach span [lsort -integer -index 0 $blocked] {
+      lassign $span low high
+      if {$high <= $from || $low >= $end} continue
+      if {$low > $from} {
+        lappend spans [list $from $low]
+      }
+      set from [expr {max($from, $high)}]
+    }
+    if {$from < $end} {
+      lappend spans [list $from $end]
+    }
+    foreach span $spans {
+      dict lappend free $y [list {*}$span $width [$row getOrient]]
+    }
+  }
+  set rows [lsort -integer [dict keys $free]]
+  set cleared 0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set cell_width [$master getWidth]
+    lassign [dict get $targets $inst] target_x target_y
+    set target_x [expr {$target_x - $cell_width / 2}]
+    set target_y [expr {$target_y - [$master getHeight] / 2}]
+    set best {}
+    foreach y [lsort -command [list apply {{target a b} {expr {abs($a - $target) - abs($b - $target)}}} $target_y] $rows] {
+      set rise [expr {abs($y - $target_y)}]
+      if {[llength $best] && $rise >= [lindex $best 0]} break
+      foreach span [dict get $free $y] {
+        lassign $span low high width orient
+        if {$high - $low < $cell_width} continue
+        set x [expr {$low + round(double($target_x - $low) / $width) * $width}]
+        set x [expr {min(max($x, $low), $low + (($high - $low - $cell_width) / $width) * $width)}]
+        set cost [expr {$rise + abs($x - $target_x)}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+          set best [list $cost $x $y $orient $span]
+        }
+      }
+    }
+    if {![llength $best]} {
+      error "placement: no room for [$inst getName]"
+    }
+    lassign $best cost x y orient span
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set right [expr {$x + $cell_width}]
+    lassign $span low high width
+    set spans [lsearch -all -inline -exact -not [dict get $free $y] $span]
+    if {$x > $low} {
+      lappend spans [list $low $x $width $orient]
+    }
+    if {$right < $high} {
+      lappend spans [list $right $high $width $orient]
+    }
+    dict set free $y $spans
+    if {[dict exists $fill $y]} {
+      set kept {}
+      foreach entry [dict get $fill $y] {
+        lassign $entry low high filler
+        if {$low < $right && $high > $x} {
+          odb::dbInst_destroy $filler
+          incr cleared
+        } else {
+          lappend kept $entry
+        }
+      }
+      dict set fill $y $kept
+    }
+  }
+  return $cleared
+}
+
+# Legalize the new cells with every release cell held, and fail if a release cell moved
+proc place_new {cells targets} {
+  global start_cells
+  set block [ord::get_db_block]
+  set cleared [make_room $cells $targets]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && ![$inst isBlock]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus [lindex [dict get $start_cells [$inst getName]] 4]
+  }
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] && [lrange [dict get $start_cells $name] 1 3] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      lappend moved $name
+    }
+  }
+  if {[llength $moved]} {
+    error "placement: [llength $moved] release cells moved: [lrange $moved 0 19]"
+  }
+  puts "placement: [llength $cells] cells placed, $cleared fill cells taken out, no release cell moved"
+}
+
+# Hold the wiring of nets by turning it into special wires, which the detailed router neither moves nor routes
+# The router moves routed neighbours out of the way of new wires, however they are marked, but not special nets.
+# The wire itself is detached meanwhile and attached again on release, so that it comes back exactly as it was.
+proc hold_wires {names} {
+  set block [ord::get_db_block]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  set held {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    set special [odb::dbSWire_create $net ROUTED]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
+      } else {
+        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    set wire [$net getWire]
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire]
+  }
+  return $held
+}
+
+proc release_wires {held} {
+  foreach entry $held {
+    lassign $entry net wire
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+# Route again every net whose pins changed or moved, and only those, with the other partition nets held
+proc reroute {before} {
+  global signal_layers build_dir partition_nets
+  set after [net_pins]
+  set nets {}
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [[ord::get_db_block] findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend nets $name
+    }
+  }
+  puts "route: [llength $nets] nets to route again"
+  global_route -end_incremental
+
+  # Route with the other partition nets held, and let a held net give way only where a violation names it
+  set held [hold_wires [lmap name $partition_nets {expr {$name in $nets ? [continue] : $name}}]]
+  puts "route: [llength $held] partition nets held"
+  set top_layer [lindex [split $signal_layers -] 1]
+  set report $build_dir/reports/eco1_route_drc.rpt
+  for {set round 1} {1} {incr round} {
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_layer -output_drc $report
+    set channel [open $report]
+    set named {}
+    foreach line [split [read $channel] "\n"] {
+      if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+      set sources [lsort -unique [split [string trim $sources]]]
+      if {[llength $sources] > 1} {
+        lappend named {*}[lmap source $sources {expr {[string match net:* $source] ? [string range $source 4 end] : [continue]}}]
+      }
+    }
+    close $channel
+    set giving [lmap entry $held {expr {[[lindex $entry 0] getName] in $named ? $entry : [continue]}}]
+    if {![llength $giving]} break
+    if {$round == 5} {
+      error "route: held partition nets still block the route after $round rounds"
+    }
+    release_wires $giving
+    set held [lmap entry $held {expr {$entry in $giving ? [continue] : $entry}}]
+    puts "route: round $round, [llength $giving] held nets give way: [join [lmap entry $giving {[lindex $entry 0] getName}] { }]"
+  }
+  release_wires $held
+  return $nets
+}
+
+place_new [dict keys $new_cells] $targets
+set changed_nets [reroute $start_pins]
+check_routing eco1_patched
+
+# Time the patched layout on extracted wires
+extract_wires $build_dir/patched.spef
+report_setup patched
+report_wns -min -digits 3
+dict set slack patched [list [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Repair the new paths alone: every release cell, and each partition net that the patch left alone, is held
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach name $partition_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && $name ni $changed_nets} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+set before_repair [net_pins]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $routed_hold_margin
+foreach object $held {
+  $object setDoNotTouch 0
+}
+
+# Place and route what the repair added or resized
+set repaired {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+    lappend repaired $inst
+    dict set targets $inst [point_of $inst]
+  }
+}
+puts "repair: [llength $repaired] cells added or resized"
+if {[llength $repaired]} {
+  place_new $repaired $targets
+  lappend changed_nets {*}[reroute $before_repair]
+  check_routing eco1_repaired
+  extract_wires $build_dir/repaired.spef
+  report_setup repaired
+  report_wns -min -digits 3
+} else {
+  global_route -end_incremental
+}
+dict set slack repaired [list [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Fill the rows again with the release's fill cells
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+global_connect
+check_placement -verbose
+
+check_routing final 1
+check_macros $macro_halo
+check_supplies
+check_loads
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+
+# Report the finished layout on extracted wires
+extract_wires $build_dir/final.spef
+report_setup final
+report_wns -min -digits 3
+report_tns -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+dict set slack final [list [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Count the changes against the release layout
+set final_cells {}
+foreach inst [$block getInsts] {
+  dict set final_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+foreach kind {added removed resized moved} {
+  set $kind {}
+  set ${kind}_fill 0
+}
+dict for {name entry} $final_cells {
+  set kind ""
+  if {![dict exists $start_cells $name]} {
+    set kind added
+  } elseif {[lindex [dict get $start_cells $name] 0] ne [lindex $entry 0]} {
+    set kind resized
+  } elseif {[lrange [dict get $start_cells $name] 1 3] ne [lrange $entry 1 3]} {
+    set kind moved
+  }
+  if {$kind eq ""} continue
+  if {[string match sg13g2_fill_* [lindex $entry 0]]} {
+    incr ${kind}_fill
+  } else {
+    lappend $kind $name
+  }
+}
+dict for {name entry} $start_cells {
+  if {![dict exists $final_cells $name]} {
+    if {[string match sg13g2_fill_* [lindex $entry 0]]} {
+      incr removed_fill
+    } else {
+      lappend removed $name
+    }
+  }
+}
+set rerouted {}
+set partition_rerouted {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne [wire_print $net]} {
+    lappend rerouted $name
+    if {$name in $partition_nets && $name ni $changed_nets} {
+      lappend partition_rerouted $name
+    }
+  }
+}
+set channel [open $build_dir/reports/eco1_changes.txt w]
+foreach kind {added removed resized moved} {
+  foreach name [set $kind] {
+    puts $channel "$kind $name"
+  }
+}
+foreach name $rerouted {
+  puts $channel "rerouted $name"
+}
+close $channel
+
+puts [format "eco: cells added %d, removed %d, resized %d, moved %d" \
+  [llength $added] [llength $removed] [llength $resized] [llength $moved]]
+puts [format "eco: fill cells added %d, removed %d, resized %d, moved %d" $added_fill $removed_fill $resized_fill $moved_fill]
+puts [format "eco: nets rerouted %d, on partition pins %d, of which %d kept their pins" [llength $rerouted] \
+  [llength [lmap name $rerouted {expr {$name in $partition_nets ? $name : [continue]}}]] [llength $partition_rerouted]]
+foreach name $partition_rerouted {
+  puts "eco: partition net rerouted with its pins unchanged: $name"
+}
+dict for {step values} $slack {
+  puts [format "eco: %-8s worst setup slack %.3f ns, worst hold slack %.3f ns" $step {*}$values]
+}
+puts "eco: done in [expr {[clock seconds] - $started}] s"
