@@ -4,6 +4,8 @@
 # Usage: tools/equivalence.sh LEVEL DATABASE WORKDIR [FAULT]
 # Proves the netlist of DATABASE equal to the RTL of LEVEL in the functional
 # mode (scan_en and test_mode held low, scan outputs taken off both sides).
+# DESIGN_JSON names another design description (a patched copy's). At the
+# top, the partitions are compared at their pins, from their timing view.
 # With FAULT set, one NAND2 of the netlist is turned into a NOR2 first, and
 # the proof must then fail.
 set -eu
@@ -17,6 +19,15 @@ project=$(pwd)
 kit_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib
 sram_lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 libs="$kit_lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib $sram_lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib"
+partition_lef=""
+clocks="['clk']"
+control=""
+if [ "$level" = kowmung_feq ]; then
+    libs="$libs $project/build/feq_band/views/feq_band_slow.lib"
+    partition_lef="read_lef $project/build/feq_band/views/feq_band.lef"
+    clocks="['clk', 'hclk']"
+    control="control_rule: off"
+fi
 
 # Work in the real folder, with the inputs one folder below, as the checker asks
 mkdir -p "$work/in"
@@ -30,6 +41,7 @@ read_lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 read_lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 read_lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef
+$partition_lef
 read_db $project/$database
 write_verilog $work/in/net.v
 TCL
@@ -54,7 +66,16 @@ lib_options=""
 for lib in $libs; do
     lib_options="$lib_options --lib $lib"
 done
-rtl=$(python3 -c "import json; print(' '.join('$project/' + f for f in json.load(open('$project/' + ('design.json' if '$level' == 'kowmung_feq' else 'designs/$level.json')))['files']))")
+description=${DESIGN_JSON:-$([ "$level" = kowmung_feq ] && echo design.json || echo designs/$level.json)}
+rtl=$(python3 - "$project" "$description" "$level" <<'PY'
+import json, os, re, sys
+project, description, level = sys.argv[1:4]
+files = json.load(open(os.path.join(project, description)))["files"]
+if level == "kowmung_feq":
+    files = [f for f in files if re.match(r"(kowmung_feq|kfq_\w+|feq_clock_gate|feq_sync2)\.v$", os.path.basename(f))]
+print(" ".join(os.path.join(project, f) for f in files))
+PY
+)
 gatesyn ref --top "$level" $lib_options --remove-port scan_out --findings "$work/in/ref.findings" \
     -o "$work/in/ref.v" $rtl > "$work/in/ref.log" 2>&1
 
@@ -70,7 +91,8 @@ liberty_files: [$quoted_libs]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: $clocks
+$control
 constants: {scan_en: 0, test_mode: 0}
 report_json: 'eq_report.json'
 log_file: 'eq.log'
