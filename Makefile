@@ -16,7 +16,7 @@ TOP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib build/feq_ban
 KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 CORNERS := slow typ fast
 
-.PHONY: all band top eco1 views-feq_band handoff check-handoff test-check-handoff images clock-report check-floorplan test-check-floorplan test-flow-checks test-bench-faults ci ci-bench ci-equivalence ci-early-feq_band ci-early-kowmung_feq signoff \
+.PHONY: all band top eco1 eco1-equivalence signoff-feq_band_eco1 signoff-kowmung_feq_eco1 ci-eco1-bench views-feq_band handoff check-handoff test-check-handoff images clock-report check-floorplan test-check-floorplan test-flow-checks test-bench-faults ci ci-bench ci-equivalence ci-early-feq_band ci-early-kowmung_feq signoff \
   signoff-feq_band signoff-kowmung_feq own-checks FORCE
 
 .SECONDARY:
@@ -231,6 +231,14 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.sum
 
 eco1: $(ECO_DIR)/final.gds
 
+# Prove the ECO's netlist equal to the patched RTL, and show that a planted fault fails
+eco1-equivalence: $(ECO_DIR)/final.odb build/eco1/design.json
+	@DESIGN_JSON=build/eco1/design.json tools/equivalence.sh kowmung_feq $(ECO_DIR)/final.odb build/eco1/equivalence
+	@if DESIGN_JSON=build/eco1/design.json tools/equivalence.sh kowmung_feq $(ECO_DIR)/final.odb build/eco1/equivalence_fault fault \
+	  > build/eco1/equivalence_fault.log 2>&1; then \
+	  echo "equivalence passed a planted fault in the ECO: FAILED"; exit 1; \
+	else echo "equivalence refused a planted fault in the ECO: passed"; fi
+
 # Hand-off views of each level for the chip, in a folder of its own
 
 HANDOFF_DIR := build/handoff
@@ -244,6 +252,11 @@ build/%/handoff.sum: $(HANDOFF_INPUTS) FORCE
 
 build/kowmung_feq/handoff.sum: $(HANDOFF_DIR)/feq_band/SHA256SUMS
 
+# The top is handed off as release 1.1, from the ECO's database; the partition is that of release 1.0
+HANDOFF_BUILD_feq_band := build/feq_band
+HANDOFF_BUILD_kowmung_feq := $(ECO_DIR)
+build/kowmung_feq/handoff.sum: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
+
 # Write the corner's views and then each mode's constraints, one session each, and list what was written
 $(HANDOFF_DIR)/%/SHA256SUMS: build/%/handoff.sum
 	@echo "$* handoff: started"
@@ -251,19 +264,19 @@ $(HANDOFF_DIR)/%/SHA256SUMS: build/%/handoff.sum
 	@mkdir -p $(HANDOFF_DIR)/$* build/$*/logs
 	@for corner in $(CORNERS); do \
 	  log=build/$*/logs/handoff_$$corner.log; \
-	  LEVEL=$* BUILD_DIR=build/$* CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PLACE_ROUTE) flow/common/views_stage.tcl \
+	  LEVEL=$* BUILD_DIR=$(HANDOFF_BUILD_$*) CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PLACE_ROUTE) flow/common/views_stage.tcl \
 	    > $$log 2>&1 || { tail -30 $$log; echo "$* handoff: FAILED"; exit 1; }; \
 	  grep -h "^views:" $$log; \
 	  for mode in $(MODES); do \
 	    log=build/$*/logs/handoff_$${mode}_$$corner.log; \
-	    LEVEL=$* BUILD_DIR=build/$* CORNER=$$corner MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) $(PLACE_ROUTE) flow/common/sdc_view.tcl \
+	    LEVEL=$* BUILD_DIR=$(HANDOFF_BUILD_$*) CORNER=$$corner MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) $(PLACE_ROUTE) flow/common/sdc_view.tcl \
 	      > $$log 2>&1 || { tail -30 $$log; echo "$* handoff: FAILED"; exit 1; }; \
 	    grep -h "^sdc:" $$log; \
-	    python3 flow/common/sdc_reasons.py build/$*/handoff_$${mode}_$$corner.sdc flow/$*/constraints/$$mode.sdc \
+	    python3 flow/common/sdc_reasons.py $(HANDOFF_BUILD_$*)/handoff_$${mode}_$$corner.sdc flow/$*/constraints/$$mode.sdc \
 	      $(HANDOFF_DIR)/$*/$*_$${mode}_$$corner.sdc || { echo "$* handoff: FAILED"; exit 1; }; \
 	  done; \
 	done
-	@cp build/$*/final.gds $(HANDOFF_DIR)/$*/$*.gds
+	@cp $(HANDOFF_BUILD_$*)/final.gds $(HANDOFF_DIR)/$*/$*.gds
 	@cd $(HANDOFF_DIR)/$* && sha256sum $*.* $*_* > SHA256SUMS
 	@echo "$* handoff: done, $$(ls $(HANDOFF_DIR)/$* | wc -l) files"
 
@@ -332,8 +345,20 @@ signoff-feq_band: build/feq_band/final.gds build/feq_band/views/feq_band_slow.li
 signoff-kowmung_feq: build/kowmung_feq/final.gds | signoff-feq_band
 	signoff run signoff/kowmung_feq.toml $(SIGNOFF_ARGS)
 
-signoff: signoff-feq_band signoff-kowmung_feq
-	@$(MAKE) --no-print-directory own-checks
+# Release 1.1: the partition again around the patched top, then the ECO's top
+signoff-feq_band_eco1: build/feq_band/final.gds build/feq_band/views/feq_band_slow.lib build/eco1/design.json | signoff-feq_band
+	signoff run signoff/feq_band_eco1.toml $(SIGNOFF_ARGS)
+
+signoff-kowmung_feq_eco1: $(ECO_DIR)/final.gds | signoff-feq_band_eco1 signoff-kowmung_feq
+	signoff run signoff/kowmung_feq_eco1.toml $(SIGNOFF_ARGS)
+
+# The own checks and the hand-off read-back judge the release 1.1 layout
+OWN_ECO := OWN_TOP_RUN=kowmung_feq_eco1 OWN_BAND_RUN=feq_band_eco1 OWN_SOURCE=build/eco1/src
+
+signoff: signoff-feq_band signoff-kowmung_feq signoff-feq_band_eco1 signoff-kowmung_feq_eco1
+	@$(MAKE) --no-print-directory eco1-equivalence
+	@echo "partition GDS: $$(sha256sum build/feq_band/final.gds | cut -c1-16) in release 1.0 and 1.1"
+	@$(MAKE) --no-print-directory own-checks $(OWN_ECO)
 	@$(MAKE) --no-print-directory check-handoff
 
 # The project's own checks of the finished layouts, each a make target of its own
@@ -414,7 +439,15 @@ ci-early-kowmung_feq: build/kowmung_feq/synth.v
 ci-bench:
 	@sh scripts/run_bench.sh
 
-ci: ci-function-kowmung_feq ci-function-feq_band ci-bench test-bench-faults build/feq_band/global.odb test-flow-checks \
+# Run the patched copy's bench and its planted faults, as ci-bench and test-bench-faults do for release 1.0
+ci-eco1-bench: build/eco1/design.json
+	@cd build/eco1/src && sh scripts/run_bench.sh
+	@cd build/eco1/src && sh scripts/test_bench_faults.sh
+
+ci-function-kowmung_feq_eco1 ci-function-feq_band_eco1: build/eco1/design.json
+
+ci: ci-function-kowmung_feq ci-function-feq_band ci-bench test-bench-faults \
+  ci-function-kowmung_feq_eco1 ci-function-feq_band_eco1 ci-eco1-bench build/feq_band/global.odb test-flow-checks \
   ci-equivalence ci-early-feq_band ci-early-kowmung_feq check-floorplan-feq_band test-check-floorplan
 
 clean-%:
