@@ -126,7 +126,7 @@ echo "$out_dir/workload_probe.sv" >> "$out_dir/netlist.f"
 # Run the workload
 echo "workload: netlist simulation of +test=workload started $*"
 start=$(date +%s)
-timeout "$limit" $SIMULATION "$out_dir/netlist.f" workload_probe +test=workload "$@" > "$out_dir/workload.log" 2>&1
+timeout "$limit" $SIMULATION "$out_dir/netlist.f" workload_probe +test=workload +cases="${BENCH_DIR:-.}/tests/cases" "$@" > "$out_dir/workload.log" 2>&1
 status=$?
 echo "workload: finished with exit $status in $(($(date +%s) - start)) s, log $out_dir/workload.log"
 grep "^FIGURE\|^PROBE\|^BENCH\|report complete" "$out_dir/workload.log"
