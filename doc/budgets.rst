@@ -242,6 +242,16 @@ the report read data of ``u_band3`` takes 5.40 ns of its 6.0 ns and the
 access read data of ``u_band0`` takes 4.21 ns. Keep the packer and the
 access hub near the middle of the east strip if the east buses change.
 
+In release 1.1 the ECO's read data of ``REPORTSTEP`` passes a copied
+decode gate between the access acknowledges of the four bands, and the
+top's share from ``acc_ack`` of ``u_band0`` to the hub's read data grew
+to 7.50 ns, over its 6.0 ns (own check ``own-timing`` on the runs of
+``eco1-signoff``). Flat timing still gives it +0.93 ns of setup slack,
+the worst of the top, because the partition uses 1.42 ns of its 3.7 ns.
+The miss is listed in ``signoff/pending``. The top's share of the
+access inputs grew from 4.63 to 4.92 ns, with the new loads of
+``acc_wdata[1:0]``, and the other shares moved by less than 0.1 ns.
+
 The test pins are constant in the ``func`` mode and the scan ports are
 timed at 40 ns in the ``shift`` mode, so neither is in the table. The
 reset pin is bounded by its ``set_max_delay`` of 10 ns.

@@ -262,6 +262,42 @@ the real track capacity. Area is the standard-cell area without macros.
      -
      -
 
-The layouts that ``make`` now builds are those of ``make-signoff-3``.
-``signoff.csv`` holds the main figures of that run at each level, which
-the sign-off's ``record`` check compares later runs with.
+   * - ``eco1``
+     - release 1.1 ECO stage on the routed 1.0 top: 130 cells added, 98 removed, none moved
+     - +0.950 (top, estimate, the router's extraction)
+     - 0
+     - +0.094 (estimate)
+     - 0
+     - 0 (router)
+     - 107,367 (top)
+   * - ``make-signoff-4`` (``eco1-signoff``)
+     - clean checkout of 15be09a: 1.0 and the ECO to GDS, sign-off PASS for all four configurations, equivalence of the ECO; own checks FAIL on the netlist workload's cases
+     - +0.970 (partition), +0.948 (ECO top)
+     - 0
+     - +0.077, +0.079
+     - 0
+     - 0
+     - 290,980 (partition), 107,367 (ECO top)
+   * - ``eco1-signoff``
+     - working tree: the partition around the patched top and the ECO's top, sign-off PASS with ``--record``, every own check and the hand-off read-back pass on the ECO
+     - +0.970 (partition), +0.948 (ECO top)
+     - 0
+     - +0.077, +0.079
+     - 0
+     - 0
+     - 290,980 (partition), 107,367 (ECO top)
+   * - ``release-1.1``
+     - release bars of the ECO's configuration on the layouts of ``eco1-signoff``
+     - +0.948 (ECO top)
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 107,367 (ECO top)
+
+The layouts that ``make`` now builds are those of ``make-signoff-3`` for
+release 1.0, and ``make eco1`` builds those of ``eco1`` for release 1.1.
+``signoff.csv`` holds the main figures of ``make-signoff-3`` at each
+level, and those of ``eco1-signoff`` for the two release 1.1
+configurations, which the sign-off's ``record`` check compares later runs
+with.

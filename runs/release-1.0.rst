@@ -3,7 +3,8 @@ Release 1.0
 
 ``signoff run --release`` judged both levels on the layouts of
 ``make-signoff-3``, built from commit 5b61d03. The commits after it
-change only documents, pictures and records. The release bars passed at
+change only documents, pictures and records, and release 1.0 is named by
+commit d4fef40, the last of them; no tag marks it. The release bars passed at
 both levels, the partition first and then the top, which found the
 partition's release run and its GDS.
 
