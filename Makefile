@@ -331,8 +331,18 @@ doc/images/%_routed.png: build/%/routed_image.sum
 	  || { tail -20 build/$*/logs/routed_image.log; exit 1; }
 	@ls -l $@
 
+# The release 1.1 top, from the ECO's database
+build/kowmung_feq_eco1/routed_image.sum: $(ECO_DIR)/final.odb flow/common/image.tcl flow/common/kit.tcl FORCE
+	$(call checksum)
+
+doc/images/kowmung_feq_eco1_routed.png: build/kowmung_feq_eco1/routed_image.sum
+	@echo "kowmung_feq ECO routed picture: started"
+	@LEVEL=kowmung_feq BUILD_DIR=$(ECO_DIR) STAGE=final PICTURE=$@ openroad -exit -no_splash flow/common/image.tcl \
+	  > $(ECO_DIR)/logs/routed_image.log 2>&1 || { tail -20 $(ECO_DIR)/logs/routed_image.log; exit 1; }
+	@ls -l $@
+
 images: doc/images/feq_band_placed.png doc/images/kowmung_feq_placed.png \
-  doc/images/feq_band_routed.png doc/images/kowmung_feq_routed.png
+  doc/images/feq_band_routed.png doc/images/kowmung_feq_routed.png doc/images/kowmung_feq_eco1_routed.png
 
 # Sign-off of both levels from a clean checkout, the partition first, then the project's own checks
 

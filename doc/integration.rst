@@ -9,6 +9,19 @@ to TopMetal1 and takes its supply on TopMetal2 straps, so you place it,
 feed its straps, clock it, drive its ports within their budgets and route
 nothing across it.
 
+Release 1.1 adds the report step (``REPORTSTEP``) by an ECO of the top,
+which keeps the ports, pins, outline, clock tree and every 1.0 cell in
+place. ``make handoff`` now writes the top's views from the ECO's layout
+and the partition's from its unchanged 1.0 layout, and
+``make check-handoff`` read them back in ``eco1-signoff``: the top's
+model within 0.015 ns of flat timing on every port, in both modes at
+every corner. The ECO's timing figures are those of ``eco1-signoff``
+(top setup +0.948 ns at slow, hold +0.079 ns at fast, flat setup +0.930
+ns), and its one budget miss, on the access read data, is given in the
+partition budgets document. Figures not named otherwise below are those
+of release 1.0 and hold for 1.1, since the ECO changed none of them by
+more than the record's tolerance.
+
 The figures below come from run ``make-signoff-3``, a ``make signoff``
 from a clean checkout. It built both levels, signed them off, ran the own
 checks, and wrote and read back the views that ``make handoff`` builds
