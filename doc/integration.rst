@@ -19,8 +19,9 @@ every corner. The ECO's timing figures are those of ``eco1-signoff``
 (top setup +0.948 ns at slow, hold +0.079 ns at fast, flat setup +0.930
 ns), and its one budget miss, on the access read data, is given in the
 partition budgets document. Figures not named otherwise below are those
-of release 1.0 and hold for 1.1, since the ECO changed none of them by
-more than the record's tolerance.
+of release 1.0. The ECO left the partition, outline, pins, IR drop and
+clock latency as they were, and the top's power rose by 0.01 mW
+(``eco1-signoff``).
 
 The figures below come from run ``make-signoff-3``, a ``make signoff``
 from a clean checkout. It built both levels, signed them off, ran the own
