@@ -70,7 +70,8 @@
    "+test=collide",
    "+test=protocol",
    "+test=gap",
-   "+test=stalls"
+   "+test=stalls",
+   "+test=report_step"
   ]
  },
  "macros": [

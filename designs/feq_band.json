@@ -58,7 +58,8 @@
    "+test=collide",
    "+test=protocol",
    "+test=gap",
-   "+test=stalls"
+   "+test=stalls",
+   "+test=report_step"
   ],
   "instance": "dut.u_band0"
  },

@@ -72,7 +72,7 @@ Top ports
      - 1
      - clk
      - east
-     - the word is the last of the report (band 3, tone 1023)
+     - the word is the last of the report (band 3, tone 1,024 - 2^s at report step s)
    * - ``err_data``
      - out
      - 32
@@ -160,9 +160,11 @@ Error stream
 The stream is valid and ready. A word is transferred in a cycle in which
 ``err_valid`` and ``err_ready`` are both high. Once ``err_valid`` is high,
 it stays high and ``err_data`` and ``err_last`` stay unchanged until the
-word is transferred. A report is 4,096 words: band 0 tone 0 first, then
-tone order within a band and band order, with ``err_last`` on the last
-word. ``err_ready`` may be held low for any time. ``err_valid`` is low
+word is transferred. A report armed with ``REPORTSTEP.STEP`` = s is
+4,096 / 2^s words: the errors of tones 0, 2^s, 2 x 2^s up to
+1,024 - 2^s of band 0 first, then those of bands 1, 2 and 3 in the same
+order, with ``err_last`` on the last word. With s = 0 (the reset value)
+it is all 4,096 errors. ``err_ready`` may be held low for any time. ``err_valid`` is low
 while the main domain is in reset and when no report is draining.
 
 AHB-Lite slave
@@ -236,6 +238,11 @@ that are not listed read as zero and ignore writes. All registers but
      - R/W1C
      - 0
      - bit 0 ``ALIGN``: the four bands' equalized beats were not in the same cycle
+   * - 0x00C
+     - ``REPORTSTEP``
+     - R/W
+     - 0
+     - bits 1 to 0 ``STEP``: a report carries the error of every 2^STEP-th tone of each band
    * - 0x400 + 0x100 b
      - ``CTRL`` of band b
      - R/W
@@ -271,7 +278,10 @@ setting.
 ``REPORT.ARM`` reads 1 from the write that arms a report until all four
 bands hold a complete report. ``DRAINING`` then reads 1 until the last
 word has been transferred and every band has been released. Writing
-``REPORT`` with bit 0 low does nothing. ``TOPSTATUS.ALIGN`` is set when
+``REPORT`` with bit 0 low does nothing, and bits 31 to 1 of a write are
+ignored. ``REPORTSTEP`` takes a write only while ``ARM`` and ``DRAINING``
+both read 0, and reads back the step that the next or current report
+uses. ``TOPSTATUS.ALIGN`` is set when
 the equalized beats of the four bands do not arrive in the same cycle; if
 it is set and cleared in the same cycle, it stays set.
 
@@ -317,10 +327,14 @@ Collisions
      - ignored
    * - ``REPORT.ARM`` written while a report is armed or draining
      - ignored
+   * - ``REPORTSTEP`` written while a report is armed or draining, from the write that arms it until every band has been released after the last word
+     - ignored; the report keeps the step it was armed with, and ``REPORTSTEP`` reads the old value
    * - a main reset while a command is pending
      - the command is lost; the stores keep their contents
    * - a main reset during a report
-     - the report is dropped; ``err_valid`` falls at once
+     - the report is dropped; ``err_valid`` falls at once, and ``REPORTSTEP`` returns to 0
+   * - an AHB reset during a report
+     - the report goes on to its last word at its step; ``REPORTSTEP`` keeps its value
 
 Partition ports
 ---------------

@@ -281,12 +281,27 @@ A report is armed by writing ``REPORT.ARM``. Each partition then writes
 E(k) of the next symbol whose leading beat it accepts into its error
 store, and reports its store full once E(1023) is written. When all four
 are full, the top reads the four error stores, band 0 first and each in
-tone order, and streams the 4,096 words on ``err_data`` under
-``err_valid`` and ``err_ready``, with ``err_last`` on the final word. Each
-band is read as one burst of back-to-back reads into a FIFO of 8 words,
-which covers the round trip of the read port, so each error store is
-clocked for about 1,024 cycles. Error words are written only in the armed
+tone order, and streams the words on ``err_data`` under ``err_valid`` and
+``err_ready``, with ``err_last`` on the final word. Each band is read as
+one burst of back-to-back reads into a FIFO of 8 words, which covers the
+round trip of the read port. Error words are written only in the armed
 symbol, and no new report can be armed until the stream has ended.
+
+The report step s, held in ``REPORTSTEP.STEP``, selects which errors are
+read. A report carries the errors of tones 0, 2^s, 2 x 2^s and so on up
+to 1,024 - 2^s of each band, which is 4,096 / 2^s words, and each error
+store is clocked for about 1,024 / 2^s cycles. The partitions capture
+all 1,024 errors whatever the step, and only the top's read addresses
+follow it. The drain steps its 13-bit word index (band in bits 11 to 10,
+tone in bits 9 to 0) by 2^s, so the last read of a band carries into
+the next band and the last read of band 3 ends the burst. With s = 0
+the report is the full report of 4,096 words, word for word.
+
+``REPORTSTEP`` is written only while no report is armed or draining;
+other writes are ignored, so a report always runs at the step that stood
+when it was armed. The step is a register of its own, apart from
+``REPORT``, because software that writes ones into the unused bits of
+``REPORT`` must still get the full report.
 
 Clocks, resets and modes
 ------------------------
@@ -364,11 +379,13 @@ has not completed when the reset asserts is lost. The top's own logic
 leaves reset after the partitions, so the first access that the top
 forwards always finds a partition out of reset.
 
-A main reset alone clears the main domain and the report. The AHB slave
+A main reset alone clears the main domain and the report, and sets
+``REPORTSTEP`` back to 0. The AHB slave
 answers every transfer to a main-domain register with ERROR while the main
 domain is in reset, and ends a transfer that was waiting on the main
 domain with ERROR; the ID register still answers. An AHB reset alone
-leaves the main domain running. A register write that an AHB reset cuts
+leaves the main domain running, so a report in progress drains to its end
+at its step. A register write that an AHB reset cuts
 completes exactly once or not at all, because the AHB slave's holding
 registers for address, data and direction have no reset and the main
 domain samples them once, on the synchronized request edge. The request
@@ -555,4 +572,5 @@ window of the sustained workload, and must be at most 15% of the
 standard-cell power in its active window. In idle only the free-running
 branches, the top's clock trunk and the AHB domain toggle. A report that
 drains in the idle window clocks one band's store gate at a time, about
-1,024 cycles each, and is counted in the idle figure.
+1,024 / 2^s cycles each, and is counted in the idle figure. The full
+report (s = 0) is the heaviest case, and the sustained workload arms it.

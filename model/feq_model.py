@@ -212,6 +212,19 @@ def update(taps, error_tone, windowed, mu, leak, events=None):
     return tuple(result)
 
 
+# Error report
+
+REPORT_STEPS = 4
+
+
+def report_stream(errors, step=0):
+    if not 0 <= step < REPORT_STEPS:
+        raise ValueError(f"report step {step} is outside 0 to {REPORT_STEPS - 1}")
+    stride = 1 << step
+    words = [band[tone] for band in errors for tone in range(0, TONES, stride)]
+    return [(word, position == len(words) - 1) for position, word in enumerate(words)]
+
+
 # Band and top
 
 class Band:
@@ -284,7 +297,10 @@ class Equalizer:
         return [pack_beat([pack_tone(results[b][k]) for b in range(BANDS)]) for k in range(TONES)]
 
     def report(self):
-        return [word for band in self.bands for word in band.errors]
+        return [word for word, _ in self.report_stream(0)]
+
+    def report_stream(self, step):
+        return report_stream([band.errors for band in self.bands], step)
 
 
 # Self-test
@@ -430,6 +446,29 @@ def self_test():
           [(0, -50), (0, -100), (0, -150), (0, 0)])
     eq = feq.run_symbol([lead, None] + [0] * (TONES - 2) + [last])
     check("missing first beat", eq[1022], 0)
+
+    # Check the report at every step
+    print("report steps ...", flush=True)
+    errors = [[(band << 16) | tone for tone in range(TONES)] for band in range(BANDS)]
+    full = report_stream(errors, 0)
+    check("full report", [word for word, _ in full], [word for band in errors for word in band])
+    for step in range(REPORT_STEPS):
+        stream = report_stream(errors, step)
+        stride = 1 << step
+        check(f"step {step} length", len(stream), BANDS * TONES // stride)
+        check(f"step {step} last flags", [position for position, (_, last) in enumerate(stream) if last],
+              [len(stream) - 1])
+        check(f"step {step} last word", stream[-1][0], (3 << 16) | (TONES - stride))
+        for band in range(BANDS):
+            check(f"step {step} band {band} first word", stream[band * TONES // stride][0], band << 16)
+        check(f"step {step} order", [word for word, _ in stream],
+              sorted(word for word, _ in stream))
+    for step in (-1, REPORT_STEPS):
+        try:
+            report_stream(errors, step)
+        except ValueError:
+            continue
+        raise AssertionError(f"report step {step} accepted")
 
     print("self-test passed", flush=True)
 

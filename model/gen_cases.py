@@ -360,6 +360,14 @@ def write_case(case, feq, equalized, folder):
         (folder / "err.hex").unlink(missing_ok=True)
     else:
         write_lines(folder / "err.hex", feq.report(), 8)
+
+    # Write the subsampled reports with their last flag in bit 32
+    for step in range(1, model.REPORT_STEPS):
+        path = folder / f"err_step{step}.hex"
+        if case.report is None:
+            path.unlink(missing_ok=True)
+        else:
+            write_lines(path, [(int(last) << 32) | word for word, last in feq.report_stream(step)], 9)
     write_lines(folder / "final.hex", [(tone << 128) | feq.read(tone) for tone in case.final], 35)
 
 

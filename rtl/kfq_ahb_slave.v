@@ -63,7 +63,7 @@ module kfq_ahb_slave (
   assign start = hsel && hready && htrans[1];
   assign word = (hsize == 3'b010) && (haddr[1:0] == 2'b00);
   assign id_register = haddr[11:2] == 10'd0;
-  assign top_register = (haddr[11:4] == 8'd0) && (haddr[3] != haddr[2]);
+  assign top_register = (haddr[11:4] == 8'd0) && (haddr[3:2] != 2'b00);
   assign band_register = (haddr[11:10] == 2'b01) && (haddr[7:5] == 3'b000);
   assign local_access = start && word && id_register;
   assign main_access = start && word && (top_register || band_register) && main_running;

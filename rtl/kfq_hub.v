@@ -18,6 +18,7 @@ module kfq_hub (
   output wire         report_arm,
   input  wire         report_armed,
   input  wire         report_draining,
+  output reg  [1:0]   report_step,
   input  wire         align_error
 );
 
@@ -29,6 +30,8 @@ module kfq_hub (
   wire        start;
   wire        band_done;
   wire        top_write;
+  wire        align_clear;
+  wire        step_write;
   wire [31:0] top_rdata;
 
   // Synchronize request
@@ -79,17 +82,30 @@ module kfq_hub (
   end
 
   // Serve top registers
-  assign top_write = top_access && acc_write && acc_wdata[0];
-  assign report_arm = top_write && acc_addr[0];
-  assign top_rdata = acc_addr[0] ? {30'd0, report_draining, report_armed} : {31'd0, align};
+  assign top_write = top_access && acc_write;
+  assign report_arm = top_write && acc_wdata[0] && (acc_addr[1:0] == 2'd1);
+  assign align_clear = top_write && acc_wdata[0] && (acc_addr[1:0] == 2'd2);
+  assign step_write = top_write && (acc_addr[1:0] == 2'd3) && !report_armed && !report_draining;
+  assign top_rdata = (acc_addr[1:0] == 2'd3) ? {30'd0, report_step}
+                   : (acc_addr[1:0] == 2'd1) ? {30'd0, report_draining, report_armed}
+                   : {31'd0, align};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       align <= 1'b0;
     end else if (align_error) begin
       align <= 1'b1;
-    end else if (top_write && acc_addr[1]) begin
+    end else if (align_clear) begin
       align <= 1'b0;
+    end
+  end
+
+  // Hold the report step while a report is armed or draining
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_step <= 2'd0;
+    end else if (step_write) begin
+      report_step <= acc_wdata[1:0];
     end
   end
 

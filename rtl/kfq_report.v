@@ -4,6 +4,7 @@ module kfq_report (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         arm_write,
+  input  wire [1:0]   step,
   output reg          armed,
   output reg          draining,
   output reg          err_arm,
@@ -31,6 +32,7 @@ module kfq_report (
   wire        finished;
   wire        pop;
   wire        grant;
+  wire [12:0] stride;
   wire [12:0] index_next;
   wire        write;
   wire [31:0] write_data;
@@ -59,8 +61,11 @@ module kfq_report (
   // Request words while credits last
   // A credit is a FIFO word reserved at the request and returned when the
   // stream takes it, so every read in flight has room when it returns.
+  // Step through every 2^step-th tone, so the last request of a band
+  // carries into the band bits and the last of band 3 into bit 12.
   assign pop = err_valid && err_ready;
-  assign index_next = index + {12'd0, err_req != 4'b0000};
+  assign stride = 13'd1 << step;
+  assign index_next = index + ({13{err_req != 4'b0000}} & stride);
   assign grant = draining && !index_next[12] && ((credits != 4'd0) || pop);
 
   always @(posedge clk or negedge rst_n) begin
@@ -108,7 +113,7 @@ module kfq_report (
 
   // Present head word
   // Once every word is requested, seven free credits mean that one word is
-  // outstanding, and a valid head is then word 4095.
+  // outstanding, and a valid head is then the last word of the report.
   assign err_data = storage[read_pointer[2:0]];
   assign err_last = err_valid && index[12] && (credits == DEPTH - 4'd1);
 

@@ -56,6 +56,7 @@ module kowmung_feq (
   wire         report_arm;
   wire         report_armed;
   wire         report_draining;
+  wire [1:0]   report_step;
   wire         err_arm;
   wire         err_release;
   wire [3:0]   err_full;
@@ -226,6 +227,7 @@ module kowmung_feq (
     .clk         (clk),
     .rst_n       (rst_top_n),
     .arm_write   (report_arm),
+    .step        (report_step),
     .armed       (report_armed),
     .draining    (report_draining),
     .err_arm     (err_arm),
@@ -260,6 +262,7 @@ module kowmung_feq (
     .report_arm      (report_arm),
     .report_armed    (report_armed),
     .report_draining (report_draining),
+    .report_step     (report_step),
     .align_error     (align_error)
   );
 

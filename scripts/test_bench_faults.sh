@@ -79,6 +79,10 @@ expect_failure store_gate_quiesce reset_main "u_store_gate.u_cell clocked at the
 expect_failure east_station_open workload "clock gate u_merge.gen_station.[0-3].*clocked .*with no equalized beat" \
     $cases/east_station_open.patch
 
+# Report step
+expect_failure step_write_draining report_step "REPORTSTEP written with .* while the report drains: reads" \
+    $cases/step_write_draining.patch
+
 # Test-mode reset bypass
 expect_failure reset_bypass_inverted reset_bypass "no equalized beat" \
     $cases/reset_bypass_inverted.patch

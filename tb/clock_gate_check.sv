@@ -62,6 +62,7 @@ module clock_gate_check;
   localparam int ACCESS_CYCLES = 8;
   localparam int AHB_RESET_CYCLES = 40;
   localparam int FIFO_WORDS = 16;
+  localparam int STEP_SETTLE_CYCLES = 64;
   localparam int NEVER = -1_000_000;
 
   // Gate kinds
@@ -117,7 +118,12 @@ module clock_gate_check;
   bit report_pending = 1'b0;
   int capture_lead = NEVER;
   int words = 0;
+  int last_word_at = NEVER;
   int report_allowed_until [0:BANDS-1];
+
+  // Steps that REPORTSTEP and the report in progress may hold, one bit each
+  logic [3:0] register_steps = 4'b0001;
+  logic [3:0] report_steps = 4'b0001;
 
   // Idle window of the workload
   bit tally_wanted = 1'b0;
@@ -276,11 +282,25 @@ module clock_gate_check;
     // Count the words of the report
     if (tb.err_valid === 1'b1 && tb.err_ready === 1'b1 && report_pending) begin
       words++;
-      if (words == REPORT_WORDS) begin
+      if (tb.err_last === 1'b1 || words == REPORT_WORDS) begin
         report_pending = 1'b0;
+        last_word_at = cycle;
       end
     end
   end
+
+  // Follow a write of REPORTSTEP. The design takes it only once the bands are released after the last word, which
+  // the pins do not show, so a write that ends soon after the last word may hold either step.
+  function automatic void note_step_write(logic [1:0] value, bit certain);
+    if (report_pending) begin
+      return;
+    end
+    if (certain && cycle - last_word_at > STEP_SETTLE_CYCLES) begin
+      register_steps = 4'b0001 << value;
+    end else begin
+      register_steps = register_steps | (4'b0001 << value);
+    end
+  endfunction
 
   // Forget the symbols, commands and report in a main reset
   always @(negedge tb.rst_n) begin
@@ -289,6 +309,8 @@ module clock_gate_check;
     last_lead = NEVER;
     report_pending = 1'b0;
     capture_lead = NEVER;
+    register_steps = 4'b0001;
+    report_steps = 4'b0001;
     for (int band = 0; band < BANDS; band++) begin
       command_pending[band] = 1'b0;
     end
@@ -307,6 +329,9 @@ module clock_gate_check;
       if (phase_open && phase_band >= 0 && phase_write && phase_address[4:0] == 5'h0C) begin
         command_pending[phase_band] = 1'b1;
       end
+      if (phase_open && phase_write && phase_address == 12'h00C) begin
+        note_step_write(tb.hwdata[1:0], 1'b0);
+      end
       phase_open = 1'b0;
       for (int band = 0; band < BANDS; band++) begin
         band_access_open[band] = 1'b0;
@@ -323,8 +348,12 @@ module clock_gate_check;
               command_pending[phase_band] = 1'b0;
             end
           end
+          if (phase_address == 12'h00C && phase_write) begin
+            note_step_write(tb.hwdata[1:0], 1'b1);
+          end
           if (phase_address == 12'h004 && phase_write && tb.hwdata[0] === 1'b1 && !report_pending) begin
             report_pending = 1'b1;
+            report_steps = register_steps;
             capture_lead = NEVER;
             words = 0;
           end
@@ -483,6 +512,7 @@ module clock_gate_check;
     bit must;
     bit may;
     int edge_cycle;
+    int band_words;
     string rule;
 
     if (tb.test_mode !== test_mode_before) begin
@@ -501,11 +531,14 @@ module clock_gate_check;
       return;
     end
 
-    // Open a band's store while the report reads its words
+    // Open a band's store while the report reads its words, at each step that the report may run
     if (report_pending && capture_lead != NEVER && cycle >= capture_lead + FULL_EDGE) begin
-      for (int band = 0; band < BANDS; band++) begin
-        if (words >= band * TONES - FIFO_WORDS && words <= (band + 1) * TONES) begin
-          report_allowed_until[band] = cycle + ACCESS_CYCLES;
+      for (int step = 0; step < 4; step++) begin
+        band_words = TONES >> step;
+        for (int band = 0; band < BANDS; band++) begin
+          if (report_steps[step] && words >= band * band_words - FIFO_WORDS && words <= (band + 1) * band_words) begin
+            report_allowed_until[band] = cycle + ACCESS_CYCLES;
+          end
         end
       end
     end

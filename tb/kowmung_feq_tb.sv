@@ -10,6 +10,8 @@ module kowmung_feq_tb;
   localparam int BEATS = TONES + 1;
   localparam int MINIMUM_SPACING = (TONES + 5) * TONE_INTERVAL;
   localparam int REPORT_WORDS = BANDS * TONES;
+  localparam int REPORT_STEPS = 4;
+  localparam int STEPPED_WORDS = REPORT_WORDS - REPORT_WORDS / (1 << (REPORT_STEPS - 1));
 
   // Case sizes
   localparam int MAX_SYMBOLS = 8;
@@ -19,16 +21,19 @@ module kowmung_feq_tb;
   localparam logic [11:0] ID_ADDRESS = 12'h000;
   localparam logic [11:0] REPORT_ADDRESS = 12'h004;
   localparam logic [11:0] TOPSTATUS_ADDRESS = 12'h008;
+  localparam logic [11:0] REPORTSTEP_ADDRESS = 12'h00C;
   localparam logic [11:0] CTRL_OFFSET = 12'h000;
   localparam logic [11:0] STATUS_OFFSET = 12'h004;
   localparam logic [11:0] INDEX_OFFSET = 12'h008;
   localparam logic [11:0] CMD_OFFSET = 12'h00C;
   localparam logic [11:0] DATA_OFFSET = 12'h010;
   localparam logic [31:0] ID_VALUE = 32'h4B46_4551;
-  localparam int REGISTER_COUNT = 2 + 8 * BANDS;
+  localparam int TOP_REGISTER_COUNT = 3;
+  localparam int REGISTER_COUNT = TOP_REGISTER_COUNT + 8 * BANDS;
 
   // Register fields
   localparam logic [31:0] CTRL_MASK = 32'h0000_00F1;
+  localparam logic [31:0] STEP_MASK = 32'h0000_0003;
   localparam logic [31:0] INDEX_MASK = 32'h0001_03FF;
   localparam logic [31:0] STATUS_MASK = 32'h0000_0707;
   localparam logic [31:0] ERROR_STORE = 32'h0001_0000;
@@ -62,6 +67,12 @@ module kowmung_feq_tb;
   localparam int RESPONSE_ERROR = 1;
   localparam int RESPONSE_ABORTED = 2;
   localparam int AHB_TIMEOUT = 400;
+
+  // Report step sweep, in cycles of clk from the start of a transfer to the last word
+  localparam int SWEEP_LEAD = 8;
+  localparam int SWEEP_FIRST = 1;
+  localparam int SWEEP_LAST = 8;
+  localparam int HOLD_FOREVER = 32'h7FFF_FFFF;
 
   // Design ports
   logic clk;
@@ -129,6 +140,7 @@ module kowmung_feq_tb;
 
   // Run settings
   string test_name;
+  string case_root;
   realtime clock_period;
   realtime clock_rise_time;
   realtime ahb_period;
@@ -152,6 +164,7 @@ module kowmung_feq_tb;
   logic [127:0] tone_lines [0:MAX_SYMBOLS*BEATS-1];
   logic [127:0] equalized_lines [0:MAX_SYMBOLS*TONES-1];
   logic [31:0] error_words [0:REPORT_WORDS-1];
+  logic [32:0] stepped_words [0:STEPPED_WORDS-1];
   logic [139:0] final_lines [0:MAX_RECORD_LINES-1];
   int symbol_count;
   int report_symbol;
@@ -209,6 +222,9 @@ module kowmung_feq_tb;
 
   // Error stream checking
   bit report_expected;
+  int report_step;
+  int report_length;
+  int step_register;
   int report_received;
   int report_started_at;
   int report_ended_at;
@@ -225,6 +241,8 @@ module kowmung_feq_tb;
   int ready_stall_maximum;
   int ready_phase_left;
   bit ready_stalling;
+  bit last_word_held;
+  int last_word_release;
 
   // AHB master and monitor state
   bit request_pending;
@@ -618,8 +636,18 @@ module kowmung_feq_tb;
     return random_between(0, 99) < ready_percent;
   endfunction
 
+  // Word i of the report at the expected step, with its last flag in bit 32
+  function automatic logic [32:0] expected_error_word(int index);
+    if (report_step == 0) begin
+      return {index == REPORT_WORDS - 1, error_words[index]};
+    end
+    return stepped_words[REPORT_WORDS - (REPORT_WORDS >> (report_step - 1)) + index];
+  endfunction
+
   function automatic void serve_error_stream();
     logic ready;
+    logic [32:0] expected;
+    int band_words;
 
     // Keep the stream quiet in reset
     if (rst_n !== 1'b1) begin
@@ -631,10 +659,14 @@ module kowmung_feq_tb;
       return;
     end
 
+    // Hold the last word until the cycle that the run chose
     ready = next_ready();
+    if (last_word_held && report_expected && report_received == report_length - 1 && cycle < last_word_release) begin
+      ready = 1'b0;
+    end
     err_ready = ready;
     if (err_valid === 1'b1) begin
-      if (!report_expected || report_received >= REPORT_WORDS) begin
+      if (!report_expected || report_received >= report_length) begin
         fail("err_valid high with no report draining");
       end else begin
         if (offer_waiting && (err_data !== offer_data || err_last !== offer_last)) begin
@@ -644,19 +676,23 @@ module kowmung_feq_tb;
           if (report_received == alternate_index) begin
             streamed_alternate = err_data;
           end
-          if (err_data !== error_words[report_received] &&
+          expected = expected_error_word(report_received);
+          band_words = TONES >> report_step;
+          if (err_data !== expected[31:0] &&
               !(report_received == alternate_index && err_data === alternate_word)) begin
-            fail($sformatf("error word %0d (band %0d tone %0d): %08h, expected %08h", report_received,
-                           report_received / TONES, report_received % TONES, err_data, error_words[report_received]));
+            fail($sformatf("error word %0d at step %0d (band %0d tone %0d): %08h, expected %08h", report_received,
+                           report_step, report_received / band_words, (report_received % band_words) << report_step,
+                           err_data, expected[31:0]));
           end
-          if (err_last !== (report_received == REPORT_WORDS - 1)) begin
-            fail($sformatf("error word %0d: err_last %b", report_received, err_last));
+          if (err_last !== expected[32]) begin
+            fail($sformatf("error word %0d of %0d at step %0d: err_last %b", report_received, report_length,
+                           report_step, err_last));
           end
           if (report_received == 0) begin
             report_started_at = cycle;
           end
           report_received++;
-          if (report_received == REPORT_WORDS) begin
+          if (report_received == report_length) begin
             report_ended_at = cycle;
           end
           offer_waiting = 1'b0;
@@ -874,6 +910,7 @@ module kowmung_feq_tb;
     end
     expected_beats.delete();
     report_expected = 1'b0;
+    step_register = 0;
     offer_waiting = 1'b0;
     for (int band = 0; band < BANDS; band++) begin
       expected_sticky[band] = 3'b000;
@@ -898,6 +935,9 @@ module kowmung_feq_tb;
     clock_period = clock_period * 1ns;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 32'd1;
+    end
+    if (!$value$plusargs("cases=%s", case_root)) begin
+      case_root = "tests/cases";
     end
     ahb_period = 20ns;
     ahb_shift = 0;
@@ -931,9 +971,14 @@ module kowmung_feq_tb;
     beats_checked = 0;
     edge_tone_errors = 0;
     report_expected = 1'b0;
+    report_step = 0;
+    report_length = REPORT_WORDS;
+    step_register = 0;
     report_received = 0;
     report_started_at = -1;
     report_ended_at = -1;
+    last_word_held = 1'b0;
+    last_word_release = 0;
     alternate_index = -1;
     alternate_word = '0;
     streamed_alternate = '0;
@@ -1035,7 +1080,7 @@ module kowmung_feq_tb;
     static task load_case(string name);
       string folder;
       case_name = name;
-      folder = {"tests/cases/", name, "/"};
+      folder = {case_root, "/", name, "/"};
 
       // Read the parameters
       for (int i = 0; i < 8; i++) begin
@@ -1085,6 +1130,11 @@ module kowmung_feq_tb;
       if (report_symbol >= 0) begin
         require_file({folder, "err.hex"});
         $readmemh({folder, "err.hex"}, error_words);
+        for (int step = 1; step < REPORT_STEPS; step++) begin
+          require_file({folder, $sformatf("err_step%0d.hex", step)});
+          $readmemh({folder, $sformatf("err_step%0d.hex", step)}, stepped_words,
+                    REPORT_WORDS - (REPORT_WORDS >> (step - 1)), REPORT_WORDS - (REPORT_WORDS >> step) - 1);
+        end
       end
       if (final_count > 0) begin
         require_file({folder, "final.hex"});
@@ -1187,6 +1237,12 @@ module kowmung_feq_tb;
       if (response != RESPONSE_OKAY) begin
         fail($sformatf("read of %03h: response %0d", address, response));
       end
+    endtask
+
+    // Write REPORTSTEP while no report is armed or draining
+    static task write_step(logic [31:0] value);
+      write_register(REPORTSTEP_ADDRESS, value);
+      step_register = int'(value & STEP_MASK);
     endtask
 
     static task expect_register(logic [11:0] address, logic [31:0] expected, string what);
@@ -1463,6 +1519,16 @@ module kowmung_feq_tb;
     // ------------------------------------------------------------------
     // Reports and read-back
 
+    // Expect a report at the step that REPORTSTEP holds
+    static task expect_report();
+      report_expected = 1'b1;
+      report_step = step_register;
+      report_length = REPORT_WORDS >> report_step;
+      report_received = 0;
+      report_started_at = -1;
+      report_ended_at = -1;
+    endtask
+
     static task arm_report_for(int symbol);
       int lead;
       int previous_end;
@@ -1481,11 +1547,8 @@ module kowmung_feq_tb;
         end
       end
       wait_cycle(arm_at);
-      note($sformatf("arming the report for symbol %0d", symbol));
-      report_expected = 1'b1;
-      report_received = 0;
-      report_started_at = -1;
-      report_ended_at = -1;
+      note($sformatf("arming the report for symbol %0d at step %0d", symbol, step_register));
+      expect_report();
       write_register(REPORT_ADDRESS, 32'h0000_0001);
       if (cycle > lead - 4) begin
         fail("report armed too late for its symbol");
@@ -1506,10 +1569,10 @@ module kowmung_feq_tb;
       logic [31:0] data;
       deadline = cycle + timeout_cycles;
       draining_seen = 1'b0;
-      while (report_expected && report_received < REPORT_WORDS) begin
-        if (!draining_seen && report_received > 16 && report_received < REPORT_WORDS - 256) begin
+      while (report_expected && report_received < report_length) begin
+        if (!draining_seen && report_received > 16 && report_received < report_length - 256) begin
           read_register(REPORT_ADDRESS, data);
-          if (report_received < REPORT_WORDS - 16 && data[1] !== 1'b1) begin
+          if (report_received < report_length - 16 && data[1] !== 1'b1) begin
             fail($sformatf("REPORT reads %08h while the report drains", data));
           end
           draining_seen = 1'b1;
@@ -1520,7 +1583,8 @@ module kowmung_feq_tb;
         end
       end
       if (report_expected) begin
-        note($sformatf("report complete: %0d words from cycle %0d to %0d", report_received, report_started_at, report_ended_at));
+        note($sformatf("report complete: %0d words at step %0d from cycle %0d to %0d", report_received, report_step,
+                       report_started_at, report_ended_at));
         repeat (16) @(negedge clk);
         expect_register(REPORT_ADDRESS, 32'h0, "REPORT after the report");
         report_expected = 1'b0;
@@ -1546,6 +1610,7 @@ module kowmung_feq_tb;
     static task check_reset_values();
       expect_register(REPORT_ADDRESS, 32'h0, "REPORT after reset");
       expect_register(TOPSTATUS_ADDRESS, 32'h0, "TOPSTATUS after reset");
+      expect_register(REPORTSTEP_ADDRESS, 32'h0, "REPORTSTEP after reset");
       for (int band = 0; band < BANDS; band++) begin
         expect_register(band_register(band, CTRL_OFFSET), 32'h0, "CTRL after reset");
         check_status(band, 0, STATE_IDLE);
@@ -1562,7 +1627,7 @@ module kowmung_feq_tb;
       if (scheduled_symbols.size() > 0 || active_symbol >= 0 || expected_beats.size() > 0) begin
         fail("symbols still in flight at the end");
       end
-      if (report_expected && report_received != REPORT_WORDS) begin
+      if (report_expected && report_received != report_length) begin
         fail($sformatf("report incomplete: %0d words", report_received));
       end
       expect_register(TOPSTATUS_ADDRESS, 32'h0, "TOPSTATUS at the end");
@@ -2147,7 +2212,7 @@ module kowmung_feq_tb;
       polls = 0;
       aborted = 0;
       while (scheduled_symbols.size() > 0 || active_symbol >= 0 || expected_beats.size() > 0 ||
-             (report_expected && report_received < REPORT_WORDS)) begin
+             (report_expected && report_received < report_length)) begin
         if (!drain_reset_done && report_received >= 1000) begin
           schedule_ahb_reset(cycle + 3, 0.19 * clock_period);
           drain_reset_done = 1'b1;
@@ -2209,7 +2274,8 @@ module kowmung_feq_tb;
       note("register map: decode, sizes, read-only and unlisted bits");
 
       // Reject addresses outside the map
-      expect_response(1'b0, 12'h00C, SIZE_WORD, RESPONSE_ERROR, "read outside the map");
+      expect_response(1'b0, 12'h010, SIZE_WORD, RESPONSE_ERROR, "read outside the map");
+      expect_response(1'b1, 12'h01C, SIZE_WORD, RESPONSE_ERROR, "write outside the map");
       expect_response(1'b1, 12'h020, SIZE_WORD, RESPONSE_ERROR, "write outside the map");
       expect_response(1'b0, 12'h3FC, SIZE_WORD, RESPONSE_ERROR, "read outside the map");
       expect_response(1'b0, 12'h420, SIZE_WORD, RESPONSE_ERROR, "read outside the map");
@@ -2240,6 +2306,14 @@ module kowmung_feq_tb;
       expect_register(TOPSTATUS_ADDRESS, 32'h0, "TOPSTATUS after W1C");
       write_register(REPORT_ADDRESS, 32'hFFFF_FFFE);
       expect_register(REPORT_ADDRESS, 32'h0, "REPORT after writing unlisted bits");
+      write_step(32'hFFFF_FFFF);
+      expect_register(REPORTSTEP_ADDRESS, STEP_MASK, "REPORTSTEP unlisted bits");
+      write_step(32'h0000_0002);
+      expect_register(REPORTSTEP_ADDRESS, 32'h2, "REPORTSTEP");
+      write_step(32'hFFFF_FFFD);
+      expect_register(REPORTSTEP_ADDRESS, 32'h1, "REPORTSTEP unlisted bits");
+      write_step(32'h0);
+      expect_register(REPORTSTEP_ADDRESS, 32'h0, "REPORTSTEP cleared");
       for (int band = 0; band < BANDS; band++) begin
         write_register(band_register(band, CTRL_OFFSET), 32'hFFFF_FFFF);
         expect_register(band_register(band, CTRL_OFFSET), CTRL_MASK, "CTRL unlisted bits");
@@ -2270,6 +2344,7 @@ module kowmung_feq_tb;
       int wait_states;
       int landed;
       int count;
+      int base;
       note("AHB reset in every cycle of a register write crossing to the main domain");
 
       // List the registers
@@ -2277,7 +2352,9 @@ module kowmung_feq_tb;
       masks[0] = 32'h3;
       addresses[1] = TOPSTATUS_ADDRESS;
       masks[1] = 32'h1;
-      count = 2;
+      addresses[2] = REPORTSTEP_ADDRESS;
+      masks[2] = STEP_MASK;
+      count = TOP_REGISTER_COUNT;
       for (int band = 0; band < BANDS; band++) begin
         addresses[count] = band_register(band, CTRL_OFFSET);
         masks[count] = CTRL_MASK;
@@ -2298,25 +2375,28 @@ module kowmung_feq_tb;
       for (int i = 0; i < REGISTER_COUNT; i++) begin
         model[i] = 32'h0;
       end
+      model[2] = 32'h2;
+      write_step(model[2]);
       for (int band = 0; band < BANDS; band++) begin
-        model[2 + 8 * band] = (32'h10 * 32'(band + 1) | 32'(band % 2)) & CTRL_MASK;
-        model[4 + 8 * band] = (32'(band * 100 + 7) | ((band % 2 != 0) ? ERROR_STORE : 32'h0)) & INDEX_MASK;
+        base = TOP_REGISTER_COUNT + 8 * band;
+        model[base] = (32'h10 * 32'(band + 1) | 32'(band % 2)) & CTRL_MASK;
+        model[base + 2] = (32'(band * 100 + 7) | ((band % 2 != 0) ? ERROR_STORE : 32'h0)) & INDEX_MASK;
         for (int word = 0; word < 4; word++) begin
-          model[6 + 8 * band + word] = 32'hC0DE_0000 | 32'(band << 8) | 32'(word);
+          model[base + 4 + word] = 32'hC0DE_0000 | 32'(band << 8) | 32'(word);
         end
-        write_register(addresses[2 + 8 * band], model[2 + 8 * band]);
-        write_register(addresses[4 + 8 * band], model[4 + 8 * band]);
+        write_register(addresses[base], model[base]);
+        write_register(addresses[base + 2], model[base + 2]);
         for (int word = 0; word < 4; word++) begin
-          write_register(addresses[6 + 8 * band + word], model[6 + 8 * band + word]);
+          write_register(addresses[base + 4 + word], model[base + 4 + word]);
         end
       end
       for (int i = 0; i < REGISTER_COUNT; i++) begin
         expect_register(addresses[i], model[i], "register before the sweep");
       end
-      targets[0] = 6 + 8 * 1 + 2;
-      targets[1] = 4 + 8 * 2;
-      targets[2] = 2 + 8 * 3;
-      targets[3] = 6;
+      targets[0] = TOP_REGISTER_COUNT + 4 + 8 * 1 + 2;
+      targets[1] = TOP_REGISTER_COUNT + 2 + 8 * 2;
+      targets[2] = TOP_REGISTER_COUNT + 8 * 3;
+      targets[3] = TOP_REGISTER_COUNT + 4;
 
       landed = 0;
       for (int point = 0; point < 28; point++) begin
@@ -2633,7 +2713,7 @@ module kowmung_feq_tb;
       // Expect both commands to wait until the report has been sent
       expect_register(band_register(3, CMD_OFFSET), 32'h1, "error store READ while its band holds a report");
       wait_command_done(1, 80000);
-      if (report_received < REPORT_WORDS) begin
+      if (report_received < report_length) begin
         fail($sformatf("error store WRITE completed while its band held a report (word %0d)", report_received));
       end
       wait_command_done(3, 80000);
@@ -2806,7 +2886,7 @@ module kowmung_feq_tb;
       // Follow the drain
       next_progress = cycle + 10000;
       while (scheduled_symbols.size() > 0 || active_symbol >= 0 || expected_beats.size() > 0 ||
-             (report_expected && report_received < REPORT_WORDS)) begin
+             (report_expected && report_received < report_length)) begin
         @(negedge clk);
         if (cycle >= next_progress) begin
           note($sformatf("%0d error words taken, %0d beats checked", report_received, beats_checked));
@@ -2825,6 +2905,306 @@ module kowmung_feq_tb;
       wait_report_done(1000);
       wait_symbols_done();
       check_final_records();
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run: report_step
+
+    static task arm_now(logic [31:0] value);
+      note($sformatf("arming the report with REPORT = %08h, step %0d", value, step_register));
+      expect_report();
+      write_register(REPORT_ADDRESS, value);
+    endtask
+
+    // Write REPORTSTEP while a report is armed or draining, and find the step unchanged
+    static task expect_step_ignored(logic [31:0] value, string what);
+      logic [31:0] data;
+      write_register(REPORTSTEP_ADDRESS, value);
+      read_register(REPORTSTEP_ADDRESS, data);
+      if (data !== 32'(step_register)) begin
+        fail($sformatf("REPORTSTEP written with %08h %s: reads %08h, expected %0d", value, what, data, step_register));
+      end
+    endtask
+
+    static task wait_report_words(int count);
+      int deadline;
+      deadline = cycle + 200000;
+      while (report_received < count) begin
+        @(negedge clk);
+        if (cycle > deadline) begin
+          stop_with_failure($sformatf("report stopped at %0d of %0d words", report_received, report_length));
+        end
+      end
+    endtask
+
+    static task hold_last_word();
+      last_word_held = 1'b1;
+      last_word_release = HOLD_FOREVER;
+    endtask
+
+    static task wait_last_word_offered();
+      int deadline;
+      deadline = cycle + 200000;
+      while (report_received != report_length - 1 || err_valid !== 1'b1) begin
+        @(negedge clk);
+        if (cycle > deadline) begin
+          stop_with_failure($sformatf("last word not offered: %0d of %0d words", report_received, report_length));
+        end
+      end
+      if (err_last !== 1'b1) begin
+        fail($sformatf("word %0d of %0d at step %0d offered without err_last", report_received, report_length, report_step));
+      end
+    endtask
+
+    static task finish_held_report(int timeout_cycles);
+      wait_symbols_done();
+      wait_report_done(timeout_cycles);
+      last_word_held = 1'b0;
+    endtask
+
+    // Send symbol 0 at a step and write REPORTSTEP at every point of its report
+    static task step_report_with_writes(int step);
+      int lead;
+      note($sformatf("report at step %0d: REPORTSTEP written after arming, during the capture, the drain and err_last", step));
+      write_step(32'hFFFF_FFFC | 32'(step));
+      expect_register(REPORTSTEP_ADDRESS, 32'(step), "REPORTSTEP before arming");
+      hold_last_word();
+      lead = cycle + 400;
+      schedule_symbol(0, lead);
+      arm_now(32'h0000_0001);
+
+      // Write in the transfer after the one that arms
+      expect_step_ignored(32'((step + 1) % REPORT_STEPS), "just after the write that arms");
+      expect_register(REPORT_ADDRESS, 32'h1, "REPORT while armed");
+
+      // Write while the bands capture
+      wait_cycle(slot_cycle(lead, 500));
+      expect_step_ignored(32'((step + 2) % REPORT_STEPS), "while the bands capture");
+
+      // Write while the report drains
+      wait_report_words(report_length / 2);
+      expect_step_ignored(32'((step + 3) % REPORT_STEPS), "while the report drains");
+      expect_register(REPORT_ADDRESS, 32'h2, "REPORT while the report drains");
+
+      // Write while the last word waits with err_last
+      wait_last_word_offered();
+      expect_step_ignored(32'hFFFF_FFFC | 32'((step + 1) % REPORT_STEPS), "while the last word waits");
+      expect_register(REPORT_ADDRESS, 32'h2, "REPORT while the last word waits");
+      last_word_release = cycle + 1;
+      finish_held_report(1000);
+      expect_register(REPORTSTEP_ADDRESS, 32'(step), "REPORTSTEP after the report");
+    endtask
+
+    // Start a transfer at a falling edge of hclk, and take the held last word offset cycles later
+    static task transfer_around_last_word(bit write, logic [11:0] address, logic [31:0] value, int offset,
+                                          output logic [31:0] data, output int started, output int ended);
+      int response;
+      int wait_states;
+      @(negedge hclk);
+      started = cycle + 2 * SWEEP_LEAD;
+      last_word_release = started + offset;
+      repeat (SWEEP_LEAD) @(negedge hclk);
+      if (cycle != started) begin
+        fail($sformatf("sweep transfer started in cycle %0d, planned for %0d", cycle, started));
+      end
+      ahb_free_at = $realtime;
+      ahb_transfer(write, address, value, SIZE_WORD, 1'b1, TRANSFER_NONSEQ, data, response, wait_states);
+      ended = cycle;
+      if (response != RESPONSE_OKAY) begin
+        fail($sformatf("sweep transfer at %03h: response %0d", address, response));
+      end
+    endtask
+
+    static task start_held_report();
+      int lead;
+      hold_last_word();
+      lead = cycle + 300;
+      schedule_symbol(0, lead);
+      arm_now(32'h0000_0001);
+      wait_last_word_offered();
+    endtask
+
+    // Take the last word at each offset from the start of a REPORT read, then of a REPORTSTEP write, in two
+    // reports. The two cross to the main domain alike, so the write must be taken exactly when the read found
+    // ARM and DRAINING low. The offsets run from a read inside the err_last wait to one after DRAINING fell.
+    static task sweep_last_word();
+      logic [31:0] data;
+      logic [31:0] value;
+      int started;
+      int ended;
+      bit busy;
+      bit taken;
+      bit idle_seen;
+      int idle_from;
+      note($sformatf("REPORT read and REPORTSTEP write with the last word taken %0d to %0d cycles after they start",
+                     SWEEP_LAST, SWEEP_FIRST));
+      set_ready_pattern(90, 50, 400, 2, 20);
+      idle_seen = 1'b0;
+      idle_from = SWEEP_FIRST - 1;
+      for (int offset = SWEEP_LAST; offset >= SWEEP_FIRST; offset--) begin
+
+        // Read REPORT around the last word
+        start_held_report();
+        transfer_around_last_word(1'b0, REPORT_ADDRESS, '0, offset, data, started, ended);
+        busy = data !== 32'h0;
+        if (data !== 32'h0 && data !== 32'h2) begin
+          fail($sformatf("REPORT reads %08h around the last word", data));
+        end
+        finish_held_report(1000);
+
+        // Write REPORTSTEP at the same offset
+        value = (step_register == 3) ? 32'h2 : 32'h3;
+        start_held_report();
+        transfer_around_last_word(1'b1, REPORTSTEP_ADDRESS, value, offset, data, started, ended);
+        read_register(REPORTSTEP_ADDRESS, data);
+        taken = data === value;
+        if (!taken && data !== 32'(step_register)) begin
+          fail($sformatf("REPORTSTEP reads %08h after a write of %0d over step %0d", data, value, step_register));
+        end
+        if (taken == busy) begin
+          fail($sformatf("last word taken %0d cycles after the transfer started: REPORTSTEP write %s, but REPORT read %s",
+                         offset, taken ? "taken" : "ignored", busy ? "ARM or DRAINING" : "idle"));
+        end
+        if (taken && ended <= started + offset) begin
+          fail($sformatf("REPORTSTEP write taken, completed in cycle %0d before the last word in cycle %0d",
+                         ended, started + offset));
+        end
+        note($sformatf("last word taken %0d cycles after the transfer started: REPORT %s, REPORTSTEP write of %0d %s",
+                       offset, busy ? "draining" : "idle", value, taken ? "taken" : "ignored"));
+        if (taken) begin
+          step_register = int'(value);
+        end
+        finish_held_report(1000);
+
+        // Expect DRAINING to fall once, inside the sweep
+        if (busy && idle_seen) begin
+          fail($sformatf("REPORT read draining at offset %0d after idle at a larger offset", offset));
+        end
+        if (!busy && !idle_seen) begin
+          idle_seen = 1'b1;
+          idle_from = offset;
+          if (offset == SWEEP_LAST) begin
+            fail("REPORT read idle at the first offset of the sweep, which must fall inside the err_last wait");
+          end
+        end
+      end
+      if (!idle_seen) begin
+        fail("DRAINING never read low in the sweep");
+      end
+      note($sformatf("REPORTSTEP writes taken with the last word %0d or fewer cycles after the transfer started", idle_from));
+    endtask
+
+    static task test_report_step();
+      int lead;
+      int attempts;
+      logic [31:0] data;
+      int response;
+      int wait_states;
+
+      // Keep the taps, so that every symbol 0 captures the errors of the case
+      load_case("protocol");
+      configure_case(case_control & ~32'h1);
+
+      // Arm with every bit of REPORT after reset
+      note("REPORT written with FFFFFFFF after reset: the full report");
+      expect_register(REPORTSTEP_ADDRESS, 32'h0, "REPORTSTEP before the first report");
+      set_ready_pattern(55, 20, 600, 100, 1000);
+      lead = cycle + 400;
+      schedule_symbol(0, lead);
+      arm_now(32'hFFFF_FFFF);
+      wait_symbols_done();
+      wait_report_done(100000);
+      expect_register(REPORTSTEP_ADDRESS, 32'h0, "REPORTSTEP after the full report");
+
+      // Run each step with long err_ready stalls
+      set_ready_pattern(50, 20, 400, 100, 1000);
+      for (int step = 1; step < REPORT_STEPS; step++) begin
+        step_report_with_writes(step);
+      end
+
+      // Sweep the end of the report
+      sweep_last_word();
+
+      // Main reset in mid-drain of a subsampled report
+      note("main reset alone in mid-drain of a report at step 2");
+      write_step(32'h2);
+      set_ready_pattern(50, 20, 300, 50, 600);
+      lead = cycle + 400;
+      schedule_symbol(0, lead);
+      arm_now(32'h0000_0001);
+      wait_report_words(report_length / 3);
+      @(negedge clk);
+      #(0.27 * clock_period);
+      assert_main_reset();
+      #(1ns);
+      if (err_valid !== 1'b0) begin
+        fail("err_valid still high after the main reset asserted");
+      end
+      #(main_reset_minimum() - 1ns);
+      release_main_reset();
+
+      // Arm in the first transfer that the main domain takes
+      lead = cycle + 600;
+      schedule_symbol(0, lead);
+      attempts = 0;
+      do begin
+        ahb_transfer(1'b1, REPORT_ADDRESS, 32'hFFFF_FFFF, SIZE_WORD, 1'b1, TRANSFER_NONSEQ, data, response, wait_states);
+        attempts++;
+      end while (response == RESPONSE_ERROR && attempts < 100);
+      if (response != RESPONSE_OKAY) begin
+        fail($sformatf("REPORT write after the main reset: response %0d", response));
+      end
+      note($sformatf("report armed at step %0d in the first transfer taken after the main reset, after %0d refused",
+                     step_register, attempts - 1));
+      expect_report();
+      expect_register(REPORTSTEP_ADDRESS, 32'h0, "REPORTSTEP after a main reset in mid-drain");
+      set_ready_pattern(90, 50, 400, 2, 20);
+      wait_symbols_done();
+      wait_report_done(100000);
+
+      // AHB reset in mid-drain, cutting a REPORTSTEP write
+      note("AHB reset alone in mid-drain of a report at step 1, cutting a REPORTSTEP write");
+      write_step(32'h1);
+      set_ready_pattern(50, 20, 300, 50, 600);
+      lead = cycle + 400;
+      schedule_symbol(0, lead);
+      arm_now(32'h8000_0001);
+      wait_report_words(report_length / 3);
+      @(negedge hclk);
+      ahb_free_at = $realtime;
+      cut_reset_done = 1'b0;
+      fork
+        begin
+          #(3.3 * ahb_period);
+          assert_ahb_reset();
+          cut_reset_done = 1'b1;
+        end
+      join_none
+      ahb_transfer(1'b1, REPORTSTEP_ADDRESS, 32'h3, SIZE_WORD, 1'b1, TRANSFER_NONSEQ, data, response, wait_states);
+      if (response != RESPONSE_ABORTED) begin
+        fail($sformatf("REPORTSTEP write not cut by the AHB reset: response %0d", response));
+      end
+      wait (cut_reset_done);
+      release_ahb_reset_after_minimum();
+      expect_register(REPORTSTEP_ADDRESS, 32'h1, "REPORTSTEP after an AHB reset in mid-drain");
+      expect_step_ignored(32'h2, "after an AHB reset in mid-drain");
+      wait_symbols_done();
+      wait_report_done(100000);
+      expect_register(REPORTSTEP_ADDRESS, 32'h1, "REPORTSTEP after the report");
+
+      // Arm in the first cycle after an AHB reset
+      note("report armed at step 3 in the first cycle after an AHB reset");
+      write_step(32'h3);
+      lead = cycle + 400;
+      schedule_symbol(0, lead);
+      @(negedge hclk);
+      #(0.4 * ahb_period);
+      assert_ahb_reset();
+      release_ahb_reset_after_minimum();
+      arm_now(32'h0000_0001);
+      expect_register(REPORTSTEP_ADDRESS, 32'h3, "REPORTSTEP after an AHB reset");
+      wait_symbols_done();
+      wait_report_done(100000);
     endtask
 
     // Select the run
@@ -2884,6 +3264,11 @@ module kowmung_feq_tb;
           watchdog_cycles = 600_000;
           bring_up(1'b0);
           test_stalls();
+        end
+        "report_step": begin
+          watchdog_cycles = 600_000;
+          bring_up(1'b0);
+          test_report_step();
         end
         default: begin
           stop_with_failure({"unknown run ", name});
