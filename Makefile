@@ -91,7 +91,8 @@ build/%/global.sum: build/%/floorplan.odb flow/common/global_stage.tcl $(STAGE_I
 build/%/global.odb: build/%/global.sum
 	$(call layout_stage,$*,global)
 
-build/%/place.sum: build/%/global.odb flow/common/place_stage.tcl flow/%/eco.tcl $(STAGE_INPUTS) FORCE
+build/%/place.sum: build/%/global.odb flow/common/place_stage.tcl flow/%/eco.tcl flow/common/spares.tcl flow/common/spare_sites.py \
+  $(STAGE_INPUTS) FORCE
 	$(call checksum)
 
 build/%/place.odb: build/%/place.sum

@@ -87,6 +87,7 @@ proc check_routing {stage {clean 0}} {
 # Fail on a cell with an output that drives nothing
 # A cell whose loads all drive nothing themselves serves nothing either, so the search repeats until it settles.
 # An antenna diode is no load, and a block may leave an output open, since one view serves every copy.
+# Spare gates and their tie cells are dont_touch and wait unloaded for a later change.
 proc check_loads {} {
   set block [ord::get_db_block]
   if {$block eq "NULL"} {
@@ -94,7 +95,7 @@ proc check_loads {} {
   }
   set cells {}
   foreach inst [$block getInsts] {
-    if {[$inst isBlock]} continue
+    if {[$inst isBlock] || [$inst isDoNotTouch]} continue
     set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
     if {[llength $outputs]} {
       dict set cells $inst $outputs

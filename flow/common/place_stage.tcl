@@ -2,6 +2,8 @@
 
 source flow/common/kit.tcl
 source flow/common/checks.tcl
+source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/$level/setup.tcl
 
 read_kit slow
@@ -13,9 +15,14 @@ estimate_parasitics -placement
 # Repair slew, load and fanout, scan_en's tree among them
 repair_design
 source flow/$level/eco.tcl
+
+# Put spare islands over the placed logic, and repair the scan enable nets that their flops joined
+spare_islands [spare_sites $build_dir $spare_radius $spare_bin] $spare_mix $spare_tie_fanout
+repair_design
 detailed_placement
 check_placement -verbose
 
+check_constraints
 check_macros $macro_halo
 check_supplies
 check_loads

@@ -32,6 +32,17 @@ set sync_first_stage {*stage1*}
 # Placement
 set place_density 0.60
 
+# Spare islands: kind, cell and count of each island, the cover's radius and bin in um, and pins a tie cell
+# The cover stays 20 um inside the 200 um bound, for the cells that the clock tree and later repairs add.
+set spare_mix {
+  {inv sg13g2_inv_2 4} {buf sg13g2_buf_2 2} {nand sg13g2_nand2_1 2} {nor sg13g2_nor2_1 2}
+  {and sg13g2_and2_1 1} {or sg13g2_or2_1 1} {xor sg13g2_xor2_1 1} {mux sg13g2_mux2_1 1}
+  {aoi sg13g2_a21oi_1 1} {oai sg13g2_o21ai_1 1} {flop sg13g2_sdfrbpq_1 2}
+}
+set spare_radius 180
+set spare_bin 10
+set spare_tie_fanout 8
+
 # Repair margins; hold keeps 0.1 ns in hand, of which the SRAMs' data inputs lose about 12 ps to the extracted wires
 set setup_margin 0.05
 set hold_margin 0.1

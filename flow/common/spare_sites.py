@@ -1,0 +1,59 @@
+#!/usr/bin/env python3
+# Island sites from a cover of the placed logic
+#
+# Usage: spare_sites.py CELLS SITES RADIUS BIN
+# CELLS holds one cell centre a line, as "x y" in um. Each written site is the centre of a square bin of
+# placed logic, and every logic cell lies within RADIUS um (Manhattan) of a site, counting from its bin's centre.
+
+import heapq
+import sys
+
+
+def main():
+    cells_path, sites_path, radius, size = sys.argv[1], sys.argv[2], float(sys.argv[3]), float(sys.argv[4])
+
+    # Bin the cells
+    bins = set()
+    for line in open(cells_path):
+        x, y = (float(value) for value in line.split())
+        bins.add((int(x // size), int(y // size)))
+    if not bins:
+        sys.exit("spare sites: FAIL, no placed logic")
+    reach = int(radius // size)
+    print(f"spare sites: {len(bins)} bins of {size:g} um hold placed logic")
+
+    # Find the bins that each candidate site covers
+    covers = {}
+    for column, row in bins:
+        covered = set()
+        for step_x in range(-reach, reach + 1):
+            left = reach - abs(step_x)
+            for step_y in range(-left, left + 1):
+                if (column + step_x, row + step_y) in bins:
+                    covered.add((column + step_x, row + step_y))
+        covers[(column, row)] = covered
+
+    # Take the site that covers the most bins still open, lowest and then westmost first on a tie
+    # A site's count only falls as sites are taken, so a count read again that still leads is the true best.
+    uncovered = set(bins)
+    queue = [(-len(covered), site[1], site[0]) for site, covered in covers.items()]
+    heapq.heapify(queue)
+    sites = []
+    while uncovered:
+        _, row, column = heapq.heappop(queue)
+        count = len(covers[(column, row)] & uncovered)
+        if queue and count < -queue[0][0]:
+            heapq.heappush(queue, (-count, row, column))
+            continue
+        sites.append((column, row))
+        uncovered -= covers[(column, row)]
+
+    # Write the sites south to north, then west to east
+    with open(sites_path, "w") as handle:
+        for column, row in sorted(sites, key=lambda site: (site[1], site[0])):
+            handle.write(f"{(column + 0.5) * size:.3f} {(row + 0.5) * size:.3f}\n")
+    print(f"spare sites: {len(sites)} islands cover the placed logic within {radius:g} um")
+
+
+if __name__ == "__main__":
+    main()

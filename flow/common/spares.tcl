@@ -1,0 +1,171 @@
+# Spare cell islands
+
+# Cells that count as placed logic: standard cells, not fill, diodes, partitions or memories
+proc logic_cell {inst} {
+  if {[$inst isBlock] || ![$inst isPlaced]} {
+    return 0
+  }
+  expr {[[$inst getMaster] getType] in {CORE CORE_TIEHIGH CORE_TIELOW}}
+}
+
+proc inside {box x y} {
+  lassign $box x1 y1 x2 y2
+  expr {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2}
+}
+
+# Island sites from a cover of the placed logic, kept out of the box that holds the partitions and their channels
+proc spare_sites {build_dir radius bin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set stack {}
+  foreach name [expr {[info exists ::partitions] ? $::partitions : {}}] {
+    set box [[$block findInst $name] getBBox]
+    if {![llength $stack]} {
+      set stack [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $stack x1 y1 x2 y2
+    set stack [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+  }
+  set cells [open $build_dir/spare_cells.txt w]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![logic_cell $inst]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[llength $stack] && [inside $stack $x $y]} continue
+    puts $cells [format "%.3f %.3f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr count
+  }
+  close $cells
+  puts "spares: $count logic cells placed outside the partitions"
+  puts [exec python3 flow/common/spare_sites.py $build_dir/spare_cells.txt $build_dir/spare_sites.txt $radius $bin]
+  set sites {}
+  foreach line [split [string trim [read [set file [open $build_dir/spare_sites.txt]]]] \n] {
+    lassign $line x y
+    lappend sites [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+  }
+  close $file
+  return $sites
+}
+
+# Nearest instance of a list to a point
+proc nearest {insts x y} {
+  set best ""
+  set best_distance 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Put an island of spare cells at each site
+# Gate inputs and the flops' D go to tie-low cells and the flops' reset to tie-high cells, at most tie_fanout pins a tie cell.
+# Each spare flop is clocked from the nearest gated branch of clk and joins the scan chain ahead of the nearest flop of clk,
+# so the tree balances it and the chains test it. Gates and ties are dont_touch, so repair and sweep pass them by; the flops
+# are left free, since the tree builder stops on a dont_touch sink.
+proc spare_islands {sites mix tie_fanout} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+
+  # Find the gated branches of clk and the flops of clk on the chains
+  set gates {}
+  set chain_flops {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1" && [clock_root [$inst findITerm CLK]] eq "clk"} {
+      lappend gates $inst
+    } elseif {[$inst findITerm SCD] ne "NULL" && [clock_root [$inst findITerm CLK]] eq "clk"} {
+      lappend chain_flops $inst
+    }
+  }
+  if {![llength $gates] || ![llength $chain_flops]} {
+    error "spares: no gated branch of clk or no flop of clk on a chain"
+  }
+  puts "spares: [llength $gates] gated branches of clk, [llength $chain_flops] flops of clk on chains"
+
+  set island 0
+  set counts {}
+  foreach site $sites {
+    lassign $site x y
+    set prefix [format "spare_%02d" $island]
+    set low_pins {}
+    set high_pins {}
+    set flops {}
+    set kept {}
+
+    # Make the island's gates and flops
+    foreach entry $mix {
+      lassign $entry kind master_name number
+      set master [$db findMaster $master_name]
+      for {set index 0} {$index < $number} {incr index} {
+        set inst [odb::dbInst_create $block $master $prefix\_$kind$index]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        dict incr counts $kind
+        foreach iterm [$inst getITerms] {
+          set pin [[$iterm getMTerm] getName]
+          if {![$iterm isInputSignal]} continue
+          if {$kind eq "flop"} {
+            switch $pin {
+              D {lappend low_pins $iterm}
+              RESET_B {lappend high_pins $iterm}
+            }
+          } else {
+            lappend low_pins $iterm
+          }
+        }
+        if {$kind eq "flop"} {
+          lappend flops $inst
+        } else {
+          lappend kept $inst
+        }
+      }
+    }
+
+    # Tie the inputs
+    foreach {kind master_name pins} [list tielo sg13g2_tielo $low_pins tiehi sg13g2_tiehi $high_pins] {
+      set output [expr {$kind eq "tielo" ? "L_LO" : "L_HI"}]
+      for {set first 0; set index 0} {$first < [llength $pins]} {incr first $tie_fanout; incr index} {
+        set tie [odb::dbInst_create $block [$db findMaster $master_name] $prefix\_$kind$index]
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        dict incr counts $kind
+        set net [odb::dbNet_create $block $prefix\_$kind$index]
+        lappend kept $tie $net
+        [$tie findITerm $output] connect $net
+        foreach iterm [lrange $pins $first [expr {$first + $tie_fanout - 1}]] {
+          $iterm connect $net
+        }
+      }
+    }
+
+    # Clock the flops from the nearest gated branch, and put them on the chain ahead of the nearest flop of clk
+    set gate [nearest $gates $x $y]
+    set next [nearest $chain_flops $x $y]
+    set scan_in [$next findITerm SCD]
+    set net [$scan_in getNet]
+    $scan_in disconnect
+    foreach flop $flops {
+      [$flop findITerm CLK] connect [[$gate findITerm GCLK] getNet]
+      [$flop findITerm SCE] connect [[$next findITerm SCE] getNet]
+      [$flop findITerm SCD] connect $net
+      set net [odb::dbNet_create $block "[$flop getName]_q"]
+      [$flop findITerm Q] connect $net
+    }
+    $scan_in connect $net
+
+    # Keep the gates, ties and tie nets as they are
+    foreach object $kept {
+      $object setDoNotTouch 1
+    }
+    incr island
+  }
+  global_connect
+  puts "spares: $island islands, [join [lmap {kind count} $counts {list $kind $count}] {, }]"
+}
