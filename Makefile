@@ -345,15 +345,35 @@ doc/images/kowmung_feq_eco1_routed.png: build/kowmung_feq_eco1/routed_image.sum
 images: doc/images/feq_band_placed.png doc/images/kowmung_feq_placed.png \
   doc/images/feq_band_routed.png doc/images/kowmung_feq_routed.png doc/images/kowmung_feq_eco1_routed.png
 
+# Start DEFs of the frozen check: outline, rows, macros and pins of release 1.1, written from the committed tables
+
+PIN_TABLE_MACROS_feq_band := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
+PIN_TABLE_MACROS_kowmung_feq := feq_band
+
+build/%/release_1.1_pins.def: flow/%/release_1.1_pins.txt scripts/pin_table.py
+	@python3 scripts/pin_table.py def $< $@
+
+# Renew a level's table from its released final DEF: make pin-table-feq_band RELEASE_DEF=path/final.def
+pin-table-%: FORCE
+	@if [ -z "$(RELEASE_DEF)" ]; then echo "pin table: RELEASE_DEF names no DEF: FAILED"; exit 1; fi
+	@python3 scripts/pin_table.py table $(RELEASE_DEF) flow/$*/release_1.1_pins.txt 1.1 $(PIN_TABLE_MACROS_$*)
+
+# Show that the tables pass through their start DEFs unchanged and that broken tables and DEFs are refused
+test-pin-table: scripts/pin_table.py scripts/test_pin_table.sh flow/feq_band/release_1.1_pins.txt flow/kowmung_feq/release_1.1_pins.txt
+	@sh scripts/test_pin_table.sh
+
+.PHONY: test-pin-table
+ci: test-pin-table
+
 # Sign-off of both levels from a clean checkout, the partition first, then the project's own checks
 
 # Pass --record to renew runs/signoff.csv, or --release for the release bars
 SIGNOFF_ARGS ?=
 
-signoff-feq_band: build/feq_band/final.gds build/feq_band/views/feq_band_slow.lib
+signoff-feq_band: build/feq_band/final.gds build/feq_band/views/feq_band_slow.lib build/feq_band/release_1.1_pins.def
 	signoff run signoff/feq_band.toml $(SIGNOFF_ARGS)
 
-signoff-kowmung_feq: build/kowmung_feq/final.gds | signoff-feq_band
+signoff-kowmung_feq: build/kowmung_feq/final.gds build/kowmung_feq/release_1.1_pins.def | signoff-feq_band
 	signoff run signoff/kowmung_feq.toml $(SIGNOFF_ARGS)
 
 # Release 1.1: the partition again around the patched top, then the ECO's top
