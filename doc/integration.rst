@@ -164,6 +164,24 @@ beside the 45 pins of each partition whose inside metal or gate layer
 the top's checks can't judge through the partition's abstract, and the
 router's repair placed the other 3.
 
+The ports, pins, pin order and outline of both levels are frozen at
+release 1.1, so that a later release drops into the chip in its place and
+a later partition into the top. Each level's pin table
+(``flow/LEVEL/release_1.1_pins.txt``) is generated from the final DEF of
+release 1.1, whose SHA-256 it gives in its first lines, and holds the die,
+the core as the rows span it, the macros and every pin shape in DEF
+units. ``make signoff`` writes a start DEF from the table into
+``build/LEVEL/release_1.1_pins.def``, and the sign-off's ``frozen`` check
+compares the final layout with it. The macros are written only because
+that check needs a cell in the start, and their places are not compared.
+Never edit a table by hand. To renew one, run
+``make pin-table-LEVEL RELEASE_DEF=FILE`` on the released final DEF and
+commit the table, which the script refuses to write from a DEF whose pins
+or rows it can't carry in full. ``make test-pin-table`` shows that both
+tables pass through their start DEFs unchanged and that a broken table or
+DEF is refused. A freeze at a later release needs new tables, named after
+it, and a new ``start`` in both sign-off configurations.
+
 Blockages and halo
 ------------------
 
