@@ -24,7 +24,7 @@ OWN_ENV = TOP_DIR=$(OWN_TOP) BAND_DIR=$(OWN_BAND) LEVEL=kowmung_feq BUILD_DIR=bu
   PLACE_ROUTE="$(PLACE_ROUTE)" SIMULATION="$(SIMULATION)" BAND_DEF=$(OWN_BAND_DEF) KIT_LEFS="$(KIT_LEFS)" \
   BENCH_DIR=$(OWN_SOURCE)
 # The checks that own-checks runs, in this order
-OWN_CHECKS := own-timing own-latency own-power own-scan own-reset own-bus-plan own-antenna own-ir-share
+OWN_CHECKS := own-timing own-latency own-power own-scan own-reset own-bus-plan own-antenna own-ir-share own-spares
 
 .PHONY: own-views test-own-checks $(OWN_CHECKS)
 
@@ -68,6 +68,13 @@ own-bus-plan:
 # The partitions' antenna ratios, flat across both levels, where the sign-off reads only their abstract
 own-antenna:
 	@python3 scripts/antenna_check.py $(KIT_LEFS) $(OWN_DEF) $(OWN_BAND_DEF)
+
+# Spare islands of each level on its placed and final stage DEFs, with the island tables of the integration notes
+own-spares:
+	@status=0; for level in feq_band kowmung_feq; do \
+	  python3 scripts/spare_check.py --table doc/spare_islands_$$level.rst $(KIT_LEFS) \
+	    build/$$level/place.def build/$$level/final.def || status=1; \
+	done; exit $$status
 
 # Show that each check refuses a bad input
 test-own-checks:
