@@ -26,7 +26,7 @@ OWN_ENV = TOP_DIR=$(OWN_TOP) BAND_DIR=$(OWN_BAND) LEVEL=kowmung_feq BUILD_DIR=bu
 # The checks that own-checks runs, in this order
 OWN_CHECKS := own-timing own-latency own-power own-scan own-reset own-bus-plan own-antenna own-ir-share own-spares
 
-.PHONY: own-views test-own-checks $(OWN_CHECKS)
+.PHONY: own-views test-own-checks test-own-spares $(OWN_CHECKS)
 
 # Netlists and parasitics of a stage database, laid out as a sign-off run lays them
 own-views:
@@ -75,6 +75,18 @@ own-spares:
 	  python3 scripts/spare_check.py --table doc/spare_islands_$$level.rst $(KIT_LEFS) \
 	    build/$$level/place.def build/$$level/final.def || status=1; \
 	done; exit $$status
+
+# Show that the spare check refuses a partition with one island taken out
+test-own-spares:
+	@mkdir -p build/own/tests
+	@python3 tests/cases/own/drop_island.py $(KIT_LEFS) build/feq_band/place.def build/own/tests/no_island.def
+	@echo "test: spares with an island taken out"
+	@if python3 scripts/spare_check.py $(KIT_LEFS) build/own/tests/no_island.def > build/own/tests/no_island.log 2>&1; then \
+	  tail -5 build/own/tests/no_island.log; echo "test: spares with an island taken out: the check passed a bad input: FAILED"; exit 1; \
+	elif ! grep "farther than 200 um" build/own/tests/no_island.log; then \
+	  tail -5 build/own/tests/no_island.log; echo "test: spares with an island taken out: the check failed for another reason: FAILED"; exit 1; \
+	fi
+	@echo "test-own-spares: refused as expected"
 
 # Show that each check refuses a bad input
 test-own-checks:
