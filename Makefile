@@ -75,7 +75,8 @@ build/kowmung_feq/synth.v: build/kowmung_feq/synth.sum
 STAGE_INPUTS = flow/%/setup.tcl flow/%/constraints/func.sdc flow/%/constraints/common.sdc \
   flow/common/kit.tcl flow/common/checks.tcl flow/common/scan.tcl
 
-build/%/floorplan.sum: build/%/synth.v flow/common/floorplan_stage.tcl flow/%/floorplan.tcl $(STAGE_INPUTS) FORCE
+build/%/floorplan.sum: build/%/synth.v flow/common/floorplan_stage.tcl flow/%/floorplan.tcl flow/common/release_pins.tcl \
+  flow/%/release_1.1_pins.txt $(STAGE_INPUTS) FORCE
 	$(call checksum)
 
 # The top's database takes the partition's abstract, antenna figures included, at the floorplan, and later stages keep that copy

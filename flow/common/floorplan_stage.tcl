@@ -3,6 +3,7 @@
 source flow/common/kit.tcl
 source flow/common/scan.tcl
 source flow/common/checks.tcl
+source flow/common/release_pins.tcl
 source flow/$level/setup.tcl
 file mkdir $build_dir/reports
 

@@ -17,7 +17,7 @@ repair_design
 source flow/$level/eco.tcl
 
 # Put spare islands over the placed logic, and repair the scan enable nets that their flops joined
-spare_islands [spare_sites $build_dir $spare_radius $spare_bin] $spare_mix $spare_tie_fanout
+spare_islands [spare_sites $build_dir $spare_radius $spare_bin $spare_whole_area] $spare_mix $spare_tie_fanout
 repair_design
 detailed_placement
 check_placement -verbose

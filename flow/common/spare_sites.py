@@ -1,16 +1,19 @@
 #!/usr/bin/env python3
 # Island sites from a cover of the placed logic
 #
-# Usage: spare_sites.py CELLS SITES RADIUS BIN
-# CELLS holds one cell centre a line, as "x y" in um. Each written site is the centre of a square bin of
-# placed logic, and every logic cell lies within RADIUS um (Manhattan) of a site, counting from its bin's centre.
+# Usage: spare_sites.py CELLS AREA SITES RADIUS BIN [X1 Y1 X2 Y2]
+# CELLS holds one cell centre a line, as "x y" in um. AREA is empty, or holds the core as "x1 y1 x2 y2", whose
+# every bin outside the box X1 Y1 X2 Y2 is then covered too. Each written site is the centre of a bin that is
+# covered, and every bin lies within RADIUS um (Manhattan) of a site, counting from bin centre to bin centre.
 
 import heapq
 import sys
 
 
 def main():
-    cells_path, sites_path, radius, size = sys.argv[1], sys.argv[2], float(sys.argv[3]), float(sys.argv[4])
+    cells_path, area_path, sites_path = sys.argv[1:4]
+    radius, size = float(sys.argv[4]), float(sys.argv[5])
+    keepout = [float(value) for value in sys.argv[6:10]]
 
     # Bin the cells
     bins = set()
@@ -19,8 +22,20 @@ def main():
         bins.add((int(x // size), int(y // size)))
     if not bins:
         sys.exit("spare sites: FAIL, no placed logic")
+    cells = len(bins)
+
+    # Add the bins of the core outside the box
+    for line in open(area_path):
+        x1, y1, x2, y2 = (float(value) for value in line.split())
+        for column in range(int(x1 // size), int(x2 // size)):
+            for row in range(int(y1 // size), int(y2 // size)):
+                x = (column + 0.5) * size
+                y = (row + 0.5) * size
+                if keepout and keepout[0] <= x <= keepout[2] and keepout[1] <= y <= keepout[3]:
+                    continue
+                bins.add((column, row))
     reach = int(radius // size)
-    print(f"spare sites: {len(bins)} bins of {size:g} um hold placed logic")
+    print(f"spare sites: {cells} bins of {size:g} um hold placed logic, {len(bins) - cells} more of the core")
 
     # Find the bins that each candidate site covers
     covers = {}
@@ -52,7 +67,7 @@ def main():
     with open(sites_path, "w") as handle:
         for column, row in sorted(sites, key=lambda site: (site[1], site[0])):
             handle.write(f"{(column + 0.5) * size:.3f} {(row + 0.5) * size:.3f}\n")
-    print(f"spare sites: {len(sites)} islands cover the placed logic within {radius:g} um")
+    print(f"spare sites: {len(sites)} islands cover them within {radius:g} um")
 
 
 if __name__ == "__main__":

@@ -13,8 +13,9 @@ proc inside {box x y} {
   expr {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2}
 }
 
-# Island sites from a cover of the placed logic, kept out of the box that holds the partitions and their channels
-proc spare_sites {build_dir radius bin} {
+# Island sites from a cover of the placed logic, or of the whole core, kept out of the box that holds the partitions
+# and their channels
+proc spare_sites {build_dir radius bin whole_area} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set stack {}
@@ -39,7 +40,17 @@ proc spare_sites {build_dir radius bin} {
   }
   close $cells
   puts "spares: $count logic cells placed outside the partitions"
-  puts [exec python3 flow/common/spare_sites.py $build_dir/spare_cells.txt $build_dir/spare_sites.txt $radius $bin]
+
+  # Write the core as the area to cover, or none where the cover takes the placed logic alone
+  set area [open $build_dir/spare_area.txt w]
+  if {$whole_area} {
+    set core [$block getCoreArea]
+    puts $area [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {double($value) / $dbu}}]
+  }
+  close $area
+  set keepout [lmap value $stack {expr {double($value) / $dbu}}]
+  puts [exec python3 flow/common/spare_sites.py $build_dir/spare_cells.txt $build_dir/spare_area.txt \
+    $build_dir/spare_sites.txt $radius $bin {*}$keepout]
   set sites {}
   foreach line [split [string trim [read [set file [open $build_dir/spare_sites.txt]]]] \n] {
     lassign $line x y
@@ -136,7 +147,7 @@ proc spare_islands {sites mix tie_fanout} {
         $tie setLocation $x $y
         $tie setPlacementStatus PLACED
         dict incr counts $kind
-        set net [odb::dbNet_create $block $prefix\_$kind$index]
+        set net [odb::dbNet_create $block $prefix\_$kind${index}_net]
         lappend kept $tie $net
         [$tie findITerm $output] connect $net
         foreach iterm [lrange $pins $first [expr {$first + $tie_fanout - 1}]] {

@@ -111,7 +111,5 @@ add_pdn_connect -grid stores -layers {Metal4 Metal5}
 add_pdn_connect -grid stores -layers [list Metal5 $supply_pin_layer]
 pdngen
 
-# Put the pins on their edges
-set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:*
-set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Put the pins where release 1.1 has them, so that the top's wiring to the partitions stays as it was
+place_release_pins flow/$level/release_1.1_pins.txt

@@ -32,8 +32,10 @@ set sync_first_stage {*stage1*}
 # Placement
 set place_density 0.60
 
-# Spare islands: kind, cell and count of each island, the cover's radius and bin in um, and pins a tie cell
-# The cover stays 20 um inside the 200 um bound, for the cells that the clock tree and later repairs add.
+# Spare islands: kind, cell and count of each island, the cover's radius and bin in um, whether the cover takes the
+# whole core or the placed logic alone, and pins a tie cell
+# The cover stays 20 um inside the 200 um bound, for the cells that the clock tree and later repairs add. The logic
+# band is dense, so their buffers stay among the placed logic.
 set spare_mix {
   {inv sg13g2_inv_2 4} {buf sg13g2_buf_2 2} {nand sg13g2_nand2_1 2} {nor sg13g2_nor2_1 2}
   {and sg13g2_and2_1 1} {or sg13g2_or2_1 1} {xor sg13g2_xor2_1 1} {mux sg13g2_mux2_1 1}
@@ -41,6 +43,7 @@ set spare_mix {
 }
 set spare_radius 180
 set spare_bin 10
+set spare_whole_area 0
 set spare_tie_fanout 8
 
 # Repair margins; hold keeps 0.1 ns in hand, of which the SRAMs' data inputs lose about 12 ps to the extracted wires

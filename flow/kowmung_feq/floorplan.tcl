@@ -74,15 +74,9 @@ define_pdn_grid -name partitions -macro -cells {feq_band} -voltage_domains CORE
 add_pdn_connect -grid partitions -layers [list TopMetal1 $supply_pin_layer]
 pdngen
 
-# Put the pins on their edges, the tone pins centred on the west edge
-set die_height [expr {$core_height + 2 * $margin_y}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set tone_span [format "%.0f-%.0f" [expr {$die_height / 3}] [expr {2 * $die_height / 3}]]
-set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:$tone_span
-set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:*
-set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:*
-set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Put the pins where release 1.1 has them, so that the block drops into its place in the chip
+# Release 1.0 placed them by edge, with the tone pins in the middle third of the west edge; the check of the floorplan holds the sides.
+place_release_pins flow/$level/release_1.1_pins.txt
 
 # Fence cells whose names match a pattern into a box of the die; other cells may not stand in it
 proc fence {name corners pattern} {

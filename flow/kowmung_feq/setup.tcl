@@ -43,12 +43,15 @@ set sync_first_stage {*stage1*}
 set place_density 0.60
 
 # Spare islands, as in the partition but smaller
+# The cover takes the whole strips, because they are mostly empty and the clock tree and later repairs put buffers far
+# from the placed logic, up to 418 um from a cover of the placed logic alone.
 set spare_mix {
   {inv sg13g2_inv_2 2} {buf sg13g2_buf_2 1} {nand sg13g2_nand2_1 1} {nor sg13g2_nor2_1 1}
   {xor sg13g2_xor2_1 1} {mux sg13g2_mux2_1 1} {aoi sg13g2_a21oi_1 1} {flop sg13g2_sdfrbpq_1 1}
 }
 set spare_radius 180
 set spare_bin 10
+set spare_whole_area 1
 set spare_tie_fanout 8
 
 # Repair margins, as in the partition
