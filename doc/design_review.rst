@@ -207,3 +207,81 @@ is made and judged.
        to 0, which 1.0 software never writes.
      - ``test=report_step``: a report armed with ``REPORT`` = 0xFFFFFFFF
        after reset, all 4,096 words compared with the model
+
+Release 2.0 base revision
+-------------------------
+
+Release 2.0 folds the 1.1 change into the source, adds spare cells to both
+levels and keeps the interfaces of 1.1. It was reviewed from the
+requirements, the whole plan, the released documents, records,
+configurations and flow, and the sign-off command's help, with small
+calculations of island covers on the floorplan and on the 1.0 placement.
+The fanout of the tie nets, utilization and die area, latency and symbol
+time, the idle ratio, the frozen start written as a DEF, and the
+``acc_ack`` share in a fresh build held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - About 48 spare flops in a partition have their clock pin on a tie
+       cell. Scan stitching traces each flop's clock to its root and stops
+       on the tie, and the timer then reports every such register as
+       unclocked, so the flow's constraint check and the sign-off's
+       ``constrained`` check fail at both levels. A spare flop used later
+       also needs a clock leaf, and splitting a full leaf of 8 moves half
+       its sinks by about 0.1 ns against a hold slack of +0.077 ns.
+     - serious
+     - Each spare flop is clocked from the nearest gated branch of ``clk``
+       before the clock tree is built, so the tree balances it with the
+       other sinks. Its reset is held inactive and its D input tied. The
+       flops are kept out of dont_touch, which would stop the tree
+       builder.
+     - The place stage's constraint check at both levels, and the
+       sign-off's ``constrained`` and ``clocks`` checks on the final
+       layouts
+   * - S2
+     - Spare flops are exempted from the scan check by their prefix. A
+       later metal-only change makes ``spare_07_flop0`` a register bit
+       with its scan pins still tied, the scan check passes, equivalence
+       covers the functional mode only, and a stuck-at fault on the bit
+       escapes test.
+     - serious
+     - Spare flops join the scan chains at build time like every other
+       flop, each spliced in ahead of the nearest flop of ``clk``. The
+       scan check refuses any flop off a chain, with no exemption by name.
+     - ``own-scan``, which counts every flop against the chains and
+       shifts through every chain, and ``own-spares``, which traces each
+       spare flop onto a chain, at both levels
+   * - S3
+     - The release 1.1 stage places new cells, swaps flops for scan flops
+       and repairs with new buffers, and each of these breaks a frozen
+       table that keeps the base layers. A 13-bit adder such as that of
+       1.1 needs about 13 XOR2 cells, one an island.
+     - moderate
+     - The 1.1 stage stays for changes made in every layer. A metal-only
+       stage, which binds a change's gates to free spares and repairs only
+       by spare swaps and jumpers, comes with the first change on release
+       2.0.
+     - None in release 2.0. The first metal-only change carries a frozen
+       table that keeps the base layers.
+   * - S4
+     - A cover of the placed logic within 200 um needs 23 islands in a
+       partition, not 16, and about 41 in the top's strips, so islands of
+       20 cells would give about 820 cells at the top, a third of its
+       logic.
+     - moderate
+     - Island sites come from a cover, and a top island holds about 10
+       cells. In the top the cover takes the whole strips, since the clock
+       tree and later repairs put buffers up to 418 um from a cover of the
+       placed logic alone.
+     - ``own-spares`` on the placed and final layouts of both levels,
+       which gives the islands, the spare cells and the largest distance
+       from a logic cell to an island, and fails with an island taken out
+       (``make test-own-spares``)
