@@ -5,6 +5,10 @@ import re
 import sys
 from collections import defaultdict
 
+# Share of each limit that a ratio may take
+# The rest is kept for a later change of the metal alone, which may lengthen a wire without another diode.
+MARGIN = 0.9
+
 # DEF orientations the check can place, as (mirror x, mirror y)
 ORIENTATIONS = {"N": (False, False), "S": (True, True), "FN": (True, False), "FS": (False, True)}
 
@@ -348,13 +352,13 @@ def limit(layer, cumulative, diffusion):
 
 # The flat net: its shapes, and the gates and diffusions on its pins
 
-def ratios(name, shapes, terminals, layers, units):
-    """Worst (share of the limit, ratio, limit, layer, gate) of a flat net, and its violations
+def ratios(name, shapes, origins, terminals, layers, units):
+    """Worst (share of the limit, ratio, limit, layer, gate) of a flat net, and its ratios over the margin
 
-    terminals holds (pin name, gate area, diffusion area, indices of the pin's shapes). Each
-    metal layer is taken as it is made: its shapes join those below through the cut under it,
-    and the gates and diffusions that reach a piece then share its metal. The cut above a layer
-    is judged on the pieces of that layer."""
+    terminals holds (pin name, gate area, diffusion area, indices of the pin's shapes), and origins
+    names the level of each shape ("top" or a partition instance). Each metal layer is taken as it
+    is made: its shapes join those below through the cut under it, and the gates and diffusions that
+    reach a piece then share its metal. The cut above a layer is judged on the pieces of that layer."""
     parent = list(range(len(shapes)))
 
     def root(node):
@@ -374,27 +378,39 @@ def ratios(name, shapes, terminals, layers, units):
             join(index, indices[0])
     ordered = sorted(layers.values(), key=lambda layer: layer.index)
     cumulative = defaultdict(float)
+    steps = defaultdict(list)
     worst = (0.0, 0.0, 0.0, "", "")
-    violations = []
+    over = []
 
     def judge(layer, piece_boxes, piece_gates, piece_diffusions, piece_names, is_metal):
         nonlocal worst
         for piece, boxes in piece_boxes.items():
             if piece_gates[piece] == 0:
                 continue
-            ratio = union_area(boxes) / units / units / piece_gates[piece]
-            checks = [(ratio, limit(layer, False, piece_diffusions[piece]), piece_names[piece])]
+            area = union_area([box for _, box in boxes]) / units / units
+            ratio = area / piece_gates[piece]
+            checks = [(ratio, limit(layer, False, piece_diffusions[piece]), piece_names[piece], "")]
             if is_metal:
                 for gate in piece_names[piece]:
                     cumulative[gate] += ratio
-                    checks.append((cumulative[gate], limit(layer, True, piece_diffusions[piece]), [gate]))
-            for value, ceiling, gates in checks:
+                    steps[gate].append(f"{layer.name} {ratio:.1f}")
+                    checks.append((cumulative[gate], limit(layer, True, piece_diffusions[piece]), [gate], "cumulative "))
+            for value, ceiling, gates, kind in checks:
                 if not ceiling:
                     continue
                 if value / ceiling > worst[0]:
                     worst = (value / ceiling, value, ceiling, layer.name, gates[0])
-                if value > ceiling:
-                    violations.append(f"{name}: {', '.join(gates)} on {layer.name}, ratio {value:.1f} over {ceiling:.0f}")
+                if value > MARGIN * ceiling:
+                    by_origin = defaultdict(list)
+                    for origin, box in boxes:
+                        by_origin[origin].append(box)
+                    metal = ", ".join(f"{origin} {union_area(parts) / units / units:.2f}" for origin, parts in sorted(by_origin.items()))
+                    detail = (f"{kind}ratio {value:.2f} of {ceiling:.0f}, piece of {area:.2f} um2 ({metal}), "
+                              f"gates {piece_gates[piece]:.4f} um2 ({', '.join(piece_names[piece])}), "
+                              f"diffusion {piece_diffusions[piece]:.4f} um2")
+                    if kind:
+                        detail += f", by layer {', '.join(steps[gates[0]])}"
+                    over.append((value / ceiling, value, ceiling, f"{name}: {', '.join(gates)} on {layer.name}", detail))
 
     for position, layer in enumerate(ordered):
         if layer.kind != "ROUTING":
@@ -427,7 +443,7 @@ def ratios(name, shapes, terminals, layers, units):
                 names[piece].append(pin)
         boxes = defaultdict(list)
         for index in members:
-            boxes[root(index)].append(shapes[index][1])
+            boxes[root(index)].append((origins[index], shapes[index][1]))
         judge(layer, boxes, gates, diffusions, names, True)
 
         # The cut above, made while this layer's pieces stand
@@ -437,17 +453,20 @@ def ratios(name, shapes, terminals, layers, units):
             for cut in by_layer[above.name]:
                 for other in members:
                     if touch(shapes[cut][1], shapes[other][1]):
-                        cut_boxes[root(other)].append(shapes[cut][1])
+                        cut_boxes[root(other)].append((origins[cut], shapes[cut][1]))
                         break
             judge(above, cut_boxes, gates, diffusions, names, False)
-    return worst, violations
+    return worst, over
 
 
 def main():
-    if len(sys.argv) != 5:
-        fail("usage: antenna_check.py TECH_LEF CELL_LEF TOP_DEF BLOCK_DEF")
-    tech, cell_lef, top_path, block_path = sys.argv[1:]
-    for path in sys.argv[1:]:
+    arguments = sys.argv[1:]
+    listing = "--list" in arguments
+    arguments = [argument for argument in arguments if argument != "--list"]
+    if len(arguments) != 4:
+        fail("usage: antenna_check.py [--list] TECH_LEF CELL_LEF TOP_DEF BLOCK_DEF")
+    tech, cell_lef, top_path, block_path = arguments
+    for path in arguments:
         if not os.path.isfile(path):
             fail(f"no file {path}")
     layers, lef_vias, cells = {}, {}, {}
@@ -479,10 +498,11 @@ def main():
             flat[net] = reached
     units = top["units"]
     worst = (0.0, 0.0, 0.0, "", "", "")
-    failures = []
+    over = []
     gate_count = 0
     for net, reached in sorted(flat.items()):
         shapes = net_shapes(top["nets"][net], top, layers, lef_vias, (0, 0))
+        origins = ["top"] * len(shapes)
         terminals = []
         parts = [(top, top["nets"][net], (0, 0), "")]
         for component, pin in reached:
@@ -495,6 +515,7 @@ def main():
             if sum(component == "PIN" for component, _ in connections(entry)) > 1:
                 fail(f"net {block_net} of {block['name']} runs between two of its pins, which the check doesn't follow")
             shapes.extend(net_shapes(entry, block, layers, lef_vias, (x, y)))
+            origins.extend([component] * (len(shapes) - len(origins)))
             parts.append((block, entry, (x, y), component + "/"))
         for design, entry, (x, y), prefix in parts:
             for component, pin in connections(entry):
@@ -503,6 +524,7 @@ def main():
                 if component == "PIN":
                     if prefix == "":
                         shapes.extend(top["pins"][pin][1])
+                        origins.extend(["top"] * len(top["pins"][pin][1]))
                     continue
                 master, cx, cy, orientation = design["components"][component]
                 if master not in cells:
@@ -514,23 +536,31 @@ def main():
                 indices = []
                 for layer, box in record["shapes"]:
                     shapes.append((layer, place_box(tuple(value * units for value in box), size, cx + x, cy + y, orientation)))
+                    origins.append(prefix.rstrip("/") or "top")
                     indices.append(len(shapes) - 1)
                 terminals.append((f"{prefix}{component}/{pin}", record["gate"], record["diffusion"], indices))
                 gate_count += record["gate"] > 0
-        net_worst, violations = ratios(net, shapes, terminals, layers, units)
-        failures.extend(violations)
+        net_worst, net_over = ratios(net, shapes, origins, terminals, layers, units)
+        over.extend(net_over)
         if net_worst[0] > worst[0]:
             worst = net_worst + (net,)
 
     print(f"antenna: {len(flat)} nets across the edges, {gate_count} gates")
     if worst[0] > 0:
         print(f"antenna: worst ratio {worst[1]:.2f} of {worst[2]:.0f} on {worst[3]}, gate {worst[4]} of {worst[5]}")
-    for line in failures:
-        print(f"antenna: FAIL {line}")
-    if failures:
-        fail(f"{len(failures)} ratios over the kit's limits")
-    print("antenna: PASS")
-
+    over.sort(key=lambda item: -item[0])
+    for _, value, ceiling, where, detail in over:
+        verdict = "over the kit's limit" if value > ceiling else f"over the margin of {MARGIN * ceiling:.0f}"
+        print(f"antenna: FAIL {where}, ratio {value:.2f} {verdict}")
+        if listing:
+            print(f"antenna:   {detail}")
+    worst_text = f"worst ratio {worst[1]:.2f} of {worst[2]:.0f}"
+    violations = sum(value > ceiling for _, value, ceiling, _, _ in over)
+    if violations:
+        fail(f"{worst_text}, {violations} ratios over the kit's limits and {len(over) - violations} more over {MARGIN:.0%} of them")
+    if over:
+        fail(f"{worst_text}, {len(over)} ratios over {MARGIN:.0%} of their limits, the margin kept for a later change of the metal alone")
+    print(f"antenna: PASS, {worst_text}, every ratio within {MARGIN:.0%} of its limit")
 
 if __name__ == "__main__":
     main()

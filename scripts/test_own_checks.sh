@@ -103,6 +103,10 @@ sed -E -f $cases/unguarded.sed "$DEF" > "$work/unguarded.def"
 expect_refusal "antenna with the partition pins' diodes off their nets" "ratios over the kit's limits" \
     python3 scripts/antenna_check.py $KIT_LEFS "$work/unguarded.def" "$BAND_DEF"
 
+# Antenna: a partition input at 190 of 200, within the kit's limit but over the margin
+expect_refusal "antenna with a partition input at 190 of 200" "over 90% of their limits" \
+    python3 scripts/antenna_check.py $KIT_LEFS $cases/margin_top.def $cases/margin_block.def
+
 # IR share: a top that drops 0.96 %, and a report without the figure
 expect_refusal "IR share with the top at 0.96 %" "over its share" \
     env TOP_DIR=$cases/high_drop python3 scripts/ir_share.py
