@@ -28,11 +28,19 @@ report_setup repaired
 report_wns -min -digits 3
 
 # Protect long nets with diodes before the detailed route
-repair_antennas sg13g2_antennanp -ratio_margin 10
+set antenna_margin 10
+repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
 check_placement -verbose
 
 # Route in detail on the signal layers and Metal1
 set top_layer [lindex [split $signal_layers -] 1]
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_layer \
+  -output_drc $build_dir/reports/route_drc.rpt
+
+# Repair the detailed routes to the margin, then route the repair
+# The detailed route's own cure takes a ratio just under the limit, where a later change of the metal alone can tip it over.
+repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+check_placement -verbose
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_layer \
   -output_drc $build_dir/reports/route_drc.rpt
 check_routing route
