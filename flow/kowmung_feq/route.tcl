@@ -14,6 +14,7 @@ proc antenna_level {entries} {
 # Find the partition pins that the top's antenna checks can't judge
 # The sign-off's antenna check counts a partition's gates from the pin's layer, whatever layer the abstract names, and neither check charges the top's gates with partition metal that joins the pin before the partition's gates or driver do.
 # Less than 1 um2 of that metal is left to the repair, since it gives the kit's smallest gate (0.0975 um2) a ratio of about 10, a twentieth of the limit.
+# A pin whose diffusion joins at the pin's own layer, as at the partition's inputs with their diodes, needs neither.
 set guarded_pins {}
 foreach mterm [[[ord::get_db] findMaster feq_band] getMTerms] {
   if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -22,8 +23,9 @@ foreach mterm [[[ord::get_db] findMaster feq_band] getMTerms] {
   }]]
   set gates [expr {[$mterm hasDefaultAntennaModel] ? [[$mterm getDefaultAntennaModel] getGateArea] : {}}]
   set gate_level [antenna_level $gates]
+  set diffusion_level [antenna_level [$mterm getDiffArea]]
   set join_level [antenna_level [concat $gates [$mterm getDiffArea]]]
-  if {$join_level eq ""} continue
+  if {$join_level eq "" || ($diffusion_level ne "" && $diffusion_level <= $pin_level)} continue
   set early_metal 0.0
   foreach entry [$mterm getPartialMetalArea] {
     lassign $entry area layer
