@@ -294,6 +294,14 @@ the real track capacity. Area is the standard-cell area without macros.
      - 0
      - 0
      - 107,367 (ECO top)
+   * - ``antenna-margin``
+     - both levels to GDS in the working tree with the antenna margin, own-antenna and the sign-off's antenna check PASS
+     - +1.246 (partition), +2.446 (top), estimates from the flow's extraction
+     - 0
+     -
+     -
+     - 0 (router)
+     -
 
 The layouts that ``make`` now builds are those of ``make-signoff-3`` for
 release 1.0, and ``make eco1`` builds those of ``eco1`` for release 1.1.
