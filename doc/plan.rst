@@ -478,8 +478,10 @@ interval follows ``LANES``.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ab3dafc, the last change to ``rtl/``. A later
-RTL change needs a reason from a report, a review or a failing test.
+The RTL of release 1.0 was frozen at commit ab3dafc. Release 2.0 merges the
+report step of release 1.1 into it, and its RTL is frozen at commit
+49ac3a4. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 The outlines follow from the areas measured on the signed-off layouts. The
 partition's standard cells take A = 0.291 mm2 after scan, clock tree and
@@ -554,6 +556,83 @@ vertical in the strips, up to about 1.7 mm to the outer bands, and the
 access buses run from the hub to each band's east edge. The top routes
 signals up to TopMetal1 and puts its power on TopMetal2, which joins the
 partitions' TopMetal1 pins.
+
+Pins
+~~~~
+
+The ports, pins, pin order and outlines of both levels are those of
+release 1.1, so that release 2.0 takes its place in the chip without a
+change to the chip's floorplan or routing. The floorplan places every
+signal pin from a table of release 1.1 for each level, which was written
+from that release's final layout, and the sign-off holds each level to a
+DEF written from the same table.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries islands of spare cells, so that a later change can be
+made in the metal layers alone. No logic cell lies farther than 200 um
+(Manhattan) from a spare cell. The islands are sited after placement and
+repair, before the clock tree. A greedy cover of bins of 10 um puts every
+bin within 180 um of a site, which leaves 20 um for the cells that the
+clock tree and later repairs add. In the partition the cover takes the
+placed logic. In the top it takes the whole of both strips, because the
+strips are mostly empty and the tree and the repairs there put buffers
+up to 418 um from a cover of the placed logic alone. No island stands in
+a channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Partition island
+     - Top island
+   * - inverter
+     - ``sg13g2_inv_2``
+     - 4
+     - 2
+   * - buffer
+     - ``sg13g2_buf_2``
+     - 2
+     - 1
+   * - NAND2, NOR2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2, 2
+     - 1, 1
+   * - AND2, OR2
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1, 1
+     - 0, 0
+   * - XOR2, MUX2
+     - ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
+     - 1, 1
+     - 1, 1
+   * - AOI21, OAI21
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1, 1
+     - 1, 0
+   * - scan flop with asynchronous reset
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 1
+   * - tie-low, tie-high
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4, 1
+     - 2, 1
+
+Every gate input and every flop's D input is on a tie-low cell and every
+flop's reset on a tie-high cell, at most eight pins a tie cell, which is
+the library's fanout limit. Spare gates and tie cells never switch, and
+repair and the flow's load check pass them by because they are
+dont_touch. Spare flops are clocked from the nearest gated branch of
+``clk`` before the clock tree is built, so that the tree balances them
+and the idle ratio does not move, and each is spliced into the scan chain
+ahead of the nearest flop of ``clk``. They are left out of dont_touch,
+which would stop the tree builder. A spare instance is named
+``spare_<island>_<kind><n>`` at its level's top, for example
+``spare_07_flop0``. The islands of each level, with their positions, are
+listed in the integration notes.
 
 Power
 -----

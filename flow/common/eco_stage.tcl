@@ -27,7 +27,7 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_layer \
   -output_drc $build_dir/reports/eco_route_drc.rpt
 
 # Repair the new routes to the antenna margin of the route stage, then route the repair
-repair_antennas sg13g2_antennanp -ratio_margin 10
+repair_antennas sg13g2_antennanp -ratio_margin 15
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_layer \
   -output_drc $build_dir/reports/eco_route_drc.rpt
 

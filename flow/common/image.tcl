@@ -6,8 +6,23 @@ source flow/$level/setup.tcl
 read_kit typ
 read_def $build_dir/$::env(STAGE).def
 
-# Draw cells, macros, pins and straps, without the rails
 set picture $::env(PICTURE)
+
+# Draw the outlines alone with the spare cells marked
+if {[info exists ::env(SPARES)]} {
+  gui::show [join [list \
+    {gui::set_display_controls "*" visible false} \
+    {gui::set_display_controls "Instances/*" visible true} \
+    {gui::set_display_controls "Layers/*" visible false} \
+    {gui::set_display_controls "Misc/Scale bar" visible true} \
+    {select -type Inst -name spare_* -highlight 0} \
+    {gui::fit} \
+    "save_image -width 700 $picture"] "; "] false
+  puts "image: $picture written with the spare cells marked"
+  return
+}
+
+# Draw cells, macros, pins and straps, without the rails
 gui::show [join [list \
   {gui::set_display_controls "*" visible false} \
   {gui::set_display_controls "Layers/*" visible true} \

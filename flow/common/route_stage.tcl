@@ -28,7 +28,9 @@ report_setup repaired
 report_wns -min -digits 3
 
 # Protect long nets with diodes before the detailed route
-set antenna_margin 10
+# Repair to 85% of the limit, five points inside the 90% that the flat check across the partition edges holds, since the
+# router and that check join the pieces of a net a little differently.
+set antenna_margin 15
 repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
 check_placement -verbose
 
