@@ -166,8 +166,10 @@ Each level is closed alone, so no run of the flow times a path that
 crosses a partition port from flop to flop. The flat timing of the top
 with all four partitions does, with each level's netlist and extracted
 parasitics, in both modes at the slow and fast corners. You run it with
-``make own-timing``, which fails on any negative slack and prints the
-shares below from the ``func`` mode at the slow corner.
+``make own-timing``, which prints the shares below from the ``func`` mode
+at the slow corner. It fails on any negative slack, and on any share of
+the top that exceeds its budget at any partition, with a ``FAIL`` line
+that names the group, the partition, the share and the budget.
 
 For an input group, the top's share is the arrival at the partition pin,
 counted from the mean clock arrival at that partition's registers. The
@@ -248,7 +250,10 @@ top's share from ``acc_ack`` of ``u_band0`` to the hub's read data grew
 to 7.50 ns, over its 6.0 ns (own check ``own-timing`` on the runs of
 ``eco1-signoff``). Flat timing still gives it +0.93 ns of setup slack,
 the worst of the top, because the partition uses 1.42 ns of its 3.7 ns.
-The miss is listed in ``signoff/pending``. The top's share of the
+The acknowledges of the other bands pass the same gate, and the top
+takes 6.79 ns of ``u_band1``, 7.42 ns of ``u_band2`` and 7.28 ns of
+``u_band3``, so ``own-timing`` fails on the ECO in all four. The miss is
+listed in ``signoff/pending``. The top's share of the
 access inputs grew from 4.63 to 4.92 ns, with the new loads of
 ``acc_wdata[1:0]``, and the other shares moved by less than 0.1 ns.
 

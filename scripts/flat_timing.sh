@@ -17,6 +17,8 @@ echo "flat timing: top from $TOP_DIR, partitions from $BAND_DIR"
 # Time each mode and corner in a session of its own
 failed=0
 summary="$out_dir/summary.txt"
+budgets="$out_dir/func-slow/budgets.tsv"
+rm -f "$budgets"
 printf "%-6s %-6s %10s %10s %10s %10s\n" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" > "$summary"
 for mode in $modes; do
     for corner in $corners; do
@@ -44,28 +46,54 @@ done
 
 cat "$summary"
 
-# Set the shares that each side takes of the cycle beside the partition port budgets
-budgets="$out_dir/func-slow/budgets.tsv"
-if [ -f "$budgets" ]; then
-    python3 - "$budgets" <<'EOF'
+# Set the shares that each side takes of the cycle beside the partition port budgets, and fail on a top share over its budget
+judged=0
+case " $modes " in
+    *" func "*) case " $corners " in *" slow "*) judged=1 ;; esac ;;
+esac
+if [ $judged -eq 0 ]; then
+    echo "flat timing: budgets not judged, since func at slow was not timed"
+elif [ ! -f "$budgets" ]; then
+    echo "flat timing: FAIL, func at slow wrote no budget table $budgets"
+    failed=1
+elif ! python3 - "$budgets" <<'EOF'
 import csv
 import sys
 
 period, uncertainty = 10.0, 0.3
 rows = list(csv.DictReader(open(sys.argv[1]), delimiter="\t"))
+if not rows:
+    print(f"flat budget: FAIL, {sys.argv[1]} holds no port group")
+    sys.exit(1)
+
+# Take the top's share from the outside of each band's pins, the partition's from the inside
+for row in rows:
+    arrival = float(row["arrival_ns"])
+    left = period - uncertainty - float(row["required_ns"])
+    row["top"], row["partition"] = (arrival, left) if row["direction"] == "in" else (left, arrival)
+
 print(f"{'ports':<11} {'budget':>6} {'top uses':>15} {'allowance':>9} {'partition uses':>15} {'setup':>13} {'hold':>13}")
 for group in dict.fromkeys(row["group"] for row in rows):
     members = [row for row in rows if row["group"] == group]
     budget = float(members[0]["budget_ns"])
-    arrival = [(float(row["arrival_ns"]), row["band"]) for row in members]
-    left = [(period - uncertainty - float(row["required_ns"]), row["band"]) for row in members]
-    outside, inside = (arrival, left) if members[0]["direction"] == "in" else (left, arrival)
-    top, partition = max(outside), max(inside)
+    top = max((row["top"], row["band"]) for row in members)
+    partition = max((row["partition"], row["band"]) for row in members)
     setup = min((float(row["setup_slack_ns"]), row["band"]) for row in members)
     hold = min((float(row["hold_slack_ns"]), row["band"]) for row in members)
     print(f"{group:<11} {budget:>6.1f} {top[0]:>6.2f} {top[1]:>8} {period - budget - uncertainty:>9.1f} "
           f"{partition[0]:>6.2f} {partition[1]:>8} {setup[0]:>5.2f} {setup[1]:>7} {hold[0]:>5.2f} {hold[1]:>7}")
+
+over = [row for row in rows if row["top"] > float(row["budget_ns"])]
+for row in over:
+    print(f"flat budget: FAIL, {row['group']} of {row['band']}: the top uses {row['top']:.2f} ns "
+          f"of its {float(row['budget_ns']):.1f} ns budget")
+if over:
+    print(f"flat budget: {len(over)} of {len(rows)} shares of the top over their budget")
+    sys.exit(1)
+print(f"flat budget: all {len(rows)} shares of the top within their budgets")
 EOF
+then
+    failed=1
 fi
 
 if [ $failed -ne 0 ]; then

@@ -52,6 +52,16 @@ cp "$TOP_DIR/layout/final.v" "$work/no_parasitics/layout/final.v"
 expect_refusal "flat timing without the top's parasitics" "parasitics file" \
     env TOP_DIR=$work/no_parasitics MODES=func CORNERS=slow OUT_DIR=$work/timing_missing sh scripts/flat_timing.sh
 
+# Flat timing: the top's wires from the partitions' acc_ack pins a hundred times as resistive
+resistive=$work/resistive_ack
+mkdir -p "$resistive/layout" "$resistive/parasitics"
+ln -sfn "$(cd "$TOP_DIR/layout" && pwd)/final.v" "$resistive/layout/final.v"
+for spef in "$TOP_DIR"/parasitics/slow*.spef; do
+    python3 $cases/resistive_net.py "$TOP_DIR/layout/final.v" "$spef" "$resistive/parasitics/$(basename "$spef")" acc_ack 100
+done
+expect_refusal "flat timing with resistive acc_ack wires" "FAIL, access_out of u_band" \
+    env TOP_DIR="$resistive" MODES=func CORNERS=slow OUT_DIR=$work/timing_budget sh scripts/flat_timing.sh
+
 # Latency: band 2 one cycle late
 late=$(bad_level late_band kowmung_feq "$TOP_DIR")
 python3 $cases/late_band.py "$TOP_DIR/layout/final.v" "$late/layout/final.v" 2
