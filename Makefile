@@ -169,6 +169,9 @@ build/feq_band/views/feq_band_slow.lib: build/feq_band/views.sum
 # Release 1.1: the report step as a functional ECO of the top's routed 1.0 database
 # The release 1.0 source and flow stay as they are. The change stands as a patch of the source, applied to a copy.
 
+# The final stage and the ECO stage finish a layout with the same procs
+build/feq_band/final.sum build/kowmung_feq/final.sum: flow/common/finish.tcl
+
 ECO_PATCH := eco/reportstep.patch
 ECO_ITEMS := rtl tb model doc design.json designs tests scripts tools
 ECO_DIR := build/kowmung_feq_eco1
@@ -202,7 +205,8 @@ $(ECO_DIR)/patch.json: $(ECO_DIR)/synth.v build/kowmung_feq/synth.v flow/common/
 	  > $(ECO_DIR)/logs/patch.log 2>&1 || { tail -20 $(ECO_DIR)/logs/patch.log; exit 1; }
 	@grep -v "^eco: changed" $(ECO_DIR)/logs/patch.log
 
-$(ECO_DIR)/final.sum: $(ECO_DIR)/patch.json build/kowmung_feq/final.odb flow/kowmung_feq/eco1.tcl $(subst %,kowmung_feq,$(STAGE_INPUTS)) flow/common/eco_cones.py FORCE
+$(ECO_DIR)/final.sum: $(ECO_DIR)/patch.json build/kowmung_feq/final.odb flow/kowmung_feq/eco1.tcl flow/common/finish.tcl \
+  $(subst %,kowmung_feq,$(STAGE_INPUTS)) flow/common/eco_cones.py FORCE
 	$(call checksum)
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/final.sum

@@ -3,6 +3,7 @@
 source flow/common/kit.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
+source flow/common/finish.tcl
 source flow/$level/setup.tcl
 file mkdir $build_dir/reports
 set started [clock seconds]
@@ -423,6 +424,28 @@ while {[llength $queue]} {
 }
 puts "eco: [llength $swept] cells removed that drove nothing: [join $swept { }]"
 
+# Run a body on each shape of a net's wire, with the shape, its layer and its via in the named variables
+# A via's layer is its bottom layer, and a plain wire's via is empty.
+proc foreach_wire_shape {net shape_name layer_name via_name body} {
+  upvar 1 $shape_name shape $layer_name layer $via_name via
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    set via ""
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layer [$via getBottomLayer]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    uplevel 1 $body
+  }
+}
+
 # Find each cell a free stretch of row near its target, and take out the fill cells in that stretch
 # Every cell that is not fill, apart from those to be placed, blocks its sites. So do the fences, which the detailed
 # placer keeps for their members, and the Metal1 wiring of the partition nets, which would have to give way to the
@@ -441,22 +464,10 @@ proc make_room {cells targets} {
     }
   }
   set metal1 [[[ord::get_db] getTech] findLayer Metal1]
-  set shape [odb::dbShape]
-  set shapes [odb::dbWireShapeItr]
   foreach name $partition_nets {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    $shapes begin [$net getWire]
-    while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layer [$via getBottomLayer]
-      } else {
-        set layer [$shape getTechLayer]
-      }
+    foreach_wire_shape $net shape layer via {
       if {$layer eq $metal1} {
         lappend keep_out [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
@@ -597,23 +608,16 @@ proc place_new {cells targets} {
 # The wire itself is detached meanwhile and attached again on release, so that it comes back exactly as it was.
 proc hold_wires {names} {
   set block [ord::get_db_block]
-  set shape [odb::dbShape]
-  set shapes [odb::dbWireShapeItr]
   set held {}
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
     set special [odb::dbSWire_create $net ROUTED]
-    $shapes begin [$net getWire]
-    while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
+    foreach_wire_shape $net shape layer via {
+      if {$via ne ""} {
         odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
       } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        odb::dbSBox_create $special $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
       }
     }
     set wire [$net getWire]
@@ -741,23 +745,8 @@ if {[llength $repaired]} {
 }
 dict set slack repaired [list [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Fill the rows again with the release's fill cells
-filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-global_connect
-check_placement -verbose
-
-check_routing final 1
-check_macros $macro_halo
-check_supplies
-check_loads
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-
-# Report the finished layout on extracted wires
-extract_wires $build_dir/final.spef
-report_setup final
-report_wns -min -digits 3
-report_tns -min -digits 3
+# Fill the rows again with the release's fill cells, and finish the layout
+finish_layout
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 dict set slack final [list [sta::worst_slack -max] [sta::worst_slack -min]]
 
