@@ -16,7 +16,7 @@ TOP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib build/feq_ban
 KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 CORNERS := slow typ fast
 
-.PHONY: all band top eco1 eco1-equivalence signoff-feq_band_eco1 signoff-kowmung_feq_eco1 ci-eco1-bench views-feq_band handoff check-handoff test-check-handoff images clock-report check-floorplan test-check-floorplan test-flow-checks test-bench-faults ci ci-bench ci-equivalence ci-early-feq_band ci-early-kowmung_feq signoff \
+.PHONY: all band top views-feq_band handoff check-handoff test-check-handoff images clock-report check-floorplan test-check-floorplan test-flow-checks test-bench-faults ci ci-bench ci-equivalence ci-early-feq_band ci-early-kowmung_feq signoff \
   signoff-feq_band signoff-kowmung_feq own-checks FORCE
 
 .SECONDARY:
@@ -166,26 +166,36 @@ build/feq_band/views/feq_band_slow.lib: build/feq_band/views.sum
 	done
 	@echo "feq_band views: done"
 
-# Release 1.1: the report step as a functional ECO of the top's routed 1.0 database
-# The release 1.0 source and flow stay as they are. The change stands as a patch of the source, applied to a copy.
+# A change in every layer, as a functional ECO of the top's routed database
+# The change stands as a patch of the source, which a copy takes: make eco-change ECO_PATCH=eco/NAME.patch
 
 # The final stage and the ECO stage finish a layout with the same procs
 build/feq_band/final.sum build/kowmung_feq/final.sum: flow/common/finish.tcl
 
-ECO_PATCH := eco/reportstep.patch
+ECO_PATCH ?=
+ECO_NAME = $(basename $(notdir $(ECO_PATCH)))
 ECO_ITEMS := rtl tb model doc design.json designs tests scripts tools
-ECO_DIR := build/kowmung_feq_eco1
+ECO_DIR := build/kowmung_feq_change
 
-build/eco1/sources.sum: $(ECO_PATCH) flow/common/eco_sources.py $(shell find $(ECO_ITEMS) -type f -not -name '*.pyc' -not -name '*.png') FORCE
+.PHONY: eco-change eco-change-equivalence eco-change-bench
+
+$(ECO_DIR)/sources.sum: $(ECO_PATCH) flow/common/eco_sources.py \
+  $(if $(ECO_PATCH),$(shell find $(ECO_ITEMS) -type f -not -name '*.pyc' -not -name '*.png')) FORCE
+	@test -n "$(ECO_PATCH)" || { echo "eco change: FAILED, no patch named (ECO_PATCH=eco/NAME.patch)"; exit 1; }
 	$(call checksum,$(ECO_ITEMS))
 
-build/eco1/design.json: build/eco1/sources.sum
-	@python3 flow/common/eco_sources.py $(ECO_PATCH) build/eco1 $(ECO_ITEMS)
+# Refuse a patch of the partition's RTL, which the ECO of the top would leave out of the layout
+$(ECO_DIR)/design.json: $(ECO_DIR)/sources.sum
+	@for file in $(BAND_RTL); do \
+	  if grep -q "^+++ [^/]*/$$file\b" $(ECO_PATCH); then \
+	    echo "eco change: FAILED, $(ECO_PATCH) changes $$file of the partition, which needs the full flow"; exit 1; fi; \
+	done
+	@python3 flow/common/eco_sources.py $(ECO_PATCH) $(ECO_DIR) $(ECO_ITEMS)
 
-ECO_TOP_RTL = build/eco1/src/rtl/kowmung_feq.v $(wildcard build/eco1/src/rtl/kfq_*.v) \
-  build/eco1/src/rtl/feq_clock_gate.v build/eco1/src/rtl/feq_sync2.v
+ECO_TOP_RTL = $(ECO_DIR)/src/rtl/kowmung_feq.v $(wildcard $(ECO_DIR)/src/rtl/kfq_*.v) \
+  $(ECO_DIR)/src/rtl/feq_clock_gate.v $(ECO_DIR)/src/rtl/feq_sync2.v
 
-$(ECO_DIR)/synth.sum: build/eco1/design.json tools/synth.tcl $(wildcard flow/kowmung_feq/constraints/*.sdc) \
+$(ECO_DIR)/synth.sum: $(ECO_DIR)/design.json tools/synth.tcl $(wildcard flow/kowmung_feq/constraints/*.sdc) \
   build/feq_band/views/feq_band_slow.lib FORCE
 	$(call checksum,$(TOP_LIBS) $(ECO_TOP_RTL))
 
@@ -198,23 +208,23 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.sum
 	@grep -h "^cells\|^registers\|^area\|^worst slack" $(ECO_DIR)/logs/synth.log
 	@echo "kowmung_feq ECO synthesis: done"
 
-# Compare the patched netlist with the release netlist cone by cone
+# Compare the patched netlist with the netlist of the routed top cone by cone
 $(ECO_DIR)/patch.json: $(ECO_DIR)/synth.v build/kowmung_feq/synth.v flow/common/eco_cones.py
 	@python3 flow/common/eco_cones.py build/kowmung_feq/synth.v $(ECO_DIR)/synth.v $@ \
 	  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib build/feq_band/views/feq_band_slow.lib \
 	  > $(ECO_DIR)/logs/patch.log 2>&1 || { tail -20 $(ECO_DIR)/logs/patch.log; exit 1; }
 	@grep -v "^eco: changed" $(ECO_DIR)/logs/patch.log
 
-$(ECO_DIR)/final.sum: $(ECO_DIR)/patch.json build/kowmung_feq/final.odb flow/kowmung_feq/eco1.tcl flow/common/finish.tcl \
+$(ECO_DIR)/final.sum: $(ECO_DIR)/patch.json build/kowmung_feq/final.odb flow/kowmung_feq/functional_eco.tcl flow/common/finish.tcl \
   $(subst %,kowmung_feq,$(STAGE_INPUTS)) flow/common/eco_cones.py FORCE
-	$(call checksum)
+	$(call checksum,$(ECO_NAME))
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/final.sum
 	@echo "kowmung_feq ECO: started"
 	@mkdir -p $(ECO_DIR)/logs
 	@start=$$(date +%s); \
 	LEVEL=kowmung_feq BUILD_DIR=$(ECO_DIR) ECO_START=build/kowmung_feq/final.odb ECO_PATCH=$(ECO_DIR)/patch.json \
-	  $(PLACE_ROUTE) flow/kowmung_feq/eco1.tcl > $(ECO_DIR)/logs/eco.log 2>&1 \
+	  ECO_NAME=$(ECO_NAME) $(PLACE_ROUTE) flow/kowmung_feq/functional_eco.tcl > $(ECO_DIR)/logs/eco.log 2>&1 \
 	  || { tail -30 $(ECO_DIR)/logs/eco.log; echo "kowmung_feq ECO: FAILED"; exit 1; }; \
 	grep -h "^eco:\|^scan:\|^placement:\|^route:\|^repair:\|^checks:" $(ECO_DIR)/logs/eco.log | grep -v "cells removed that"; \
 	echo "kowmung_feq ECO: done in $$(($$(date +%s) - start)) s"
@@ -234,15 +244,20 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.sum
 	@grep "^gds: wrote" $(ECO_DIR)/logs/gds.log
 	@echo "kowmung_feq ECO gds: done"
 
-eco1: $(ECO_DIR)/final.gds
+eco-change: $(ECO_DIR)/final.gds
 
 # Prove the ECO's netlist equal to the patched RTL, and show that a planted fault fails
-eco1-equivalence: $(ECO_DIR)/final.odb build/eco1/design.json
-	@DESIGN_JSON=build/eco1/design.json tools/equivalence.sh kowmung_feq $(ECO_DIR)/final.odb build/eco1/equivalence
-	@if DESIGN_JSON=build/eco1/design.json tools/equivalence.sh kowmung_feq $(ECO_DIR)/final.odb build/eco1/equivalence_fault fault \
-	  > build/eco1/equivalence_fault.log 2>&1; then \
+eco-change-equivalence: $(ECO_DIR)/final.odb $(ECO_DIR)/design.json
+	@DESIGN_JSON=$(ECO_DIR)/design.json tools/equivalence.sh kowmung_feq $(ECO_DIR)/final.odb $(ECO_DIR)/equivalence
+	@if DESIGN_JSON=$(ECO_DIR)/design.json tools/equivalence.sh kowmung_feq $(ECO_DIR)/final.odb $(ECO_DIR)/equivalence_fault fault \
+	  > $(ECO_DIR)/equivalence_fault.log 2>&1; then \
 	  echo "equivalence passed a planted fault in the ECO: FAILED"; exit 1; \
 	else echo "equivalence refused a planted fault in the ECO: passed"; fi
+
+# Run the patched copy's bench and its planted faults, as ci-bench and test-bench-faults do for the source
+eco-change-bench: $(ECO_DIR)/design.json
+	@cd $(ECO_DIR)/src && sh scripts/run_bench.sh
+	@cd $(ECO_DIR)/src && sh scripts/test_bench_faults.sh
 
 # Hand-off views of each level for the chip, in a folder of its own
 
@@ -257,10 +272,9 @@ build/%/handoff.sum: $(HANDOFF_INPUTS) FORCE
 
 build/kowmung_feq/handoff.sum: $(HANDOFF_DIR)/feq_band/SHA256SUMS
 
-# The top is handed off as release 1.1, from the ECO's database; the partition is that of release 1.0
+# Both levels are handed off from their own build folders
 HANDOFF_BUILD_feq_band := build/feq_band
-HANDOFF_BUILD_kowmung_feq := $(ECO_DIR)
-build/kowmung_feq/handoff.sum: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
+HANDOFF_BUILD_kowmung_feq := build/kowmung_feq
 
 # Write the corner's views and then each mode's constraints, one session each, and list what was written
 $(HANDOFF_DIR)/%/SHA256SUMS: build/%/handoff.sum
@@ -336,18 +350,8 @@ doc/images/%_routed.png: build/%/routed_image.sum
 	  || { tail -20 build/$*/logs/routed_image.log; exit 1; }
 	@ls -l $@
 
-# The release 1.1 top, from the ECO's database
-build/kowmung_feq_eco1/routed_image.sum: $(ECO_DIR)/final.odb flow/common/image.tcl flow/common/kit.tcl FORCE
-	$(call checksum)
-
-doc/images/kowmung_feq_eco1_routed.png: build/kowmung_feq_eco1/routed_image.sum
-	@echo "kowmung_feq ECO routed picture: started"
-	@LEVEL=kowmung_feq BUILD_DIR=$(ECO_DIR) STAGE=final PICTURE=$@ openroad -exit -no_splash flow/common/image.tcl \
-	  > $(ECO_DIR)/logs/routed_image.log 2>&1 || { tail -20 $(ECO_DIR)/logs/routed_image.log; exit 1; }
-	@ls -l $@
-
 images: doc/images/feq_band_placed.png doc/images/kowmung_feq_placed.png \
-  doc/images/feq_band_routed.png doc/images/kowmung_feq_routed.png doc/images/kowmung_feq_eco1_routed.png
+  doc/images/feq_band_routed.png doc/images/kowmung_feq_routed.png
 
 # Sign-off of both levels from a clean checkout, the partition first, then the project's own checks
 
@@ -360,20 +364,8 @@ signoff-feq_band: build/feq_band/final.gds build/feq_band/views/feq_band_slow.li
 signoff-kowmung_feq: build/kowmung_feq/final.gds | signoff-feq_band
 	signoff run signoff/kowmung_feq.toml $(SIGNOFF_ARGS)
 
-# Release 1.1: the partition again around the patched top, then the ECO's top
-signoff-feq_band_eco1: build/feq_band/final.gds build/feq_band/views/feq_band_slow.lib build/eco1/design.json | signoff-feq_band
-	signoff run signoff/feq_band_eco1.toml $(SIGNOFF_ARGS)
-
-signoff-kowmung_feq_eco1: $(ECO_DIR)/final.gds | signoff-feq_band_eco1 signoff-kowmung_feq
-	signoff run signoff/kowmung_feq_eco1.toml $(SIGNOFF_ARGS)
-
-# The own checks and the hand-off read-back judge the release 1.1 layout
-OWN_ECO := OWN_TOP_RUN=kowmung_feq_eco1 OWN_BAND_RUN=feq_band_eco1 OWN_SOURCE=build/eco1/src
-
-signoff: signoff-feq_band signoff-kowmung_feq signoff-feq_band_eco1 signoff-kowmung_feq_eco1
-	@$(MAKE) --no-print-directory eco1-equivalence
-	@echo "partition GDS: $$(sha256sum build/feq_band/final.gds | cut -c1-16) in release 1.0 and 1.1"
-	@$(MAKE) --no-print-directory own-checks $(OWN_ECO)
+signoff: signoff-feq_band signoff-kowmung_feq
+	@$(MAKE) --no-print-directory own-checks
 	@$(MAKE) --no-print-directory check-handoff
 
 # The project's own checks of the finished layouts, each a make target of its own
@@ -454,15 +446,7 @@ ci-early-kowmung_feq: build/kowmung_feq/synth.v
 ci-bench:
 	@sh scripts/run_bench.sh
 
-# Run the patched copy's bench and its planted faults, as ci-bench and test-bench-faults do for release 1.0
-ci-eco1-bench: build/eco1/design.json
-	@cd build/eco1/src && sh scripts/run_bench.sh
-	@cd build/eco1/src && sh scripts/test_bench_faults.sh
-
-ci-function-kowmung_feq_eco1 ci-function-feq_band_eco1: build/eco1/design.json
-
-ci: ci-function-kowmung_feq ci-function-feq_band ci-bench test-bench-faults \
-  ci-function-kowmung_feq_eco1 ci-function-feq_band_eco1 ci-eco1-bench build/feq_band/global.odb test-flow-checks \
+ci: ci-function-kowmung_feq ci-function-feq_band ci-bench test-bench-faults build/feq_band/global.odb test-flow-checks \
   ci-equivalence ci-early-feq_band ci-early-kowmung_feq check-floorplan-feq_band test-check-floorplan
 
 clean-%:

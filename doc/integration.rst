@@ -11,7 +11,7 @@ nothing across it.
 
 Release 1.1 adds the report step (``REPORTSTEP``) by an ECO of the top,
 which keeps the ports, pins, outline, clock tree and every 1.0 cell in
-place. ``make handoff`` now writes the top's views from the ECO's layout
+place. The top's views of release 1.1 were written from the ECO's layout
 and the partition's from its unchanged 1.0 layout, and
 ``make check-handoff`` read them back in ``eco1-signoff``: the top's
 model within 0.015 ns of flat timing on every port, in both modes at
@@ -21,7 +21,9 @@ ns), and its one budget miss, on the access read data, is given in the
 partition budgets document. Figures not named otherwise below are those
 of release 1.0. The ECO left the partition, outline, pins, IR drop and
 clock latency as they were, and the top's power rose by 0.01 mW
-(``eco1-signoff``).
+(``eco1-signoff``). The source now holds the report step, and
+``make handoff`` writes the views of both levels from their own
+layouts, which the flow builds from that source.
 
 The figures below come from run ``make-signoff-3``, a ``make signoff``
 from a clean checkout. It built both levels, signed them off, ran the own
@@ -524,6 +526,36 @@ a time, with ``INDEX``, ``DATA0`` to ``DATA3`` and ``CMD`` of the band
 
 Run the test with no symbol on the tone bus and no report armed, so that
 the pipeline and the report take no cycle of the stores.
+
+Changes after a release
+-----------------------
+
+A change that reaches the RTL, the bench, the model and the documents of
+the top can be made as a functional ECO of the top's routed database, as
+release 1.1 added the report step. The ECO keeps the ports, pins,
+outline, clock tree and partitions and moves no placed cell of the top,
+so the block stays a drop-in replacement. You write the change as a patch of the
+source, taken from the project's root as ``git diff`` writes it, and run
+``make eco-change ECO_PATCH=eco/NAME.patch``. The patch is applied to a
+copy of the source in ``build/kowmung_feq_change/src`` and must apply
+without fuzz or offset. The patched top is synthesized and compared with
+the netlist of ``build/kowmung_feq`` cone by cone, and the ECO stage puts
+the changed cones into that folder's routed database, names the new
+cells after the patch and writes ``final.odb``, ``final.def`` and
+``final.gds`` into ``build/kowmung_feq_change``. A patch of the
+partition's RTL is refused, since the ECO changes the top alone and such
+a change needs the full flow.
+
+``make eco-change-equivalence`` proves the ECO's netlist equal to the
+patched RTL, and ``make eco-change-bench`` runs the patched bench with its
+planted faults. To sign off the change, you add a configuration of each
+level that includes the level's limits and common files and takes its
+design description from ``build/kowmung_feq_change``, and the top's
+layout from there as well. The top's configuration holds a ``[frozen]`` table against
+``build/kowmung_feq/final.def``. Its ``except`` list is taken from the
+stage's change report (``reports/changes.txt``): every cell listed as
+removed, and the new registers, which join the clock tree. Every change
+renews the list.
 
 What is estimated or unchecked
 ------------------------------

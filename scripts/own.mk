@@ -2,8 +2,8 @@
 
 # Read the final netlists and parasitics of the sign-off runs, or OWN_STAGE=clock (route, final) for a stage database.
 # OWN_TOP_RUN and OWN_BAND_RUN name the runs under build/signoff, and OWN_SOURCE the source tree whose bench the
-# netlist simulations use: OWN_TOP_RUN=kowmung_feq_eco1 OWN_BAND_RUN=feq_band_eco1 OWN_SOURCE=build/eco1/src
-# judges the release 1.1 ECO.
+# netlist simulations use. A change made as an ECO is judged on the runs of its own configurations, with
+# OWN_SOURCE=build/kowmung_feq_change/src.
 OWN_STAGE ?= signoff
 OWN_TOP_RUN ?= kowmung_feq
 OWN_BAND_RUN ?= feq_band

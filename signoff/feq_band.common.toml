@@ -1,4 +1,4 @@
-# Kowmung-FEQ band partition: modes, macros and port budgets, shared by release 1.0 and its ECOs
+# Kowmung-FEQ band partition: modes, macros and port budgets, shared by the level and the sign-off of its changes
 
 [[mode]]
 name = "func"

@@ -1,4 +1,4 @@
-# Kowmung-FEQ top level: modes, macros, port budgets and crossings, shared by release 1.0 and its ECOs
+# Kowmung-FEQ top level: modes, macros, port budgets and crossings, shared by the level and the sign-off of its changes
 
 [[mode]]
 name = "func"

@@ -1,4 +1,4 @@
-# Report step ECO of the routed top
+# Functional ECO of the routed top
 
 source flow/common/kit.tcl
 source flow/common/checks.tcl
@@ -7,6 +7,9 @@ source flow/common/finish.tcl
 source flow/$level/setup.tcl
 file mkdir $build_dir/reports
 set started [clock seconds]
+
+# Name the new cells and tie nets after the change, apart from those of an earlier change on the same layout
+set prefix [regsub -all {[^A-Za-z0-9_]} $::env(ECO_NAME) _]
 
 read_kit {slow fast}
 read_db $::env(ECO_START)
@@ -215,7 +218,7 @@ global_route -start_incremental
 # Create the new gates and registers, the registers as scan flops
 set new_cells {}
 dict for {name cell} [dict get $patch cells] {
-  set inst [odb::dbInst_create $block [$db findMaster [dict get $cell master]] eco1_[string trim $name _]]
+  set inst [odb::dbInst_create $block [$db findMaster [dict get $cell master]] ${prefix}_[string trim $name _]]
   dict set new_cells $inst [dict get $cell pins]
 }
 dict for {name register} [dict get $patch new_registers] {
@@ -301,8 +304,8 @@ dict for {inst pins} $new_cells {
       set net [new_net [dict get $ref new]]
     } elseif {[dict exists $ref const]} {
       set tie [odb::dbInst_create $block [$db findMaster [expr {[dict get $ref const] ? "sg13g2_tiehi" : "sg13g2_tielo"}]] \
-        eco1_tie_[incr ties]]
-      set net [odb::dbNet_create $block eco1_tie_$ties]
+        ${prefix}_tie_[incr ties]]
+      set net [odb::dbNet_create $block ${prefix}_tie_$ties]
       [lindex [lmap term [$tie getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] connect $net
       dict set new_cells $tie {}
       dict set targets $tie $point
@@ -660,7 +663,7 @@ proc reroute {before} {
   set held [hold_wires [lmap name $partition_nets {expr {$name in $nets ? [continue] : $name}}]]
   puts "route: [llength $held] partition nets held"
   set top_layer [lindex [split $signal_layers -] 1]
-  set report $build_dir/reports/eco1_route_drc.rpt
+  set report $build_dir/reports/change_route_drc.rpt
   for {set round 1} {1} {incr round} {
     detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_layer -output_drc $report
     set channel [open $report]
@@ -688,7 +691,7 @@ proc reroute {before} {
 
 place_new [dict keys $new_cells] $targets
 set changed_nets [reroute $start_pins]
-check_routing eco1_patched
+check_routing change_patched
 
 # Time the patched layout on extracted wires
 extract_wires $build_dir/patched.spef
@@ -736,7 +739,7 @@ puts "repair: [llength $repaired] cells added or resized"
 if {[llength $repaired]} {
   place_new $repaired $targets
   lappend changed_nets {*}[reroute $before_repair]
-  check_routing eco1_repaired
+  check_routing change_repaired
   extract_wires $build_dir/repaired.spef
   report_setup repaired
   report_wns -min -digits 3
@@ -796,7 +799,7 @@ foreach net [$block getNets] {
     }
   }
 }
-set channel [open $build_dir/reports/eco1_changes.txt w]
+set channel [open $build_dir/reports/changes.txt w]
 foreach kind {added removed resized moved} {
   foreach name [set $kind] {
     puts $channel "$kind $name"
