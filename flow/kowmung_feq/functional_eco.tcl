@@ -342,34 +342,38 @@ puts "eco: [dict size $new_cells] cells added, [llength $endpoints] endpoints re
 set registers [lmap name [dict keys [dict get $patch new_registers]] {
   $block findInst [db_name [dict get $patch new_registers $name instance]]
 }]
-set middle [mean [lmap inst $registers {dict get $targets $inst}]]
-set links {}
-set drain {^u_(hub|report)\.}
-foreach next [scan_flops] {
-  if {$next in $registers || ![regexp $drain [$next getName]] || [string match $sync_first_stage [$next getName]]} continue
-  set net [[$next findITerm SCD] getNet]
-  set driver [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-  if {[llength $driver] != 1 || [[[lindex $driver 0] getMTerm] getName] ne "Q"} continue
-  set previous [[lindex $driver 0] getInst]
-  if {[$previous findITerm SCD] eq "NULL" || $previous in $registers || ![regexp $drain [$previous getName]]
-      || [string match $sync_first_stage [$previous getName]]} continue
-  if {[clock_root [$next findITerm CLK]] ne "clk" || [clock_root [$previous findITerm CLK]] ne "clk"} continue
-  lappend links [list $previous $next [expr {[distance [point_of $previous] $middle] + [distance [point_of $next] $middle]}]]
+if {![llength $registers]} {
+  puts "scan: no new registers to stitch"
+} else {
+  set middle [mean [lmap inst $registers {dict get $targets $inst}]]
+  set links {}
+  set drain {^u_(hub|report)\.}
+  foreach next [scan_flops] {
+    if {$next in $registers || ![regexp $drain [$next getName]] || [string match $sync_first_stage [$next getName]]} continue
+    set net [[$next findITerm SCD] getNet]
+    set driver [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $driver] != 1 || [[[lindex $driver 0] getMTerm] getName] ne "Q"} continue
+    set previous [[lindex $driver 0] getInst]
+    if {[$previous findITerm SCD] eq "NULL" || $previous in $registers || ![regexp $drain [$previous getName]]
+        || [string match $sync_first_stage [$previous getName]]} continue
+    if {[clock_root [$next findITerm CLK]] ne "clk" || [clock_root [$previous findITerm CLK]] ne "clk"} continue
+    lappend links [list $previous $next [expr {[distance [point_of $previous] $middle] + [distance [point_of $next] $middle]}]]
+  }
+  if {![llength $links]} {
+    error "scan: no straight clk link between two flops of the hub or the report"
+  }
+  lassign [lindex [lsort -integer -index 2 $links] 0] previous next
+  set enable [[$previous findITerm SCE] getNet]
+  set net [[$previous findITerm Q] getNet]
+  set order [lsort -integer -index 1 [lmap inst $registers {list $inst [distance [point_of $previous] [dict get $targets $inst]]}]]
+  foreach inst [lmap entry $order {lindex $entry 0}] {
+    attach [$inst findITerm SCD] $net
+    attach [$inst findITerm SCE] $enable
+    set net [[$inst findITerm Q] getNet]
+  }
+  attach [$next findITerm SCD] $net
+  puts "scan: [llength $registers] flops stitched between [$previous getName] and [$next getName]"
 }
-if {![llength $links]} {
-  error "scan: no straight clk link between two flops of the hub or the report"
-}
-lassign [lindex [lsort -integer -index 2 $links] 0] previous next
-set enable [[$previous findITerm SCE] getNet]
-set net [[$previous findITerm Q] getNet]
-set order [lsort -integer -index 1 [lmap inst $registers {list $inst [distance [point_of $previous] [dict get $targets $inst]]}]]
-foreach inst [lmap entry $order {lindex $entry 0}] {
-  attach [$inst findITerm SCD] $net
-  attach [$inst findITerm SCE] $enable
-  set net [[$inst findITerm Q] getNet]
-}
-attach [$next findITerm SCD] $net
-puts "scan: [llength $registers] flops stitched between [$previous getName] and [$next getName]"
 
 # Sweep the cells that drive nothing any more, with their nets, until none is left
 # Registers, partitions, clock tree cells and the clock gates stay whatever they drive, and a diode goes only with its net.
@@ -700,16 +704,17 @@ report_wns -min -digits 3
 dict set slack patched [list [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Repair the new paths alone: every release cell, and each partition net that the patch left alone, is held
+# Only what is not dont_touch already is held and released again, so that the spare cells stay dont_touch.
 set held {}
 foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]]} {
+  if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
 }
 foreach name $partition_nets {
   set net [$block findNet $name]
-  if {$net ne "NULL" && $name ni $changed_nets} {
+  if {$net ne "NULL" && $name ni $changed_nets && ![$net isDoNotTouch]} {
     $net setDoNotTouch 1
     lappend held $net
   }
