@@ -534,28 +534,30 @@ A change that reaches the RTL, the bench, the model and the documents of
 the top can be made as a functional ECO of the top's routed database, as
 release 1.1 added the report step. The ECO keeps the ports, pins,
 outline, clock tree and partitions and moves no placed cell of the top,
-so the block stays a drop-in replacement. You write the change as a patch of the
-source, taken from the project's root as ``git diff`` writes it, and run
-``make eco-change ECO_PATCH=eco/NAME.patch``. The patch is applied to a
-copy of the source in ``build/kowmung_feq_change/src`` and must apply
-without fuzz or offset. The patched top is synthesized and compared with
-the netlist of ``build/kowmung_feq`` cone by cone, and the ECO stage puts
-the changed cones into that folder's routed database, names the new
-cells after the patch and writes ``final.odb``, ``final.def`` and
-``final.gds`` into ``build/kowmung_feq_change``. A patch of the
-partition's RTL is refused, since the ECO changes the top alone and such
-a change needs the full flow.
+so the block stays a drop-in replacement. You write the change as a
+patch of the source, taken from the project's root as ``git diff``
+writes it, and run ``make eco-change ECO_PATCH=eco/NAME.patch``. The
+patch is applied to a copy of the source in
+``build/kowmung_feq_change/src`` and must apply without fuzz or offset.
+The patched top is synthesized and compared with the netlist of
+``build/kowmung_feq`` cone by cone, and the ECO stage puts the changed
+cones into that folder's routed database, names the new cells after the
+patch and writes ``final.odb``, ``final.def`` and ``final.gds`` into
+``build/kowmung_feq_change``. New registers become scan flops and are
+stitched into a ``clk`` chain between two flops of the hub or the
+report. A patch of the partition's RTL is refused, since the ECO changes
+the top alone and such a change needs the full flow.
 
 ``make eco-change-equivalence`` proves the ECO's netlist equal to the
-patched RTL, and ``make eco-change-bench`` runs the patched bench with its
-planted faults. To sign off the change, you add a configuration of each
-level that includes the level's limits and common files and takes its
-design description from ``build/kowmung_feq_change``, and the top's
-layout from there as well. The top's configuration holds a ``[frozen]`` table against
-``build/kowmung_feq/final.def``. Its ``except`` list is taken from the
-stage's change report (``reports/changes.txt``): every cell listed as
-removed, and the new registers, which join the clock tree. Every change
-renews the list.
+patched RTL, and ``make eco-change-bench`` runs the patched bench with
+its planted faults. To sign off the change, you add a configuration of
+each level that includes the level's limits and common files and takes
+its design description from ``build/kowmung_feq_change``, and the top's
+layout from there as well. The top's configuration holds a ``[frozen]``
+table against ``build/kowmung_feq/final.def``. Its ``except`` list is
+taken from the stage's change report (``reports/changes.txt``): every
+cell listed as removed, and the new registers, which join the clock
+tree. Every change renews the list.
 
 What is estimated or unchecked
 ------------------------------
