@@ -1,11 +1,15 @@
-# Report step ECO of the routed top
+# Functional ECO of the routed top
 
 source flow/common/kit.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
+source flow/common/finish.tcl
 source flow/$level/setup.tcl
 file mkdir $build_dir/reports
 set started [clock seconds]
+
+# Name the new cells and tie nets after the change, apart from those of an earlier change on the same layout
+set prefix [regsub -all {[^A-Za-z0-9_]} $::env(ECO_NAME) _]
 
 read_kit {slow fast}
 read_db $::env(ECO_START)
@@ -214,7 +218,7 @@ global_route -start_incremental
 # Create the new gates and registers, the registers as scan flops
 set new_cells {}
 dict for {name cell} [dict get $patch cells] {
-  set inst [odb::dbInst_create $block [$db findMaster [dict get $cell master]] eco1_[string trim $name _]]
+  set inst [odb::dbInst_create $block [$db findMaster [dict get $cell master]] ${prefix}_[string trim $name _]]
   dict set new_cells $inst [dict get $cell pins]
 }
 dict for {name register} [dict get $patch new_registers] {
@@ -300,8 +304,8 @@ dict for {inst pins} $new_cells {
       set net [new_net [dict get $ref new]]
     } elseif {[dict exists $ref const]} {
       set tie [odb::dbInst_create $block [$db findMaster [expr {[dict get $ref const] ? "sg13g2_tiehi" : "sg13g2_tielo"}]] \
-        eco1_tie_[incr ties]]
-      set net [odb::dbNet_create $block eco1_tie_$ties]
+        ${prefix}_tie_[incr ties]]
+      set net [odb::dbNet_create $block ${prefix}_tie_$ties]
       [lindex [lmap term [$tie getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] connect $net
       dict set new_cells $tie {}
       dict set targets $tie $point
@@ -338,34 +342,38 @@ puts "eco: [dict size $new_cells] cells added, [llength $endpoints] endpoints re
 set registers [lmap name [dict keys [dict get $patch new_registers]] {
   $block findInst [db_name [dict get $patch new_registers $name instance]]
 }]
-set middle [mean [lmap inst $registers {dict get $targets $inst}]]
-set links {}
-set drain {^u_(hub|report)\.}
-foreach next [scan_flops] {
-  if {$next in $registers || ![regexp $drain [$next getName]] || [string match $sync_first_stage [$next getName]]} continue
-  set net [[$next findITerm SCD] getNet]
-  set driver [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-  if {[llength $driver] != 1 || [[[lindex $driver 0] getMTerm] getName] ne "Q"} continue
-  set previous [[lindex $driver 0] getInst]
-  if {[$previous findITerm SCD] eq "NULL" || $previous in $registers || ![regexp $drain [$previous getName]]
-      || [string match $sync_first_stage [$previous getName]]} continue
-  if {[clock_root [$next findITerm CLK]] ne "clk" || [clock_root [$previous findITerm CLK]] ne "clk"} continue
-  lappend links [list $previous $next [expr {[distance [point_of $previous] $middle] + [distance [point_of $next] $middle]}]]
+if {![llength $registers]} {
+  puts "scan: no new registers to stitch"
+} else {
+  set middle [mean [lmap inst $registers {dict get $targets $inst}]]
+  set links {}
+  set drain {^u_(hub|report)\.}
+  foreach next [scan_flops] {
+    if {$next in $registers || ![regexp $drain [$next getName]] || [string match $sync_first_stage [$next getName]]} continue
+    set net [[$next findITerm SCD] getNet]
+    set driver [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $driver] != 1 || [[[lindex $driver 0] getMTerm] getName] ne "Q"} continue
+    set previous [[lindex $driver 0] getInst]
+    if {[$previous findITerm SCD] eq "NULL" || $previous in $registers || ![regexp $drain [$previous getName]]
+        || [string match $sync_first_stage [$previous getName]]} continue
+    if {[clock_root [$next findITerm CLK]] ne "clk" || [clock_root [$previous findITerm CLK]] ne "clk"} continue
+    lappend links [list $previous $next [expr {[distance [point_of $previous] $middle] + [distance [point_of $next] $middle]}]]
+  }
+  if {![llength $links]} {
+    error "scan: no straight clk link between two flops of the hub or the report"
+  }
+  lassign [lindex [lsort -integer -index 2 $links] 0] previous next
+  set enable [[$previous findITerm SCE] getNet]
+  set net [[$previous findITerm Q] getNet]
+  set order [lsort -integer -index 1 [lmap inst $registers {list $inst [distance [point_of $previous] [dict get $targets $inst]]}]]
+  foreach inst [lmap entry $order {lindex $entry 0}] {
+    attach [$inst findITerm SCD] $net
+    attach [$inst findITerm SCE] $enable
+    set net [[$inst findITerm Q] getNet]
+  }
+  attach [$next findITerm SCD] $net
+  puts "scan: [llength $registers] flops stitched between [$previous getName] and [$next getName]"
 }
-if {![llength $links]} {
-  error "scan: no straight clk link between two flops of the hub or the report"
-}
-lassign [lindex [lsort -integer -index 2 $links] 0] previous next
-set enable [[$previous findITerm SCE] getNet]
-set net [[$previous findITerm Q] getNet]
-set order [lsort -integer -index 1 [lmap inst $registers {list $inst [distance [point_of $previous] [dict get $targets $inst]]}]]
-foreach inst [lmap entry $order {lindex $entry 0}] {
-  attach [$inst findITerm SCD] $net
-  attach [$inst findITerm SCE] $enable
-  set net [[$inst findITerm Q] getNet]
-}
-attach [$next findITerm SCD] $net
-puts "scan: [llength $registers] flops stitched between [$previous getName] and [$next getName]"
 
 # Sweep the cells that drive nothing any more, with their nets, until none is left
 # Registers, partitions, clock tree cells and the clock gates stay whatever they drive, and a diode goes only with its net.
@@ -423,6 +431,28 @@ while {[llength $queue]} {
 }
 puts "eco: [llength $swept] cells removed that drove nothing: [join $swept { }]"
 
+# Run a body on each shape of a net's wire, with the shape, its layer and its via in the named variables
+# A via's layer is its bottom layer, and a plain wire's via is empty.
+proc foreach_wire_shape {net shape_name layer_name via_name body} {
+  upvar 1 $shape_name shape $layer_name layer $via_name via
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    set via ""
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layer [$via getBottomLayer]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    uplevel 1 $body
+  }
+}
+
 # Find each cell a free stretch of row near its target, and take out the fill cells in that stretch
 # Every cell that is not fill, apart from those to be placed, blocks its sites. So do the fences, which the detailed
 # placer keeps for their members, and the Metal1 wiring of the partition nets, which would have to give way to the
@@ -441,22 +471,10 @@ proc make_room {cells targets} {
     }
   }
   set metal1 [[[ord::get_db] getTech] findLayer Metal1]
-  set shape [odb::dbShape]
-  set shapes [odb::dbWireShapeItr]
   foreach name $partition_nets {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    $shapes begin [$net getWire]
-    while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layer [$via getBottomLayer]
-      } else {
-        set layer [$shape getTechLayer]
-      }
+    foreach_wire_shape $net shape layer via {
       if {$layer eq $metal1} {
         lappend keep_out [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
@@ -597,23 +615,16 @@ proc place_new {cells targets} {
 # The wire itself is detached meanwhile and attached again on release, so that it comes back exactly as it was.
 proc hold_wires {names} {
   set block [ord::get_db_block]
-  set shape [odb::dbShape]
-  set shapes [odb::dbWireShapeItr]
   set held {}
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
     set special [odb::dbSWire_create $net ROUTED]
-    $shapes begin [$net getWire]
-    while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
+    foreach_wire_shape $net shape layer via {
+      if {$via ne ""} {
         odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
       } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        odb::dbSBox_create $special $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
       }
     }
     set wire [$net getWire]
@@ -656,7 +667,7 @@ proc reroute {before} {
   set held [hold_wires [lmap name $partition_nets {expr {$name in $nets ? [continue] : $name}}]]
   puts "route: [llength $held] partition nets held"
   set top_layer [lindex [split $signal_layers -] 1]
-  set report $build_dir/reports/eco1_route_drc.rpt
+  set report $build_dir/reports/change_route_drc.rpt
   for {set round 1} {1} {incr round} {
     detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_layer -output_drc $report
     set channel [open $report]
@@ -684,7 +695,7 @@ proc reroute {before} {
 
 place_new [dict keys $new_cells] $targets
 set changed_nets [reroute $start_pins]
-check_routing eco1_patched
+check_routing change_patched
 
 # Time the patched layout on extracted wires
 extract_wires $build_dir/patched.spef
@@ -693,16 +704,17 @@ report_wns -min -digits 3
 dict set slack patched [list [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Repair the new paths alone: every release cell, and each partition net that the patch left alone, is held
+# Only what is not dont_touch already is held and released again, so that the spare cells stay dont_touch.
 set held {}
 foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]]} {
+  if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
 }
 foreach name $partition_nets {
   set net [$block findNet $name]
-  if {$net ne "NULL" && $name ni $changed_nets} {
+  if {$net ne "NULL" && $name ni $changed_nets && ![$net isDoNotTouch]} {
     $net setDoNotTouch 1
     lappend held $net
   }
@@ -732,7 +744,7 @@ puts "repair: [llength $repaired] cells added or resized"
 if {[llength $repaired]} {
   place_new $repaired $targets
   lappend changed_nets {*}[reroute $before_repair]
-  check_routing eco1_repaired
+  check_routing change_repaired
   extract_wires $build_dir/repaired.spef
   report_setup repaired
   report_wns -min -digits 3
@@ -741,23 +753,8 @@ if {[llength $repaired]} {
 }
 dict set slack repaired [list [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Fill the rows again with the release's fill cells
-filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-global_connect
-check_placement -verbose
-
-check_routing final 1
-check_macros $macro_halo
-check_supplies
-check_loads
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-
-# Report the finished layout on extracted wires
-extract_wires $build_dir/final.spef
-report_setup final
-report_wns -min -digits 3
-report_tns -min -digits 3
+# Fill the rows again with the release's fill cells, and finish the layout
+finish_layout
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 dict set slack final [list [sta::worst_slack -max] [sta::worst_slack -min]]
 
@@ -807,7 +804,7 @@ foreach net [$block getNets] {
     }
   }
 }
-set channel [open $build_dir/reports/eco1_changes.txt w]
+set channel [open $build_dir/reports/changes.txt w]
 foreach kind {added removed resized moved} {
   foreach name [set $kind] {
     puts $channel "$kind $name"
