@@ -92,12 +92,16 @@ build/%/global.sum: build/%/floorplan.odb flow/common/global_stage.tcl $(STAGE_I
 build/%/global.odb: build/%/global.sum
 	$(call layout_stage,$*,global)
 
+build/%/global.def: build/%/global.odb ;
+
 build/%/place.sum: build/%/global.odb flow/common/place_stage.tcl flow/%/eco.tcl flow/common/spares.tcl flow/common/spare_sites.py \
   $(STAGE_INPUTS) FORCE
 	$(call checksum)
 
 build/%/place.odb: build/%/place.sum
 	$(call layout_stage,$*,place)
+
+build/%/place.def: build/%/place.odb ;
 
 build/%/clock.sum: build/%/place.odb flow/common/clock_stage.tcl flow/%/clock.tcl $(STAGE_INPUTS) FORCE
 	$(call checksum)
@@ -351,8 +355,16 @@ doc/images/%_routed.png: build/%/routed_image.sum
 	  || { tail -20 build/$*/logs/routed_image.log; exit 1; }
 	@ls -l $@
 
+# The finished layouts with their spare islands marked
+doc/images/%_spares.png: build/%/routed_image.sum
+	@echo "$* spare picture: started"
+	@LEVEL=$* BUILD_DIR=build/$* STAGE=final PICTURE=$@ SPARES=1 openroad -exit -no_splash flow/common/image.tcl > build/$*/logs/spare_image.log 2>&1 \
+	  || { tail -20 build/$*/logs/spare_image.log; exit 1; }
+	@ls -l $@
+
 images: doc/images/feq_band_placed.png doc/images/kowmung_feq_placed.png \
-  doc/images/feq_band_routed.png doc/images/kowmung_feq_routed.png
+  doc/images/feq_band_routed.png doc/images/kowmung_feq_routed.png \
+  doc/images/feq_band_spares.png doc/images/kowmung_feq_spares.png
 
 # Start DEFs of the frozen check: outline, rows, macros and pins of release 1.1, written from the committed tables
 
@@ -449,16 +461,16 @@ ci-function-%: FORCE
 	@echo "$* function checks: started"
 	@signoff run signoff/$*.toml --only $(CI_FUNCTION) -j 8 --out build/ci/$*-function
 
-# Prove the netlist of the partition's global placement equal to its RTL, and show that a planted fault fails
-ci-equivalence: build/feq_band/global.odb
-	@tools/equivalence.sh feq_band build/feq_band/global.odb build/ci/equivalence
-	@if tools/equivalence.sh feq_band build/feq_band/global.odb build/ci/equivalence_fault fault > build/ci/equivalence_fault.log 2>&1; then \
+# Prove the netlist of the partition's placement, spare cells included, equal to its RTL, and show that a planted fault fails
+ci-equivalence: build/feq_band/place.odb
+	@tools/equivalence.sh feq_band build/feq_band/place.odb build/ci/equivalence
+	@if tools/equivalence.sh feq_band build/feq_band/place.odb build/ci/equivalence_fault fault > build/ci/equivalence_fault.log 2>&1; then \
 	  echo "equivalence passed a planted fault: FAILED"; exit 1; \
 	else echo "equivalence refused the planted fault: passed"; fi
 
 # Hold each level's constraints to its limits before routing
-ci-early-feq_band: build/feq_band/global.def
-	@signoff run signoff/feq_band.toml --early build/feq_band/global.def --out build/ci/feq_band-early
+ci-early-feq_band: build/feq_band/place.def
+	@signoff run signoff/feq_band.toml --early build/feq_band/place.def --out build/ci/feq_band-early
 
 ci-early-kowmung_feq: build/kowmung_feq/synth.v
 	@signoff run signoff/kowmung_feq.toml --early build/kowmung_feq/synth.v --out build/ci/kowmung_feq-early
@@ -467,8 +479,8 @@ ci-early-kowmung_feq: build/kowmung_feq/synth.v
 ci-bench:
 	@sh scripts/run_bench.sh
 
-ci: ci-function-kowmung_feq ci-function-feq_band ci-bench test-bench-faults build/feq_band/global.odb test-flow-checks \
-  ci-equivalence ci-early-feq_band ci-early-kowmung_feq check-floorplan-feq_band test-check-floorplan
+ci: ci-function-kowmung_feq ci-function-feq_band ci-bench test-bench-faults build/feq_band/place.odb test-flow-checks \
+  ci-equivalence ci-early-feq_band ci-early-kowmung_feq check-floorplan-feq_band test-check-floorplan test-own-spares
 
 clean-%:
 	rm -rf build/$*

@@ -77,7 +77,7 @@ own-spares:
 	done; exit $$status
 
 # Show that the spare check refuses a partition with one island taken out
-test-own-spares:
+test-own-spares: build/feq_band/place.def
 	@mkdir -p build/own/tests
 	@python3 tests/cases/own/drop_island.py $(KIT_LEFS) build/feq_band/place.def build/own/tests/no_island.def
 	@echo "test: spares with an island taken out"
