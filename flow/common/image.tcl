@@ -7,9 +7,8 @@ read_kit typ
 read_def $build_dir/$::env(STAGE).def
 
 set picture $::env(PICTURE)
-
-# Draw the outlines alone with the spare cells marked
 if {[info exists ::env(SPARES)]} {
+  # Draw the outlines alone with the spare cells marked
   gui::show [join [list \
     {gui::set_display_controls "*" visible false} \
     {gui::set_display_controls "Instances/*" visible true} \
@@ -19,18 +18,17 @@ if {[info exists ::env(SPARES)]} {
     {gui::fit} \
     "save_image -width 700 $picture"] "; "] false
   puts "image: $picture written with the spare cells marked"
-  return
+} else {
+  # Draw cells, macros, pins and straps, without the rails
+  gui::show [join [list \
+    {gui::set_display_controls "*" visible false} \
+    {gui::set_display_controls "Layers/*" visible true} \
+    {gui::set_display_controls "Instances/*" visible true} \
+    {gui::set_display_controls "Shape Types/*" visible true} \
+    {gui::set_display_controls "Layers/Metal1" visible false} \
+    {gui::set_display_controls "Nets/*" visible true} \
+    {gui::set_display_controls "Misc/Scale bar" visible true} \
+    {gui::fit} \
+    "save_image -width 700 $picture"] "; "] false
+  puts "image: $picture written"
 }
-
-# Draw cells, macros, pins and straps, without the rails
-gui::show [join [list \
-  {gui::set_display_controls "*" visible false} \
-  {gui::set_display_controls "Layers/*" visible true} \
-  {gui::set_display_controls "Instances/*" visible true} \
-  {gui::set_display_controls "Shape Types/*" visible true} \
-  {gui::set_display_controls "Layers/Metal1" visible false} \
-  {gui::set_display_controls "Nets/*" visible true} \
-  {gui::set_display_controls "Misc/Scale bar" visible true} \
-  {gui::fit} \
-  "save_image -width 700 $picture"] "; "] false
-puts "image: $picture written"
