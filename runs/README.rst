@@ -294,6 +294,14 @@ the real track capacity. Area is the standard-cell area without macros.
      - 0
      - 0
      - 107,367 (ECO top)
+   * - ``spare-cells``
+     - both levels to GDS in the working tree with spare islands, own-spares PASS
+     - +1.228 (partition), +2.514 (top), estimates from the flow's extraction
+     - 0
+     -
+     -
+     - 0 (router)
+     - 300,650 (partition, its first sign-off)
    * - ``antenna-margin``
      - both levels to GDS in the working tree with the antenna margin, own-antenna and the sign-off's antenna check PASS
      - +1.246 (partition), +2.446 (top), estimates from the flow's extraction
