@@ -545,6 +545,37 @@ a time, with ``INDEX``, ``DATA0`` to ``DATA3`` and ``CMD`` of the band
 Run the test with no symbol on the tone bus and no report armed, so that
 the pipeline and the report take no cycle of the stores.
 
+Spare cells
+-----------
+
+Both levels carry islands of spare cells for a later change made in the
+metal layers alone. No logic cell lies farther than 200 um (Manhattan)
+from a spare cell. A partition island holds four inverters, two buffers,
+two each of NAND2 and NOR2, one each of AND2, OR2, XOR2, MUX2, AOI21 and
+OAI21, two scan flops with asynchronous reset, four tie-low cells and a
+tie-high cell. A top island holds two inverters, one each of buffer,
+NAND2, NOR2, XOR2, MUX2 and AOI21, one scan flop, two tie-low cells and a
+tie-high cell. Spare instances are named ``spare_<island>_<kind><n>`` at
+their level's top (for example ``u_band2/spare_14_xor0`` in a partition
+and ``spare_07_flop0`` in the top).
+
+Every gate input and every flop's D input is on one of the island's
+tie-low cells, and every flop's reset on its tie-high cell, at most eight
+pins a tie cell. To use a gate, you take its inputs off the tie net and
+wire its output. Spare gates and tie cells are dont_touch in the
+databases. Each spare flop is clocked from the nearest gated branch of
+``clk``, balanced by the clock tree, and is on a scan chain, so a flop
+taken into use is already clocked and testable. Its scan input and output
+must stay on the chain.
+
+The tables below give each island's position, as the mean of its cells'
+centres, and its contents. ``make own-spares`` writes them from the final
+layouts, and checks the 200 um bound and the chains.
+
+.. include:: spare_islands_feq_band.rst
+
+.. include:: spare_islands_kowmung_feq.rst
+
 Changes after a release
 -----------------------
 
