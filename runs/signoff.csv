@@ -1,24 +1,24 @@
 name,figure,value
-feq_band,bench_active_from_ns,588090
-feq_band,bench_active_to_ns,670260
-feq_band,bench_idle_from_ns,420260
-feq_band,bench_idle_to_ns,587930
+feq_band,bench_active_from_ns,588250
+feq_band,bench_active_to_ns,670420
+feq_band,bench_idle_from_ns,420420
+feq_band,bench_idle_to_ns,588090
 feq_band,bench_latency,25
 feq_band,bench_latency_spread,0
 feq_band,bench_symbol_cycles,8192
-feq_band,cell_area_um2,290979
+feq_band,cell_area_um2,301248
 feq_band,core_area_um2,1.87281e+06
 feq_band,die_area_um2,1.93667e+06
-feq_band,excepted_endpoints,538
+feq_band,excepted_endpoints,542
 feq_band,exceptions,4
-feq_band,hold_slack_ns,0.077024
+feq_band,hold_slack_ns,0.080311
 feq_band,max_delays_ns,10
 feq_band,period_ns,10
-feq_band,power_mw,7.60277
-feq_band,setup_slack_ns,0.969719
+feq_band,power_mw,7.82163
+feq_band,setup_slack_ns,1.3304
 feq_band,synth_cells,16066
-feq_band,timed_endpoints,9501
-feq_band,wire_length_um,1.15195e+06
+feq_band,timed_endpoints,9611
+feq_band,wire_length_um,1.16122e+06
 feq_band_eco1,bench_active_from_ns,588250
 feq_band_eco1,bench_active_to_ns,670420
 feq_band_eco1,bench_idle_from_ns,420420
@@ -39,26 +39,26 @@ feq_band_eco1,setup_slack_ns,0.969719
 feq_band_eco1,synth_cells,16066
 feq_band_eco1,timed_endpoints,9501
 feq_band_eco1,wire_length_um,1.15195e+06
-kowmung_feq,bench_active_from_ns,588090
-kowmung_feq,bench_active_to_ns,670260
-kowmung_feq,bench_idle_from_ns,420260
-kowmung_feq,bench_idle_to_ns,587930
+kowmung_feq,bench_active_from_ns,588250
+kowmung_feq,bench_active_to_ns,670420
+kowmung_feq,bench_idle_from_ns,420420
+kowmung_feq,bench_idle_to_ns,588090
 kowmung_feq,bench_latency,25
 kowmung_feq,bench_latency_spread,0
 kowmung_feq,bench_symbol_cycles,8192
-kowmung_feq,cell_area_um2,106937
+kowmung_feq,cell_area_um2,120647
 kowmung_feq,core_area_um2,1.10505e+07
 kowmung_feq,die_area_um2,1.13396e+07
-kowmung_feq,excepted_endpoints,770
+kowmung_feq,excepted_endpoints,774
 kowmung_feq,exceptions,8
-kowmung_feq,hold_slack_ns,0.080503
+kowmung_feq,hold_slack_ns,0.10974
 kowmung_feq,max_delays_ns,10
 kowmung_feq,period_ns,10
-kowmung_feq,power_mw,34.9096
-kowmung_feq,setup_slack_ns,2.21526
-kowmung_feq,synth_cells,2600
-kowmung_feq,timed_endpoints,6122
-kowmung_feq,wire_length_um,1.08521e+06
+kowmung_feq,power_mw,35.7852
+kowmung_feq,setup_slack_ns,2.01168
+kowmung_feq,synth_cells,2611
+kowmung_feq,timed_endpoints,6316
+kowmung_feq,wire_length_um,1.16905e+06
 kowmung_feq_eco1,bench_active_from_ns,588250
 kowmung_feq_eco1,bench_active_to_ns,670420
 kowmung_feq_eco1,bench_idle_from_ns,420420
