@@ -9,21 +9,22 @@ to TopMetal1 and takes its supply on TopMetal2 straps, so you place it,
 feed its straps, clock it, drive its ports within their budgets and route
 nothing across it.
 
-Release 1.1 adds the report step (``REPORTSTEP``) by an ECO of the top,
-which keeps the ports, pins, outline, clock tree and every 1.0 cell in
-place. The top's views of release 1.1 were written from the ECO's layout
-and the partition's from its unchanged 1.0 layout, and
-``make check-handoff`` read them back in ``eco1-signoff``: the top's
-model within 0.015 ns of flat timing on every port, in both modes at
-every corner. The ECO's timing figures are those of ``eco1-signoff``
-(top setup +0.948 ns at slow, hold +0.079 ns at fast, flat setup +0.930
-ns), and its one budget miss, on the access read data, is given in the
-partition budgets document. Figures not named otherwise below are those
-of release 1.0. The ECO left the partition, outline, pins, IR drop and
-clock latency as they were, and the top's power rose by 0.01 mW
-(``eco1-signoff``). The source now holds the report step, and
-``make handoff`` writes the views of both levels from their own
-layouts, which the flow builds from that source.
+Release 2.0 is the next base revision of the block and takes the place
+of release 1.1 in the chip. Its outline, ports, pins and pin order are
+those of 1.1, and so are its register map and error stream. For the chip,
+these things changed since 1.1:
+
+* Both levels were laid out again, so the GDS, abstracts, timing models,
+  parasitics and netlists are new, and the figures below are those of
+  release 2.0.
+* Both levels carry spare cells for a later change in the metal layers
+  alone (Spare cells, below). The spare flops are on the scan chains,
+  which are therefore longer (up to 1,230 flops at the top).
+* A diode stands behind each partition input, and the antenna ratio of
+  every net across a partition edge stays within 90% of the limit, so a
+  later change of the metal can't take it over.
+* The access outputs of the partitions meet their budgets again (5.19 of
+  6.0 ns from ``acc_ack`` to the hub's read data).
 
 The figures below come from run ``make-signoff-3``, a ``make signoff``
 from a clean checkout. It built both levels, signed them off, ran the own
