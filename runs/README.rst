@@ -310,10 +310,25 @@ the real track capacity. Area is the standard-cell area without macros.
      -
      - 0 (router)
      -
+   * - ``make-signoff-5``
+     - make signoff from a clean checkout of release 2.0, both levels SIGNOFF PASS, 9 own checks and the hand-off read-back PASS
+     - +1.330 (partition), +2.012 (top)
+     - 0
+     - +0.080 (partition), +0.110 (top)
+     - 
+     - 0 (both levels)
+     - 301,248 (partition), 120,647 (top)
+   * - ``release-2.0``
+     - release bars of both levels in the working tree, SIGNOFF PASS
+     - as ``make-signoff-5``
+     - 0
+     - as ``make-signoff-5``
+     - 
+     - 0 (both levels)
+     - as ``make-signoff-5``
 
-The layouts that ``make`` now builds are those of ``make-signoff-3`` for
-release 1.0, and ``make eco1`` builds those of ``eco1`` for release 1.1.
-``signoff.csv`` holds the main figures of ``make-signoff-3`` at each
-level, and those of ``eco1-signoff`` for the two release 1.1
-configurations, which the sign-off's ``record`` check compares later runs
-with.
+The layouts that ``make`` now builds are those of ``make-signoff-5``,
+release 2.0. ``signoff.csv`` holds the main figures of ``make-signoff-5``
+at each level, which the sign-off's ``record`` check compares later runs
+with. Records of releases 1.0 and 1.1 name the commits that rebuild
+their layouts.
