@@ -108,56 +108,40 @@ delay of that sink. The top's tree is one general tree over every sink of
 ``clk``. A tree from a placed trunk was tried and not kept (run
 ``top-clock-plan``).
 
-The figures below are late arrivals without the derates, on the sign-off
-layout and parasitics of run ``release-1.0``, which gives the same figures
-as those of ``make-signoff-3``. A partition's registers are clocked at its
-pin arrival plus its insertion delay.
+Run ``make-signoff-5`` did not print the clock report, so the arrival at
+each partition's ``clk`` pin and at the west and east stations was not
+measured on the release 2.0 layouts. You print these figures for a layout
+with ``make clock-report``, which reads the clock stage's database, or a
+sign-off run's layout and parasitics when you give ``CLOCK_LAYOUT`` (its
+``layout/final.def``) and ``CLOCK_PARASITICS`` (its ``parasitics``
+folder).
+
+The partition's timing model of ``make-signoff-5`` gives its insertion
+delay at the slow corner as 1.25 to 1.37 ns, earliest to latest, at an
+ideal input slew. ``own-timing`` takes the mean clock arrival at each
+partition's registers at the slow corner, with the 5% derates and midway
+between the early and the late arrival, and counts the shares of the next
+section from it (``make-signoff-5``):
 
 .. list-table::
    :header-rows: 1
 
    * - Partition
-     - clk pin, slow (ns)
-     - insertion, slow (ns)
-     - registers, slow (ns)
-     - clk pin, fast (ns)
-     - registers, fast (ns)
+     - Mean arrival at its registers, slow (ns)
    * - ``u_band0``
-     - 1.763
-     - 1.408
-     - 3.171
-     - 0.783
-     - 1.367
+     - 3.091
    * - ``u_band1``
-     - 1.790
-     - 1.414
-     - 3.204
-     - 0.792
-     - 1.376
+     - 3.146
    * - ``u_band2``
-     - 1.755
-     - 1.406
-     - 3.161
-     - 0.771
-     - 1.353
+     - 3.162
    * - ``u_band3``
-     - 1.762
-     - 1.406
-     - 3.167
-     - 0.777
-     - 1.358
+     - 3.114
 
-The four clk pins lie within 35 ps of each other at the slow corner and
-21 ps at the fast corner. The top's own registers are clocked at 3.206 ns
-on average at the slow corner, within 375 ps of each other, and at
-1.361 ns within 120 ps at the fast corner. At the slow corner the west
-stations are clocked 0.058 to 0.104 ns before their partition's
-registers, and the east stations 0.100 to 0.174 ns after them. At the
-fast corner both lie within 0.052 ns. You print these figures for a
-layout with ``make clock-report``, which reads the clock stage's
-database, or a sign-off run's layout and parasitics when you give
-``CLOCK_LAYOUT`` (its ``layout/final.def``) and ``CLOCK_PARASITICS`` (its
-``parasitics`` folder).
+The four means lie within 71 ps of each other. The top's sign-off puts
+the mean arrival at the top's own registers at 3.046 ns at the slow
+corner, with a skew of 334 ps among them, and at 1.253 ns at the fast
+corner. It gives no skew figure at the fast corner, so the spread there
+was not measured.
 
 Flat timing against the budgets
 -------------------------------
@@ -192,70 +176,69 @@ partition that sets it.
      - Flat hold slack (ns)
    * - ``tone_*`` in
      - 5.0
-     - 1.57 (``u_band3``)
+     - 1.71 (``u_band3``)
      - 4.7
-     - 0.53 (``u_band3``)
-     - 7.60
-     - 0.61
+     - 0.47 (``u_band0``)
+     - 7.58
+     - 0.57
    * - ``acc_*`` in
      - 6.0
-     - 4.63 (``u_band3``)
-     - 3.7
-     - 0.56 (``u_band3``)
-     - 4.51
-     - 0.85
-   * - ``err_*`` in
-     - 6.0
-     - 3.38 (``u_band3``)
+     - 4.20 (``u_band3``)
      - 3.7
      - 0.55 (``u_band3``)
-     - 5.77
-     - 0.86
+     - 4.95
+     - 0.67
+   * - ``err_*`` in
+     - 6.0
+     - 3.21 (``u_band3``)
+     - 3.7
+     - 0.55 (``u_band1``)
+     - 5.95
+     - 0.76
    * - ``eq_*`` out
      - 5.0
-     - 1.60 (``u_band3``)
+     - 1.37 (``u_band0``)
      - 4.7
-     - 1.56 (``u_band0``)
-     - 6.81
-     - 0.76
+     - 1.62 (``u_band0``)
+     - 6.71
+     - 0.81
    * - ``acc_ack``, ``acc_rdata`` out
      - 6.0
-     - 4.21 (``u_band0``)
+     - 5.19 (``u_band0``)
      - 3.7
-     - 1.42 (``u_band3``)
-     - 4.22
-     - 0.72
+     - 1.07 (``u_band0``)
+     - 3.44
+     - 0.85
    * - ``err_full``, ``err_rvalid``, ``err_rdata`` out
      - 6.0
-     - 5.40 (``u_band3``)
+     - 5.59 (``u_band3``)
      - 3.7
-     - 1.28 (``u_band2``)
-     - 3.40
-     - 0.98
+     - 1.44 (``u_band2``)
+     - 3.18
+     - 1.11
 
-Every share lies within its budget, and the flat run of ``make-signoff-3``
-has no negative slack in either mode at either corner. Its worst setup
-slack, 0.969 ns, lies inside each partition, from
-``u_schedule.beat_lead`` into the lane's multiplier, and its worst hold
-slack is 0.077 ns at the fast corner, also inside a partition. The
-partitions use at most 1.6 ns of any allowance, because their port flops
-sit at the pins. The top's side is the tight one on the east edge, where
-the report read data of ``u_band3`` takes 5.40 ns of its 6.0 ns and the
-access read data of ``u_band0`` takes 4.21 ns. Keep the packer and the
-access hub near the middle of the east strip if the east buses change.
+Every share lies within its budget (``make-signoff-5``), and the flat
+run has no negative slack in either mode at either corner. Its worst
+setup slack, 1.329 ns at the slow corner, lies inside ``u_band2``, from
+``u_schedule.beat_lead`` into the lane's multiplier. Its worst hold
+slack, 0.006 ns at the fast corner, is on the top's ``eq_first`` output,
+whose output delay counts from the block's mean clock arrival. The
+partitions use at most 1.62 ns of any allowance, because their port
+flops sit at the pins. The top's side is the tight one on the east edge,
+where the report outputs of ``u_band3`` take 5.59 ns of their 6.0 ns
+and the access outputs of ``u_band0`` take 5.19 ns, from ``acc_ack`` to
+the hub's read data. Keep the packer and the access hub near the middle
+of the east strip if the east buses change.
 
-In release 1.1 the ECO's read data of ``REPORTSTEP`` passes a copied
+In release 1.1 the ECO's read data of ``REPORTSTEP`` passed a copied
 decode gate between the access acknowledges of the four bands, and the
 top's share from ``acc_ack`` of ``u_band0`` to the hub's read data grew
 to 7.50 ns, over its 6.0 ns (own check ``own-timing`` on the runs of
-``eco1-signoff``). Flat timing still gives it +0.93 ns of setup slack,
-the worst of the top, because the partition uses 1.42 ns of its 3.7 ns.
-The acknowledges of the other bands pass the same gate, and the top
-takes 6.79 ns of ``u_band1``, 7.42 ns of ``u_band2`` and 7.28 ns of
-``u_band3``, so ``own-timing`` fails on the ECO in all four. The miss is
-listed in ``signoff/pending``. The top's share of the
-access inputs grew from 4.63 to 4.92 ns, with the new loads of
-``acc_wdata[1:0]``, and the other shares moved by less than 0.1 ns.
+``eco1-signoff``). The miss was listed in ``signoff/pending``. Release
+2.0 has the report step in its RTL and both levels were laid out again,
+so the same share is 5.19 ns. The row has left ``signoff/pending``, and
+``own-timing`` fails ``make signoff`` on any share of the top over its
+budget.
 
 The test pins are constant in the ``func`` mode and the scan ports are
 timed at 40 ns in the ``shift`` mode, so neither is in the table. The

@@ -26,17 +26,13 @@ these things changed since 1.1:
 * The access outputs of the partitions meet their budgets again (5.19 of
   6.0 ns from ``acc_ack`` to the hub's read data).
 
-The figures below come from run ``make-signoff-3``, a ``make signoff``
-from a clean checkout. It built both levels, signed them off, ran the own
-checks, and wrote and read back the views that ``make handoff`` builds
-from those layouts. The sign-off's figures are those of ``release-1.0``,
-the release sign-off of both levels on the same layouts, which repeated
-every recorded figure of the sign-off in ``make-signoff-3``. The
-hand-off views are those of ``handoff-2``, which wrote them again from
-the same layouts with the bound of ``rst_n`` held against the clock pins.
-Each figure is named with its run. The function,
-registers and protocols are given in *Kowmung-FEQ interface* and
-*Kowmung-FEQ specification*.
+The figures below come from run ``make-signoff-5``, a ``make signoff``
+with recorded figures from a clean checkout of release 2.0. It built both
+levels, signed them off, ran the own checks, and wrote and read back the
+views that ``make handoff`` builds from those layouts, so the sign-off,
+the own checks and the views all describe the same layouts. Each figure
+is named with its run. The function, registers and protocols are given in
+*Kowmung-FEQ interface* and *Kowmung-FEQ specification*.
 
 Views
 -----
@@ -78,14 +74,19 @@ The timing models hold the block's 5% derates in their setup and hold
 checks, and none in their delay arcs. Time them with your own derates
 applied, which then reach the clock-to-output and clock tree arcs only.
 Timed so, with the constraints of either mode, the model of the top gives
-every port but ``rst_n`` the slack of flat timing within 15 ps at every
-corner (``handoff-2``), and ``make check-handoff`` holds that to 25 ps.
+every port but ``rst_n`` the slack of flat timing within 16 ps at every
+corner (``make-signoff-5``), and ``make check-handoff`` holds that to 25 ps.
 For ``rst_n`` the check holds the model to flat timing under the block's
 own bound. The model may give less slack than flat timing, but at most
 25 ps more (see *Port budgets*).
 
 Outline and pins
 ----------------
+
+The outline and the pins have not changed since release 1.1. The
+sign-off's ``frozen`` check held the final layouts of ``make-signoff-5``
+to the pin tables of 1.1, and the figures below are read from those
+layouts and their abstract.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +103,7 @@ Outline and pins
      - 405, every one on the die's edge; 0.72 x 0.20 um on Metal3 on the west and east edges, 0.20 x 0.72 um on Metal2 on the south and north edges
 
 Pin positions are the pins' centres, counted along the edge from the
-south-west corner in um, as the abstract of ``make-signoff-3`` gives them.
+south-west corner in um, as the abstract of ``make-signoff-5`` gives them.
 Every pin's exact shape is in the abstract.
 
 .. list-table::
@@ -161,11 +162,15 @@ Every signal pin but ``htrans[0]`` carries antenna figures in the
 abstract: ``ANTENNAGATEAREA`` on inputs, ``ANTENNADIFFAREA`` on outputs,
 and, on most pins, the partial metal areas of the block's own wire to
 the pin. Your router must hold the chip's nets to the kit's antenna rules
-with them. Inside the block, 183 antenna diodes protect the nets that
-cross the partitions' edges (``make-signoff-3``). Of these, 180 stand
-beside the 45 pins of each partition whose inside metal or gate layer
-the top's checks can't judge through the partition's abstract, and the
-router's repair placed the other 3.
+with them. Inside the block, 574 antenna diodes protect the nets that
+cross the partitions' edges (``make-signoff-5``). Each partition holds
+122 of them, one behind each of its inputs. The top holds 80 beside the
+20 outputs of each partition whose driver the top's checks can't judge
+through the partition's abstract, and the router's repair placed the
+other 6. The own check ``own-antenna`` judges every net across a
+partition edge on the wiring of both levels. Its worst ratio is 163.28
+of 200 (``make-signoff-5``), inside the 90% of the limit that is kept for
+a later change of the metal.
 
 The ports, pins, pin order and outline of both levels are frozen at
 release 1.1, so that a later release drops into the chip in its place and
@@ -202,13 +207,13 @@ You may route no signal over the block. On TopMetal2 the lanes are open
 for your grid alone (see *Power*). Keep a halo of 10 um around the block,
 as the top keeps around each partition, whose pins are drawn the same
 way. With that halo the top's GDS passed the kit's DRC deck with no
-marker, each partition taken as a black box (``release-1.0``).
+marker, each partition taken as a black box (``make-signoff-5``).
 
 Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal, and its
-supply pins are its TopMetal2 straps (the abstract of ``make-signoff-3``).
+supply pins are its TopMetal2 straps (the abstract of ``make-signoff-5``).
 
 .. list-table::
    :header-rows: 1
@@ -246,26 +251,26 @@ ideal source, so the figures show the block's own grid.
      - VSS drop
      - Run
    * - the top, from its straps to the partitions' pins and its own cells
-     - 0.049% (0.585 mV)
-     - 0.069% (0.823 mV)
-     - ``release-1.0``
+     - 0.060% (0.718 mV)
+     - 0.071% (0.848 mV)
+     - ``make-signoff-5``
    * - a partition, from its TopMetal1 pins to its cells
-     - 0.041% (0.494 mV)
-     - 0.046% (0.557 mV)
-     - ``release-1.0``
+     - 0.043% (0.511 mV)
+     - 0.032% (0.387 mV)
+     - ``make-signoff-5``
    * - the block, the sum of the two
-     - 0.090%
-     - 0.115%
+     - 0.102%
+     - 0.103%
      -
 
-The block therefore takes 0.12% of the 1.0% given to it. The own check
-``own-ir-share`` holds that share in every ``make signoff``, adding the
-worse rail of each level, and gave 0.115% (``make-signoff-3``). Within
-the block the specification's limits bound the top to 1.0% and each
-partition to 2.0%, each from its own pins, and both parts lie far below
-them. The block drew 34.91 mW at the typical
-corner in the sustained workload, of which 30.41 mW in the partitions
-(``release-1.0``).
+The block therefore takes about 0.10% of the 1.0% given to it. The own
+check ``own-ir-share`` holds that share in every ``make signoff``. It
+adds the worse rail of each level, VSS of the top and VDD of the
+partition, and gave 0.113% (``make-signoff-5``). Within the block the
+specification's limits bound the top to 1.0% and each partition to 2.0%,
+each from its own pins, and both parts lie far below them. The block drew
+35.79 mW at the typical corner in the sustained workload, of which
+31.29 mW in the partitions (``make-signoff-5``).
 
 Clocks
 ------
@@ -296,7 +301,7 @@ the constraints bound it with a maximum delay of 10 ns.
 The insertion delay runs from the clock pin to the block's registers,
 with no driver ahead of the pin. It is read from the ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs of the timing models for a rising edge
-at an ideal input slew (``make-signoff-3``).
+at an ideal input slew (``make-signoff-5``).
 
 .. list-table::
    :header-rows: 1
@@ -305,17 +310,17 @@ at an ideal input slew (``make-signoff-3``).
      - Slow, earliest to latest (ns)
      - Fast, earliest to latest (ns)
    * - ``clk``
-     - 2.68 to 3.09
-     - 1.13 to 1.29
+     - 2.58 to 3.00
+     - 1.05 to 1.20
    * - ``hclk``
-     - 1.07 to 1.09
-     - 0.44 to 0.45
+     - 0.98 to 0.99
+     - 0.38 to 0.39
 
 Every port budget counts from the block's mean clock arrival at its
 registers, not from its clock pin. With an ``sg13g2_buf_2`` ahead of the
-pin, the sign-off measured that mean at 3.21 ns for ``clk`` and 1.18 ns
-for ``hclk`` at slow, and at 1.36 ns and 0.51 ns at fast
-(``release-1.0``). Your tree must treat each clock pin of the block as
+pin, the sign-off measured that mean at 3.05 ns for ``clk`` and 1.06 ns
+for ``hclk`` at slow, and at 1.25 ns and 0.43 ns at fast
+(``make-signoff-5``). Your tree must treat each clock pin of the block as
 a sink that deep, less the delay of your own last buffer, so that the
 chip's flops at the block's ports are clocked when the block's registers
 are. The budgets below then hold as shares of the cycle. A flop of the
@@ -333,7 +338,7 @@ pin before its own register's edge. Every minimum is 0.0 ns, so an input
 must not change before the mean arrival, and the chip's hold requirement
 on an output must be 0.0 ns or less. The budgets are the sign-off's
 limits at the top's pins, met at every corner and in both modes
-(``release-1.0``). Each port is driven by an ``sg13g2_buf_2`` and
+(``make-signoff-5``). Each port is driven by an ``sg13g2_buf_2`` and
 loaded with 20 fF in the block's timing.
 
 .. list-table::
@@ -387,7 +392,8 @@ bound that ignores latency. The delivered constraints therefore bound
 latest early clock arrival at the registers that ``rst_n`` reaches in
 that mode, a partition's registers counted with its insertion delay.
 These bounds are never looser than 10 ns at any register, and tighter by
-the clock uncertainty of 0.3 ns and the spread of arrival (``handoff-2``):
+the clock uncertainty of 0.3 ns and the spread of arrival
+(``make-signoff-5``):
 
 .. list-table::
    :header-rows: 1
@@ -399,36 +405,37 @@ the clock uncertainty of 0.3 ns and the spread of arrival (``handoff-2``):
      - Fast (ns)
    * - ``func``
      - ``clk``
-     - 7.0534
-     - 8.1715
-     - 8.7927
+     - 7.0946
+     - 8.2252
+     - 8.8681
    * - ``func``
      - ``hclk``
-     - 8.8764
-     - 9.3038
-     - 9.5406
+     - 8.9640
+     - 9.3725
+     - 9.5993
    * - ``shift``
      - ``clk``
-     - 6.8052
-     - 8.0232
-     - 8.6902
+     - 6.9149
+     - 8.0778
+     - 8.7358
    * - ``shift``
      - ``hclk``
-     - 8.8764
-     - 9.3038
-     - 9.5406
+     - 8.9640
+     - 9.3725
+     - 9.5993
 
-Timed with them, the top's model reads ``rst_n`` 0.38 to 0.57 ns
-pessimistic in ``shift`` and 1.29 to 2.93 ns pessimistic in ``func``
-against flat timing under the 10 ns bound, the most at slow. The model
-holds no case analysis, so in ``func`` it keeps the paths through the
-synchronizers' test bypass, which only ``shift`` uses (``handoff-2``).
+Timed with them, the top's model reads ``rst_n`` 0.36 to 0.47 ns
+pessimistic against flat timing under the 10 ns bound, in both modes and
+the most at slow (``make-signoff-5``). The model holds no case analysis,
+so in ``func`` it also keeps the paths through the synchronizers' test
+bypass, which only ``shift`` uses.
 
 The constraint files give the same budgets as numbers against the clock
 pin. An input's maximum adds the latest arrival of the clock at the
 block's reference register, and its minimum the earliest. An output's
 maximum subtracts the earliest arrival, and its minimum the latest. These
-arrivals count the ``sg13g2_buf_2`` ahead of the pin (``make-signoff-3``):
+arrivals count the ``sg13g2_buf_2`` ahead of the pin, and they are the
+same in both modes (``make-signoff-5``):
 
 .. list-table::
    :header-rows: 1
@@ -438,15 +445,15 @@ arrivals count the ``sg13g2_buf_2`` ahead of the pin (``make-signoff-3``):
      - Typical (ns)
      - Fast (ns)
    * - ``clk``
-     - 3.371, 3.050
-     - 2.069, 1.872
-     - 1.375, 1.244
+     - 3.234, 2.926
+     - 1.980, 1.791
+     - 1.272, 1.151
    * - ``hclk``
-     - 1.233, 1.116
-     - 0.765, 0.692
-     - 0.505, 0.457
+     - 1.145, 1.036
+     - 0.694, 0.628
+     - 0.443, 0.401
 
-For example, ``tone_data`` must arrive between 3.050 and 7.871 ns after
+For example, ``tone_data`` must arrive between 2.926 and 7.734 ns after
 the ``clk`` edge at the block's pin at slow.
 
 Resets
@@ -479,7 +486,7 @@ You must release ``hresetn`` on an ``hclk`` edge. The release counts of
 and the top's released-reset flag passes two stages of ``hclk``. The
 bench's reset runs (``test=reset_main``, ``test=reset_ahb`` and
 ``test=reset_both``) exercise both resets in the sign-off's bench check
-(``release-1.0``). ``test_mode`` bypasses every reset synchronizer, so
+(``make-signoff-5``). ``test_mode`` bypasses every reset synchronizer, so
 that scan drives every reset pin straight from ``rst_n``.
 
 Test
@@ -488,13 +495,13 @@ Test
 Scan is full scan with muxed-D flops in nine chains. Shift them at 25 MHz
 (40 ns on both clock pins) with ``test_mode`` and ``scan_en`` high, which
 is the ``shift`` mode of the constraints. The shift mode met setup by
-3.99 ns at slow and hold by 0.081 ns at fast (``release-1.0``). The
+2.95 ns at slow and hold by 0.110 ns at fast (``make-signoff-5``). The
 chain lengths were traced through the final netlists, and a 96-bit
 pattern shifted through each chain unchanged (own check ``own-scan`` in
-``make-signoff-3``). The same check counts every sequential cell against
-the chains. All 9,442 flops are on chains, 1,082 of the top and 2,090 in
-each partition, and only the 17 clock gates and the 12 SRAMs are left off
-(``own-scan`` in ``handoff-2``).
+``make-signoff-5``). The same check counts every sequential cell against
+the chains. All 9,751 flops are on chains, 1,175 of the top and 2,144 in
+each partition, spare flops included, and only the 17 clock gates and the
+12 SRAMs are left off.
 
 .. list-table::
    :header-rows: 1
@@ -504,24 +511,56 @@ each partition, and only the 17 clock gates and the 12 SRAMs are left off
      - Clock
      - Flops
      - Content
-   * - 0 to 6
-     - ``scan_in[j]``, ``scan_out[j]``
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
-     - 1,171
-     - chain j mod 2 of band j/2 (1,045 flops), then 126 of the top's ``clk`` flops
+     - 1,220
+     - chain 0 of band 0 (1,071 flops), then 149 of the top's ``clk`` flops
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``clk``
+     - 1,209
+     - chain 1 of band 0 (1,073 flops), then 136 of the top's ``clk`` flops
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``clk``
+     - 1,201
+     - chain 0 of band 1 (1,071 flops), then 130 of the top's ``clk`` flops
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``clk``
+     - 1,203
+     - chain 1 of band 1 (1,073 flops), then 130 of the top's ``clk`` flops
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``clk``
+     - 1,198
+     - chain 0 of band 2 (1,071 flops), then 127 of the top's ``clk`` flops
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``clk``
+     - 1,207
+     - chain 1 of band 2 (1,073 flops), then 134 of the top's ``clk`` flops
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk``
+     - 1,204
+     - chain 0 of band 3 (1,071 flops), then 133 of the top's ``clk`` flops
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk``
-     - 1,166
-     - chain 1 of band 3 (1,045 flops), then 121 of the top's ``clk`` flops
+     - 1,230
+     - chain 1 of band 3 (1,073 flops), then 157 of the top's ``clk`` flops
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``hclk``
      - 79
      - the AHB slave's flops
 
-No chain mixes the two clocks, and none ends on the first stage of a
-synchronizer. ``test_mode`` high also opens every clock gate.
+A partition's chain 0 holds 26 of its spare flops and chain 1 the other
+28, and the top's parts of chains 0 to 7 hold its 91. No chain mixes the
+two clocks, and none ends on the first stage of a synchronizer.
+``test_mode`` high also opens every clock gate.
 
 The twelve SRAMs are outside the chains. Their wrappers tie every BIST
 input low (``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``,
@@ -615,25 +654,32 @@ What is estimated or unchecked
 * The parasitics of the views are the router's extraction with the kit's
   nominal rules, scaled for capacitance alone. They are estimates of the
   slow and fast RC corners. On them a partition's worst setup slack is
-  0.864 ns (``make-signoff-3``), against 0.970 ns on the sign-off's own
-  extraction (``release-1.0``).
+  1.246 ns, against 1.330 ns on the sign-off's own extraction
+  (``make-signoff-5``).
 * The partition's timing models were read back and not compared with
   flat timing. Its constraints hold its bound of ``rst_n`` in the same
   way as the top's.
 * The bound of ``rst_n`` in the delivered constraints is pessimistic, by
-  up to 2.93 ns on the top's model in ``func`` at slow (``handoff-2``).
-  Time the 10 ns bound flat with the block's own constraints if you need
-  it exactly.
+  up to 0.47 ns on the top's model in ``shift`` at slow
+  (``make-signoff-5``). Time the 10 ns bound flat with the block's own
+  constraints if you need it exactly.
 * The top was closed and signed off against the partition's timing
   models, which are the files delivered here. Flat timing of both levels
-  with the sign-off's parasitics gave setup +0.969 ns at slow and hold
-  +0.077 ns at fast, both inside a partition (own check ``own-timing`` in
-  ``make-signoff-3``).
-* The written output delays lose the credit of the clock path shared with
-  the reference register, so they are tighter than the sign-off's. Timed
-  flat on the views of ``make-signoff-3``, hold on the ``eq_*`` outputs
-  at fast is +0.089 ns with them, as ``make check-handoff`` times it, and
-  +0.132 ns with the block's own constraints in their place.
+  with the sign-off's parasitics gave setup +1.329 ns at slow, inside
+  ``u_band2`` from ``u_schedule.beat_lead`` into the lane's multiplier,
+  and hold +0.006 ns at fast, on the top's ``eq_first`` output against
+  the block's mean clock arrival (own check ``own-timing`` in
+  ``make-signoff-5``). The top's own sign-off times that output against
+  its own registers and gives +0.188 ns.
+* The written output delays are numbers, taken from the clock arrival at
+  the block's reference register when the views were written, and they
+  lose the credit of the clock path that a port shares with that
+  register. Timed flat on the views of ``make-signoff-5``, hold on the
+  ``eq_*`` outputs at fast is +0.080 ns (``eq_first``) with them, as
+  ``make check-handoff`` times it, and +0.060 ns with the block's own
+  constraints in their place. The written delays are therefore 20 ps
+  looser there, so time the hold of these outputs with the block's own
+  constraints if you need it exactly.
 * The drop is static only, with ideal sources on the straps. Dynamic drop,
   electromigration and crosstalk were not analysed.
 * The sign-off's DRC did not check metal density, and the block holds no
@@ -644,5 +690,5 @@ What is estimated or unchecked
   timing view and was not timed. No test patterns come with the block.
 * The antenna figures of the abstract are the router's own. The views
   stage compares their gate, diffusion and metal areas with those measured
-  on each pin's net in the layout, and all 404 pins agreed
-  (``make-signoff-3``).
+  on each pin's net in the layout, and all 404 pins that carry them agreed
+  (``make-signoff-5``).
