@@ -85,7 +85,7 @@ The flat hold slack of +0.006 ns at the fast corner is the top's
 ``eq_first`` output, whose output delay the flat run counts from the mean
 clock arrival at the partitions' registers (1.40 ns), later than the
 top's own output register (1.17 ns). The top's sign-off times the same
-port against its own registers and gives +0.110 ns. The worst hold inside
+port against its own registers and gives +0.188 ns on it. The worst hold inside
 a partition is +0.080 ns. The other figures moved with the spare cells,
 the new diodes and the new placement of the top, on the same floorplan
 and pins.
