@@ -221,7 +221,7 @@ $(ECO_DIR)/patch.json: $(ECO_DIR)/synth.v build/kowmung_feq/synth.v flow/common/
 	@grep -v "^eco: changed" $(ECO_DIR)/logs/patch.log
 
 $(ECO_DIR)/final.sum: $(ECO_DIR)/patch.json build/kowmung_feq/final.odb flow/kowmung_feq/functional_eco.tcl flow/common/finish.tcl \
-  $(subst %,kowmung_feq,$(STAGE_INPUTS)) flow/common/eco_cones.py FORCE
+  flow/common/change.tcl $(subst %,kowmung_feq,$(STAGE_INPUTS)) flow/common/eco_cones.py FORCE
 	$(call checksum,$(ECO_NAME))
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/final.sum

@@ -4,6 +4,7 @@ source flow/common/kit.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
 source flow/common/finish.tcl
+source flow/common/change.tcl
 source flow/$level/setup.tcl
 file mkdir $build_dir/reports
 set started [clock seconds]
@@ -30,18 +31,6 @@ proc is_filler {inst} {
   return [[$inst getMaster] isFiller]
 }
 
-proc wire_print {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return ""
-  }
-  set words {}
-  for {set i 0} {$i < [$wire length]} {incr i} {
-    lappend words [$wire getOpcode $i] [$wire getData $i]
-  }
-  return [zlib crc32 [join $words ,]]
-}
-
 proc touches_partition {net} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getInst] isBlock]} {
@@ -51,33 +40,15 @@ proc touches_partition {net} {
   return 0
 }
 
-# Name the pins of each net with their cells' masters and places, to find the nets that an edit touched
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set entries [lmap bterm [$net getBTerms] {$bterm getName}]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        {*}[$inst getLocation] [$inst getOrient]]
-    }
-    dict set pins [$net getName] [lsort $entries]
-  }
-  return $pins
-}
-
 set start_cells {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
     [$inst getOrient] [$inst getPlacementStatus]]
 }
-set start_wires {}
+set start_wires [net_wires]
 set partition_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  dict set start_wires [$net getName] [wire_print $net]
-  if {[touches_partition $net]} {
+  if {[$net getSigType] ni {POWER GROUND} && [touches_partition $net]} {
     lappend partition_nets [$net getName]
   }
 }
@@ -86,33 +57,9 @@ puts "eco: release layout has [llength [$block getInsts]] cells, [dict size $sta
   [llength $partition_nets] of them on partition pins"
 
 # Read the patch
-# The router's Tcl has no JSON reader, so the patch is read through Python as nested Tcl lists.
-set patch [exec python3 -c {
-import json, sys
-def tcl(value):
-    if isinstance(value, dict):
-        return "{" + " ".join(tcl(key) + " " + tcl(item) for key, item in value.items()) + "}"
-    if isinstance(value, list):
-        return "{" + " ".join(tcl(item) for item in value) + "}"
-    return "{" + str(value) + "}"
-print(tcl(json.load(open(sys.argv[1])))[1:-1])
-} $::env(ECO_PATCH)]
+set patch [read_json $::env(ECO_PATCH)]
 puts "eco: patch of [dict size [dict get $patch cells]] gates, [dict size [dict get $patch new_registers]] registers,\
   [llength [dict get $patch changed_endpoints]] endpoints"
-
-# Write a netlist name as the database keeps it, with escaped brackets
-proc db_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-
-proc point_of {object} {
-  set box [$object getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
 
 proc mean {points} {
   set count [expr {double([llength $points])}]
@@ -431,28 +378,6 @@ while {[llength $queue]} {
 }
 puts "eco: [llength $swept] cells removed that drove nothing: [join $swept { }]"
 
-# Run a body on each shape of a net's wire, with the shape, its layer and its via in the named variables
-# A via's layer is its bottom layer, and a plain wire's via is empty.
-proc foreach_wire_shape {net shape_name layer_name via_name body} {
-  upvar 1 $shape_name shape $layer_name layer $via_name via
-  set shape [odb::dbShape]
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin [$net getWire]
-  while {[$shapes next $shape]} {
-    set via ""
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      set layer [$via getBottomLayer]
-    } else {
-      set layer [$shape getTechLayer]
-    }
-    uplevel 1 $body
-  }
-}
-
 # Find each cell a free stretch of row near its target, and take out the fill cells in that stretch
 # Every cell that is not fill, apart from those to be placed, blocks its sites. So do the fences, which the detailed
 # placer keeps for their members, and the Metal1 wiring of the partition nets, which would have to give way to the
@@ -610,91 +535,10 @@ proc place_new {cells targets} {
   puts "placement: [llength $cells] cells placed, $cleared fill cells taken out, no release cell moved"
 }
 
-# Hold the wiring of nets by turning it into special wires, which the detailed router neither moves nor routes
-# The router moves routed neighbours out of the way of new wires, however they are marked, but not special nets.
-# The wire itself is detached meanwhile and attached again on release, so that it comes back exactly as it was.
-proc hold_wires {names} {
-  set block [ord::get_db_block]
-  set held {}
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    set special [odb::dbSWire_create $net ROUTED]
-    foreach_wire_shape $net shape layer via {
-      if {$via ne ""} {
-        odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
-      } else {
-        odb::dbSBox_create $special $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-    }
-    set wire [$net getWire]
-    $wire detach
-    $net setSpecial
-    lappend held [list $net $wire]
-  }
-  return $held
-}
-
-proc release_wires {held} {
-  foreach entry $held {
-    lassign $entry net wire
-    foreach special [$net getSWires] {
-      odb::dbSWire_destroy $special
-    }
-    $net clearSpecial
-    $wire attach $net
-  }
-}
-
-# Route again every net whose pins changed or moved, and only those, with the other partition nets held
-proc reroute {before} {
-  global signal_layers build_dir partition_nets
-  set after [net_pins]
-  set nets {}
-  dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      set net [[ord::get_db_block] findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend nets $name
-    }
-  }
-  puts "route: [llength $nets] nets to route again"
-  global_route -end_incremental
-
-  # Route with the other partition nets held, and let a held net give way only where a violation names it
-  set held [hold_wires [lmap name $partition_nets {expr {$name in $nets ? [continue] : $name}}]]
-  puts "route: [llength $held] partition nets held"
-  set top_layer [lindex [split $signal_layers -] 1]
-  set report $build_dir/reports/change_route_drc.rpt
-  for {set round 1} {1} {incr round} {
-    detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_layer -output_drc $report
-    set channel [open $report]
-    set named {}
-    foreach line [split [read $channel] "\n"] {
-      if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-      set sources [lsort -unique [split [string trim $sources]]]
-      if {[llength $sources] > 1} {
-        lappend named {*}[lmap source $sources {expr {[string match net:* $source] ? [string range $source 4 end] : [continue]}}]
-      }
-    }
-    close $channel
-    set giving [lmap entry $held {expr {[[lindex $entry 0] getName] in $named ? $entry : [continue]}}]
-    if {![llength $giving]} break
-    if {$round == 5} {
-      error "route: held partition nets still block the route after $round rounds"
-    }
-    release_wires $giving
-    set held [lmap entry $held {expr {$entry in $giving ? [continue] : $entry}}]
-    puts "route: round $round, [llength $giving] held nets give way: [join [lmap entry $giving {[lindex $entry 0] getName}] { }]"
-  }
-  release_wires $held
-  return $nets
-}
-
+# Route again the nets that the edits touched, with the other partition nets held
+# A held partition net gives way where a violation names it, in up to five routes.
 place_new [dict keys $new_cells] $targets
-set changed_nets [reroute $start_pins]
+set changed_nets [reroute $start_pins $partition_nets 5]
 check_routing change_patched
 
 # Time the patched layout on extracted wires
@@ -743,7 +587,7 @@ foreach inst [$block getInsts] {
 puts "repair: [llength $repaired] cells added or resized"
 if {[llength $repaired]} {
   place_new $repaired $targets
-  lappend changed_nets {*}[reroute $before_repair]
+  lappend changed_nets {*}[reroute $before_repair $partition_nets 5]
   check_routing change_repaired
   extract_wires $build_dir/repaired.spef
   report_setup repaired
@@ -758,52 +602,22 @@ finish_layout
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 dict set slack final [list [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Count the changes against the release layout
-set final_cells {}
-foreach inst [$block getInsts] {
-  dict set final_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+# Count the changes against the release layout, fill cells apart
+set changes [cell_changes $start_cells]
 foreach kind {added removed resized moved} {
   set $kind {}
   set ${kind}_fill 0
-}
-dict for {name entry} $final_cells {
-  set kind ""
-  if {![dict exists $start_cells $name]} {
-    set kind added
-  } elseif {[lindex [dict get $start_cells $name] 0] ne [lindex $entry 0]} {
-    set kind resized
-  } elseif {[lrange [dict get $start_cells $name] 1 3] ne [lrange $entry 1 3]} {
-    set kind moved
-  }
-  if {$kind eq ""} continue
-  if {[string match sg13g2_fill_* [lindex $entry 0]]} {
-    incr ${kind}_fill
-  } else {
-    lappend $kind $name
-  }
-}
-dict for {name entry} $start_cells {
-  if {![dict exists $final_cells $name]} {
-    if {[string match sg13g2_fill_* [lindex $entry 0]]} {
-      incr removed_fill
+  foreach name [dict get $changes $kind] {
+    set master [expr {$kind eq "removed" ? [lindex [dict get $start_cells $name] 0] : [[[$block findInst $name] getMaster] getName]}]
+    if {[string match sg13g2_fill_* $master]} {
+      incr ${kind}_fill
     } else {
-      lappend removed $name
+      lappend $kind $name
     }
   }
 }
-set rerouted {}
-set partition_rerouted {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne [wire_print $net]} {
-    lappend rerouted $name
-    if {$name in $partition_nets && $name ni $changed_nets} {
-      lappend partition_rerouted $name
-    }
-  }
-}
+set rerouted [rerouted_nets $start_wires]
+set partition_rerouted [lmap name $rerouted {expr {$name in $partition_nets && $name ni $changed_nets ? $name : [continue]}}]
 set channel [open $build_dir/reports/changes.txt w]
 foreach kind {added removed resized moved} {
   foreach name [set $kind] {
