@@ -182,36 +182,69 @@ ECO_NAME = $(basename $(notdir $(ECO_PATCH)))
 ECO_ITEMS := rtl tb model doc design.json designs tests scripts tools
 ECO_DIR := build/kowmung_feq_change
 
+# A change in the metal layers alone, which binds the patch's logic to spare cells of the released top:
+# make metal-change METAL_PATCH=eco/NAME.patch
+# A binding written by hand takes the place of the patch and runs in a folder of its own:
+# make metal-change METAL_DIR=build/NAME METAL_BINDING=tests/cases/metal/NAME.json
+METAL_PATCH ?= eco/armlost.patch
+METAL_DIR ?= build/kowmung_feq_eco2
+METAL_BINDING ?= $(METAL_DIR)/binding.json
+METAL_BASE := build/kowmung_feq
+
 .PHONY: eco-change eco-change-equivalence eco-change-bench
 
-$(ECO_DIR)/sources.sum: $(ECO_PATCH) flow/common/eco_sources.py \
-  $(if $(ECO_PATCH),$(shell find $(ECO_ITEMS) -type f -not -name '*.pyc' -not -name '*.png')) FORCE
-	@test -n "$(ECO_PATCH)" || { echo "eco change: FAILED, no patch named (ECO_PATCH=eco/NAME.patch)"; exit 1; }
+# Both changes copy and patch the source, synthesize it and write their GDS by the same rules, each in its own folder
+CHANGE_DIRS := $(ECO_DIR) $(METAL_DIR)
+PATCH_$(ECO_DIR) = $(ECO_PATCH)
+PATCH_$(METAL_DIR) = $(METAL_PATCH)
+LABEL_$(ECO_DIR) := kowmung_feq ECO
+LABEL_$(METAL_DIR) := kowmung_feq metal change
+CHANGE_SOURCES := $(shell find $(ECO_ITEMS) -type f -not -name '*.pyc' -not -name '*.png')
+patched_top_rtl = $(1)/src/rtl/kowmung_feq.v $(wildcard $(1)/src/rtl/kfq_*.v) $(1)/src/rtl/feq_clock_gate.v $(1)/src/rtl/feq_sync2.v
+
+$(ECO_DIR)/sources.sum: $(wildcard $(ECO_PATCH))
+$(METAL_DIR)/sources.sum: $(wildcard $(METAL_PATCH))
+
+$(addsuffix /sources.sum,$(CHANGE_DIRS)): %/sources.sum: flow/common/eco_sources.py $(CHANGE_SOURCES) FORCE
+	@test -n "$(PATCH_$*)" -a -f "$(PATCH_$*)" || { echo "$(LABEL_$*): FAILED, no patch found (\"$(PATCH_$*)\")"; exit 1; }
 	$(call checksum,$(ECO_ITEMS))
 
-# Refuse a patch of the partition's RTL, which the ECO of the top would leave out of the layout
-$(ECO_DIR)/design.json: $(ECO_DIR)/sources.sum
+# Refuse a patch of the partition's RTL, which a change of the top would leave out of the layout
+$(addsuffix /design.json,$(CHANGE_DIRS)): %/design.json: %/sources.sum
 	@for file in $(BAND_RTL); do \
-	  if grep -q "^+++ [^/]*/$$file\b" $(ECO_PATCH); then \
-	    echo "eco change: FAILED, $(ECO_PATCH) changes $$file of the partition, which needs the full flow"; exit 1; fi; \
+	  if grep -q "^+++ [^/]*/$$file\b" $(PATCH_$*); then \
+	    echo "$(LABEL_$*): FAILED, $(PATCH_$*) changes $$file of the partition, which needs the full flow"; exit 1; fi; \
 	done
-	@python3 flow/common/eco_sources.py $(ECO_PATCH) $(ECO_DIR) $(ECO_ITEMS)
+	@python3 flow/common/eco_sources.py $(PATCH_$*) $* $(ECO_ITEMS)
 
-ECO_TOP_RTL = $(ECO_DIR)/src/rtl/kowmung_feq.v $(wildcard $(ECO_DIR)/src/rtl/kfq_*.v) \
-  $(ECO_DIR)/src/rtl/feq_clock_gate.v $(ECO_DIR)/src/rtl/feq_sync2.v
-
-$(ECO_DIR)/synth.sum: $(ECO_DIR)/design.json tools/synth.tcl $(wildcard flow/kowmung_feq/constraints/*.sdc) \
+# The sums of the patched RTL go into the checksum, since a new patch may leave the copy's descriptions as they were
+$(addsuffix /synth.sum,$(CHANGE_DIRS)): %/synth.sum: %/design.json tools/synth.tcl $(wildcard flow/kowmung_feq/constraints/*.sdc) \
   build/feq_band/views/feq_band_slow.lib FORCE
-	$(call checksum,$(TOP_LIBS) $(ECO_TOP_RTL))
+	$(call checksum,$(TOP_LIBS) $(shell sha256sum $(call patched_top_rtl,$*)))
 
-$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.sum
-	@echo "kowmung_feq ECO synthesis: started"
-	@mkdir -p $(ECO_DIR)/logs
-	@SYNTH_TOP=kowmung_feq SYNTH_NETLIST=$@ SYNTH_RTL="$(ECO_TOP_RTL)" SYNTH_PARAMETERS="" \
+$(addsuffix /synth.v,$(CHANGE_DIRS)): %/synth.v: %/synth.sum
+	@echo "$(LABEL_$*) synthesis: started"
+	@mkdir -p $*/logs
+	@SYNTH_TOP=kowmung_feq SYNTH_NETLIST=$@ SYNTH_RTL="$(call patched_top_rtl,$*)" SYNTH_PARAMETERS="" \
 	  SYNTH_LIBS="$(TOP_LIBS)" SYNTH_LEFS="$(KIT_LEFS)" SYNTH_SDC=flow/kowmung_feq/constraints/func.sdc \
-	  $(SYNTHESIS) > $(ECO_DIR)/logs/synth.log 2>&1 || { tail -30 $(ECO_DIR)/logs/synth.log; exit 1; }
-	@grep -h "^cells\|^registers\|^area\|^worst slack" $(ECO_DIR)/logs/synth.log
-	@echo "kowmung_feq ECO synthesis: done"
+	  $(SYNTHESIS) > $*/logs/synth.log 2>&1 || { tail -30 $*/logs/synth.log; exit 1; }
+	@grep -h "^cells\|^registers\|^area\|^worst slack" $*/logs/synth.log
+	@echo "$(LABEL_$*) synthesis: done"
+
+$(addsuffix /gds.sum,$(CHANGE_DIRS)): %/gds.sum: %/final.odb build/feq_band/final.gds flow/common/gds.py $(PLATFORM_DIR)/sg13g2.lyt \
+  $(PLATFORM_DIR)/sg13g2.map FORCE
+	$(call checksum,$(KIT_LEFS) build/feq_band/views/feq_band.lef $(CELL_GDS))
+
+$(addsuffix /final.gds,$(CHANGE_DIRS)): %/final.gds: %/gds.sum
+	@echo "$(LABEL_$*) gds: started"
+	@DESIGN=kowmung_feq DEF=$*/final.def GDS=$@ KLAYOUT_TECH=$(PLATFORM_DIR)/sg13g2.lyt LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	  LEFS="$(KIT_LEFS) build/feq_band/views/feq_band.lef" CELL_GDS="$(CELL_GDS)" BLOCK_GDS="feq_band=build/feq_band/final.gds" \
+	  ALLOW_EMPTY="$(GDS_EMPTY)" klayout -zz -r flow/common/gds.py > $*/logs/gds.log 2>&1 \
+	  || { tail -20 $*/logs/gds.log; echo "$(LABEL_$*) gds: FAILED"; exit 1; }
+	@if grep -q "Invalid via name\|Macro not found" $*/logs/gds.log; then \
+	  grep -m 5 "Invalid via name\|Macro not found" $*/logs/gds.log; echo "$(LABEL_$*) gds: FAILED, views missing"; rm -f $@; exit 1; fi
+	@grep "^gds: wrote" $*/logs/gds.log
+	@echo "$(LABEL_$*) gds: done"
 
 # Compare the patched netlist with the netlist of the routed top cone by cone
 $(ECO_DIR)/patch.json: $(ECO_DIR)/synth.v build/kowmung_feq/synth.v flow/common/eco_cones.py
@@ -233,21 +266,6 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/final.sum
 	  || { tail -30 $(ECO_DIR)/logs/eco.log; echo "kowmung_feq ECO: FAILED"; exit 1; }; \
 	grep -h "^eco:\|^scan:\|^placement:\|^route:\|^repair:\|^checks:" $(ECO_DIR)/logs/eco.log | grep -v "cells removed that"; \
 	echo "kowmung_feq ECO: done in $$(($$(date +%s) - start)) s"
-
-$(ECO_DIR)/gds.sum: $(ECO_DIR)/final.odb build/feq_band/final.gds flow/common/gds.py $(PLATFORM_DIR)/sg13g2.lyt \
-  $(PLATFORM_DIR)/sg13g2.map FORCE
-	$(call checksum,$(KIT_LEFS) build/feq_band/views/feq_band.lef $(CELL_GDS))
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/gds.sum
-	@echo "kowmung_feq ECO gds: started"
-	@DESIGN=kowmung_feq DEF=$(ECO_DIR)/final.def GDS=$@ KLAYOUT_TECH=$(PLATFORM_DIR)/sg13g2.lyt LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
-	  LEFS="$(KIT_LEFS) build/feq_band/views/feq_band.lef" CELL_GDS="$(CELL_GDS)" BLOCK_GDS="feq_band=build/feq_band/final.gds" \
-	  ALLOW_EMPTY="$(GDS_EMPTY)" klayout -zz -r flow/common/gds.py > $(ECO_DIR)/logs/gds.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/logs/gds.log; echo "kowmung_feq ECO gds: FAILED"; exit 1; }
-	@if grep -q "Invalid via name\|Macro not found" $(ECO_DIR)/logs/gds.log; then \
-	  grep -m 5 "Invalid via name\|Macro not found" $(ECO_DIR)/logs/gds.log; echo "kowmung_feq ECO gds: FAILED, views missing"; rm -f $@; exit 1; fi
-	@grep "^gds: wrote" $(ECO_DIR)/logs/gds.log
-	@echo "kowmung_feq ECO gds: done"
 
 eco-change: $(ECO_DIR)/final.gds
 
