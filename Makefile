@@ -191,7 +191,7 @@ METAL_DIR ?= build/kowmung_feq_eco2
 METAL_BINDING ?= $(METAL_DIR)/binding.json
 METAL_BASE := build/kowmung_feq
 
-.PHONY: eco-change eco-change-equivalence eco-change-bench
+.PHONY: eco-change eco-change-equivalence eco-change-bench test-metal-base
 
 # Both changes copy and patch the source, synthesize it and write their GDS by the same rules, each in its own folder
 CHANGE_DIRS := $(ECO_DIR) $(METAL_DIR)
@@ -281,6 +281,43 @@ eco-change-equivalence: $(ECO_DIR)/final.odb $(ECO_DIR)/design.json
 eco-change-bench: $(ECO_DIR)/design.json
 	@cd $(ECO_DIR)/src && sh scripts/run_bench.sh
 	@cd $(ECO_DIR)/src && sh scripts/test_bench_faults.sh
+
+# Check the base against the released layout's checksums, and write its routed netlist for the binding
+METAL_START_ENV = LEVEL=kowmung_feq METAL_START=$(METAL_BASE)/final.odb METAL_BASE_GDS=$(METAL_BASE)/final.gds
+
+$(METAL_DIR)/start.sum: $(METAL_BASE)/final.odb $(METAL_BASE)/final.def $(METAL_BASE)/final.gds flow/kowmung_feq/release_2.0_layout.sha256 \
+  flow/kowmung_feq/metal_start.tcl flow/common/kit.tcl flow/kowmung_feq/setup.tcl FORCE
+	$(call checksum)
+
+$(METAL_DIR)/start.v: $(METAL_DIR)/start.sum
+	@echo "kowmung_feq metal start: started"
+	@mkdir -p $(METAL_DIR)/logs
+	@$(METAL_START_ENV) BUILD_DIR=$(METAL_DIR) METAL_BASE_DEF=$(METAL_BASE)/final.def \
+	  $(PLACE_ROUTE) flow/kowmung_feq/metal_start.tcl > $(METAL_DIR)/logs/start.log 2>&1 \
+	  || { tail -5 $(METAL_DIR)/logs/start.log; echo "kowmung_feq metal start: FAILED"; exit 1; }
+	@grep -h "^metal start:" $(METAL_DIR)/logs/start.log
+	@echo "kowmung_feq metal start: done"
+
+# Show that the start refuses a base DEF with one fill cell moved by one site, and the database of an earlier stage
+METAL_TESTS := build/metal_tests
+
+test-metal-base: $(METAL_BASE)/final.odb $(METAL_BASE)/final.gds flow/kowmung_feq/metal_start.tcl
+	@mkdir -p $(METAL_TESTS)/base
+	@awk '/^ROW / && !step { step = $$(NF - 2) } \
+	  $$3 ~ /^sg13g2_fill_/ && $$8 == "PLACED" && !done { print "metal test: moved", $$2, "from x", $$10, "by", step > "/dev/stderr"; \
+	  $$10 += step; done = 1 } { print }' $(METAL_BASE)/final.def > $(METAL_TESTS)/base/final.def
+	@if $(METAL_START_ENV) BUILD_DIR=$(METAL_TESTS)/base METAL_BASE_DEF=$(METAL_TESTS)/base/final.def \
+	  $(PLACE_ROUTE) flow/kowmung_feq/metal_start.tcl > $(METAL_TESTS)/base/start.log 2>&1; then \
+	  echo "metal start took a base with a moved fill cell: FAILED"; exit 1; fi
+	@grep -h "metal start: $(METAL_TESTS)/base/final.def differs" $(METAL_TESTS)/base/start.log \
+	  || { tail -5 $(METAL_TESTS)/base/start.log; echo "metal start failed for another reason: FAILED"; exit 1; }
+	@echo "metal start refused a base with a fill cell moved by one site: passed"
+	@if $(METAL_START_ENV) METAL_START=$(METAL_BASE)/eco.odb BUILD_DIR=$(METAL_TESTS)/base METAL_BASE_DEF=$(METAL_BASE)/final.def \
+	  $(PLACE_ROUTE) flow/kowmung_feq/metal_start.tcl > $(METAL_TESTS)/base/start_database.log 2>&1; then \
+	  echo "metal start took the database of an earlier stage: FAILED"; exit 1; fi
+	@grep -h "does not hold the released layout" $(METAL_TESTS)/base/start_database.log \
+	  || { tail -5 $(METAL_TESTS)/base/start_database.log; echo "metal start failed for another reason: FAILED"; exit 1; }
+	@echo "metal start refused eco.odb, the database before fill: passed"
 
 # Hand-off views of each level for the chip, in a folder of its own
 
