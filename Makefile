@@ -191,7 +191,8 @@ METAL_DIR ?= build/kowmung_feq_eco2
 METAL_BINDING ?= $(METAL_DIR)/binding.json
 METAL_BASE := build/kowmung_feq
 
-.PHONY: eco-change eco-change-equivalence eco-change-bench test-metal-base
+.PHONY: eco-change eco-change-equivalence eco-change-bench metal-change test-metal test-metal-base test-metal-checks test-metal-hand \
+  test-metal-repair
 
 # Both changes copy and patch the source, synthesize it and write their GDS by the same rules, each in its own folder
 CHANGE_DIRS := $(ECO_DIR) $(METAL_DIR)
@@ -298,6 +299,31 @@ $(METAL_DIR)/start.v: $(METAL_DIR)/start.sum
 	@grep -h "^metal start:" $(METAL_DIR)/logs/start.log
 	@echo "kowmung_feq metal start: done"
 
+# Find the patch's new logic and bind it to spare cells
+$(METAL_DIR)/binding.json: $(METAL_DIR)/synth.v $(METAL_DIR)/start.v flow/common/spare_patch.py
+	@echo "kowmung_feq metal binding: started"
+	@python3 flow/common/spare_patch.py --old $(METAL_DIR)/start.v --def $(METAL_DIR)/start.def --new $(METAL_DIR)/synth.v \
+	  --out $@ --work $(METAL_DIR)/binding --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --lib build/feq_band/views/feq_band_slow.lib > $(METAL_DIR)/logs/binding.log 2>&1 \
+	  || { tail -20 $(METAL_DIR)/logs/binding.log; echo "kowmung_feq metal binding: FAILED"; exit 1; }
+	@tail -5 $(METAL_DIR)/logs/binding.log
+	@echo "kowmung_feq metal binding: done"
+
+$(METAL_DIR)/final.sum: $(METAL_BINDING) $(METAL_DIR)/start.v $(METAL_BASE)/final.odb flow/kowmung_feq/metal_eco.tcl \
+  flow/common/change.tcl $(subst %,kowmung_feq,$(STAGE_INPUTS)) FORCE
+	$(call checksum)
+
+$(METAL_DIR)/final.odb: $(METAL_DIR)/final.sum
+	@echo "kowmung_feq metal change: started"
+	@start=$$(date +%s); \
+	LEVEL=kowmung_feq BUILD_DIR=$(METAL_DIR) METAL_START=$(METAL_BASE)/final.odb METAL_BINDING=$(METAL_BINDING) \
+	  $(PLACE_ROUTE) flow/kowmung_feq/metal_eco.tcl > $(METAL_DIR)/logs/metal.log 2>&1 \
+	  || { tail -30 $(METAL_DIR)/logs/metal.log; echo "kowmung_feq metal change: FAILED"; exit 1; }; \
+	grep -h "^metal:\|^route:\|^checks:" $(METAL_DIR)/logs/metal.log; \
+	echo "kowmung_feq metal change: done in $$(($$(date +%s) - start)) s"
+
+metal-change: $(METAL_DIR)/final.gds
+
 # Show that the start refuses a base DEF with one fill cell moved by one site, and the database of an earlier stage
 METAL_TESTS := build/metal_tests
 
@@ -318,6 +344,31 @@ test-metal-base: $(METAL_BASE)/final.odb $(METAL_BASE)/final.gds flow/kowmung_fe
 	@grep -h "does not hold the released layout" $(METAL_TESTS)/base/start_database.log \
 	  || { tail -5 $(METAL_TESTS)/base/start_database.log; echo "metal start failed for another reason: FAILED"; exit 1; }
 	@echo "metal start refused eco.odb, the database before fill: passed"
+
+# Show that the stage's checks refuse planted changes of cells, held wires and clock rules
+test-metal-checks: $(METAL_BASE)/final.odb tests/metal_checks.tcl flow/common/change.tcl
+	@mkdir -p $(METAL_TESTS)
+	@LEVEL=kowmung_feq BUILD_DIR=$(METAL_TESTS) METAL_START=$(METAL_BASE)/final.odb $(PLACE_ROUTE) tests/metal_checks.tcl \
+	  > $(METAL_TESTS)/metal_checks.log 2>&1 || { tail -20 $(METAL_TESTS)/metal_checks.log; echo "metal checks: FAILED"; exit 1; }
+	@grep "^test:" $(METAL_TESTS)/metal_checks.log
+
+# Run the stage on a binding written by hand, in a folder of its own
+test-metal-hand: tests/cases/metal/hand_binding.json
+	@$(MAKE) --no-print-directory metal-change METAL_DIR=$(METAL_TESTS)/hand METAL_BINDING=tests/cases/metal/hand_binding.json
+
+# Show that a gate bound far from its nets is moved to a near spare, and that a far register, which no move can mend,
+# stops the stage
+test-metal-repair: tests/cases/metal/far_binding.json tests/cases/metal/far_flop_binding.json
+	@$(MAKE) --no-print-directory metal-change METAL_DIR=$(METAL_TESTS)/far METAL_BINDING=tests/cases/metal/far_binding.json
+	@grep -q "given back" $(METAL_TESTS)/far/logs/metal.log || { echo "metal repair moved no gate: FAILED"; exit 1; }
+	@if $(MAKE) --no-print-directory metal-change METAL_DIR=$(METAL_TESTS)/far_flop METAL_BINDING=tests/cases/metal/far_flop_binding.json \
+	  > $(METAL_TESTS)/far_flop.log 2>&1; then echo "metal change took a far register: FAILED"; exit 1; fi
+	@grep -h "violation\|no bound gate" $(METAL_TESTS)/far_flop/logs/metal.log | grep -v "^\[" | tail -4
+	@grep -q "no bound gate can move nearer" $(METAL_TESTS)/far_flop/logs/metal.log \
+	  || { tail -5 $(METAL_TESTS)/far_flop.log; echo "metal change failed the far register for another reason: FAILED"; exit 1; }
+	@echo "metal change refused a far register that no move can mend: passed"
+
+test-metal: test-metal-base test-metal-checks test-metal-hand test-metal-repair
 
 # Hand-off views of each level for the chip, in a folder of its own
 

@@ -223,3 +223,36 @@ proc rerouted_nets {start} {
   }
   return $rerouted
 }
+
+# Name the non-default rules that a net's wire uses
+# The wire decoder gives a rule as opcode 11 (RULE), with the layer's rule, which names its non-default rule.
+proc wire_rules {net} {
+  set rules {}
+  if {[$net getWire] eq "NULL"} {
+    return $rules
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != 12} {
+    if {$opcode == 11} {
+      lappend rules [[[$decoder getRule] getNonDefaultRule] getName]
+    }
+  }
+  return [lsort -unique $rules]
+}
+
+# Fail unless a net's wire keeps exactly to the net's own non-default rule, or to none if it has none
+proc check_wire_rule {net} {
+  set rule [$net getNonDefaultRule]
+  set uses [wire_rules $net]
+  if {$rule eq "NULL"} {
+    if {[llength $uses]} {
+      error "[$net getName] has no non-default rule, but its wire uses one"
+    }
+    return "no non-default rule, and its wire uses none"
+  }
+  if {$uses ne [list [$rule getName]]} {
+    error "the wire of [$net getName] does not keep to its rule [$rule getName]"
+  }
+  return "its non-default rule [$rule getName] on its wire"
+}
