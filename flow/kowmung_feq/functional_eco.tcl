@@ -379,9 +379,10 @@ while {[llength $queue]} {
 puts "eco: [llength $swept] cells removed that drove nothing: [join $swept { }]"
 
 # Find each cell a free stretch of row near its target, and take out the fill cells in that stretch
-# Every cell that is not fill, apart from those to be placed, blocks its sites. So do the fences, which the detailed
-# placer keeps for their members, and the Metal1 wiring of the partition nets, which would have to give way to the
-# cell's own Metal1.
+# Every cell that is not fill, apart from those to be placed, blocks its sites. So does the Metal1 and Metal2 wiring of
+# the partition nets, which holds the tracks that the cell's pins are reached on. A fence's members take stretches
+# inside it and other cells stretches outside every fence, as the detailed placer keeps them; repair puts a buffer of a
+# fenced cell into the fence's group.
 proc make_room {cells targets} {
   global partition_nets
   set block [ord::get_db_block]
@@ -389,18 +390,20 @@ proc make_room {cells targets} {
   foreach inst $cells {
     dict set moving $inst 1
   }
-  set keep_out {}
+  set fences {}
   foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
-      lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend fences [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  set metal1 [[[ord::get_db] getTech] findLayer Metal1]
+  set keep_out {}
+  set tech [[ord::get_db] getTech]
+  set pin_layers [list [$tech findLayer Metal1] [$tech findLayer Metal2]]
   foreach name $partition_nets {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
     foreach_wire_shape $net shape layer via {
-      if {$layer eq $metal1} {
+      if {$layer in $pin_layers} {
         lappend keep_out [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
@@ -429,6 +432,7 @@ proc make_room {cells targets} {
   foreach row [$block getRows] {
     set site [$row getSite]
     set width [$site getWidth]
+    set height [$site getHeight]
     lassign [$row getOrigin] x y
     set end [expr {$x + [$row getSiteCount] * $width}]
     set blocked [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
@@ -445,8 +449,42 @@ proc make_room {cells targets} {
     if {$from < $end} {
       lappend spans [list $from $end]
     }
-    foreach span $spans {
-      dict lappend free $y [list {*}$span $width [$row getOrient]]
+
+    # Cut the stretches at the fences, and name the fence of each piece, none outside them
+    # A row that a fence covers only in part is left to neither side.
+    set pieces [lmap span $spans {list {*}$span ""}]
+    foreach fence $fences {
+      lassign $fence region left bottom right upper
+      if {$y + $height <= $bottom || $y >= $upper} continue
+      set inside [expr {$y >= $bottom && $y + $height <= $upper}]
+      set cut {}
+      foreach piece $pieces {
+        lassign $piece low high area
+        if {$area ne "" || $high <= $left || $low >= $right} {
+          lappend cut $piece
+          continue
+        }
+        if {$low < $left} {
+          lappend cut [list $low $left ""]
+        }
+        if {$inside} {
+          lappend cut [list [expr {max($low, $left)}] [expr {min($high, $right)}] $region]
+        }
+        if {$high > $right} {
+          lappend cut [list $right $high ""]
+        }
+      }
+      set pieces $cut
+    }
+
+    # Keep each piece to whole sites, since wires and fences end anywhere
+    foreach piece $pieces {
+      lassign $piece low high area
+      set low [expr {$x + (($low - $x + $width - 1) / $width) * $width}]
+      set high [expr {$x + (($high - $x) / $width) * $width}]
+      if {$high > $low} {
+        dict lappend free $y [list $low $high $width [$row getOrient] $area]
+      }
     }
   }
   set rows [lsort -integer [dict keys $free]]
@@ -457,13 +495,15 @@ proc make_room {cells targets} {
     lassign [dict get $targets $inst] target_x target_y
     set target_x [expr {$target_x - $cell_width / 2}]
     set target_y [expr {$target_y - [$master getHeight] / 2}]
+    set group [$inst getGroup]
+    set fence [expr {$group eq "NULL" || [$group getRegion] eq "NULL" ? "" : [$group getRegion]}]
     set best {}
     foreach y [lsort -command [list apply {{target a b} {expr {abs($a - $target) - abs($b - $target)}}} $target_y] $rows] {
       set rise [expr {abs($y - $target_y)}]
       if {[llength $best] && $rise >= [lindex $best 0]} break
       foreach span [dict get $free $y] {
-        lassign $span low high width orient
-        if {$high - $low < $cell_width} continue
+        lassign $span low high width orient area
+        if {$area ne $fence || $high - $low < $cell_width} continue
         set x [expr {$low + round(double($target_x - $low) / $width) * $width}]
         set x [expr {min(max($x, $low), $low + (($high - $low - $cell_width) / $width) * $width)}]
         set cost [expr {$rise + abs($x - $target_x)}]
@@ -480,13 +520,13 @@ proc make_room {cells targets} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     set right [expr {$x + $cell_width}]
-    lassign $span low high width
+    lassign $span low high width orient area
     set spans [lsearch -all -inline -exact -not [dict get $free $y] $span]
     if {$x > $low} {
-      lappend spans [list $low $x $width $orient]
+      lappend spans [list $low $x $width $orient $area]
     }
     if {$right < $high} {
-      lappend spans [list $right $high $width $orient]
+      lappend spans [list $right $high $width $orient $area]
     }
     dict set free $y $spans
     if {[dict exists $fill $y]} {
