@@ -648,6 +648,38 @@ taken from the stage's change report (``reports/changes.txt``): every
 cell listed as removed, and the new registers, which join the clock
 tree. Every change renews the list.
 
+A change that the spare islands can carry is made in the metal layers
+alone, on the released 2.0 top. It adds, removes, resizes and moves no
+cell, fill and diodes included. You write it as a patch of the source, as
+for the ECO, and run ``make metal-change METAL_PATCH=eco/NAME.patch``,
+which builds in ``build/kowmung_feq_eco2``. A start session compares
+``build/kowmung_feq/final.def`` and ``final.gds`` with the checksums of
+release 2.0, refuses any other base and writes the routed netlist. The
+patched top is synthesized as for the ECO, and the binding step maps its
+new logic onto free spare gates and flops (``binding.json``).
+
+The stage moves the bound pins off their tie nets onto the named nets. A
+bound flop goes onto the nearest leaf of ``clk`` in the module that the
+binding names, among the leaves with fewer than eight sinks, and onto
+the reset net of a named register, and keeps its scan pins on the chain.
+Only the nets whose pins changed are routed again, with every other
+signal and clock net held. A rerouted clock net must keep the
+non-default rule that it has. The tree builder gave the hub's leaves
+none, so their new wires have none either. Antennas are cured by layer
+hops, and the stage fails on any that is left. A setup or limit
+violation on a changed path is mended by moving a bound gate to the
+nearest free spare of its kind. A hold violation, or one that the move
+does not clear, fails the stage. It writes ``final.odb``, ``final.def``,
+the parasitics of each corner, ``reports/changes.txt`` with the pins
+moved and the nets routed again, and ``reports/spares_taken.txt``.
+
+A spare flop that is taken from its gated branch leaves that branch's
+leaf buffer without a sink, because no cell may be removed. The stage
+marks the buffer dont_touch, as the spare cells are, so that the load
+check passes it by. A binding written by hand can take the place of the
+patch, in a folder of its own:
+``make metal-change METAL_DIR=build/NAME METAL_BINDING=FILE.json``.
+
 What is estimated or unchecked
 ------------------------------
 
