@@ -352,9 +352,10 @@ test-metal-checks: $(METAL_BASE)/final.odb tests/metal_checks.tcl flow/common/ch
 	  > $(METAL_TESTS)/metal_checks.log 2>&1 || { tail -20 $(METAL_TESTS)/metal_checks.log; echo "metal checks: FAILED"; exit 1; }
 	@grep "^test:" $(METAL_TESTS)/metal_checks.log
 
-# Run the stage on a binding written by hand, in a folder of its own
-test-metal-hand: tests/cases/metal/hand_binding.json
+# Run the stage on bindings written by hand, each in a folder of its own
+test-metal-hand: tests/cases/metal/hand_binding.json tests/cases/metal/islands_binding.json
 	@$(MAKE) --no-print-directory metal-change METAL_DIR=$(METAL_TESTS)/hand METAL_BINDING=tests/cases/metal/hand_binding.json
+	@$(MAKE) --no-print-directory metal-change METAL_DIR=$(METAL_TESTS)/islands METAL_BINDING=tests/cases/metal/islands_binding.json
 
 # Show that a gate bound far from its nets is moved to a near spare, and that a far register, which no move can mend,
 # stops the stage
