@@ -182,36 +182,70 @@ ECO_NAME = $(basename $(notdir $(ECO_PATCH)))
 ECO_ITEMS := rtl tb model doc design.json designs tests scripts tools
 ECO_DIR := build/kowmung_feq_change
 
-.PHONY: eco-change eco-change-equivalence eco-change-bench
+# A change in the metal layers alone, which binds the patch's logic to spare cells of the released top:
+# make metal-change METAL_PATCH=eco/NAME.patch
+# A binding written by hand takes the place of the patch and runs in a folder of its own:
+# make metal-change METAL_DIR=build/NAME METAL_BINDING=tests/cases/metal/NAME.json
+METAL_PATCH ?= eco/armlost.patch
+METAL_DIR ?= build/kowmung_feq_eco2
+METAL_BINDING ?= $(METAL_DIR)/binding.json
+METAL_BASE := build/kowmung_feq
 
-$(ECO_DIR)/sources.sum: $(ECO_PATCH) flow/common/eco_sources.py \
-  $(if $(ECO_PATCH),$(shell find $(ECO_ITEMS) -type f -not -name '*.pyc' -not -name '*.png')) FORCE
-	@test -n "$(ECO_PATCH)" || { echo "eco change: FAILED, no patch named (ECO_PATCH=eco/NAME.patch)"; exit 1; }
+.PHONY: eco-change eco-change-equivalence eco-change-bench metal-change test-metal test-metal-base test-metal-checks test-metal-hand \
+  test-metal-repair
+
+# Both changes copy and patch the source, synthesize it and write their GDS by the same rules, each in its own folder
+CHANGE_DIRS := $(ECO_DIR) $(METAL_DIR)
+PATCH_$(ECO_DIR) = $(ECO_PATCH)
+PATCH_$(METAL_DIR) = $(METAL_PATCH)
+LABEL_$(ECO_DIR) := kowmung_feq ECO
+LABEL_$(METAL_DIR) := kowmung_feq metal change
+CHANGE_SOURCES := $(shell find $(ECO_ITEMS) -type f -not -name '*.pyc' -not -name '*.png')
+patched_top_rtl = $(1)/src/rtl/kowmung_feq.v $(wildcard $(1)/src/rtl/kfq_*.v) $(1)/src/rtl/feq_clock_gate.v $(1)/src/rtl/feq_sync2.v
+
+$(ECO_DIR)/sources.sum: $(wildcard $(ECO_PATCH))
+$(METAL_DIR)/sources.sum: $(wildcard $(METAL_PATCH))
+
+$(addsuffix /sources.sum,$(CHANGE_DIRS)): %/sources.sum: flow/common/eco_sources.py $(CHANGE_SOURCES) FORCE
+	@test -n "$(PATCH_$*)" -a -f "$(PATCH_$*)" || { echo "$(LABEL_$*): FAILED, no patch found (\"$(PATCH_$*)\")"; exit 1; }
 	$(call checksum,$(ECO_ITEMS))
 
-# Refuse a patch of the partition's RTL, which the ECO of the top would leave out of the layout
-$(ECO_DIR)/design.json: $(ECO_DIR)/sources.sum
+# Refuse a patch of the partition's RTL, which a change of the top would leave out of the layout
+$(addsuffix /design.json,$(CHANGE_DIRS)): %/design.json: %/sources.sum
 	@for file in $(BAND_RTL); do \
-	  if grep -q "^+++ [^/]*/$$file\b" $(ECO_PATCH); then \
-	    echo "eco change: FAILED, $(ECO_PATCH) changes $$file of the partition, which needs the full flow"; exit 1; fi; \
+	  if grep -q "^+++ [^/]*/$$file\b" $(PATCH_$*); then \
+	    echo "$(LABEL_$*): FAILED, $(PATCH_$*) changes $$file of the partition, which needs the full flow"; exit 1; fi; \
 	done
-	@python3 flow/common/eco_sources.py $(ECO_PATCH) $(ECO_DIR) $(ECO_ITEMS)
+	@python3 flow/common/eco_sources.py $(PATCH_$*) $* $(ECO_ITEMS)
 
-ECO_TOP_RTL = $(ECO_DIR)/src/rtl/kowmung_feq.v $(wildcard $(ECO_DIR)/src/rtl/kfq_*.v) \
-  $(ECO_DIR)/src/rtl/feq_clock_gate.v $(ECO_DIR)/src/rtl/feq_sync2.v
-
-$(ECO_DIR)/synth.sum: $(ECO_DIR)/design.json tools/synth.tcl $(wildcard flow/kowmung_feq/constraints/*.sdc) \
+# The sums of the patched RTL go into the checksum, since a new patch may leave the copy's descriptions as they were
+$(addsuffix /synth.sum,$(CHANGE_DIRS)): %/synth.sum: %/design.json tools/synth.tcl $(wildcard flow/kowmung_feq/constraints/*.sdc) \
   build/feq_band/views/feq_band_slow.lib FORCE
-	$(call checksum,$(TOP_LIBS) $(ECO_TOP_RTL))
+	$(call checksum,$(TOP_LIBS) $(shell sha256sum $(call patched_top_rtl,$*)))
 
-$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.sum
-	@echo "kowmung_feq ECO synthesis: started"
-	@mkdir -p $(ECO_DIR)/logs
-	@SYNTH_TOP=kowmung_feq SYNTH_NETLIST=$@ SYNTH_RTL="$(ECO_TOP_RTL)" SYNTH_PARAMETERS="" \
+$(addsuffix /synth.v,$(CHANGE_DIRS)): %/synth.v: %/synth.sum
+	@echo "$(LABEL_$*) synthesis: started"
+	@mkdir -p $*/logs
+	@SYNTH_TOP=kowmung_feq SYNTH_NETLIST=$@ SYNTH_RTL="$(call patched_top_rtl,$*)" SYNTH_PARAMETERS="" \
 	  SYNTH_LIBS="$(TOP_LIBS)" SYNTH_LEFS="$(KIT_LEFS)" SYNTH_SDC=flow/kowmung_feq/constraints/func.sdc \
-	  $(SYNTHESIS) > $(ECO_DIR)/logs/synth.log 2>&1 || { tail -30 $(ECO_DIR)/logs/synth.log; exit 1; }
-	@grep -h "^cells\|^registers\|^area\|^worst slack" $(ECO_DIR)/logs/synth.log
-	@echo "kowmung_feq ECO synthesis: done"
+	  $(SYNTHESIS) > $*/logs/synth.log 2>&1 || { tail -30 $*/logs/synth.log; exit 1; }
+	@grep -h "^cells\|^registers\|^area\|^worst slack" $*/logs/synth.log
+	@echo "$(LABEL_$*) synthesis: done"
+
+$(addsuffix /gds.sum,$(CHANGE_DIRS)): %/gds.sum: %/final.odb build/feq_band/final.gds flow/common/gds.py $(PLATFORM_DIR)/sg13g2.lyt \
+  $(PLATFORM_DIR)/sg13g2.map FORCE
+	$(call checksum,$(KIT_LEFS) build/feq_band/views/feq_band.lef $(CELL_GDS))
+
+$(addsuffix /final.gds,$(CHANGE_DIRS)): %/final.gds: %/gds.sum
+	@echo "$(LABEL_$*) gds: started"
+	@DESIGN=kowmung_feq DEF=$*/final.def GDS=$@ KLAYOUT_TECH=$(PLATFORM_DIR)/sg13g2.lyt LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	  LEFS="$(KIT_LEFS) build/feq_band/views/feq_band.lef" CELL_GDS="$(CELL_GDS)" BLOCK_GDS="feq_band=build/feq_band/final.gds" \
+	  ALLOW_EMPTY="$(GDS_EMPTY)" klayout -zz -r flow/common/gds.py > $*/logs/gds.log 2>&1 \
+	  || { tail -20 $*/logs/gds.log; echo "$(LABEL_$*) gds: FAILED"; exit 1; }
+	@if grep -q "Invalid via name\|Macro not found" $*/logs/gds.log; then \
+	  grep -m 5 "Invalid via name\|Macro not found" $*/logs/gds.log; echo "$(LABEL_$*) gds: FAILED, views missing"; rm -f $@; exit 1; fi
+	@grep "^gds: wrote" $*/logs/gds.log
+	@echo "$(LABEL_$*) gds: done"
 
 # Compare the patched netlist with the netlist of the routed top cone by cone
 $(ECO_DIR)/patch.json: $(ECO_DIR)/synth.v build/kowmung_feq/synth.v flow/common/eco_cones.py
@@ -221,7 +255,7 @@ $(ECO_DIR)/patch.json: $(ECO_DIR)/synth.v build/kowmung_feq/synth.v flow/common/
 	@grep -v "^eco: changed" $(ECO_DIR)/logs/patch.log
 
 $(ECO_DIR)/final.sum: $(ECO_DIR)/patch.json build/kowmung_feq/final.odb flow/kowmung_feq/functional_eco.tcl flow/common/finish.tcl \
-  $(subst %,kowmung_feq,$(STAGE_INPUTS)) flow/common/eco_cones.py FORCE
+  flow/common/change.tcl $(subst %,kowmung_feq,$(STAGE_INPUTS)) flow/common/eco_cones.py FORCE
 	$(call checksum,$(ECO_NAME))
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/final.sum
@@ -233,21 +267,6 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/final.sum
 	  || { tail -30 $(ECO_DIR)/logs/eco.log; echo "kowmung_feq ECO: FAILED"; exit 1; }; \
 	grep -h "^eco:\|^scan:\|^placement:\|^route:\|^repair:\|^checks:" $(ECO_DIR)/logs/eco.log | grep -v "cells removed that"; \
 	echo "kowmung_feq ECO: done in $$(($$(date +%s) - start)) s"
-
-$(ECO_DIR)/gds.sum: $(ECO_DIR)/final.odb build/feq_band/final.gds flow/common/gds.py $(PLATFORM_DIR)/sg13g2.lyt \
-  $(PLATFORM_DIR)/sg13g2.map FORCE
-	$(call checksum,$(KIT_LEFS) build/feq_band/views/feq_band.lef $(CELL_GDS))
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/gds.sum
-	@echo "kowmung_feq ECO gds: started"
-	@DESIGN=kowmung_feq DEF=$(ECO_DIR)/final.def GDS=$@ KLAYOUT_TECH=$(PLATFORM_DIR)/sg13g2.lyt LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
-	  LEFS="$(KIT_LEFS) build/feq_band/views/feq_band.lef" CELL_GDS="$(CELL_GDS)" BLOCK_GDS="feq_band=build/feq_band/final.gds" \
-	  ALLOW_EMPTY="$(GDS_EMPTY)" klayout -zz -r flow/common/gds.py > $(ECO_DIR)/logs/gds.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/logs/gds.log; echo "kowmung_feq ECO gds: FAILED"; exit 1; }
-	@if grep -q "Invalid via name\|Macro not found" $(ECO_DIR)/logs/gds.log; then \
-	  grep -m 5 "Invalid via name\|Macro not found" $(ECO_DIR)/logs/gds.log; echo "kowmung_feq ECO gds: FAILED, views missing"; rm -f $@; exit 1; fi
-	@grep "^gds: wrote" $(ECO_DIR)/logs/gds.log
-	@echo "kowmung_feq ECO gds: done"
 
 eco-change: $(ECO_DIR)/final.gds
 
@@ -263,6 +282,94 @@ eco-change-equivalence: $(ECO_DIR)/final.odb $(ECO_DIR)/design.json
 eco-change-bench: $(ECO_DIR)/design.json
 	@cd $(ECO_DIR)/src && sh scripts/run_bench.sh
 	@cd $(ECO_DIR)/src && sh scripts/test_bench_faults.sh
+
+# Check the base against the released layout's checksums, and write its routed netlist for the binding
+METAL_START_ENV = LEVEL=kowmung_feq METAL_START=$(METAL_BASE)/final.odb METAL_BASE_GDS=$(METAL_BASE)/final.gds
+
+$(METAL_DIR)/start.sum: $(METAL_BASE)/final.odb $(METAL_BASE)/final.def $(METAL_BASE)/final.gds flow/kowmung_feq/release_2.0_layout.sha256 \
+  flow/kowmung_feq/metal_start.tcl flow/common/kit.tcl flow/kowmung_feq/setup.tcl FORCE
+	$(call checksum)
+
+$(METAL_DIR)/start.v: $(METAL_DIR)/start.sum
+	@echo "kowmung_feq metal start: started"
+	@mkdir -p $(METAL_DIR)/logs
+	@$(METAL_START_ENV) BUILD_DIR=$(METAL_DIR) METAL_BASE_DEF=$(METAL_BASE)/final.def \
+	  $(PLACE_ROUTE) flow/kowmung_feq/metal_start.tcl > $(METAL_DIR)/logs/start.log 2>&1 \
+	  || { tail -5 $(METAL_DIR)/logs/start.log; echo "kowmung_feq metal start: FAILED"; exit 1; }
+	@grep -h "^metal start:" $(METAL_DIR)/logs/start.log
+	@echo "kowmung_feq metal start: done"
+
+# Find the patch's new logic and bind it to spare cells
+$(METAL_DIR)/binding.json: $(METAL_DIR)/synth.v $(METAL_DIR)/start.v flow/common/spare_patch.py
+	@echo "kowmung_feq metal binding: started"
+	@python3 flow/common/spare_patch.py --old $(METAL_DIR)/start.v --def $(METAL_DIR)/start.def --new $(METAL_DIR)/synth.v \
+	  --out $@ --work $(METAL_DIR)/binding --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --lib build/feq_band/views/feq_band_slow.lib > $(METAL_DIR)/logs/binding.log 2>&1 \
+	  || { tail -20 $(METAL_DIR)/logs/binding.log; echo "kowmung_feq metal binding: FAILED"; exit 1; }
+	@tail -5 $(METAL_DIR)/logs/binding.log
+	@echo "kowmung_feq metal binding: done"
+
+$(METAL_DIR)/final.sum: $(METAL_BINDING) $(METAL_DIR)/start.v $(METAL_BASE)/final.odb flow/kowmung_feq/metal_eco.tcl \
+  flow/common/change.tcl $(subst %,kowmung_feq,$(STAGE_INPUTS)) FORCE
+	$(call checksum)
+
+$(METAL_DIR)/final.odb: $(METAL_DIR)/final.sum
+	@echo "kowmung_feq metal change: started"
+	@start=$$(date +%s); \
+	LEVEL=kowmung_feq BUILD_DIR=$(METAL_DIR) METAL_START=$(METAL_BASE)/final.odb METAL_BINDING=$(METAL_BINDING) \
+	  $(PLACE_ROUTE) flow/kowmung_feq/metal_eco.tcl > $(METAL_DIR)/logs/metal.log 2>&1 \
+	  || { tail -30 $(METAL_DIR)/logs/metal.log; echo "kowmung_feq metal change: FAILED"; exit 1; }; \
+	grep -h "^metal:\|^route:\|^checks:" $(METAL_DIR)/logs/metal.log; \
+	echo "kowmung_feq metal change: done in $$(($$(date +%s) - start)) s"
+
+metal-change: $(METAL_DIR)/final.gds
+
+# Show that the start refuses a base DEF with one fill cell moved by one site, and the database of an earlier stage
+METAL_TESTS := build/metal_tests
+
+test-metal-base: $(METAL_BASE)/final.odb $(METAL_BASE)/final.gds flow/kowmung_feq/metal_start.tcl
+	@mkdir -p $(METAL_TESTS)/base
+	@awk '/^ROW / && !step { step = $$(NF - 2) } \
+	  $$3 ~ /^sg13g2_fill_/ && $$8 == "PLACED" && !done { print "metal test: moved", $$2, "from x", $$10, "by", step > "/dev/stderr"; \
+	  $$10 += step; done = 1 } { print }' $(METAL_BASE)/final.def > $(METAL_TESTS)/base/final.def
+	@if $(METAL_START_ENV) BUILD_DIR=$(METAL_TESTS)/base METAL_BASE_DEF=$(METAL_TESTS)/base/final.def \
+	  $(PLACE_ROUTE) flow/kowmung_feq/metal_start.tcl > $(METAL_TESTS)/base/start.log 2>&1; then \
+	  echo "metal start took a base with a moved fill cell: FAILED"; exit 1; fi
+	@grep -h "metal start: $(METAL_TESTS)/base/final.def differs" $(METAL_TESTS)/base/start.log \
+	  || { tail -5 $(METAL_TESTS)/base/start.log; echo "metal start failed for another reason: FAILED"; exit 1; }
+	@echo "metal start refused a base with a fill cell moved by one site: passed"
+	@if $(METAL_START_ENV) METAL_START=$(METAL_BASE)/eco.odb BUILD_DIR=$(METAL_TESTS)/base METAL_BASE_DEF=$(METAL_BASE)/final.def \
+	  $(PLACE_ROUTE) flow/kowmung_feq/metal_start.tcl > $(METAL_TESTS)/base/start_database.log 2>&1; then \
+	  echo "metal start took the database of an earlier stage: FAILED"; exit 1; fi
+	@grep -h "does not hold the released layout" $(METAL_TESTS)/base/start_database.log \
+	  || { tail -5 $(METAL_TESTS)/base/start_database.log; echo "metal start failed for another reason: FAILED"; exit 1; }
+	@echo "metal start refused eco.odb, the database before fill: passed"
+
+# Show that the stage's checks refuse planted changes of cells, held wires and clock rules
+test-metal-checks: $(METAL_BASE)/final.odb tests/metal_checks.tcl flow/common/change.tcl
+	@mkdir -p $(METAL_TESTS)
+	@LEVEL=kowmung_feq BUILD_DIR=$(METAL_TESTS) METAL_START=$(METAL_BASE)/final.odb $(PLACE_ROUTE) tests/metal_checks.tcl \
+	  > $(METAL_TESTS)/metal_checks.log 2>&1 || { tail -20 $(METAL_TESTS)/metal_checks.log; echo "metal checks: FAILED"; exit 1; }
+	@grep "^test:" $(METAL_TESTS)/metal_checks.log
+
+# Run the stage on bindings written by hand, each in a folder of its own
+test-metal-hand: tests/cases/metal/hand_binding.json tests/cases/metal/islands_binding.json
+	@$(MAKE) --no-print-directory metal-change METAL_DIR=$(METAL_TESTS)/hand METAL_BINDING=tests/cases/metal/hand_binding.json
+	@$(MAKE) --no-print-directory metal-change METAL_DIR=$(METAL_TESTS)/islands METAL_BINDING=tests/cases/metal/islands_binding.json
+
+# Show that a gate bound far from its nets is moved to a near spare, and that a far register, which no move can mend,
+# stops the stage
+test-metal-repair: tests/cases/metal/far_binding.json tests/cases/metal/far_flop_binding.json
+	@$(MAKE) --no-print-directory metal-change METAL_DIR=$(METAL_TESTS)/far METAL_BINDING=tests/cases/metal/far_binding.json
+	@grep -q "given back" $(METAL_TESTS)/far/logs/metal.log || { echo "metal repair moved no gate: FAILED"; exit 1; }
+	@if $(MAKE) --no-print-directory metal-change METAL_DIR=$(METAL_TESTS)/far_flop METAL_BINDING=tests/cases/metal/far_flop_binding.json \
+	  > $(METAL_TESTS)/far_flop.log 2>&1; then echo "metal change took a far register: FAILED"; exit 1; fi
+	@grep -h "violation\|no bound gate" $(METAL_TESTS)/far_flop/logs/metal.log | grep -v "^\[" | tail -4
+	@grep -q "no bound gate can move nearer" $(METAL_TESTS)/far_flop/logs/metal.log \
+	  || { tail -5 $(METAL_TESTS)/far_flop.log; echo "metal change failed the far register for another reason: FAILED"; exit 1; }
+	@echo "metal change refused a far register that no move can mend: passed"
+
+test-metal: test-metal-base test-metal-checks test-metal-hand test-metal-repair
 
 # Hand-off views of each level for the chip, in a folder of its own
 

@@ -4,6 +4,7 @@ source flow/common/kit.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
 source flow/common/finish.tcl
+source flow/common/change.tcl
 source flow/$level/setup.tcl
 file mkdir $build_dir/reports
 set started [clock seconds]
@@ -30,18 +31,6 @@ proc is_filler {inst} {
   return [[$inst getMaster] isFiller]
 }
 
-proc wire_print {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return ""
-  }
-  set words {}
-  for {set i 0} {$i < [$wire length]} {incr i} {
-    lappend words [$wire getOpcode $i] [$wire getData $i]
-  }
-  return [zlib crc32 [join $words ,]]
-}
-
 proc touches_partition {net} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getInst] isBlock]} {
@@ -51,33 +40,15 @@ proc touches_partition {net} {
   return 0
 }
 
-# Name the pins of each net with their cells' masters and places, to find the nets that an edit touched
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set entries [lmap bterm [$net getBTerms] {$bterm getName}]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        {*}[$inst getLocation] [$inst getOrient]]
-    }
-    dict set pins [$net getName] [lsort $entries]
-  }
-  return $pins
-}
-
 set start_cells {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
     [$inst getOrient] [$inst getPlacementStatus]]
 }
-set start_wires {}
+set start_wires [net_wires]
 set partition_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  dict set start_wires [$net getName] [wire_print $net]
-  if {[touches_partition $net]} {
+  if {[$net getSigType] ni {POWER GROUND} && [touches_partition $net]} {
     lappend partition_nets [$net getName]
   }
 }
@@ -86,33 +57,9 @@ puts "eco: release layout has [llength [$block getInsts]] cells, [dict size $sta
   [llength $partition_nets] of them on partition pins"
 
 # Read the patch
-# The router's Tcl has no JSON reader, so the patch is read through Python as nested Tcl lists.
-set patch [exec python3 -c {
-import json, sys
-def tcl(value):
-    if isinstance(value, dict):
-        return "{" + " ".join(tcl(key) + " " + tcl(item) for key, item in value.items()) + "}"
-    if isinstance(value, list):
-        return "{" + " ".join(tcl(item) for item in value) + "}"
-    return "{" + str(value) + "}"
-print(tcl(json.load(open(sys.argv[1])))[1:-1])
-} $::env(ECO_PATCH)]
+set patch [read_json $::env(ECO_PATCH)]
 puts "eco: patch of [dict size [dict get $patch cells]] gates, [dict size [dict get $patch new_registers]] registers,\
   [llength [dict get $patch changed_endpoints]] endpoints"
-
-# Write a netlist name as the database keeps it, with escaped brackets
-proc db_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-
-proc point_of {object} {
-  set box [$object getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
 
 proc mean {points} {
   set count [expr {double([llength $points])}]
@@ -431,32 +378,11 @@ while {[llength $queue]} {
 }
 puts "eco: [llength $swept] cells removed that drove nothing: [join $swept { }]"
 
-# Run a body on each shape of a net's wire, with the shape, its layer and its via in the named variables
-# A via's layer is its bottom layer, and a plain wire's via is empty.
-proc foreach_wire_shape {net shape_name layer_name via_name body} {
-  upvar 1 $shape_name shape $layer_name layer $via_name via
-  set shape [odb::dbShape]
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin [$net getWire]
-  while {[$shapes next $shape]} {
-    set via ""
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      set layer [$via getBottomLayer]
-    } else {
-      set layer [$shape getTechLayer]
-    }
-    uplevel 1 $body
-  }
-}
-
 # Find each cell a free stretch of row near its target, and take out the fill cells in that stretch
-# Every cell that is not fill, apart from those to be placed, blocks its sites. So do the fences, which the detailed
-# placer keeps for their members, and the Metal1 wiring of the partition nets, which would have to give way to the
-# cell's own Metal1.
+# Every cell that is not fill, apart from those to be placed, blocks its sites. So does the Metal1 and Metal2 wiring of
+# the partition nets, which holds the tracks that the cell's pins are reached on. A fence's members take stretches
+# inside it and other cells stretches outside every fence, as the detailed placer keeps them; repair puts a buffer of a
+# fenced cell into the fence's group.
 proc make_room {cells targets} {
   global partition_nets
   set block [ord::get_db_block]
@@ -464,18 +390,20 @@ proc make_room {cells targets} {
   foreach inst $cells {
     dict set moving $inst 1
   }
-  set keep_out {}
+  set fences {}
   foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
-      lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend fences [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  set metal1 [[[ord::get_db] getTech] findLayer Metal1]
+  set keep_out {}
+  set tech [[ord::get_db] getTech]
+  set pin_layers [list [$tech findLayer Metal1] [$tech findLayer Metal2]]
   foreach name $partition_nets {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
     foreach_wire_shape $net shape layer via {
-      if {$layer eq $metal1} {
+      if {$layer in $pin_layers} {
         lappend keep_out [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
@@ -504,6 +432,7 @@ proc make_room {cells targets} {
   foreach row [$block getRows] {
     set site [$row getSite]
     set width [$site getWidth]
+    set height [$site getHeight]
     lassign [$row getOrigin] x y
     set end [expr {$x + [$row getSiteCount] * $width}]
     set blocked [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
@@ -520,8 +449,42 @@ proc make_room {cells targets} {
     if {$from < $end} {
       lappend spans [list $from $end]
     }
-    foreach span $spans {
-      dict lappend free $y [list {*}$span $width [$row getOrient]]
+
+    # Cut the stretches at the fences, and name the fence of each piece, none outside them
+    # A row that a fence covers only in part is left to neither side.
+    set pieces [lmap span $spans {list {*}$span ""}]
+    foreach fence $fences {
+      lassign $fence region left bottom right upper
+      if {$y + $height <= $bottom || $y >= $upper} continue
+      set inside [expr {$y >= $bottom && $y + $height <= $upper}]
+      set cut {}
+      foreach piece $pieces {
+        lassign $piece low high area
+        if {$area ne "" || $high <= $left || $low >= $right} {
+          lappend cut $piece
+          continue
+        }
+        if {$low < $left} {
+          lappend cut [list $low $left ""]
+        }
+        if {$inside} {
+          lappend cut [list [expr {max($low, $left)}] [expr {min($high, $right)}] $region]
+        }
+        if {$high > $right} {
+          lappend cut [list $right $high ""]
+        }
+      }
+      set pieces $cut
+    }
+
+    # Keep each piece to whole sites, since wires and fences end anywhere
+    foreach piece $pieces {
+      lassign $piece low high area
+      set low [expr {$x + (($low - $x + $width - 1) / $width) * $width}]
+      set high [expr {$x + (($high - $x) / $width) * $width}]
+      if {$high > $low} {
+        dict lappend free $y [list $low $high $width [$row getOrient] $area]
+      }
     }
   }
   set rows [lsort -integer [dict keys $free]]
@@ -532,13 +495,15 @@ proc make_room {cells targets} {
     lassign [dict get $targets $inst] target_x target_y
     set target_x [expr {$target_x - $cell_width / 2}]
     set target_y [expr {$target_y - [$master getHeight] / 2}]
+    set group [$inst getGroup]
+    set fence [expr {$group eq "NULL" || [$group getRegion] eq "NULL" ? "" : [$group getRegion]}]
     set best {}
     foreach y [lsort -command [list apply {{target a b} {expr {abs($a - $target) - abs($b - $target)}}} $target_y] $rows] {
       set rise [expr {abs($y - $target_y)}]
       if {[llength $best] && $rise >= [lindex $best 0]} break
       foreach span [dict get $free $y] {
-        lassign $span low high width orient
-        if {$high - $low < $cell_width} continue
+        lassign $span low high width orient area
+        if {$area ne $fence || $high - $low < $cell_width} continue
         set x [expr {$low + round(double($target_x - $low) / $width) * $width}]
         set x [expr {min(max($x, $low), $low + (($high - $low - $cell_width) / $width) * $width)}]
         set cost [expr {$rise + abs($x - $target_x)}]
@@ -555,13 +520,13 @@ proc make_room {cells targets} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     set right [expr {$x + $cell_width}]
-    lassign $span low high width
+    lassign $span low high width orient area
     set spans [lsearch -all -inline -exact -not [dict get $free $y] $span]
     if {$x > $low} {
-      lappend spans [list $low $x $width $orient]
+      lappend spans [list $low $x $width $orient $area]
     }
     if {$right < $high} {
-      lappend spans [list $right $high $width $orient]
+      lappend spans [list $right $high $width $orient $area]
     }
     dict set free $y $spans
     if {[dict exists $fill $y]} {
@@ -610,91 +575,10 @@ proc place_new {cells targets} {
   puts "placement: [llength $cells] cells placed, $cleared fill cells taken out, no release cell moved"
 }
 
-# Hold the wiring of nets by turning it into special wires, which the detailed router neither moves nor routes
-# The router moves routed neighbours out of the way of new wires, however they are marked, but not special nets.
-# The wire itself is detached meanwhile and attached again on release, so that it comes back exactly as it was.
-proc hold_wires {names} {
-  set block [ord::get_db_block]
-  set held {}
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    set special [odb::dbSWire_create $net ROUTED]
-    foreach_wire_shape $net shape layer via {
-      if {$via ne ""} {
-        odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
-      } else {
-        odb::dbSBox_create $special $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-    }
-    set wire [$net getWire]
-    $wire detach
-    $net setSpecial
-    lappend held [list $net $wire]
-  }
-  return $held
-}
-
-proc release_wires {held} {
-  foreach entry $held {
-    lassign $entry net wire
-    foreach special [$net getSWires] {
-      odb::dbSWire_destroy $special
-    }
-    $net clearSpecial
-    $wire attach $net
-  }
-}
-
-# Route again every net whose pins changed or moved, and only those, with the other partition nets held
-proc reroute {before} {
-  global signal_layers build_dir partition_nets
-  set after [net_pins]
-  set nets {}
-  dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      set net [[ord::get_db_block] findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend nets $name
-    }
-  }
-  puts "route: [llength $nets] nets to route again"
-  global_route -end_incremental
-
-  # Route with the other partition nets held, and let a held net give way only where a violation names it
-  set held [hold_wires [lmap name $partition_nets {expr {$name in $nets ? [continue] : $name}}]]
-  puts "route: [llength $held] partition nets held"
-  set top_layer [lindex [split $signal_layers -] 1]
-  set report $build_dir/reports/change_route_drc.rpt
-  for {set round 1} {1} {incr round} {
-    detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_layer -output_drc $report
-    set channel [open $report]
-    set named {}
-    foreach line [split [read $channel] "\n"] {
-      if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-      set sources [lsort -unique [split [string trim $sources]]]
-      if {[llength $sources] > 1} {
-        lappend named {*}[lmap source $sources {expr {[string match net:* $source] ? [string range $source 4 end] : [continue]}}]
-      }
-    }
-    close $channel
-    set giving [lmap entry $held {expr {[[lindex $entry 0] getName] in $named ? $entry : [continue]}}]
-    if {![llength $giving]} break
-    if {$round == 5} {
-      error "route: held partition nets still block the route after $round rounds"
-    }
-    release_wires $giving
-    set held [lmap entry $held {expr {$entry in $giving ? [continue] : $entry}}]
-    puts "route: round $round, [llength $giving] held nets give way: [join [lmap entry $giving {[lindex $entry 0] getName}] { }]"
-  }
-  release_wires $held
-  return $nets
-}
-
+# Route again the nets that the edits touched, with the other partition nets held
+# A held partition net gives way where a violation names it, in up to five routes.
 place_new [dict keys $new_cells] $targets
-set changed_nets [reroute $start_pins]
+set changed_nets [reroute $start_pins $partition_nets 5]
 check_routing change_patched
 
 # Time the patched layout on extracted wires
@@ -743,7 +627,7 @@ foreach inst [$block getInsts] {
 puts "repair: [llength $repaired] cells added or resized"
 if {[llength $repaired]} {
   place_new $repaired $targets
-  lappend changed_nets {*}[reroute $before_repair]
+  lappend changed_nets {*}[reroute $before_repair $partition_nets 5]
   check_routing change_repaired
   extract_wires $build_dir/repaired.spef
   report_setup repaired
@@ -758,52 +642,22 @@ finish_layout
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 dict set slack final [list [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Count the changes against the release layout
-set final_cells {}
-foreach inst [$block getInsts] {
-  dict set final_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+# Count the changes against the release layout, fill cells apart
+set changes [cell_changes $start_cells]
 foreach kind {added removed resized moved} {
   set $kind {}
   set ${kind}_fill 0
-}
-dict for {name entry} $final_cells {
-  set kind ""
-  if {![dict exists $start_cells $name]} {
-    set kind added
-  } elseif {[lindex [dict get $start_cells $name] 0] ne [lindex $entry 0]} {
-    set kind resized
-  } elseif {[lrange [dict get $start_cells $name] 1 3] ne [lrange $entry 1 3]} {
-    set kind moved
-  }
-  if {$kind eq ""} continue
-  if {[string match sg13g2_fill_* [lindex $entry 0]]} {
-    incr ${kind}_fill
-  } else {
-    lappend $kind $name
-  }
-}
-dict for {name entry} $start_cells {
-  if {![dict exists $final_cells $name]} {
-    if {[string match sg13g2_fill_* [lindex $entry 0]]} {
-      incr removed_fill
+  foreach name [dict get $changes $kind] {
+    set master [expr {$kind eq "removed" ? [lindex [dict get $start_cells $name] 0] : [[[$block findInst $name] getMaster] getName]}]
+    if {[string match sg13g2_fill_* $master]} {
+      incr ${kind}_fill
     } else {
-      lappend removed $name
+      lappend $kind $name
     }
   }
 }
-set rerouted {}
-set partition_rerouted {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne [wire_print $net]} {
-    lappend rerouted $name
-    if {$name in $partition_nets && $name ni $changed_nets} {
-      lappend partition_rerouted $name
-    }
-  }
-}
+set rerouted [rerouted_nets $start_wires]
+set partition_rerouted [lmap name $rerouted {expr {$name in $partition_nets && $name ni $changed_nets ? $name : [continue]}}]
 set channel [open $build_dir/reports/changes.txt w]
 foreach kind {added removed resized moved} {
   foreach name [set $kind] {
