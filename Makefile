@@ -17,7 +17,7 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 CORNERS := slow typ fast
 
 .PHONY: all band top views-feq_band handoff check-handoff test-check-handoff images clock-report check-floorplan test-check-floorplan test-flow-checks test-bench-faults ci ci-bench ci-equivalence ci-early-feq_band ci-early-kowmung_feq signoff \
-  signoff-feq_band signoff-kowmung_feq own-checks FORCE
+  signoff-feq_band signoff-kowmung_feq signoff-feq_band_eco2 signoff-kowmung_feq_eco2 own-checks FORCE
 
 .SECONDARY:
 
@@ -517,8 +517,18 @@ signoff-feq_band: build/feq_band/final.gds build/feq_band/views/feq_band_slow.li
 signoff-kowmung_feq: build/kowmung_feq/final.gds build/kowmung_feq/release_1.1_pins.def | signoff-feq_band
 	signoff run signoff/kowmung_feq.toml $(SIGNOFF_ARGS)
 
-signoff: signoff-feq_band signoff-kowmung_feq
+# Release 2.1: the 2.0 partition around the patched source, then the top's metal-only change
+
+signoff-feq_band_eco2: build/feq_band/final.gds build/feq_band/views/feq_band_slow.lib build/feq_band/release_1.1_pins.def \
+  $(METAL_DIR)/design.json | signoff-kowmung_feq
+	signoff run signoff/feq_band_eco2.toml $(SIGNOFF_ARGS)
+
+signoff-kowmung_feq_eco2: $(METAL_DIR)/final.gds | signoff-feq_band_eco2
+	signoff run signoff/kowmung_feq_eco2.toml $(SIGNOFF_ARGS)
+
+signoff: signoff-feq_band signoff-kowmung_feq signoff-feq_band_eco2 signoff-kowmung_feq_eco2
 	@$(MAKE) --no-print-directory own-checks
+	@$(MAKE) --no-print-directory own-checks OWN_TOP_RUN=kowmung_feq_eco2 OWN_BAND_RUN=feq_band_eco2 OWN_SOURCE=$(METAL_DIR)/src
 	@$(MAKE) --no-print-directory check-handoff
 
 # The project's own checks of the finished layouts, each a make target of its own
@@ -599,7 +609,10 @@ ci-early-kowmung_feq: build/kowmung_feq/synth.v
 ci-bench:
 	@sh scripts/run_bench.sh
 
-ci: ci-function-kowmung_feq ci-function-feq_band ci-bench test-bench-faults build/feq_band/place.odb test-flow-checks \
+# The change of release 2.1 is checked on its patched copy of the source, as the head is
+ci-function-kowmung_feq_eco2 ci-function-feq_band_eco2: $(METAL_DIR)/design.json
+
+ci: ci-function-kowmung_feq ci-function-feq_band ci-function-kowmung_feq_eco2 ci-function-feq_band_eco2 ci-bench test-bench-faults build/feq_band/place.odb test-flow-checks \
   ci-equivalence ci-early-feq_band ci-early-kowmung_feq check-floorplan-feq_band test-check-floorplan test-own-spares
 
 clean-%:
