@@ -70,14 +70,28 @@ own-antenna:
 	@python3 scripts/antenna_check.py $(KIT_LEFS) $(OWN_DEF) $(OWN_BAND_DEF)
 
 # Spare islands of each level on its placed and final stage DEFs, with the island tables of the integration notes
+# A change of the metal alone is judged on its top's final DEF against the released one, with the spares it uses.
+OWN_SPARE_BASE_kowmung_feq_eco2 := build/kowmung_feq/final.def
+OWN_SPARE_TABLE_kowmung_feq_eco2 := doc/spare_islands_kowmung_feq_2.1.rst
+OWN_SPARE_BASE ?= $(OWN_SPARE_BASE_$(OWN_TOP_RUN))
+OWN_SPARE_TABLE ?= $(OWN_SPARE_TABLE_$(OWN_TOP_RUN))
+OWN_SPARE_LEVELS := feq_band $(if $(OWN_SPARE_BASE),,kowmung_feq)
+
 own-spares:
-	@status=0; for level in feq_band kowmung_feq; do \
+	@status=0; for level in $(OWN_SPARE_LEVELS); do \
 	  python3 scripts/spare_check.py --table doc/spare_islands_$$level.rst $(KIT_LEFS) \
 	    build/$$level/place.def build/$$level/final.def || status=1; \
-	done; exit $$status
+	done; \
+	if [ -n "$(OWN_SPARE_BASE)" ]; then \
+	  python3 scripts/spare_check.py --base $(OWN_SPARE_BASE) $(if $(OWN_SPARE_TABLE),--use-table $(OWN_SPARE_TABLE)) \
+	    $(KIT_LEFS) $(OWN_DEF) || status=1; \
+	fi; exit $$status
 
-# Show that the spare check refuses a partition with one island taken out
-test-own-spares: build/feq_band/place.def
+# Show that the spare check refuses a partition with one island taken out, counts two spares bound in the top's
+# nets as used, and refuses the same top with one of them moved and the other resized
+OWN_BOUND_PINS := _0667_ spare_57_nand0/A spare_57_flop0/D
+
+test-own-spares: build/feq_band/place.def build/kowmung_feq/final.def
 	@mkdir -p build/own/tests
 	@python3 tests/cases/own/drop_island.py $(KIT_LEFS) build/feq_band/place.def build/own/tests/no_island.def
 	@echo "test: spares with an island taken out"
@@ -86,6 +100,24 @@ test-own-spares: build/feq_band/place.def
 	elif ! grep "farther than 200 um" build/own/tests/no_island.log; then \
 	  tail -5 build/own/tests/no_island.log; echo "test: spares with an island taken out: the check failed for another reason: FAILED"; exit 1; \
 	fi
+	@python3 tests/cases/own/bind_spares.py build/kowmung_feq/final.def build/own/tests/bound.def $(OWN_BOUND_PINS)
+	@echo "test: spares bound to a logic net of the top"
+	@python3 scripts/spare_check.py --base build/kowmung_feq/final.def --use-table build/own/tests/bound_use.rst \
+	  $(KIT_LEFS) build/own/tests/bound.def > build/own/tests/bound.log 2>&1 \
+	  || { tail -5 build/own/tests/bound.log; echo "test: spares bound to a logic net: the check failed: FAILED"; exit 1; }
+	@grep "used\|metal alone" build/own/tests/bound.log
+	@test "$$(grep -c '^spares: used spare_57_' build/own/tests/bound.log)" = 2 \
+	  || { echo "test: spares bound to a logic net: not both spares found in use: FAILED"; exit 1; }
+	@python3 tests/cases/own/bind_spares.py build/kowmung_feq/final.def build/own/tests/moved.def $(OWN_BOUND_PINS) \
+	  --move spare_57_nand0 --resize spare_57_flop0 sg13g2_sdfrbpq_2
+	@echo "test: spares bound, one moved and one resized"
+	@if python3 scripts/spare_check.py --base build/kowmung_feq/final.def $(KIT_LEFS) build/own/tests/moved.def \
+	  > build/own/tests/moved.log 2>&1; then \
+	  tail -5 build/own/tests/moved.log; echo "test: spares moved and resized: the check passed a bad input: FAILED"; exit 1; \
+	elif [ "$$(grep -c 'no change of the metal alone' build/own/tests/moved.log)" != 2 ]; then \
+	  tail -5 build/own/tests/moved.log; echo "test: spares moved and resized: the check failed for another reason: FAILED"; exit 1; \
+	fi
+	@grep "FAIL" build/own/tests/moved.log
 	@echo "test-own-spares: refused as expected"
 
 # Show that each check refuses a bad input

@@ -14,6 +14,8 @@ TRANSPARENT = re.compile(r"sg13g2_(buf|dlygate\w+|inv)_\d+$")
 SCAN_IN = re.compile(r"scan_in\[\d+\]$")
 SCAN_OUT = re.compile(r"scan_out\[\d+\]$")
 SWAPPED = {"E", "W", "FE", "FW"}
+TIES = ("tielo", "tiehi")
+CHAIN_PINS = {"CLK", "SCD", "SCE"}
 
 
 def fail(message):
@@ -24,18 +26,27 @@ def fail(message):
 # Kit LEF: class and size of every cell
 
 def read_lef(path, cells):
-    macro = None
+    macro = pin = None
     for number, line in enumerate(open(path), 1):
         words = line.split("#")[0].replace(";", " ").split()
         if not words:
             continue
         if words[0] == "MACRO":
             macro = words[1]
-            cells[macro] = {"class": None, "size": None}
+            cells[macro] = {"class": None, "size": None, "pins": {}}
         elif macro and words[0] == "END" and words[1:] == [macro]:
             if cells[macro]["class"] is None or cells[macro]["size"] is None:
                 fail(f"{path}:{number}: {macro} has no class or size")
             macro = None
+        elif macro and words[0] == "PIN" and len(words) == 2:
+            pin = words[1]
+            cells[macro]["pins"][pin] = {"direction": None, "use": "SIGNAL", "gate": False, "diffusion": False}
+        elif pin and words[0] == "END" and words[1:] == [pin]:
+            pin = None
+        elif pin and words[0] in ("DIRECTION", "USE") and len(words) > 1:
+            cells[macro]["pins"][pin][words[0].lower()] = words[1]
+        elif pin and words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+            cells[macro]["pins"][pin]["gate" if words[0] == "ANTENNAGATEAREA" else "diffusion"] = True
         elif macro and words[0] == "CLASS" and cells[macro]["class"] is None:
             cells[macro]["class"] = tuple(words[1:])
         elif macro and words[0] == "SIZE":
@@ -281,17 +292,161 @@ def farthest(logic, spares, problems):
                         f"the worst {name} at {distance:.1f} um")
 
 
+# Spares taken into use, from the nets on their pins
+
+def signal_pins(cells, master):
+    """Inputs and outputs of a cell, by the LEF's direction, else by its antenna figures"""
+    inputs, outputs = [], []
+    for pin, info in cells[master]["pins"].items():
+        if info["use"] in ("POWER", "GROUND"):
+            continue
+        direction = info["direction"]
+        if direction is None and info["gate"] != info["diffusion"]:
+            direction = "INPUT" if info["gate"] else "OUTPUT"
+        if direction == "INPUT":
+            inputs.append(pin)
+        elif direction == "OUTPUT":
+            outputs.append(pin)
+        else:
+            fail(f"can't tell whether pin {pin} of {master} is an input or an output")
+    return inputs, outputs
+
+
+def chain_only(layout, net, driver, partitions, spares, seen):
+    """Whether a net reaches scan inputs and scan outputs alone, through buffers that are not spares"""
+    if net in seen:
+        return True
+    seen.add(net)
+    for instance, pin in layout.members[net]:
+        master = layout.components.get(instance, ("",))[0]
+        if (instance, pin) == driver or pin == "SCD":
+            continue
+        if instance == "PIN" and SCAN_OUT.match(pin):
+            continue
+        if instance in partitions and SCAN_IN.match(pin):
+            continue
+        if pin == "A" and TRANSPARENT.match(master) and instance not in spares:
+            output = (instance, "Y" if "_inv_" in master else "X")
+            if output in layout.net_of and chain_only(layout, layout.net_of[output], output, partitions, spares, seen):
+                continue
+        return False
+    return True
+
+
+def pins_by_instance(layout):
+    pins = defaultdict(dict)
+    for (instance, pin), net in layout.net_of.items():
+        pins[instance][pin] = net
+    return pins
+
+
+def spare_use(layout, cells, spares, base, problems):
+    """Used spares with the nets on their pins, a pin that moved from its net in the base marked"""
+    partitions = {name for name, (master, *_) in layout.components.items() if master not in cells}
+    pins = pins_by_instance(layout)
+    base_pins = pins_by_instance(base) if base else None
+    ties = defaultdict(set)
+    for name, (island, kind, _, _) in spares.items():
+        if kind in TIES:
+            ties[island].update(pins[name].values())
+
+    used = {}
+    for name, (island, kind, master, _) in sorted(spares.items()):
+        inputs, outputs = signal_pins(cells, master)
+        nets = pins[name]
+        taken = False
+
+        # Inputs off the island's tie nets, except the clock and chain of a flop
+        for pin in inputs:
+            if pin not in nets:
+                problems.append(f"{name} {pin} is on no net")
+            elif not (kind == "flop" and pin in CHAIN_PINS) and nets[pin] not in ties[island]:
+                taken = True
+
+        # Outputs that drive a load, a flop's beyond its chain and a tie cell's beyond its island
+        for pin in outputs:
+            net = nets.get(pin)
+            if net is None:
+                continue
+            if kind == "flop":
+                taken |= not chain_only(layout, net, (name, pin), partitions, spares, set())
+            elif kind in TIES:
+                taken |= any(spares.get(instance, (None,))[0] != island for instance, _ in layout.members[net])
+            else:
+                taken |= any(member != (name, pin) for member in layout.members[net])
+
+        # Compare with the base, where a flop moved to another clock leaf is in use and one moved on its chain is wrong
+        moved = {}
+        if base_pins is not None:
+            before = base_pins.get(name, {})
+            moved = {pin: before.get(pin) for pin in set(nets) | set(before) if nets.get(pin) != before.get(pin)}
+            for pin in sorted(moved):
+                if kind == "flop" and pin in ("SCD", "SCE"):
+                    problems.append(f"{name} {pin} moved from {moved[pin]} to {nets.get(pin)}, off its place on the chain")
+            taken |= kind == "flop" and "CLK" in moved
+
+        if taken:
+            listed = []
+            for pin in inputs + outputs:
+                entry = f"{pin} {nets.get(pin, '-')}"
+                if pin in moved:
+                    entry += f" (was {moved[pin] or '-'})"
+                listed.append(entry)
+            used[name] = (island, kind, ", ".join(listed))
+    return used
+
+
+def report_use(used, mixes):
+    """Print the used spares by island, with what each island has left"""
+    taken = defaultdict(Counter)
+    for island, kind, _ in used.values():
+        taken[island][kind] += 1
+    for name, (island, kind, pins) in sorted(used.items()):
+        print(f"spares: used {name}, island {island:02d}, {kind}: {pins}")
+    for island in sorted(taken):
+        left = Counter({kind: count - taken[island][kind] for kind, count in mixes[island].items() if kind not in TIES})
+        print(f"spares: island {island:02d}: used {describe(taken[island])}; left {describe(left) or 'none'}")
+    logic = sum(count for mix in mixes.values() for kind, count in mix.items() if kind not in TIES)
+    if used:
+        print(f"spares: {len(used)} of {logic} spare gates and flops used ({describe(Counter(kind for _, kind, _ in used.values()))}) "
+              f"on {len(taken)} of {len(mixes)} islands")
+    else:
+        print(f"spares: none of the {logic} spare gates and flops used")
+    return taken
+
+
+def compare_base(layout, spares, base, base_spares, problems):
+    """Every spare of the base keeps its master and place, and none is added"""
+    added = sorted(set(spares) - set(base_spares))
+    if added:
+        problems.append(f"{len(added)} spare cells are not in the base {base.path}, as {', '.join(added[:3])}")
+    changed = 0
+    for name in sorted(set(spares) & set(base_spares)):
+        master, x, y, orientation = layout.components[name]
+        base_master, base_x, base_y, base_orientation = base.components[name]
+        if master != base_master:
+            problems.append(f"{name} is a {master}, a {base_master} in the base, which is no change of the metal alone")
+            changed += 1
+        elif (x, y, orientation) != (base_x, base_y, base_orientation):
+            problems.append(f"{name} is placed at ({x / layout.units:.2f}, {y / layout.units:.2f}) {orientation}, "
+                            f"at ({base_x / base.units:.2f}, {base_y / base.units:.2f}) {base_orientation} in the base, "
+                            f"which is no change of the metal alone")
+            changed += 1
+    if not changed and not added:
+        print(f"spares: every spare cell keeps its master and place of the base {base.path}")
+
+
 # Judge one layout of the level
 
-def judge(layout, cells, reference, problems):
+def judge(layout, cells, reference, base, problems):
     spares, logic = sort_cells(layout, cells)
     print(f"spares: {layout.path}: {layout.design}, {len(logic)} logic cells, {len(spares)} spare cells")
     if not spares:
         problems.append("no spare cell")
-        return spares
+        return spares, {}, {}
     if not logic:
         problems.append("no logic cell")
-        return spares
+        return spares, {}, {}
 
     # Count the islands and their kinds
     mixes = defaultdict(Counter)
@@ -330,7 +485,13 @@ def judge(layout, cells, reference, problems):
 
     chains(layout, cells, spares, problems)
     farthest(logic, spares, problems)
-    return spares
+
+    # Hold the spares to the base, and find those in use
+    if base is not None:
+        compare_base(layout, spares, base[0], base[1], problems)
+    used = spare_use(layout, cells, spares, base[0] if base else None, problems)
+    report_use(used, mixes)
+    return spares, used, mixes
 
 
 # Island table for the integration notes
@@ -355,16 +516,44 @@ def write_table(path, layout, spares):
     print(f"spares: wrote the table of {len(islands)} islands to {path}")
 
 
+# Island table of a change, with the spares it uses and those left
+
+def write_use_table(path, layout, spares, used, mixes, base_path):
+    taken = defaultdict(Counter)
+    for island, kind, _ in used.values():
+        taken[island][kind] += 1
+    against = f" against {base_path}" if base_path else ""
+    lines = [f".. Generated by scripts/spare_check.py from {layout.path}{against}. Run make own-spares to renew it.", "",
+             f".. list-table:: Spares of {layout.design} used and left, generated by scripts/spare_check.py",
+             "   :header-rows: 1", "",
+             "   * - Island", "     - x (um)", "     - y (um)", "     - Used", "     - Left"]
+    for island in sorted(mixes):
+        centres = [centre for number, _, _, centre in spares.values() if number == island]
+        x = sum(centre[0] for centre in centres) / len(centres)
+        y = sum(centre[1] for centre in centres) / len(centres)
+        left = Counter({kind: count - taken[island][kind] for kind, count in mixes[island].items() if kind not in TIES})
+        lines += [f"   * - spare_{island:02d}", f"     - {x:.1f}", f"     - {y:.1f}",
+                  f"     - {describe(taken[island]) or 'none'}", f"     - {describe(left) or 'none'}"]
+    os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"spares: wrote the use of {len(mixes)} islands, {len(used)} spares used, to {path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Spare islands of one level, on each of its DEFs in flow order")
     parser.add_argument("--table", help="reStructuredText table of the last DEF's islands")
+    parser.add_argument("--base", help="DEF of the released layout that a change of the metal alone starts from")
+    parser.add_argument("--use-table", help="reStructuredText table of the spares that the last DEF uses and leaves")
     parser.add_argument("files", nargs="+", help="kit LEFs, then the level's DEFs")
     arguments = parser.parse_args()
     lefs = [path for path in arguments.files if path.endswith(".lef")]
     defs = [path for path in arguments.files if path.endswith(".def")]
     if not lefs or not defs or len(lefs) + len(defs) != len(arguments.files):
         fail("give the kit's LEFs and at least one DEF")
-    for path in arguments.files:
+    if arguments.base and not arguments.base.endswith(".def"):
+        fail(f"the base {arguments.base} is no DEF")
+    for path in arguments.files + ([arguments.base] if arguments.base else []):
         if not os.path.exists(path):
             fail(f"no file {path}")
 
@@ -376,10 +565,19 @@ def main():
         fail("no standard cell in the LEFs")
     print(f"spares: {len(cells)} cells in {', '.join(os.path.basename(path) for path in lefs)}")
 
-    # Judge each layout, each against the one before it
-    failed = False
+    # Read the base, whose spares the first layout is held to
+    base = None
     reference = None
     design = None
+    if arguments.base:
+        print(f"spares: reading the base {arguments.base}")
+        base_layout = read_def(arguments.base)
+        base = (base_layout, sort_cells(base_layout, cells)[0])
+        design, reference = base_layout.design, base[1]
+        print(f"spares: base {base_layout.design}, {len(reference)} spare cells")
+
+    # Judge each layout, each against the one before it
+    failed = False
     for path in defs:
         print(f"spares: reading {path}")
         layout = read_def(path)
@@ -387,7 +585,7 @@ def main():
             fail(f"{path} holds {layout.design}, not {design}")
         design = layout.design
         problems = []
-        spares = judge(layout, cells, reference, problems)
+        spares, used, mixes = judge(layout, cells, reference, base, problems)
         for problem in problems:
             print(f"spares: FAIL, {layout.design} {os.path.basename(path)}: {problem}")
         failed = failed or bool(problems)
@@ -395,6 +593,8 @@ def main():
 
     if arguments.table:
         write_table(arguments.table, layout, spares)
+    if arguments.use_table:
+        write_use_table(arguments.use_table, layout, spares, used, mixes, arguments.base)
     print(f"spares: {design}: {'FAIL' if failed else 'PASS'}")
     sys.exit(1 if failed else 0)
 
