@@ -26,7 +26,7 @@ OWN_ENV = TOP_DIR=$(OWN_TOP) BAND_DIR=$(OWN_BAND) LEVEL=kowmung_feq BUILD_DIR=bu
 # The checks that own-checks runs, in this order
 OWN_CHECKS := own-timing own-latency own-power own-scan own-reset own-bus-plan own-antenna own-ir-share own-spares
 
-.PHONY: own-views test-own-checks test-own-spares $(OWN_CHECKS)
+.PHONY: own-views own-masks test-own-checks test-own-spares test-own-masks $(OWN_CHECKS)
 
 # Netlists and parasitics of a stage database, laid out as a sign-off run lays them
 own-views:
@@ -119,6 +119,39 @@ test-own-spares: build/feq_band/place.def build/kowmung_feq/final.def
 	fi
 	@grep "FAIL" build/own/tests/moved.log
 	@echo "test-own-spares: refused as expected"
+
+# Layers whose shapes differ between the released top and a change of the metal alone, listed for the hand-off
+OWN_MASK_BASE ?= build/kowmung_feq/final.gds
+OWN_MASK_CHANGE ?= build/kowmung_feq_eco2/final.gds
+OWN_MASK_TABLE ?= doc/masks_2.1.rst
+OWN_MASK_ENV = LAYER_PROPERTIES=$(PLATFORM_DIR)/sg13g2.lyp
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+own-masks:
+	@$(OWN_MASK_ENV) MASK_BASE=$(OWN_MASK_BASE) MASK_CHANGE=$(OWN_MASK_CHANGE) MASK_TABLE=$(OWN_MASK_TABLE) \
+	  klayout -zz -r scripts/mask_layers.py
+
+# Show that the mask list passes a top with a square of Metal2 added and a via taken out, and refuses the same
+# with a square of Activ
+test-own-masks: build/kowmung_feq/final.gds
+	@mkdir -p build/own/tests
+	@$(OWN_MASK_ENV) $(KLAYOUT_PYTHON) tests/cases/own/edit_gds.py build/kowmung_feq/final.gds build/own/tests/metal.gds \
+	  --add Metal2.drawing --drop kowmung_feq_VIA_
+	@echo "test: masks of a top changed in the metal"
+	@$(OWN_MASK_ENV) MASK_BASE=build/kowmung_feq/final.gds MASK_CHANGE=build/own/tests/metal.gds \
+	  MASK_TABLE=build/own/tests/metal_masks.rst klayout -zz -r scripts/mask_layers.py > build/own/tests/metal_masks.log 2>&1 \
+	  || { tail -5 build/own/tests/metal_masks.log; echo "test: masks of a top changed in the metal: refused: FAILED"; exit 1; }
+	@grep "differ\|PASS" build/own/tests/metal_masks.log
+	@$(OWN_MASK_ENV) $(KLAYOUT_PYTHON) tests/cases/own/edit_gds.py build/kowmung_feq/final.gds build/own/tests/activ.gds \
+	  --add Activ.drawing
+	@echo "test: masks of a top with a square of Activ added"
+	@if $(OWN_MASK_ENV) MASK_BASE=build/kowmung_feq/final.gds MASK_CHANGE=build/own/tests/activ.gds \
+	  klayout -zz -r scripts/mask_layers.py > build/own/tests/activ_masks.log 2>&1; then \
+	  tail -5 build/own/tests/activ_masks.log; echo "test: masks with Activ added: the check passed a bad input: FAILED"; exit 1; \
+	elif ! grep "FAIL, Activ.drawing" build/own/tests/activ_masks.log; then \
+	  tail -5 build/own/tests/activ_masks.log; echo "test: masks with Activ added: the check failed for another reason: FAILED"; exit 1; \
+	fi
+	@echo "test-own-masks: refused as expected"
 
 # Show that each check refuses a bad input
 test-own-checks:
