@@ -34,11 +34,17 @@ for mode in $modes; do
             failed=1
             continue
         fi
-        grep "^flat budget:" "$log"
+        grep "^flat budget:\|^flat chain:\|no spare flop in use" "$log"
         set -- $line
         printf "%-6s %-6s %10.3f %10.3f %10.3f %10.3f\n" "$3" "$4" "$6" "$7" "$9" "${10}" >> "$summary"
         if awk -v a="$6" -v b="$9" 'BEGIN { exit !(a < 0 || b < 0) }'; then
             echo "flat timing: $mode at $corner has negative slack, see $out_dir/$mode-$corner/*_paths.rpt"
+            failed=1
+        fi
+
+        # Judge the hold of the scan paths beside each spare flop in use
+        if grep "^flat chain:" "$log" | awk '$NF < 0 { found = 1 } END { exit !found }'; then
+            echo "flat timing: FAIL, a scan path beside a spare flop in use has negative hold slack in $mode at $corner"
             failed=1
         fi
     done

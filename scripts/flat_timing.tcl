@@ -96,6 +96,63 @@ if {[info exists ::env(PORT_SLACKS)] && $::env(PORT_SLACKS)} {
   puts "flat $mode $corner: port slacks written to $out_dir/port_slacks.tsv"
 }
 
+# Hold of the scan paths into and out of each spare flop in use, whose clock may have moved to another leaf
+# Flops named in CHAIN_FLOPS are timed as well as those found.
+proc chain_hold {flop side pins} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1 {*}$side $pins] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  if {$worst eq ""} {
+    give_up "no hold path [lindex $side end] [get_full_name $pins] on the chain of $flop"
+  }
+  return $worst
+}
+
+if {$mode eq "shift"} {
+  set chain_flops {}
+  if {[info exists ::env(CHAIN_FLOPS)]} {
+    set chain_flops $::env(CHAIN_FLOPS)
+  }
+  foreach pin [get_pins -quiet spare_*_flop*/D] {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set masters [lmap driver $drivers {get_property [get_cells -of_objects $driver] ref_name}]
+    if {[llength $masters] != 1 || ![regexp {^sg13g2_tie(lo|hi)$} [lindex $masters 0]]} {
+      lappend chain_flops [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  set chain_flops [lsort -unique $chain_flops]
+  if {![llength $chain_flops]} {
+    puts "flat $mode $corner: no spare flop in use, and none named in CHAIN_FLOPS"
+  }
+  foreach flop $chain_flops {
+    if {![llength [get_pins -quiet $flop/SCD]] || ![llength [get_pins -quiet $flop/Q]]} {
+      give_up "no scan flop $flop"
+    }
+
+    # Time the previous flop into its scan input
+    lassign [chain_hold $flop -to [get_pins $flop/SCD]] slack from
+    puts [format "flat chain: %s %s %s in from %s hold %.3f" $mode $corner $flop $from $slack]
+
+    # Time it into the next scan input or scan output of its chain
+    set next {}
+    foreach end [get_fanout -from [get_pins $flop/Q] -endpoints_only -flat] {
+      set name [get_full_name $end]
+      if {[string match */SCD $name] || [string match {scan_out\[*\]} $name]} {
+        lappend next $end
+      }
+    }
+    if {[llength $next] != 1} {
+      give_up "$flop/Q reaches [llength $next] scan inputs or outputs, not one"
+    }
+    lassign [chain_hold $flop "-through [get_pins $flop/Q] -to" $next] slack from to
+    puts [format "flat chain: %s %s %s out to %s hold %.3f" $mode $corner $flop $to $slack]
+  }
+}
+
 # Compare the partition ports with their budgets, in the mode and corner that the budgets are derived at
 if {$mode ne "func" || $corner ne "slow"} {
   exit 0

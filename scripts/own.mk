@@ -39,8 +39,11 @@ own-views:
 	  grep "^views:" build/own/views_$$level.log; \
 	done
 
+# CHAIN_FLOPS names scan flops whose chain neighbours are timed for hold in shift, beside the spare flops in use
+CHAIN_FLOPS ?=
+
 own-timing:
-	@$(OWN_ENV) sh scripts/flat_timing.sh
+	@$(OWN_ENV) CHAIN_FLOPS="$(CHAIN_FLOPS)" sh scripts/flat_timing.sh
 
 own-latency:
 	@$(OWN_ENV) sh scripts/latency_check.sh

@@ -52,6 +52,11 @@ cp "$TOP_DIR/layout/final.v" "$work/no_parasitics/layout/final.v"
 expect_refusal "flat timing without the top's parasitics" "parasitics file" \
     env TOP_DIR=$work/no_parasitics MODES=func CORNERS=slow OUT_DIR=$work/timing_missing sh scripts/flat_timing.sh
 
+# Flat timing: a spare flop on a chain clocked 3 ns late, as from a far leaf
+expect_refusal "flat timing with spare_57_flop0 clocked 3 ns late" "beside a spare flop in use" \
+    env EXTRA_SDC=$cases/late_spare_clock.sdc CHAIN_FLOPS=spare_57_flop0 MODES=shift CORNERS=fast \
+    OUT_DIR=$work/timing_chain sh scripts/flat_timing.sh
+
 # Flat timing: the top's wires from the partitions' acc_ack pins a hundred times as resistive
 resistive=$work/resistive_ack
 mkdir -p "$resistive/layout" "$resistive/parasitics"
