@@ -26,7 +26,7 @@ OWN_ENV = TOP_DIR=$(OWN_TOP) BAND_DIR=$(OWN_BAND) LEVEL=kowmung_feq BUILD_DIR=bu
 # The checks that own-checks runs, in this order
 OWN_CHECKS := own-timing own-latency own-power own-scan own-reset own-bus-plan own-antenna own-ir-share own-spares
 
-.PHONY: own-views own-masks test-own-checks test-own-spares test-own-masks $(OWN_CHECKS)
+.PHONY: own-views own-masks test-own-checks test-own-spares test-own-spare-use test-own-masks $(OWN_CHECKS)
 
 # Netlists and parasitics of a stage database, laid out as a sign-off run lays them
 own-views:
@@ -90,11 +90,8 @@ own-spares:
 	    $(KIT_LEFS) $(OWN_DEF) || status=1; \
 	fi; exit $$status
 
-# Show that the spare check refuses a partition with one island taken out, counts two spares bound in the top's
-# nets as used, and refuses the same top with one of them moved and the other resized
-OWN_BOUND_PINS := _0667_ spare_57_nand0/A spare_57_flop0/D
-
-test-own-spares: build/feq_band/place.def build/kowmung_feq/final.def
+# Show that the spare check refuses a partition with one island taken out
+test-own-spares: build/feq_band/place.def
 	@mkdir -p build/own/tests
 	@python3 tests/cases/own/drop_island.py $(KIT_LEFS) build/feq_band/place.def build/own/tests/no_island.def
 	@echo "test: spares with an island taken out"
@@ -103,6 +100,14 @@ test-own-spares: build/feq_band/place.def build/kowmung_feq/final.def
 	elif ! grep "farther than 200 um" build/own/tests/no_island.log; then \
 	  tail -5 build/own/tests/no_island.log; echo "test: spares with an island taken out: the check failed for another reason: FAILED"; exit 1; \
 	fi
+	@echo "test-own-spares: refused as expected"
+
+# Show that the spare check counts two spares bound in the released top's nets as used, and refuses the same top
+# with one of them moved and the other resized
+OWN_BOUND_PINS := _0667_ spare_57_nand0/A spare_57_flop0/D
+
+test-own-spare-use: build/kowmung_feq/final.def
+	@mkdir -p build/own/tests
 	@python3 tests/cases/own/bind_spares.py build/kowmung_feq/final.def build/own/tests/bound.def $(OWN_BOUND_PINS)
 	@echo "test: spares bound to a logic net of the top"
 	@python3 scripts/spare_check.py --base build/kowmung_feq/final.def --use-table build/own/tests/bound_use.rst \
@@ -121,7 +126,7 @@ test-own-spares: build/feq_band/place.def build/kowmung_feq/final.def
 	  tail -5 build/own/tests/moved.log; echo "test: spares moved and resized: the check failed for another reason: FAILED"; exit 1; \
 	fi
 	@grep "FAIL" build/own/tests/moved.log
-	@echo "test-own-spares: refused as expected"
+	@echo "test-own-spare-use: refused as expected"
 
 # Layers whose shapes differ between the released top and a change of the metal alone, listed for the hand-off
 OWN_MASK_BASE ?= build/kowmung_feq/final.gds
