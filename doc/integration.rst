@@ -648,6 +648,37 @@ taken from the stage's change report (``reports/changes.txt``): every
 cell listed as removed, and the new registers, which join the clock
 tree. Every change renews the list.
 
+A change made in the metal layers alone, such as release 2.1 in
+``build/kowmung_feq_eco2``, binds its logic to spare cells and keeps every
+cell of release 2.0 in its master and place. You judge it with the own
+checks on the runs of its own configurations::
+
+   make own-checks OWN_TOP_RUN=kowmung_feq_eco2 OWN_BAND_RUN=feq_band_eco2 \
+     OWN_SOURCE=build/kowmung_feq_eco2/src
+
+For such a run ``own-spares`` reads the change's top DEF against the
+released one. A spare is counted as used when an input is off its
+island's tie nets (a flop's clock and chain pins aside), when an output
+drives a load (a flop's beyond its chain) or when a flop's clock has
+moved to another net. The check lists each used spare with the nets on
+its pins and writes a table of the spares used and left in each island.
+It fails if a spare cell has another master or place than in the
+release, or if a spare flop's scan input or scan enable has left its net.
+
+A spare flop taken into use keeps its place on its chain while its clock
+moves to a leaf of the new logic, so its chain neighbours may be clocked
+from other leaves. In ``shift``, ``own-timing`` reports at slow and fast
+the hold slack from the previous flop into its scan input and from its
+output to the next scan input, and fails on a negative one. It finds the
+spare flops whose D input is off its tie cell, and you can name more in
+``CHAIN_FLOPS``.
+
+``make own-masks`` compares the change's GDS with that of release 2.0,
+layer by layer over the whole top, and lists the layers whose shapes
+differ, named as in the kit's layer properties, for the hand-off. Any
+layer that is neither a metal nor a via fails it, because the masks
+below Metal1 must stay those of release 2.0.
+
 What is estimated or unchecked
 ------------------------------
 
