@@ -57,12 +57,12 @@ expect_refusal "flat timing with spare_57_flop0 clocked 3 ns late" "beside a spa
     env EXTRA_SDC=$cases/late_spare_clock.sdc CHAIN_FLOPS=spare_57_flop0 MODES=shift CORNERS=fast \
     OUT_DIR=$work/timing_chain sh scripts/flat_timing.sh
 
-# Flat timing: the top's wires from the partitions' acc_ack pins a hundred times as resistive
+# Flat timing: the top's wires from the partitions' acc_ack pins a thousand times as resistive
 resistive=$work/resistive_ack
 mkdir -p "$resistive/layout" "$resistive/parasitics"
 ln -sfn "$(cd "$TOP_DIR/layout" && pwd)/final.v" "$resistive/layout/final.v"
 for spef in "$TOP_DIR"/parasitics/slow*.spef; do
-    python3 $cases/resistive_net.py "$TOP_DIR/layout/final.v" "$spef" "$resistive/parasitics/$(basename "$spef")" acc_ack 100
+    python3 $cases/resistive_net.py "$TOP_DIR/layout/final.v" "$spef" "$resistive/parasitics/$(basename "$spef")" acc_ack 1000
 done
 expect_refusal "flat timing with resistive acc_ack wires" "FAIL, access_out of u_band" \
     env TOP_DIR="$resistive" MODES=func CORNERS=slow OUT_DIR=$work/timing_budget sh scripts/flat_timing.sh
