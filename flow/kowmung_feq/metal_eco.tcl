@@ -533,7 +533,17 @@ check_placement -verbose
 check_routing final 1
 check_macros $macro_halo
 check_supplies
+
+# Count the bound spares as logic in the load check, which passes dont_touch cells by and so would not see their loads
+set bound [lmap name [dict keys $taken] {$block findInst $name}]
+set freed [lmap inst $bound {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $freed {
+  $inst setDoNotTouch 0
+}
 check_loads
+foreach inst $freed {
+  $inst setDoNotTouch 1
+}
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 
