@@ -3,11 +3,14 @@
 #
 # Usage: wrong_connection.py FINAL.def
 #
-# Deliberate test bug: the input pins of the two first bound spare gates swap nets in the DEF's net list, while
-# their wires stay, so the equivalence with the patched synthesis must fail.
+# Deliberate test bug: two pins of one bound spare gate that are not alike (A1 and B1 of an AOI21, S and A0 of a
+# MUX2) swap nets in the DEF's net list, while the wires stay, so the equivalence with the patched synthesis must fail.
+# Two inputs of different gates could carry copies of one signal through repair buffers, and swap to no effect.
 
 import re
 import sys
+
+UNLIKE = {"aoi": ("A1", "B1"), "mux": ("S", "A0")}
 
 
 def main():
@@ -15,32 +18,38 @@ def main():
     text = open(path).read()
     start = text.index("\nNETS ")
     end = text.index("\nEND NETS", start)
-    body = text[start:end]
+    statements = re.split(r"(?<=;)", text[start:end])
 
-    # Find the nets of each spare gate input that sits on a logic net
-    statements = re.split(r"(?<=;)", body)
-    pins = []
+    # Find the net of each spare gate pin that a change may bind
+    places = {}
     for index, statement in enumerate(statements):
         match = re.match(r"\s*-\s+(\S+)", statement)
-        if not match or match.group(1).startswith("spare_"):
+        if not match:
             continue
-        for pin in re.finditer(r"\(\s*(spare_\d+_(?:inv|nand|nor|xor|mux|aoi|buf)\d+)\s+(A|B|A1|A2|B1|A0|S)\s*\)", statement):
-            pins.append((pin.group(1), pin.group(2), index, match.group(1)))
-    gates = []
-    for inst, pin, index, net in sorted(pins):
-        if inst not in [gate[0] for gate in gates]:
-            gates.append((inst, pin, index, net))
-    others = [gate for gate in gates[1:] if gate[3] != gates[0][3]] if gates else []
-    if not others:
-        sys.exit("wrong connection: FAIL, no two bound spare gates on different nets")
-    first, second = gates[0], others[0]
+        for pin in re.finditer(r"\(\s*(spare_\d+_(aoi|mux)\d+)\s+(\w+)\s*\)", statement):
+            places[(pin.group(1), pin.group(3))] = (index, match.group(1))
+
+    # Take the first bound gate whose two unlike pins sit on different nets, one of them a logic net
+    chosen = None
+    for inst in sorted({inst for inst, _ in places}):
+        kind = re.match(r"spare_\d+_([a-z]+)\d+$", inst).group(1)
+        first, second = (places.get((inst, pin)) for pin in UNLIKE[kind])
+        if not first or not second or first[1] == second[1]:
+            continue
+        if all(re.match(r"spare_\d+_tie", net) for _, net in (first, second)):
+            continue
+        chosen = (inst, UNLIKE[kind], first, second)
+        break
+    if chosen is None:
+        sys.exit("wrong connection: FAIL, no bound AOI21 or MUX2 spare with two unlike pins on different nets")
 
     # Swap the two pins between their nets
-    first_pin = f"( {first[0]} {first[1]} )"
-    second_pin = f"( {second[0]} {second[1]} )"
-    statements[first[2]] = statements[first[2]].replace(first_pin, second_pin, 1)
-    statements[second[2]] = statements[second[2]].replace(second_pin, first_pin, 1)
-    print(f"wrong connection: {first[0]}/{first[1]} moved to {second[3]}, {second[0]}/{second[1]} to {first[3]}")
+    inst, (first_pin, second_pin), first, second = chosen
+    first_text = f"( {inst} {first_pin} )"
+    second_text = f"( {inst} {second_pin} )"
+    statements[first[0]] = statements[first[0]].replace(first_text, second_text, 1)
+    statements[second[0]] = statements[second[0]].replace(second_text, first_text, 1)
+    print(f"wrong connection: {inst}/{first_pin} moved to {second[1]}, {inst}/{second_pin} to {first[1]}")
     open(path, "w").write(text[:start] + "".join(statements) + text[end:])
 
 
