@@ -389,27 +389,32 @@ HANDOFF_BUILD_feq_band := build/feq_band
 HANDOFF_BUILD_kowmung_feq := build/kowmung_feq
 
 # Write the corner's views and then each mode's constraints, one session each, and list what was written
-$(HANDOFF_DIR)/%/SHA256SUMS: build/%/handoff.sum
-	@echo "$* handoff: started"
-	@rm -rf $(HANDOFF_DIR)/$*
-	@mkdir -p $(HANDOFF_DIR)/$* build/$*/logs
+# $(1) is the level, $(2) its build folder and $(3) the folder of the views
+define handoff_views
+	@echo "$(1) handoff from $(2): started"
+	@rm -rf $(3)/$(1)
+	@mkdir -p $(3)/$(1) $(2)/logs
 	@for corner in $(CORNERS); do \
-	  log=build/$*/logs/handoff_$$corner.log; \
-	  LEVEL=$* BUILD_DIR=$(HANDOFF_BUILD_$*) CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PLACE_ROUTE) flow/common/views_stage.tcl \
-	    > $$log 2>&1 || { tail -30 $$log; echo "$* handoff: FAILED"; exit 1; }; \
+	  log=$(2)/logs/handoff_$$corner.log; \
+	  LEVEL=$(1) BUILD_DIR=$(2) CORNER=$$corner HANDOFF_DIR=$(3) $(PLACE_ROUTE) flow/common/views_stage.tcl \
+	    > $$log 2>&1 || { tail -30 $$log; echo "$(1) handoff: FAILED"; exit 1; }; \
 	  grep -h "^views:" $$log; \
 	  for mode in $(MODES); do \
-	    log=build/$*/logs/handoff_$${mode}_$$corner.log; \
-	    LEVEL=$* BUILD_DIR=$(HANDOFF_BUILD_$*) CORNER=$$corner MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) $(PLACE_ROUTE) flow/common/sdc_view.tcl \
-	      > $$log 2>&1 || { tail -30 $$log; echo "$* handoff: FAILED"; exit 1; }; \
+	    log=$(2)/logs/handoff_$${mode}_$$corner.log; \
+	    LEVEL=$(1) BUILD_DIR=$(2) CORNER=$$corner MODE=$$mode HANDOFF_DIR=$(3) $(PLACE_ROUTE) flow/common/sdc_view.tcl \
+	      > $$log 2>&1 || { tail -30 $$log; echo "$(1) handoff: FAILED"; exit 1; }; \
 	    grep -h "^sdc:" $$log; \
-	    python3 flow/common/sdc_reasons.py $(HANDOFF_BUILD_$*)/handoff_$${mode}_$$corner.sdc flow/$*/constraints/$$mode.sdc \
-	      $(HANDOFF_DIR)/$*/$*_$${mode}_$$corner.sdc || { echo "$* handoff: FAILED"; exit 1; }; \
+	    python3 flow/common/sdc_reasons.py $(2)/handoff_$${mode}_$$corner.sdc flow/$(1)/constraints/$$mode.sdc \
+	      $(3)/$(1)/$(1)_$${mode}_$$corner.sdc || { echo "$(1) handoff: FAILED"; exit 1; }; \
 	  done; \
 	done
-	@cp $(HANDOFF_BUILD_$*)/final.gds $(HANDOFF_DIR)/$*/$*.gds
-	@cd $(HANDOFF_DIR)/$* && sha256sum $*.* $*_* > SHA256SUMS
-	@echo "$* handoff: done, $$(ls $(HANDOFF_DIR)/$* | wc -l) files"
+	@cp $(2)/final.gds $(3)/$(1)/$(1).gds
+	@cd $(3)/$(1) && sha256sum $(1).* $(1)_* > SHA256SUMS
+	@echo "$(1) handoff: done, $$(ls $(3)/$(1) | wc -l) files"
+endef
+
+$(HANDOFF_DIR)/%/SHA256SUMS: build/%/handoff.sum
+	$(call handoff_views,$*,$(HANDOFF_BUILD_$*),$(HANDOFF_DIR))
 
 handoff: $(HANDOFF_DIR)/feq_band/SHA256SUMS $(HANDOFF_DIR)/kowmung_feq/SHA256SUMS
 
@@ -421,6 +426,28 @@ check-handoff: handoff scripts/check_handoff.sh scripts/check_handoff.tcl
 
 test-check-handoff: handoff scripts/check_handoff.sh scripts/check_handoff.tcl
 	@$(HANDOFF_CHECK_ENV) sh scripts/test_check_handoff.sh
+
+# Views of release 2.1: the top from the metal-only change, beside the 2.0 partition's views
+HANDOFF_21_DIR := build/handoff_2.1
+
+$(METAL_DIR)/handoff.sum: $(METAL_DIR)/final.odb $(METAL_DIR)/final.gds flow/common/views_stage.tcl flow/common/sdc_view.tcl \
+  flow/common/sdc_reasons.py flow/common/kit.tcl flow/kowmung_feq/setup.tcl $(wildcard flow/kowmung_feq/constraints/*.sdc) \
+  $(HANDOFF_DIR)/feq_band/SHA256SUMS FORCE
+	$(call checksum,$(CORNERS) $(MODES))
+
+$(HANDOFF_21_DIR)/kowmung_feq/SHA256SUMS: $(METAL_DIR)/handoff.sum
+	@rm -rf $(HANDOFF_21_DIR)/feq_band
+	@mkdir -p $(HANDOFF_21_DIR)
+	@cp -r $(HANDOFF_DIR)/feq_band $(HANDOFF_21_DIR)/feq_band
+	$(call handoff_views,kowmung_feq,$(METAL_DIR),$(HANDOFF_21_DIR))
+
+handoff-2.1: $(HANDOFF_21_DIR)/kowmung_feq/SHA256SUMS
+
+check-handoff-2.1: handoff-2.1 scripts/check_handoff.sh scripts/check_handoff.tcl
+	@LEVEL=kowmung_feq BUILD_DIR=$(METAL_DIR) PLACE_ROUTE="$(PLACE_ROUTE)" HANDOFF_DIR=$(HANDOFF_21_DIR) OUT_DIR=build/handoff_2.1_check \
+	  sh scripts/check_handoff.sh
+
+.PHONY: handoff-2.1 check-handoff-2.1
 
 synth-%: build/%/synth.v
 	@true
@@ -529,7 +556,9 @@ signoff-kowmung_feq_eco2: $(METAL_DIR)/final.gds | signoff-feq_band_eco2
 signoff: signoff-feq_band signoff-kowmung_feq signoff-feq_band_eco2 signoff-kowmung_feq_eco2
 	@$(MAKE) --no-print-directory own-checks
 	@$(MAKE) --no-print-directory own-checks OWN_TOP_RUN=kowmung_feq_eco2 OWN_BAND_RUN=feq_band_eco2 OWN_SOURCE=$(METAL_DIR)/src
+	@$(MAKE) --no-print-directory own-masks
 	@$(MAKE) --no-print-directory check-handoff
+	@$(MAKE) --no-print-directory check-handoff-2.1
 
 # The project's own checks of the finished layouts, each a make target of its own
 include scripts/own.mk
