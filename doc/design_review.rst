@@ -285,3 +285,103 @@ time, the idle ratio, the frozen start written as a DEF, and the
        which gives the islands, the spare cells and the largest distance
        from a logic cell to an island, and fails with an island taken out
        (``make test-own-spares``)
+
+Release 2.1 metal-only change
+-----------------------------
+
+Release 2.1 adds ``TOPSTATUS.ARMLOST`` to the routed 2.0 top with its
+spare cells alone. The change was reviewed from the requirements, the
+whole plan, the 2.0 hub RTL, the register map, the spare island table,
+the spare step, the ECO stage and the integration notes, together with
+the 2.0 top's synthesized netlist and final layout and the sign-off
+command's help on frozen tables and levels. The findings were worked by
+reading and tracing nets and island positions. The register function,
+the spare flop's place on its scan chain and the frozen keys held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The partition is tested inside the top's bench, so its design
+       description lists the hub RTL and the top's bench, and the patch
+       changes both. Without a partition run on the same RTL, the changed
+       top's ``levels`` check fails.
+     - serious
+     - ``feq_band_eco2`` judges the unchanged 2.0 partition again around
+       the patched RTL and bench. Its GDS checksum is that of 2.0.
+     - The sign-off runs of ``feq_band_eco2`` and ``kowmung_feq_eco2``,
+       whose ``levels`` check passes
+   * - T2
+     - The frozen start is a rebuild of 2.0 from the head, and the head's
+       flow differs from that of the 2.0 commit. A filler or diode placed
+       otherwise in the rebuild still passes ``base_layers``, which
+       compares the change with that start, and the mask list would be
+       taken against a base that is not the release.
+     - serious
+     - The start session compares the rebuilt top's final DEF and GDS
+       with the checksums recorded for release 2.0 and refuses any other
+       base.
+     - ``make test-metal-base``, which refuses a DEF with one fill cell
+       moved by one site
+   * - T3
+     - Read bit 1 is formed by two complex gates that the band read data
+       from ``acc_ack`` also passes, on a path that takes 5.19 of its
+       6.0 ns. Copying those gates onto spares 90 to 224 um away puts
+       gates and long wires on that path. In release 1.1 one copied gate
+       took the same share from 4.21 to 7.50 ns.
+     - serious
+     - The new read term joins the top registers' own term for bit 1
+       ahead of the two gates, which stay as they are.
+     - ``own-timing`` on the changed layout, which fails on a share over
+       its budget, and the rectification point in the binding log
+   * - T4
+     - The antenna repair of both route stages inserts diodes. Reused by
+       the metal-only stage, every diode is a new cell and breaks
+       ``base_layers``. ``acc_wdata[1]``, at 193 of 200 in release 1.1,
+       is among the changed nets.
+     - serious
+     - Antennas are cured by layer hops alone, with diode insertion off,
+       and any ratio over 90% of the limit fails.
+     - ``own-antenna`` and the sign-off's ``frozen`` check on the changed
+       layout
+   * - T5
+     - The change needs about 13 two-input gates. A top island holds one
+       NAND2, one NOR2 and one AOI21, and few islands lie within 200 um
+       of the hub's decode.
+     - moderate
+     - The need is counted before the stage first runs, on a plan of four
+       or five islands. A spare with one input on a tie can serve as a
+       smaller gate.
+     - The estimate and the result in the run record *Release 2.1
+       metal-only change of the top*
+   * - T6
+     - The clock leaf of the hub's read-data register already has 8
+       sinks, the library's fanout limit, so the used spare flop can't
+       join it.
+     - moderate
+     - The used spare flop's clock moves to a hub leaf of ``clk`` with
+       room under the limit. The hub's leaves carry no clock routing
+       rule, so the rerouted wire has none either, and the stage checks
+       that a rerouted clock net keeps the rule that it has. Shift hold
+       is judged on the flop's chain neighbours.
+     - The stage's choice of leaf, and the hold report of ``own-timing``
+       on the chain neighbours
+   * - T7
+     - A set and a clear of ``ARMLOST`` in the same cycle would need a
+       priority. Both come from writes through the one access port, so
+       they never meet in one cycle.
+     - moderate
+     - The specification says so. No test is planned for the case.
+     - None, by plan
+   * - T8
+     - ``ID`` does not change, so software can't tell 2.1 from 2.0 by it.
+     - moderate
+     - The integration notes say so. A revision field that the metal can
+       change is left to the next base revision.
+     - The integration notes (Release 2.1 for the chip)
