@@ -653,3 +653,118 @@ branches, the top's clock trunk and the AHB domain toggle. A report that
 drains in the idle window clocks one band's store gate at a time, about
 1,024 / 2^s cycles each, and is counted in the idle figure. The full
 report (s = 0) is the heaviest case, and the sustained workload arms it.
+
+Release 2.1: a metal-only change of the top
+-------------------------------------------
+
+Release 2.1 adds ``TOPSTATUS.ARMLOST``, bit 1 of 0x008. It is set by a
+write of ``REPORT`` with bit 0 high that the report ignores because a
+report is armed or draining, stays set until software writes 1 to it and
+is cleared by ``rst_n``. The change is made in the metal layers alone, on
+the routed top of release 2.0 and with its spare cells, so the
+partitions, the ports, pins and outline and every placed cell stay those
+of 2.0. It is written as a patch of the 2.0 source
+(``eco/armlost.patch``), which changes the hub's RTL, adds the bench run
+``test=armlost`` and extends the specification and the interface. The
+patch is applied to a copy of the source in
+``build/kowmung_feq_eco2/src``, and the source of the head stays that of
+2.0.
+
+Read path of bit 1
+~~~~~~~~~~~~~~~~~~
+
+In the 2.0 netlist, bit 1 of the hub's read data is formed by two complex
+gates (an ``a221oi`` and an ``o21ai``) that the band read data from
+``acc_ack`` also passes, and that path is the tightest share of the
+top's access budget. A copy of the two gates on spare cells would put
+gates and long wires on it, as one copied decode gate took the same path
+over its budget in release 1.1. The new read term therefore joins the
+top registers' own term for bit 1 (the ``a22oi`` that reads
+``acc_addr``, ``report_draining`` and ``report_step[1]``, and its
+inverter) ahead of the two gates, which keep their cells and wires.
+
+Metal-only stage
+~~~~~~~~~~~~~~~~
+
+You run the change with ``make metal-change METAL_PATCH=eco/NAME.patch``
+after the 2.0 top has been built in ``build/kowmung_feq``. The stage
+takes these steps:
+
+1. The start session compares the top's final DEF and GDS with the
+   checksums of release 2.0, refuses any other base, checks that the
+   routed database holds the same layout and writes its netlist.
+2. The patched top is synthesized with the 2.0 script, and its netlist is
+   compared with the routed netlist cone by cone. The changed endpoints
+   are the inputs of the new register and the D input of the hub's read
+   data bit 1.
+3. For each changed endpoint, the binding step takes the net nearest the
+   endpoint whose replacement by a new function gives the patched cone,
+   preferring a net that no partition pin feeds. For read bit 1 this is
+   the top registers' own term, so the band read path keeps its gates.
+4. The new functions are mapped together onto the top's spare kinds
+   alone: inverter, buffer, NAND2, NOR2, XOR2, MUX2, AOI21 and the scan
+   flop with asynchronous reset. A spare with one input on a tie can
+   stand for a smaller gate, for example an AOI21 for a NAND2 or a NOR2.
+5. Each gate and flop is bound to a free spare within 200 um (Manhattan)
+   of every routed load and driver that it connects to, and among those
+   bindings the one with the least wire is kept. The binding is then
+   applied to the routed netlist and must give the endpoints of the
+   patched synthesis.
+6. The stage moves each bound input off its island's tie net onto its
+   net and puts each bound output on a new net. An input that the
+   function leaves constant stays on its tie-low net or moves to the
+   island's tie-high net, within the fanout limit of 8.
+7. The bound flop takes its D input from its net, its clock from the
+   nearest leaf of ``clk`` in the hub with fewer than 8 sinks, and its
+   reset from the net of the nearest hub register on the same reset. Its scan input and output
+   stay on the chain. The leaf buffer that loses its last sink is kept
+   and marked dont_touch, because no cell may be removed.
+8. Only the nets whose pins changed are routed again, with every other
+   signal and clock net held as it is. A rerouted clock net must keep
+   the non-default rule that it has.
+9. Antennas on the new wires are cured by layer hops, with diode
+   insertion off, since a diode would be a new cell. The stage fails on
+   any violation that is left.
+10. The changed paths are timed on extracted wires against the flow's
+    margins. A setup or limit violation is mended by moving a bound gate
+    to the nearest free spare of its kind and giving the first spare back
+    to its island. A hold violation, or one that two rounds of moves do
+    not clear, fails the stage.
+11. The stage fails on any cell added, removed, resized or moved, fill
+    and diodes included, and on any held net that was routed again. It
+    writes the layout with a report of the moved pins and rerouted nets
+    and a list of the spares taken, and ``make`` writes the GDS.
+
+Refusals
+~~~~~~~~
+
+The change stops, and names the reason, when:
+
+* the base's final DEF or GDS differs from the checksums of release 2.0,
+  or the routed database does not hold that layout;
+* the patch changes the partition's RTL, which ``make`` refuses before
+  synthesis, because the top's spares can't change the partition;
+* a new register can't be a spare flop: a latch, a flop with an
+  asynchronous set, on the falling edge or on another clock than ``clk``,
+  or one that uses a pin the spare flop lacks;
+* a function needs a cell that the island mix lacks;
+* no mapping finds as many free spares of each kind within 200 um as it
+  needs of that kind;
+* a port would need a new driver.
+
+Sign-off of the change
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` signs the change off in two configurations after both
+2.0 levels. ``kowmung_feq_eco2`` takes the change's synthesis, final DEF
+and GDS, with the 2.0 partition as its macro. Its ``[frozen]`` table
+holds the ports, pins, pin order, outline and base layers to the 2.0
+top's final DEF, so every cell, fill and diode keeps its master and
+place. Its goals allow no cell to be added, removed, resized or moved,
+and record the number of nets routed again. The equivalence check must
+fail on a planted wrong connection, in which the inputs of two bound
+spare gates swap nets while their wires stay. ``feq_band_eco2`` judges
+the routed 2.0 partition again around the patched RTL and bench, since
+the partition's bench is the top's, and its GDS is that of 2.0. The own
+checks then run on the runs of both configurations, and
+``make own-masks`` lists the mask layers that differ from release 2.0.
