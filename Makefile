@@ -309,7 +309,7 @@ $(METAL_DIR)/binding.json: $(METAL_DIR)/synth.v $(METAL_DIR)/start.v flow/common
 	@tail -5 $(METAL_DIR)/logs/binding.log
 	@echo "kowmung_feq metal binding: done"
 
-$(METAL_DIR)/final.sum: $(METAL_BINDING) $(METAL_DIR)/start.v $(METAL_BASE)/final.odb flow/kowmung_feq/metal_eco.tcl \
+$(METAL_DIR)/final.sum: $(METAL_BINDING) $(METAL_DIR)/start.v $(METAL_BASE)/final.odb flow/kowmung_feq/metal_eco.tcl scripts/antenna_check.py \
   flow/common/change.tcl $(subst %,kowmung_feq,$(STAGE_INPUTS)) FORCE
 	$(call checksum)
 
@@ -320,6 +320,9 @@ $(METAL_DIR)/final.odb: $(METAL_DIR)/final.sum
 	  $(PLACE_ROUTE) flow/kowmung_feq/metal_eco.tcl > $(METAL_DIR)/logs/metal.log 2>&1 \
 	  || { tail -30 $(METAL_DIR)/logs/metal.log; echo "kowmung_feq metal change: FAILED"; exit 1; }; \
 	grep -h "^metal:\|^route:\|^checks:" $(METAL_DIR)/logs/metal.log; \
+	python3 scripts/antenna_check.py $(KIT_LEFS) $(METAL_DIR)/final.def build/feq_band/final.def > $(METAL_DIR)/logs/antenna.log 2>&1 \
+	  || { tail -5 $(METAL_DIR)/logs/antenna.log; rm -f $@; echo "kowmung_feq metal change: FAILED, antenna margin"; exit 1; }; \
+	grep -h "worst ratio" $(METAL_DIR)/logs/antenna.log; \
 	echo "kowmung_feq metal change: done in $$(($$(date +%s) - start)) s"
 
 metal-change: $(METAL_DIR)/final.gds
