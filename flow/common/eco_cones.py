@@ -152,11 +152,11 @@ def random_value(label):
     return (value & ((1 << third) - 1)) | (ones & (((1 << third) - 1) << third)) | (zeros & (MASK ^ ((1 << (2 * third)) - 1)))
 
 
-def evaluate(function, values):
+def evaluate(function, values, mask=MASK):
     # Evaluate a Liberty function on whole words of patterns
     expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
     expression = re.sub(r"\b([A-Z]\w*)\b", lambda m: f"values['{m.group(1)}']", expression)
-    return eval(expression) & MASK
+    return eval(expression) & mask
 
 
 def smt_expression(function, inputs):
@@ -184,6 +184,11 @@ class Netlist:
         self.ports, self.instances = read_netlist(path)
         self.outputs = outputs
         self.functions = functions
+        self.index()
+        self.values = {}
+
+    def index(self):
+        # Find the driver and the loads of every net
         self.driver = {}
         self.loads = {}
         for name, (master, pins) in self.instances.items():
@@ -195,7 +200,6 @@ class Netlist:
         for port, direction in self.ports.items():
             if direction == "output":
                 self.loads.setdefault(port, []).append(("", port))
-        self.values = {}
 
     def is_output(self, master, pin):
         base = re.sub(r"\[\d+\]$", "", pin)
@@ -222,32 +226,36 @@ class Netlist:
         return None
 
     def value(self, net):
-        # Simulate the cone of a net
+        # Simulate the cone of a net on random values
+        return self.simulate(net, self.values, lambda start: random_value("/".join(start[1:])), MASK)
+
+    def simulate(self, net, values, start_value, mask):
+        # Simulate the cone of a net, with the values of its sources given by a function of their names
         stack = [net]
         while stack:
             current = stack[-1]
-            if current in self.values:
+            if current in values:
                 stack.pop()
                 continue
             start = self.source(current)
             if start is not None:
                 if start[0] == "const":
-                    self.values[current] = MASK if start[1] == "1" else 0
+                    values[current] = mask if start[1] == "1" else 0
                 else:
-                    self.values[current] = random_value("/".join(start[1:]))
+                    values[current] = start_value(start)
                 stack.pop()
                 continue
             name, pin = self.driver[current]
             master, pins = self.instances[name]
             inputs = {p: n for p, n in pins.items() if not self.is_output(master, p)}
-            missing = [n for n in inputs.values() if n not in self.values]
+            missing = [n for n in inputs.values() if n not in values]
             if missing:
                 stack.extend(missing)
                 continue
             function = self.functions[(master, pin)]
-            self.values[current] = evaluate(function, {p: self.values[n] for p, n in inputs.items()})
+            values[current] = evaluate(function, {p: values[n] for p, n in inputs.items()}, mask)
             stack.pop()
-        return self.values[net]
+        return values[net]
 
 
     def smt(self, net, prefix, lines, done):
@@ -334,18 +342,7 @@ def endpoints(netlist):
     return result
 
 
-def main():
-    old_path, new_path, patch_path = sys.argv[1:4]
-    outputs = {}
-    functions = {}
-    for liberty in sys.argv[4:]:
-        cell_outputs, cell_functions = read_cells(liberty)
-        outputs.update(cell_outputs)
-        functions.update(cell_functions)
-    old = Netlist(old_path, outputs, functions)
-    new = Netlist(new_path, outputs, functions)
-    print(f"eco: old netlist {len(old.instances)} instances, new {len(new.instances)}")
-
+def value_index(old):
     # Index the old nets by value, leaving out constant-like ones
     old_nets = {}
     for net in sorted(set(old.driver) | {p for p, d in old.ports.items() if d == "input"}):
@@ -353,8 +350,11 @@ def main():
         if value in (0, MASK):
             continue
         old_nets.setdefault(value, []).append(net)
+    return old_nets
 
-    # Find changed endpoints
+
+def compare_endpoints(old, new, tag):
+    # Find changed endpoints, each unchanged one proved by the solver
     old_ends = endpoints(old)
     new_ends = endpoints(new)
     changed = []
@@ -369,31 +369,59 @@ def main():
         if not answers[pair]:
             changed.append(end)
     changed.sort()
-    print(f"eco: {len(questions)} endpoints proved or refused by the solver, "
+    print(f"{tag}: {len(questions)} endpoints proved or refused by the solver, "
           f"{sum(1 for _, pair in questions if not answers[pair])} changed that random values missed")
     removed = sorted(set(old_ends) - set(new_ends))
     new_kept = {end[0] for end in new_ends} - {end[0] for end in old_ends}
-    print(f"eco: {len(changed)} changed endpoints, {len(removed)} endpoints gone, "
+    print(f"{tag}: {len(changed)} changed endpoints, {len(removed)} endpoints gone, "
           f"{len(new_kept)} new registers")
+    return old_ends, new_ends, changed, removed, new_kept
 
-    # Prove the value matches of every net in the changed cones
+
+def cone_nets(netlist, nets):
+    # Collect the nets of the cones of some nets, down to their sources
     cone = set()
-    stack = [new_ends[end][1] for end in changed]
+    stack = list(nets)
     while stack:
         net = stack.pop()
         if net in cone:
             continue
         cone.add(net)
-        if new.source(net) is None:
-            name, pin = new.driver[net]
-            master, pins = new.instances[name]
-            stack.extend(n for p, n in pins.items() if not new.is_output(master, p))
+        if netlist.source(net) is None:
+            name, pin = netlist.driver[net]
+            master, pins = netlist.instances[name]
+            stack.extend(n for p, n in pins.items() if not netlist.is_output(master, p))
+    return cone
+
+
+def prove_matches(old, new, old_nets, nets):
+    # Prove the old nets of equal random value equal to each new net, at most four a net
     candidates = {}
-    for net in sorted(cone):
+    for net in sorted(nets):
         found = old_nets.get(new.value(net), [])
         candidates[net] = ([n for n in found if n == net] + [n for n in found if n != net])[:4]
     answers = prove(old, new, [(o, n) for n, found in candidates.items() for o in found])
-    proved = {n: [o for o in found if answers[(o, n)]] for n, found in candidates.items()}
+    return {n: [o for o in found if answers[(o, n)]] for n, found in candidates.items()}
+
+
+def main():
+    old_path, new_path, patch_path = sys.argv[1:4]
+    outputs = {}
+    functions = {}
+    for liberty in sys.argv[4:]:
+        cell_outputs, cell_functions = read_cells(liberty)
+        outputs.update(cell_outputs)
+        functions.update(cell_functions)
+    old = Netlist(old_path, outputs, functions)
+    new = Netlist(new_path, outputs, functions)
+    print(f"eco: old netlist {len(old.instances)} instances, new {len(new.instances)}")
+
+    old_nets = value_index(old)
+    old_ends, new_ends, changed, removed, new_kept = compare_endpoints(old, new, "eco")
+
+    # Prove the value matches of every net in the changed cones
+    cone = cone_nets(new, [new_ends[end][1] for end in changed])
+    proved = prove_matches(old, new, old_nets, cone)
     print(f"eco: {len(cone)} nets in the changed cones, "
           f"{sum(1 for n in proved if proved[n])} with an old net proved equal")
 
