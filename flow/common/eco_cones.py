@@ -126,7 +126,7 @@ def normalize(net, widths):
     return [net]
 
 
-SEQUENTIAL = re.compile(r"^sg13g2_(df|sdf|dl|slgcp|lgcp)")
+SEQUENTIAL = re.compile(r"^sg13g2_(df|sdf|dl[hl]|slgcp|lgcp)")
 BUFFER = re.compile(r"^sg13g2_buf_\d+$")
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
