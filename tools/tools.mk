@@ -1,6 +1,7 @@
 # Commands of the team's tools
 
 SYNTHESIS := gatesyn tools/synth.tcl
+SPARE_MAP := gatesyn tools/spare_map.tcl
 PLACE_ROUTE := laypnr -exit
 SIMULATION := tools/simulate.sh
 EQUIVALENCE := eqcheck --config
