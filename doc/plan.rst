@@ -634,6 +634,35 @@ which would stop the tree builder. A spare instance is named
 ``spare_07_flop0``. The islands of each level, with their positions, are
 listed in the integration notes.
 
+A metal-only change of the top takes its logic from the patched source's
+synthesis and binds it to free spares. The synthesized netlist is
+compared with the routed one cone by cone, with ``scan_en`` and
+``test_mode`` low, and every match of nets is proved. A changed endpoint
+keeps its old cone. The new function is joined at the old net nearest
+the endpoint that no partition pin feeds, where the old cone with that
+net replaced by a function of the net and a few other signals gives the
+new function for every input, so the band read path keeps its gates.
+This is decided on an exhaustive truth table over the cone's sources, and
+a cone of more than 22 sources is refused. A new register's D input is
+built over old nets proved equal to nets of the synthesis and over the
+new registers' outputs. The logic is mapped onto the top's spare kinds
+alone. Where a kind runs short, a larger spare stands in with inputs
+tied (an AOI21 with B1 low as a NAND2, for example), and an inverter is
+dropped where the routed netlist has the complement net already.
+
+Every pin of a bound spare must lie within 200 um of the routed net, load
+pin, clock leaf or reset that it connects to. The nets between two bound
+spares have no such bound, because no two of the top's islands near the
+hub stand closer than 313 um and one island can't hold a change of ten
+gates, and the binding keeps them as short as it can. A spare flop takes a new
+register on the rising edge of ``clk`` with its reset, or without one
+with ``RESET_B`` left on its tie-high, and keeps its place on the scan
+chain. A patch of the partition's RTL, a latch, a register on the falling
+edge, one with an asynchronous set or one read at ``Q_N`` is refused, and
+so is a change that needs more spares of a kind within reach than are
+free. The bound netlist is proved equal to the patched synthesis at every
+endpoint before the router side takes the binding.
+
 Power
 -----
 
