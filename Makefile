@@ -300,11 +300,13 @@ $(METAL_DIR)/start.v: $(METAL_DIR)/start.sum
 	@echo "kowmung_feq metal start: done"
 
 # Find the patch's new logic and bind it to spare cells
-$(METAL_DIR)/binding.json: $(METAL_DIR)/synth.v $(METAL_DIR)/start.v flow/common/spare_patch.py
+$(METAL_DIR)/binding.json: $(METAL_DIR)/synth.v $(METAL_DIR)/start.v flow/common/spare_patch.py flow/common/eco_cones.py \
+  tools/spare_map.tcl $(wildcard $(METAL_PATCH))
 	@echo "kowmung_feq metal binding: started"
 	@python3 flow/common/spare_patch.py --old $(METAL_DIR)/start.v --def $(METAL_DIR)/start.def --new $(METAL_DIR)/synth.v \
-	  --out $@ --work $(METAL_DIR)/binding --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --lib build/feq_band/views/feq_band_slow.lib > $(METAL_DIR)/logs/binding.log 2>&1 \
+	  --out $@ --work $(METAL_DIR)/binding --map "$(SPARE_MAP)" --patch $(METAL_PATCH) \
+	  --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --lib build/feq_band/views/feq_band_slow.lib \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef build/feq_band/views/feq_band.lef > $(METAL_DIR)/logs/binding.log 2>&1 \
 	  || { tail -20 $(METAL_DIR)/logs/binding.log; echo "kowmung_feq metal binding: FAILED"; exit 1; }
 	@tail -5 $(METAL_DIR)/logs/binding.log
 	@echo "kowmung_feq metal binding: done"
@@ -372,7 +374,12 @@ test-metal-repair: tests/cases/metal/far_binding.json tests/cases/metal/far_flop
 	  || { tail -5 $(METAL_TESTS)/far_flop.log; echo "metal change failed the far register for another reason: FAILED"; exit 1; }
 	@echo "metal change refused a far register that no move can mend: passed"
 
-test-metal: test-metal-base test-metal-checks test-metal-hand test-metal-repair
+# Show that the binding refuses a patch of the partition, a register the spare flops can't be and more registers
+# than the flops within reach, and that its self-check refuses a binding with two pins swapped
+test-spare-patch: $(METAL_DIR)/binding.json scripts/test_spare_patch.sh
+	@METAL_DIR=$(METAL_DIR) sh scripts/test_spare_patch.sh
+
+test-metal: test-metal-base test-metal-checks test-metal-hand test-metal-repair test-spare-patch
 
 # Hand-off views of each level for the chip, in a folder of its own
 
@@ -644,7 +651,7 @@ ci-bench:
 # The change of release 2.1 is checked on its patched copy of the source, as the head is
 ci-function-kowmung_feq_eco2 ci-function-feq_band_eco2: $(METAL_DIR)/design.json
 
-ci: ci-function-kowmung_feq ci-function-feq_band ci-function-kowmung_feq_eco2 ci-function-feq_band_eco2 ci-bench test-bench-faults build/feq_band/place.odb test-flow-checks \
+ci: ci-function-kowmung_feq ci-function-feq_band ci-function-kowmung_feq_eco2 ci-function-feq_band_eco2 ci-bench metal-change test-metal test-bench-faults build/feq_band/place.odb test-flow-checks \
   ci-equivalence ci-early-feq_band ci-early-kowmung_feq check-floorplan-feq_band test-check-floorplan test-own-spares
 
 clean-%:

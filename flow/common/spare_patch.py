@@ -986,11 +986,24 @@ class Binding(Patch):
         # Place the pins of an old net and of every net proved equal to it
         return [p for other in self.equivalents(net) for p in self.placement.net_points(self.old, other)]
 
+    def on_partition(self, net):
+        # Tell whether a net ends on a partition pin, where the antenna ratios count the partition's own metal
+        return any(PARTITION.match(name) for name, _ in self.old.loads.get(net, []))
+
+    def buffered(self, net):
+        # Tell whether a net is a buffer's copy of another
+        driver = self.old.driver.get(net)
+        return bool(driver and eco_cones.BUFFER.match(self.old.instances[driver[0]][0]))
+
     def nearest_net(self, net, spare):
-        # Take the net of an equal group that passes nearest a spare
+        # Take the net of an equal group that passes nearest a spare, a net off the partitions' pins first, and then
+        # the net ahead of any buffer
+        # A new branch on a partition net adds metal to gates whose ratio the router reads only through the abstract,
+        # and on a buffer's copy it lengthens the wire that the buffer was put in to keep short.
         place = self.spares[spare]["point"]
         return min(self.equivalents(net),
-                   key=lambda n: (min(distance(place, p) for p in self.placement.net_points(self.old, n)), n))
+                   key=lambda n: (self.on_partition(n), self.buffered(n),
+                                  min(distance(place, p) for p in self.placement.net_points(self.old, n)), n))
 
     def check_flops(self):
         # Refuse at once when fewer free spare flops lie within reach of the clock leaves and resets than registers
