@@ -53,3 +53,94 @@ four islands, with 61 and 69 in reserve. About 25 nets are expected to
 be routed again: the 12 new nets, the tie nets that the bound pins
 leave, the two ``clk`` leaves that the spare flop's clock leaves and
 joins, the hub's reset net and the net of the joined read term.
+
+Result
+------
+
+``make metal-change`` (run ``metal-eco-1``, working tree at commit
+13a681d) rebuilt the 2.0 top from the head, found its final DEF and GDS
+equal to the checksums of release 2.0, applied ``eco/armlost.patch`` to
+a copy of the source, synthesized it (2,632 cells against 2,611), bound
+the change and ran the stage in 4 s. The binding took 67 s, most of it
+in the mapping onto the spare kinds and the search for spares.
+
+.. code-block:: text
+
+   binding: 4 changed endpoints, 2623 endpoints gone, 1 new registers
+   binding: u_hub.ahb_rdata[1] D: joined at _0697_ (depth 2, 1 pins moved), h = !_0691_ | u_hub.arm_lost & _0688_
+   binding: mapped gates: 9 (1 AOI21, 1 MUX2, 3 NAND2, 4 NOR2), 9 when mapped apart
+   binding: spares: 9 gates and 1 flops on 3 islands
+   binding: distances: longest to the routed netlist 197 um of 200, longest between spares 378 um
+   binding: self-check: every endpoint of the bound netlist proved equal to the patched synthesis
+   metal: 10 spares bound, 34 pins moved, 9 new nets
+   route: 29 nets to route again
+   metal: cells added 0, removed 0, resized 0, moved 0
+   metal: start    worst setup slack 1.967 ns at slow, worst hold slack 0.106 ns at fast
+   metal: final    worst setup slack 1.925 ns at slow, worst hold slack 0.106 ns at fast
+   antenna: PASS, worst ratio 163.28 of 200, every ratio within 90% of its limit
+
+The read term joins the net ``_0697_``, the inverted output of the
+``a22oi`` that forms the top registers' term for bit 1, through one
+spare MUX2 (``acc_addr[0]`` low selects ``ARMLOST``, which is enough
+because ``_0697_`` is 0 whenever ``acc_addr[0]`` is 0). The band read
+path keeps its two gates. The new register's next state takes 8 gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Result
+   * - gates
+     - 11 (5 NOR2, 4 NAND2, 2 inverters)
+     - 9 (4 NOR2, 3 NAND2, 1 AOI21, 1 MUX2), two AOI21 spares serving as
+       a NAND2 and a NOR2
+   * - spare flops
+     - 1
+     - 1 (``spare_57_flop0``)
+   * - islands
+     - 4 (57, 73, 53, 65)
+     - 3 (53, 57, 59)
+   * - nets routed again
+     - about 25
+     - 29
+   * - cells added, removed, resized, moved
+     - 0
+     - 0
+
+The hand count took the read term as two NAND2 and an inverter, where
+the mapping found a MUX2, and it did not use an island's AOI21 in place
+of a second NAND2 or NOR2. The spare flop's clock moved from the gated
+leaf ``clknet_leaf_6__0420_`` to the hub's leaf ``clknet_leaf_103_clk``.
+It was the only sink of the first leaf, so that leaf's buffer now drives
+no sink, since a metal-only change removes no cell. Neither leaf carries
+a non-default rule, and none of the hub's 15 leaves has one.
+
+The 200 um reach holds for every connection to the routed design. No two
+islands near the hub lie within 313 um of each other and only islands
+53 and 57 lie within 200 um of the read decode, so the nets between two
+spares are not bounded (the longest is 378 um, between islands 53 and
+59). Their paths have 4.1 ns of setup slack at slow.
+
+Earlier runs
+~~~~~~~~~~~~
+
+The first run of the stage on a binding of the change failed in the load
+check: ``_2200_`` and ``_2206_`` drove no load, because the check passes
+dont_touch cells by and the bound spares are dont_touch. The stage now
+counts the bound spares as logic in that check.
+
+The next run passed the stage and the router's antenna check, but the
+flat antenna check across the partition edges, run after the stage,
+refused it:
+
+.. code-block:: text
+
+   antenna: FAIL net1823: rebuffer468/A on Metal4, ratio 194.49 over the margin of 180
+
+The binding had taken ``acc_wdata[1]`` from ``net1823``, the output of a
+slew buffer that drives partition pins, because it passed nearest the
+spare. The router reads the partition only through its abstract and saw
+no violation. The binding now takes, among nets proved equal, one off the
+partition pins first and then the net ahead of any buffer, here the
+register's own output, and the worst ratio stayed that of release 2.0.
