@@ -41,10 +41,13 @@ is named with its run. The function, registers and protocols are given in
 Views
 -----
 
-``make handoff`` writes the views of each level into
+``make handoff`` writes the views of each level of release 2.0 into
 ``build/handoff/LEVEL/``, and ``make check-handoff`` reads them back.
-Those of ``kowmung_feq`` are the block. Those of ``feq_band`` are
-included so that you can time the block flat.
+``make handoff-2.1`` writes those of release 2.1 into
+``build/handoff_2.1/``: the top from the metal-only change beside the
+partition's views, which are those of 2.0, and ``make check-handoff-2.1``
+reads them back in the same way. Those of ``kowmung_feq`` are the block.
+Those of ``feq_band`` are included so that you can time the block flat.
 
 .. list-table::
    :header-rows: 1
@@ -819,10 +822,6 @@ What is estimated or unchecked
   them as black boxes.
 * The capture cycle of scan (``test_mode`` high, ``scan_en`` low) has no
   timing view and was not timed. No test patterns come with the block.
-* The hand-off views are those of release 2.0. ``make handoff`` and
-  ``make check-handoff`` take the layouts of 2.0 alone, so no abstract,
-  netlist, timing model or parasitics of the 2.1 top are written or read
-  back.
 * The antenna figures of the abstract are the router's own. The views
   stage compares their gate, diffusion and metal areas with those measured
   on each pin's net in the layout, and all 404 pins that carry them agreed
