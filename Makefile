@@ -557,18 +557,19 @@ signoff-kowmung_feq: build/kowmung_feq/final.gds build/kowmung_feq/release_1.1_p
 # Release 2.1: the 2.0 partition around the patched source, then the top's metal-only change
 
 signoff-feq_band_eco2: build/feq_band/final.gds build/feq_band/views/feq_band_slow.lib build/feq_band/release_1.1_pins.def \
-  $(METAL_DIR)/design.json | signoff-kowmung_feq
+  $(METAL_DIR)/design.json | signoff-feq_band
 	signoff run signoff/feq_band_eco2.toml $(SIGNOFF_ARGS)
 
-signoff-kowmung_feq_eco2: $(METAL_DIR)/final.gds | signoff-feq_band_eco2
+# One top at a time: with make -j2 the 2.0 top and the partition around the patched source run side by side
+signoff-kowmung_feq_eco2: $(METAL_DIR)/final.gds | signoff-feq_band_eco2 signoff-kowmung_feq
 	signoff run signoff/kowmung_feq_eco2.toml $(SIGNOFF_ARGS)
 
 signoff: signoff-feq_band signoff-kowmung_feq signoff-feq_band_eco2 signoff-kowmung_feq_eco2
-	@$(MAKE) --no-print-directory own-checks
-	@$(MAKE) --no-print-directory own-checks OWN_TOP_RUN=kowmung_feq_eco2 OWN_BAND_RUN=feq_band_eco2 OWN_SOURCE=$(METAL_DIR)/src
-	@$(MAKE) --no-print-directory own-masks
-	@$(MAKE) --no-print-directory check-handoff
-	@$(MAKE) --no-print-directory check-handoff-2.1
+	@$(MAKE) --no-print-directory -j1 own-checks
+	@$(MAKE) --no-print-directory -j1 own-checks OWN_TOP_RUN=kowmung_feq_eco2 OWN_BAND_RUN=feq_band_eco2 OWN_SOURCE=$(METAL_DIR)/src
+	@$(MAKE) --no-print-directory -j1 own-masks
+	@$(MAKE) --no-print-directory -j1 check-handoff
+	@$(MAKE) --no-print-directory -j1 check-handoff-2.1
 
 # The project's own checks of the finished layouts, each a make target of its own
 include scripts/own.mk

@@ -995,14 +995,20 @@ class Binding(Patch):
         driver = self.old.driver.get(net)
         return bool(driver and eco_cones.BUFFER.match(self.old.instances[driver[0]][0]))
 
+    def weakly_driven(self, net):
+        # Tell whether a net comes from a buffer of the smallest drive, which repair sized for the loads it has
+        driver = self.old.driver.get(net)
+        return bool(driver and self.old.instances[driver[0]][0] == "sg13g2_buf_1")
+
     def nearest_net(self, net, spare):
-        # Take the net of an equal group that passes nearest a spare, a net off the partitions' pins first, and then
-        # the net ahead of any buffer
+        # Take the net of an equal group that passes nearest a spare: a net that no buffer of the smallest drive drives
+        # first, then a net off the partitions' pins, then the net ahead of any buffer
         # A new branch on a partition net adds metal to gates whose ratio the router reads only through the abstract,
-        # and on a buffer's copy it lengthens the wire that the buffer was put in to keep short.
+        # and on a buffer's copy it lengthens the wire that the buffer was put in to keep short. A branch of 200 um on
+        # a net of sg13g2_buf_1 took its load over the library's limit of 300 fF at the slow corner.
         place = self.spares[spare]["point"]
         return min(self.equivalents(net),
-                   key=lambda n: (self.on_partition(n), self.buffered(n),
+                   key=lambda n: (self.weakly_driven(n), self.on_partition(n), self.buffered(n),
                                   min(distance(place, p) for p in self.placement.net_points(self.old, n)), n))
 
     def check_flops(self):

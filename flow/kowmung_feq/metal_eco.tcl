@@ -360,6 +360,24 @@ set changed_nets [reroute $start_pins $hold 1 -bridge_antennas]
 set antennas [cure_antennas $changed_nets]
 check_routing change
 
+# Tell whether a limit report leaves less than the margin of a slew or load limit
+# The stage's extraction read 0.290 pF on a net of an earlier binding where the sign-off read 0.302 pF, over the limit
+# of 0.300 pF, so a changed net must keep 5% of its limit.
+set limit_margin 0.05
+proc near_limit {text} {
+  global limit_margin
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)\s*$} $line -> section]} continue
+    if {$section in {slew capacitance} && [regexp {^\S+\s+([-0-9.]+)\s+[-0-9.]+\s+([-0-9.]+)\s+\(} $line -> limit slack]} {
+      if {$slack < $limit_margin * $limit} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Gather the violations of the changed nets and the paths through them
 # A path counts below the flow's margins, setup at the slow corner and hold at the fast one, and a net on any limit
 # of slew, load or fanout.
@@ -380,8 +398,8 @@ proc violations {nets} {
   foreach name $nets {
     set net [$block findNet $name]
     if {[$net getSigType] eq "CLOCK"} continue
-    tee -variable text [list report_check_types -max_slew -max_capacitance -max_fanout -violators -net [get_nets $name]]
-    if {[string match *VIOLATED* $text]} {
+    tee -variable text [list report_check_types -max_slew -max_capacitance -max_fanout -net [get_nets $name] -digits 4]
+    if {[string match *VIOLATED* $text] || [near_limit $text]} {
       lappend found [list limit $name {} [lmap iterm [$net getITerms] {[$iterm getInst] getName}]]
     }
   }
