@@ -57,12 +57,12 @@ joins, the hub's reset net and the net of the joined read term.
 Result
 ------
 
-``make metal-change`` (run ``metal-eco-1``, working tree at commit
-13a681d) rebuilt the 2.0 top from the head, found its final DEF and GDS
+``make metal-change`` (run ``metal-eco-4``, working tree at commit
+4237953) rebuilt the 2.0 top from the head, found its final DEF and GDS
 equal to the checksums of release 2.0, applied ``eco/armlost.patch`` to
 a copy of the source, synthesized it (2,632 cells against 2,611), bound
-the change and ran the stage in 4 s. The binding took 67 s, most of it
-in the mapping onto the spare kinds and the search for spares.
+the change in 85 s, most of it in the mapping onto the spare kinds and
+the search for spares, and ran the stage in 7 s.
 
 .. code-block:: text
 
@@ -70,13 +70,18 @@ in the mapping onto the spare kinds and the search for spares.
    binding: u_hub.ahb_rdata[1] D: joined at _0697_ (depth 2, 1 pins moved), h = !_0691_ | u_hub.arm_lost & _0688_
    binding: mapped gates: 9 (1 AOI21, 1 MUX2, 3 NAND2, 4 NOR2), 9 when mapped apart
    binding: spares: 9 gates and 1 flops on 3 islands
-   binding: distances: longest to the routed netlist 197 um of 200, longest between spares 378 um
    binding: self-check: every endpoint of the bound netlist proved equal to the patched synthesis
    metal: 10 spares bound, 34 pins moved, 9 new nets
-   route: 29 nets to route again
+   metal: limit violation on net u_hub.acc_addr\[0\]
+   metal: limit violation on net u_hub.acc_addr\[1\]
+   metal: spare_53_nand0 given back, its pins moved to spare_69_nand0
+   metal: spare_57_nor0 given back, its pins moved to spare_69_nor0
+   metal: spare_53_nor0 given back, its pins moved to spare_61_nor0
+   metal: spare_57_aoi0 given back, its pins moved to spare_69_aoi0
    metal: cells added 0, removed 0, resized 0, moved 0
-   metal: start    worst setup slack 1.967 ns at slow, worst hold slack 0.106 ns at fast
-   metal: final    worst setup slack 1.925 ns at slow, worst hold slack 0.106 ns at fast
+   metal: nets rerouted 32
+   metal: spares used 10 on islands 53, 57, 59, 61, 69: 1 mux, 3 aoi, 2 nand, 3 nor, 1 flop
+   metal: final    worst setup slack 1.967 ns at slow, worst hold slack 0.106 ns at fast
    antenna: PASS, worst ratio 163.28 of 200, every ratio within 90% of its limit
 
 The read term joins the net ``_0697_``, the inverted output of the
@@ -84,6 +89,10 @@ The read term joins the net ``_0697_``, the inverted output of the
 spare MUX2 (``acc_addr[0]`` low selects ``ARMLOST``, which is enough
 because ``_0697_`` is 0 whenever ``acc_addr[0]`` is 0). The band read
 path keeps its two gates. The new register's next state takes 8 gates.
+The binding put them on islands 53, 57 and 59. On the router's wires the
+outputs of ``acc_addr[0]`` and ``acc_addr[1]``, single-drive flops, came
+within 5% of their load limit, so the stage moved four gates to nearer
+spares of their kind on islands 61 and 69.
 
 .. list-table::
    :header-rows: 1
@@ -100,47 +109,62 @@ path keeps its two gates. The new register's next state takes 8 gates.
      - 1 (``spare_57_flop0``)
    * - islands
      - 4 (57, 73, 53, 65)
-     - 3 (53, 57, 59)
+     - 5 (53, 57, 59, 61, 69)
    * - nets routed again
      - about 25
-     - 29
+     - 32
    * - cells added, removed, resized, moved
      - 0
      - 0
 
 The hand count took the read term as two NAND2 and an inverter, where
 the mapping found a MUX2, and it did not use an island's AOI21 in place
-of a second NAND2 or NOR2. The spare flop's clock moved from the gated
-leaf ``clknet_leaf_6__0420_`` to the hub's leaf ``clknet_leaf_103_clk``.
-It was the only sink of the first leaf, so that leaf's buffer now drives
-no sink, since a metal-only change removes no cell. Neither leaf carries
-a non-default rule, and none of the hub's 15 leaves has one.
+of a second NAND2 or NOR2. It also left out the load limits of the
+registers' own outputs, which cost two more islands. The spare flop's
+clock moved from the gated leaf ``clknet_leaf_6__0420_`` to the hub's
+leaf ``clknet_leaf_103_clk``. It was the only sink of the first leaf, so
+that leaf's buffer now drives no sink, since a metal-only change removes
+no cell. Neither leaf carries a non-default rule, and none of the hub's
+15 leaves has one.
 
-The 200 um reach holds for every connection to the routed design. No two
-islands near the hub lie within 313 um of each other and only islands
-53 and 57 lie within 200 um of the read decode, so the nets between two
-spares are not bounded (the longest is 378 um, between islands 53 and
-59). Their paths have 4.1 ns of setup slack at slow.
+The 200 um reach holds for every connection to the routed design that
+the binding makes. No two islands near the hub lie within 313 um of each
+other and only islands 53 and 57 lie within 200 um of the read decode,
+so the nets between two spares are not bounded (the longest is 378 um in
+the binding). Their paths have 2.2 ns of setup slack at slow.
 
 Earlier runs
 ~~~~~~~~~~~~
 
-The first run of the stage on a binding of the change failed in the load
-check: ``_2200_`` and ``_2206_`` drove no load, because the check passes
-dont_touch cells by and the bound spares are dont_touch. The stage now
-counts the bound spares as logic in that check.
+.. list-table::
+   :header-rows: 1
 
-The next run passed the stage and the router's antenna check, but the
-flat antenna check across the partition edges, run after the stage,
-refused it:
-
-.. code-block:: text
-
-   antenna: FAIL net1823: rebuffer468/A on Metal4, ratio 194.49 over the margin of 180
-
-The binding had taken ``acc_wdata[1]`` from ``net1823``, the output of a
-slew buffer that drives partition pins, because it passed nearest the
-spare. The router reads the partition only through its abstract and saw
-no violation. The binding now takes, among nets proved equal, one off the
-partition pins first and then the net ahead of any buffer, here the
-register's own output, and the worst ratio stayed that of release 2.0.
+   * - Run
+     - Binding
+     - Outcome
+   * - ``metal-eco-1``
+     - 9 gates on 3 islands, ``acc_wdata[1]`` from the buffered
+       partition net ``net1823``
+     - the stage's load check found ``_2200_`` and ``_2206_`` without a
+       load, because it passes dont_touch cells by and the bound spares
+       are dont_touch; the stage now counts the bound spares as logic
+       there
+   * - ``metal-eco-2``
+     - as ``metal-eco-1``
+     - the stage passed and the router saw no antenna violation, but the
+       flat check across the partition edges after the stage refused it:
+       ``rebuffer468/A`` on Metal4 at 194.49 of 200 (margin 180); the
+       binding now takes, among nets proved equal, one off the partition
+       pins first and then the net ahead of any buffer
+   * - ``metal-eco-3``
+     - ``acc_wdata[1]`` from the register's own output, ``acc_addr[1]``
+       from ``net426`` behind the single-drive ``rebuffer426``
+     - passed the stage (worst antenna 163.28), and the sign-off of the
+       change (``eco2-signoff-1``) failed ``electrical``:
+       ``rebuffer426/X`` at 301.9 fF against 300 fF, where the stage's
+       extraction read 289.1 fF; the stage now keeps 5% of every slew and
+       load limit, and the binding takes a net that no buffer of the
+       smallest drive drives first
+   * - ``metal-eco-4``
+     - as above
+     - the result of this record
