@@ -506,6 +506,16 @@ doc/images/%_spares.png: build/%/routed_image.sum
 	  || { tail -20 build/$*/logs/spare_image.log; exit 1; }
 	@ls -l $@
 
+# The strip around the release 2.1 change, with its rerouted nets and taken spares marked
+doc/images/kowmung_feq_2.1_change.png: $(METAL_DIR)/final.odb flow/common/image.tcl
+	@LEVEL=kowmung_feq BUILD_DIR=$(METAL_DIR) STAGE=final PICTURE=$@ CHANGE=1 openroad -exit -no_splash flow/common/image.tcl \
+	  > $(METAL_DIR)/logs/change_image.log 2>&1 || { tail -20 $(METAL_DIR)/logs/change_image.log; exit 1; }
+	@ls -l $@
+
+image-2.1: doc/images/kowmung_feq_2.1_change.png
+
+.PHONY: image-2.1
+
 images: doc/images/feq_band_placed.png doc/images/kowmung_feq_placed.png \
   doc/images/feq_band_routed.png doc/images/kowmung_feq_routed.png \
   doc/images/feq_band_spares.png doc/images/kowmung_feq_spares.png
