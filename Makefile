@@ -127,6 +127,8 @@ build/%/final.sum: build/%/eco.odb flow/common/final_stage.tcl $(STAGE_INPUTS) F
 build/%/final.odb: build/%/final.sum
 	$(call layout_stage,$*,final)
 
+build/%/final.def: build/%/final.odb ;
+
 # GDS: the finished DEF with the kit's cells and memories, and the partitions' own GDS at the top
 
 CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
