@@ -736,9 +736,11 @@ takes these steps:
    stand for a smaller gate, for example an AOI21 for a NAND2 or a NOR2.
 5. Each gate and flop is bound to a free spare within 200 um (Manhattan)
    of every routed load and driver that it connects to, and among those
-   bindings the one with the least wire is kept. The binding is then
-   applied to the routed netlist and must give the endpoints of the
-   patched synthesis.
+   bindings the one with the least wire is kept. Where several routed
+   nets carry the same signal, a spare takes one that no buffer of the
+   smallest drive drives, then one off the partition pins, then the net
+   ahead of any buffer. The binding is then applied to the routed netlist
+   and must give the endpoints of the patched synthesis.
 6. The stage moves each bound input off its island's tie net onto its
    net and puts each bound output on a new net. An input that the
    function leaves constant stays on its tie-low net or moves to the
@@ -753,9 +755,14 @@ takes these steps:
    the non-default rule that it has.
 9. Antennas on the new wires are cured by layer hops, with diode
    insertion off, since a diode would be a new cell. The stage fails on
-   any violation that is left.
+   any violation that is left, and ``make`` then judges every net across
+   a partition edge flat, partition metal included, and fails the change
+   on any ratio over 90% of the limit, because the router reads a
+   partition only through its abstract.
 10. The changed paths are timed on extracted wires against the flow's
-    margins. A setup or limit violation is mended by moving a bound gate
+    margins, and every changed net must keep 5% of its slew and load
+    limits, since the stage's extraction reads a little under the
+    sign-off's. A setup or limit violation is mended by moving a bound gate
     to the nearest free spare of its kind and giving the first spare back
     to its island. A hold violation, or one that two rounds of moves do
     not clear, fails the stage.
