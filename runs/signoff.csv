@@ -19,26 +19,26 @@ feq_band,setup_slack_ns,1.3304
 feq_band,synth_cells,16066
 feq_band,timed_endpoints,9611
 feq_band,wire_length_um,1.16122e+06
-feq_band_eco1,bench_active_from_ns,588250
-feq_band_eco1,bench_active_to_ns,670420
-feq_band_eco1,bench_idle_from_ns,420420
-feq_band_eco1,bench_idle_to_ns,588090
-feq_band_eco1,bench_latency,25
-feq_band_eco1,bench_latency_spread,0
-feq_band_eco1,bench_symbol_cycles,8192
-feq_band_eco1,cell_area_um2,290979
-feq_band_eco1,core_area_um2,1.87281e+06
-feq_band_eco1,die_area_um2,1.93667e+06
-feq_band_eco1,excepted_endpoints,538
-feq_band_eco1,exceptions,4
-feq_band_eco1,hold_slack_ns,0.077024
-feq_band_eco1,max_delays_ns,10
-feq_band_eco1,period_ns,10
-feq_band_eco1,power_mw,7.60156
-feq_band_eco1,setup_slack_ns,0.969719
-feq_band_eco1,synth_cells,16066
-feq_band_eco1,timed_endpoints,9501
-feq_band_eco1,wire_length_um,1.15195e+06
+feq_band_eco2,bench_active_from_ns,588250
+feq_band_eco2,bench_active_to_ns,670420
+feq_band_eco2,bench_idle_from_ns,420420
+feq_band_eco2,bench_idle_to_ns,588090
+feq_band_eco2,bench_latency,25
+feq_band_eco2,bench_latency_spread,0
+feq_band_eco2,bench_symbol_cycles,8192
+feq_band_eco2,cell_area_um2,301248
+feq_band_eco2,core_area_um2,1.87281e+06
+feq_band_eco2,die_area_um2,1.93667e+06
+feq_band_eco2,excepted_endpoints,542
+feq_band_eco2,exceptions,4
+feq_band_eco2,hold_slack_ns,0.080311
+feq_band_eco2,max_delays_ns,10
+feq_band_eco2,period_ns,10
+feq_band_eco2,power_mw,7.82037
+feq_band_eco2,setup_slack_ns,1.3304
+feq_band_eco2,synth_cells,16066
+feq_band_eco2,timed_endpoints,9611
+feq_band_eco2,wire_length_um,1.16122e+06
 kowmung_feq,bench_active_from_ns,588250
 kowmung_feq,bench_active_to_ns,670420
 kowmung_feq,bench_idle_from_ns,420420
@@ -59,23 +59,23 @@ kowmung_feq,setup_slack_ns,2.01168
 kowmung_feq,synth_cells,2611
 kowmung_feq,timed_endpoints,6316
 kowmung_feq,wire_length_um,1.16905e+06
-kowmung_feq_eco1,bench_active_from_ns,588250
-kowmung_feq_eco1,bench_active_to_ns,670420
-kowmung_feq_eco1,bench_idle_from_ns,420420
-kowmung_feq_eco1,bench_idle_to_ns,588090
-kowmung_feq_eco1,bench_latency,25
-kowmung_feq_eco1,bench_latency_spread,0
-kowmung_feq_eco1,bench_symbol_cycles,8192
-kowmung_feq_eco1,cell_area_um2,107367
-kowmung_feq_eco1,core_area_um2,1.10505e+07
-kowmung_feq_eco1,die_area_um2,1.13396e+07
-kowmung_feq_eco1,excepted_endpoints,774
-kowmung_feq_eco1,exceptions,8
-kowmung_feq_eco1,hold_slack_ns,0.078896
-kowmung_feq_eco1,max_delays_ns,10
-kowmung_feq_eco1,period_ns,10
-kowmung_feq_eco1,power_mw,34.9166
-kowmung_feq_eco1,setup_slack_ns,0.947929
-kowmung_feq_eco1,synth_cells,2613
-kowmung_feq_eco1,timed_endpoints,6134
-kowmung_feq_eco1,wire_length_um,1.10155e+06
+kowmung_feq_eco2,bench_active_from_ns,588250
+kowmung_feq_eco2,bench_active_to_ns,670420
+kowmung_feq_eco2,bench_idle_from_ns,420420
+kowmung_feq_eco2,bench_idle_to_ns,588090
+kowmung_feq_eco2,bench_latency,25
+kowmung_feq_eco2,bench_latency_spread,0
+kowmung_feq_eco2,bench_symbol_cycles,8192
+kowmung_feq_eco2,cell_area_um2,120647
+kowmung_feq_eco2,core_area_um2,1.10505e+07
+kowmung_feq_eco2,die_area_um2,1.13396e+07
+kowmung_feq_eco2,excepted_endpoints,776
+kowmung_feq_eco2,exceptions,8
+kowmung_feq_eco2,hold_slack_ns,0.10967
+kowmung_feq_eco2,max_delays_ns,10
+kowmung_feq_eco2,period_ns,10
+kowmung_feq_eco2,power_mw,35.7853
+kowmung_feq_eco2,setup_slack_ns,1.98462
+kowmung_feq_eco2,synth_cells,2628
+kowmung_feq_eco2,timed_endpoints,6320
+kowmung_feq_eco2,wire_length_um,1.17548e+06
