@@ -326,9 +326,42 @@ the real track capacity. Area is the standard-cell area without macros.
      - 
      - 0 (both levels)
      - as ``make-signoff-5``
+   * - ``metal-eco-1`` to ``metal-eco-4``
+     - the metal-only stage on the 2.1 change in the working tree; 1 failed the load check, 2 the antenna margin (194.49 of 200), 3 passed and missed a load limit at sign-off, 4 passed
+     - +1.967 (top, 4, the flow's extraction)
+     - 0
+     - +0.106 (top, 4)
+     - 
+     - 0 (router)
+     - unchanged: no cell added, removed, resized or moved
+   * - ``eco2-signoff-0``, ``eco2-signoff-1``, ``eco2-quick``
+     - sign-off of the change in the working tree: the planted connection first not refused, then ``electrical`` failed at 301.9 of 300 fF, then passed
+     - +1.985 (top, ``eco2-quick``)
+     - 0
+     - +0.110 (top)
+     - 
+     - 0 (top, ``eco2-signoff-1``)
+     - as 2.0
+   * - ``make-signoff-6``
+     - make signoff from a clean checkout of release 2.1: 2.0 and 2.1 at both levels SIGNOFF PASS, 9 own checks on each, the mask list and both hand-off read-backs PASS
+     - +1.330 (partition), +2.012 (2.0 top), +1.985 (2.1 top)
+     - 0
+     - +0.080 (partition), +0.110 (both tops)
+     - 
+     - 0 (all four)
+     - 301,248 (partition), 120,647 (top, both releases)
+   * - ``release-2.1``
+     - release bars of the change's two configurations in the working tree
+     - as ``make-signoff-6``
+     - 0
+     - as ``make-signoff-6``
+     - 
+     - 0
+     - as ``make-signoff-6``
 
 The layouts that ``make`` now builds are those of ``make-signoff-5``,
-release 2.0. ``signoff.csv`` holds the main figures of ``make-signoff-5``
-at each level, which the sign-off's ``record`` check compares later runs
+release 2.0, and of ``make-signoff-6`` for the change of release 2.1.
+``signoff.csv`` holds the main figures of ``make-signoff-6`` for all four
+configurations, which the sign-off's ``record`` check compares later runs
 with. Records of releases 1.0 and 1.1 name the commits that rebuild
 their layouts.
