@@ -671,9 +671,14 @@ master and place of 2.0.
 
 The flop taken into use is clocked from a leaf of ``clk`` in the hub. The
 leaf buffer of its old gated branch is left in place without a sink,
-because no cell may be removed. Figures of the change, such as its
-timing, the nets routed again and the spares used, are not repeated
-here (see the run records).
+because no cell may be removed. In ``make-signoff-6`` the changed top
+has +1.985 ns of setup slack at slow and +0.110 ns of hold slack at fast
+(2.0: +2.012 and +0.110 ns), the share of the top from ``acc_ack`` to the
+hub's read data stays 5.19 of 6.0 ns, 32 nets were routed again, and the
+top's IR drop, idle ratio and antenna figures are those of 2.0. The
+views of the changed top are written by ``make handoff-2.1`` and read
+back by ``make check-handoff-2.1``; their timing model was within
+0.016 ns of flat timing in that run.
 
 To rebuild both releases, run ``make signoff`` on the head. It builds and
 signs off both levels of 2.0, applies ``eco/armlost.patch`` to a copy of
@@ -682,8 +687,9 @@ partition around the patched source (``feq_band_eco2``) and the changed
 top (``kowmung_feq_eco2``), and runs the own checks on the runs of each
 release. If the rebuilt 2.0 top's final DEF or GDS differs from the
 checksums of release 2.0, the metal-only stage stops at its start and
-names the file. ``make own-masks`` is not part of ``make signoff``, so run
-it afterwards to renew the mask table. The stage and its sign-off are
+names the file. ``make signoff`` also renews the mask table
+(``make own-masks``) and writes and reads back the views of both
+releases. The stage and its sign-off are
 described in *Kowmung-FEQ specification*, Release 2.1: a metal-only
 change of the top.
 
