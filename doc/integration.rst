@@ -674,8 +674,9 @@ leaf buffer of its old gated branch is left in place without a sink,
 because no cell may be removed. In ``make-signoff-6`` the changed top
 has +1.985 ns of setup slack at slow and +0.110 ns of hold slack at fast
 (2.0: +2.012 and +0.110 ns), the share of the top from ``acc_ack`` to the
-hub's read data stays 5.19 of 6.0 ns, 32 nets were routed again, and the
-top's IR drop, idle ratio and antenna figures are those of 2.0. The
+hub's read data stays 5.19 of 6.0 ns, 32 nets were routed again, the
+top's IR drop and antenna figures are those of 2.0, and the idle ratio
+is 11.00% (2.0: 10.99%). The
 views of the changed top are written by ``make handoff-2.1`` and read
 back by ``make check-handoff-2.1``; their timing model was within
 0.016 ns of flat timing in that run.
