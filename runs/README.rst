@@ -351,7 +351,7 @@ the real track capacity. Area is the standard-cell area without macros.
      - 0 (all four)
      - 301,248 (partition), 120,647 (top, both releases)
    * - ``release-2.1``
-     - release bars of the change's two configurations in the working tree
+     - release bars of the change's two configurations in the working tree, SIGNOFF PASS
      - as ``make-signoff-6``
      - 0
      - as ``make-signoff-6``
