@@ -43,3 +43,10 @@ metal-only stage also runs, stands in for it.
 Release 2.1 is named by its commit in the README, with the figures of
 ``make-signoff-6``. No tag marks it. The commits after it change only
 documents, pictures and records.
+
+The patch leaves the reference model as it is. The model covers the data
+path and the report stream, which the change does not touch, and
+``test=armlost`` checks every read of ``TOPSTATUS`` against the
+specification directly. The bench runs it after ``report_step`` in one
+entry, ``+test=report_step+armlost``, because the sign-off's design check
+takes at most twelve bench entries.
