@@ -4,20 +4,25 @@ source flow/common/kit.tcl
 source flow/$level/setup.tcl
 file mkdir $build_dir
 
-# Read the checksums of the released layout
-set sums {}
-set channel [open flow/kowmung_feq/release_2.0_layout.sha256]
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^([0-9a-f]{64})\s+(\S+)$} $line -> sum name]} {
-    dict set sums $name $sum
+# Read the checksums of the released layouts of both levels
+proc release_sums {path} {
+  set sums {}
+  set channel [open $path]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^([0-9a-f]{64})\s+(\S+)$} $line -> sum name]} {
+      dict set sums $name $sum
+    }
   }
-}
-close $channel
-foreach name {final.def final.gds} {
-  if {![dict exists $sums $name]} {
-    error "metal start: the release checksums name no $name"
+  close $channel
+  foreach name {final.def final.gds} {
+    if {![dict exists $sums $name]} {
+      error "metal start: $path names no $name"
+    }
   }
+  return $sums
 }
+set sums [release_sums flow/kowmung_feq/release_2.0_layout.sha256]
+set band_sums [release_sums flow/feq_band/release_2.0_layout.sha256]
 
 proc sha256 {path} {
   if {![file exists $path]} {
@@ -33,6 +38,15 @@ foreach {name path} [list final.def $::env(METAL_BASE_DEF) final.gds $::env(META
     error "metal start: $path differs from the released $name (sha256 $sum, release [dict get $sums $name])"
   }
   puts "metal start: $path is the released $name"
+}
+
+# Refuse a partition other than the released one, whose layout the top's GDS takes in
+foreach {name path} [list final.def $::env(METAL_BAND_DEF) final.gds $::env(METAL_BAND_GDS)] {
+  set sum [sha256 $path]
+  if {$sum ne [dict get $band_sums $name]} {
+    error "metal start: $path differs from the released partition's $name (sha256 $sum, release [dict get $band_sums $name])"
+  }
+  puts "metal start: $path is the released partition's $name"
 }
 
 # Refuse a database that does not hold the released layout
