@@ -259,8 +259,11 @@ of the first read, about 8,200 cycles, with ``err_ready`` always high, and
 about 10,900 cycles at the 75% ``err_ready`` of the sustained workload. The
 idle window after a symbol, from its last equalized beat to 16 cycles
 before the next leading beat, is 25,000 -
-16,409 - 16 = 8,575 cycles. A report therefore takes the whole idle window
-and may run into the next symbol, by about 2,300 cycles in the workload.
+16,409 - 16 = 8,575 cycles. The drain starts about 10 cycles after the
+last equalized beat, so a report fits the idle window only with
+``err_ready`` high in about 96% of the cycles or more. Below that it runs
+into the next symbol, by about 2,300 cycles in the workload, and one band's
+store gate runs through the whole idle window.
 
 Report into the next symbol
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -474,9 +477,9 @@ estimate (0.352 mm2) the partition's core is 3.075 mm2 and its die about
 2,508 x 1,267 um = 3.18 mm2, so the partition's ceiling holds up to about
 14% above. The top around those partitions is about 3,491 x 5,221 um =
 18.23 mm2 with channels of seven rows and 3,498 x 5,232 um = 18.30 mm2
-with full 30 um channels. The top's ceiling therefore holds up to about 12% above the
-estimate with the channels of 17a, and only up to 10% with 30 um channels,
-so keep the channels at seven rows.
+with full 30 um channels. The top's ceiling therefore holds up to about 12%
+above the estimate with the channels of 17a, and only up to 10% with 30 um
+channels, so keep the channels at seven rows.
 
 The outline is set again from measured areas: the partition's floorplan
 computes its core from the synthesized cell area with the scan growth and
