@@ -221,16 +221,17 @@ def report_stream(errors, step=0):
     if not 0 <= step < REPORT_STEPS:
         raise ValueError(f"report step {step} is outside 0 to {REPORT_STEPS - 1}")
     stride = 1 << step
-    words = [band[tone] for band in errors for tone in range(0, TONES, stride)]
+    words = [band[tone] for band in errors for tone in range(0, len(band), stride)]
     return [(word, position == len(words) - 1) for position, word in enumerate(words)]
 
 
 # Band and top
 
 class Band:
-    def __init__(self):
-        self.records = [0] * TONES
-        self.errors = [0] * TONES
+    def __init__(self, tones=TONES):
+        self.tones = tones
+        self.records = [0] * tones
+        self.errors = [0] * tones
         self.control = 0
 
     def run_symbol(self, tones, lower, upper, capture=False, events=None):
@@ -240,12 +241,12 @@ class Band:
         # Window every tone
         inputs = [lower] + list(tones) + [upper]
         windowed = [ZERO]
-        windowed += [window(inputs[k], inputs[k + 1], inputs[k + 2]) for k in range(TONES)]
+        windowed += [window(inputs[k], inputs[k + 1], inputs[k + 2]) for k in range(self.tones)]
         windowed.append(ZERO)
 
         # Equalize, slice and adapt
         equalized = []
-        for k in range(TONES):
+        for k in range(self.tones):
             record = unpack_record(self.records[k])
             neighbours = windowed[k:k + 3]
             z = output(equalize(record.taps, neighbours), events)
@@ -265,8 +266,9 @@ class Band:
 
 
 class Equalizer:
-    def __init__(self):
-        self.bands = [Band() for _ in range(BANDS)]
+    def __init__(self, tones=TONES):
+        self.tones = tones
+        self.bands = [Band(tones) for _ in range(BANDS)]
         self.events = Counter()
 
     def set_control(self, value):
@@ -274,19 +276,29 @@ class Equalizer:
             band.control = value & 0xF1
 
     def fill(self, band, record):
-        self.bands[band].records = [record] * TONES
+        self.bands[band].records = [record] * self.tones
 
     def write(self, tone, record):
-        self.bands[tone >> 10].records[tone & 1023] = record
+        band, k = divmod(tone, self.tones)
+        self.bands[band].records[k] = record
 
     def read(self, tone):
-        return self.bands[tone >> 10].records[tone & 1023]
+        band, k = divmod(tone, self.tones)
+        return self.bands[band].records[k]
+
+    def read_error(self, tone):
+        band, k = divmod(tone, self.tones)
+        return self.bands[band].errors[k]
+
+    def write_error(self, tone, word):
+        band, k = divmod(tone, self.tones)
+        self.bands[band].errors[k] = word
 
     def run_symbol(self, beats, capture=False):
         # Take a missing beat as zero
         lead = beats[0] or 0
         data = [beat or 0 for beat in beats[1:]]
-        assert len(data) == TONES
+        assert len(data) == self.tones, f"{len(data)} data beats for {self.tones} tones a band"
 
         results = []
         for index, band in enumerate(self.bands):
@@ -294,7 +306,7 @@ class Equalizer:
             lower = unpack_tone(lane(lead, index))
             upper = unpack_tone(lane(data[0], index + 1)) if index + 1 < BANDS else ZERO
             results.append(band.run_symbol(tones, lower, upper, capture, self.events))
-        return [pack_beat([pack_tone(results[b][k]) for b in range(BANDS)]) for k in range(TONES)]
+        return [pack_beat([pack_tone(results[b][k]) for b in range(BANDS)]) for k in range(self.tones)]
 
     def report(self):
         return [word for word, _ in self.report_stream(0)]
@@ -305,9 +317,83 @@ class Equalizer:
 
 # Self-test
 
+def shorten(value, limit=200):
+    text = str(value)
+    return text if len(text) <= limit else f"{text[:limit]} ... ({len(text)} characters)"
+
+
 def check(name, actual, expected):
     if actual != expected:
-        raise AssertionError(f"{name}: got {actual}, expected {expected}")
+        raise AssertionError(f"{name}: got {shorten(actual)}, expected {shorten(expected)}")
+
+
+def check_neighbours(tones):
+    print(f"symbol neighbours, {tones} tones a band ...", flush=True)
+    feq = Equalizer(tones)
+    for band in range(BANDS):
+        feq.fill(band, pack_record(ToneRecord(((1 << 17, 0), ZERO, ZERO), 0, 0)))
+    lead = pack_beat([pack_tone((64, 0)), pack_tone((0, 0)), 0, 0])
+    first = pack_beat([0, pack_tone((0, 100)), pack_tone((0, 200)), pack_tone((0, 300))])
+    beats = [lead, first] + [0] * (tones - 1)
+    eq = feq.run_symbol(beats)
+    check("C- of tone 0 sees zero", eq[0], 0)
+    check("C- of tone 1", [unpack_tone(lane(eq[1], b)) for b in range(BANDS)],
+          [(-32, 0), (0, 100), (0, 200), (0, 300)])
+    feq.fill(0, pack_record(ToneRecord((ZERO, (1 << 17, 0), ZERO), 0, 0)))
+    check("lower neighbour", unpack_tone(lane(feq.run_symbol([lead] + [0] * tones)[0], 0)), (-32, 0))
+    for band in range(BANDS):
+        feq.fill(band, pack_record(ToneRecord((ZERO, ZERO, (1 << 17, 0)), 0, 0)))
+    last = pack_beat([0, 0, 0, 0])
+    eq = feq.run_symbol([lead, first] + [0] * (tones - 2) + [last])
+    check("upper neighbour", [unpack_tone(lane(eq[tones - 2], b)) for b in range(BANDS)],
+          [(0, -50), (0, -100), (0, -150), (0, 0)])
+    eq = feq.run_symbol([lead, None] + [0] * (tones - 2) + [last])
+    check("missing first beat", eq[tones - 2], 0)
+
+    # Check that C+ of the last tone sees Y(tones) = 0 and C0 of it sees the upper neighbour
+    for band in range(BANDS):
+        feq.fill(band, pack_record(ToneRecord((ZERO, (1 << 17, 0), (1 << 17, 0)), 0, 0)))
+    eq = feq.run_symbol([lead, first] + [0] * (tones - 2) + [last])
+    check("last tone", [unpack_tone(lane(eq[tones - 1], b)) for b in range(BANDS)],
+          [(0, -50), (0, -100), (0, -150), (0, 0)])
+    check("data beats", len(eq), tones)
+    try:
+        feq.run_symbol([lead] + [0] * (tones - 1))
+    except AssertionError:
+        pass
+    else:
+        raise AssertionError(f"a symbol of {tones - 1} data beats accepted for {tones} tones")
+
+
+def check_reports(tones):
+    print(f"report steps, {tones} tones a band ...", flush=True)
+    errors = [[(band << 16) | tone for tone in range(tones)] for band in range(BANDS)]
+    full = report_stream(errors, 0)
+    check("full report", [word for word, _ in full], [word for band in errors for word in band])
+    for step in range(REPORT_STEPS):
+        stream = report_stream(errors, step)
+        stride = 1 << step
+        check(f"step {step} length", len(stream), BANDS * tones // stride)
+        check(f"step {step} last flags", [position for position, (_, last) in enumerate(stream) if last],
+              [len(stream) - 1])
+        check(f"step {step} last word", stream[-1][0], (3 << 16) | (tones - stride))
+        for band in range(BANDS):
+            check(f"step {step} band {band} first word", stream[band * tones // stride][0], band << 16)
+        check(f"step {step} order", [word for word, _ in stream],
+              sorted(word for word, _ in stream))
+    for step in (-1, REPORT_STEPS):
+        try:
+            report_stream(errors, step)
+        except ValueError:
+            continue
+        raise AssertionError(f"report step {step} accepted")
+
+    # Check that a captured symbol fills the report of the equalizer's size
+    feq = Equalizer(tones)
+    feq.run_symbol([0] * (tones + 1), capture=True)
+    check("captured report", len(feq.report()), BANDS * tones)
+    feq.write_error(2 * tones + 5, 0x12345678)
+    check("error of one tone", (feq.read_error(2 * tones + 5), feq.read_error(2 * tones + 4)), (0x12345678, 0))
 
 
 def self_test():
@@ -424,51 +510,10 @@ def self_test():
     check("tone word", pack_tone((-2, 3)), 0xFFFE0003)
     check("tone round trip", unpack_tone(0x80007FFF), (-32768, 32767))
 
-    # Check band order and neighbours
-    print("symbol neighbours ...", flush=True)
-    feq = Equalizer()
-    for band in range(BANDS):
-        feq.fill(band, pack_record(ToneRecord(((1 << 17, 0), ZERO, ZERO), 0, 0)))
-    lead = pack_beat([pack_tone((64, 0)), pack_tone((0, 0)), 0, 0])
-    first = pack_beat([0, pack_tone((0, 100)), pack_tone((0, 200)), pack_tone((0, 300))])
-    beats = [lead, first] + [0] * (TONES - 1)
-    eq = feq.run_symbol(beats)
-    check("C- of tone 0 sees zero", eq[0], 0)
-    check("C- of tone 1", [unpack_tone(lane(eq[1], b)) for b in range(BANDS)],
-          [(-32, 0), (0, 100), (0, 200), (0, 300)])
-    feq.fill(0, pack_record(ToneRecord((ZERO, (1 << 17, 0), ZERO), 0, 0)))
-    check("lower neighbour", unpack_tone(lane(feq.run_symbol([lead] + [0] * TONES)[0], 0)), (-32, 0))
-    for band in range(BANDS):
-        feq.fill(band, pack_record(ToneRecord((ZERO, ZERO, (1 << 17, 0)), 0, 0)))
-    last = pack_beat([0, 0, 0, 0])
-    eq = feq.run_symbol([lead, first] + [0] * (TONES - 2) + [last])
-    check("upper neighbour", [unpack_tone(lane(eq[1022], b)) for b in range(BANDS)],
-          [(0, -50), (0, -100), (0, -150), (0, 0)])
-    eq = feq.run_symbol([lead, None] + [0] * (TONES - 2) + [last])
-    check("missing first beat", eq[1022], 0)
-
-    # Check the report at every step
-    print("report steps ...", flush=True)
-    errors = [[(band << 16) | tone for tone in range(TONES)] for band in range(BANDS)]
-    full = report_stream(errors, 0)
-    check("full report", [word for word, _ in full], [word for band in errors for word in band])
-    for step in range(REPORT_STEPS):
-        stream = report_stream(errors, step)
-        stride = 1 << step
-        check(f"step {step} length", len(stream), BANDS * TONES // stride)
-        check(f"step {step} last flags", [position for position, (_, last) in enumerate(stream) if last],
-              [len(stream) - 1])
-        check(f"step {step} last word", stream[-1][0], (3 << 16) | (TONES - stride))
-        for band in range(BANDS):
-            check(f"step {step} band {band} first word", stream[band * TONES // stride][0], band << 16)
-        check(f"step {step} order", [word for word, _ in stream],
-              sorted(word for word, _ in stream))
-    for step in (-1, REPORT_STEPS):
-        try:
-            report_stream(errors, step)
-        except ValueError:
-            continue
-        raise AssertionError(f"report step {step} accepted")
+    # Check band order, neighbours and reports at both band sizes
+    for tones in (TONES, 2 * TONES):
+        check_neighbours(tones)
+        check_reports(tones)
 
     print("self-test passed", flush=True)
 
