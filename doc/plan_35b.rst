@@ -185,8 +185,8 @@ after a read, so their outputs do not change at the first edge after the
 read edge, and the capture flops at their data pins load at the second edge
 after it. For the pipeline's read of record p in phase 7 of period p-1, the
 store is disabled in phase 0, the capture flops load at the end of phase 1,
-and the record is valid in phase 2 of period p, which is where
-17a has it. An access read in phase f (2 to 5) is captured at the end of
+and the record is valid in phase 2 of period p, which is where 17a has it.
+An access read in phase f (2 to 5) is captured at the end of
 phase f+1, and ``DATA0`` to ``DATA3`` take the record after that, as in
 17a.
 
@@ -258,9 +258,10 @@ A full report takes at least 8,192 cycles of transfers and the round trip
 of the first read, about 8,200 cycles, with ``err_ready`` always high, and
 about 10,900 cycles at the 75% ``err_ready`` of the sustained workload. The
 idle window after a symbol, from its last equalized beat to 16 cycles
-before the next leading beat, is 25,000 -
-16,409 - 16 = 8,575 cycles. The drain starts about 10 cycles after the
-last equalized beat, so a report fits the idle window only with
+before the next leading beat, is 25,000 - 16,409 - 16 = 8,575 cycles, since
+the last equalized beat comes 2,048 T + 25 = 16,409 cycles after the
+leading beat. The drain starts about 10 cycles after the last equalized
+beat, so a report fits the idle window only with
 ``err_ready`` high in about 96% of the cycles or more. Below that it runs
 into the next symbol, by about 2,300 cycles in the workload, and one band's
 store gate runs through the whole idle window.
@@ -304,8 +305,9 @@ the symbols during the drain are never captured.
      - the report goes on to its last word at its step
 
 The report state in ``STATUS`` of each band reads 3 (full) from
-``err_full`` to the release, ``BUSY`` included, so software sees a band
-that is equalizing symbol N+1 while it still holds the report of N.
+``err_full`` to the release. During symbol N+1 ``BUSY`` reads 1 beside it,
+so software sees a band that equalizes symbol N+1 while it still holds the
+report of N.
 
 Memories
 --------
@@ -363,8 +365,10 @@ and is given whole in *Kowmung-FEQ-35b interface*. Three things change:
   (``sg13g2_tielo`` for a 0). The four tie cells stand together beside the
   AHB slave's read multiplexer, which serves ``ID`` on ``hclk`` at the
   north end of the east strip. A later metal-only change then flips a bit
-  by moving its multiplexer input onto a tie-high cell with a short wire,
-  where ties beside the access hub would need a reroute of about 2.5 mm.
+  by moving its multiplexer input from its tie-low cell to the tie-high
+  cell of the nearest spare island, which the spare cover puts within
+  200 um, where ties beside the access hub would need a reroute of about
+  2.5 mm.
   Synthesis must keep the four cells, and the floorplan finds them by
   instance name.
 
@@ -386,8 +390,8 @@ Port budgets
 
 Every partition port is still taken or driven by a flop on each side, and
 the budgets of *Kowmung-FEQ port budgets* hold with the figures of that
-document. The stack of the derivative is about 1 mm taller (5,070 um
-against 4,030 um in the plan of 17a), so the runs in the east strip from
+document. The stack of the derivative is about 1 mm taller (about 5,060 um
+against 4,041 um as built in 17a), so the runs in the east strip from
 the packer and the hub to the outer bands grow by up to about 0.5 mm, or
 0.25 ns at 0.5 ns/mm. The west strip keeps one hop from each station to its
 band.
