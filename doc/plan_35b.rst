@@ -215,12 +215,57 @@ off the tone path, so the latency does not change.
 Latency
 ~~~~~~~
 
-The nine register stages of 17a stay, so the latency is 2 T + 9 = 25 cycles
-for every tone of every band, with a spread of 0. It is the bound, so no
-stage can be added. The tone runs in the west strip stay one hop each,
-about 1.3 mm to the outer bands. The ``eq_`` beats of a symbol come T
-cycles apart with ``eq_first`` on tone 0, and ``symbol_cycles`` is
-2,048 T = 16,384.
+Latency is counted as in 17a, from the cycle in which a data beat is on
+``tone_data`` to the cycle in which its equalized tone is on ``eq_data``.
+The stages of 17a stay, and the two-cycle tap-store read adds none, since
+the record is valid in the same phase as in 17a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Place
+   * - lookahead to beat k+2
+     - 2 T = 16
+     -
+   * - top input register
+     - 1
+     - west strip, at the tone pins
+   * - west station
+     - 1
+     - west strip, beside the band's west edge
+   * - partition input register
+     - 1
+     - partition, west edge
+   * - window and first multiplier stage
+     - 1
+     - partition
+   * - second multiplier stage
+     - 1
+     - partition
+   * - sum of the three products, round, saturate
+     - 1
+     - partition
+   * - partition output register
+     - 1
+     - partition, east edge
+   * - east station
+     - 1
+     - east strip, beside the band's east edge
+   * - top output register and merge
+     - 1
+     - east strip, at the ``eq_`` pins
+   * - total
+     - 25
+     -
+
+Every band has the same stages, so the latency is 25 cycles for every tone
+of every band and the spread is 0. The latency is the bound, so no stage
+can be added. The tone runs in the west strip stay one hop each, about
+1.3 mm to the outer bands. The ``eq_`` beats of a symbol come T cycles
+apart with ``eq_first`` on tone 0, and ``symbol_cycles`` is 2,048 T =
+16,384.
 
 Protocol errors
 ~~~~~~~~~~~~~~~
