@@ -5,7 +5,7 @@ Kowmung-FEQ-35b is the frequency-domain equalizer of a VDSL2 35b receiver.
 The 35b profile keeps the tone spacing and the 4 kHz symbol rate of 17a and
 doubles the tones to 8,192, so a symbol period is 25,000 cycles of the
 100 MHz ``clk``. The design is that of Kowmung-FEQ release 2.1 with twice
-the tones in each band: four hardened partitions (``feq_band_35b``,
+the tones in each band. Four hardened partitions (``feq_band_35b``,
 instances ``u_band0`` in the north to ``u_band3`` in the south) each own
 2,048 tones, and the top (``kowmung_feq_35b``) distributes the tones,
 merges the equalized tones, streams the error report and holds the AHB-Lite
@@ -173,11 +173,11 @@ Tap-store read
 ~~~~~~~~~~~~~~
 
 The 2048x64 macro's clock-to-output at the slow corner is 9.0 ns at the
-smallest load and input slew of its Liberty table (8.99 to 9.29 ns over the
-table; the 1024x64 gives 7.3 ns). A capture in one cycle needs 9.0 x 1.05
-(late derate) + 0.3 ns (setup uncertainty) + about 0.4 ns (setup of a scan
-flop) = 10.15 ns before any wire, which misses the 10 ns cycle. The read
-therefore takes two cycles.
+smallest load and input slew of its Liberty table, and up to 9.29 ns over
+the table, where the 1024x64 gives 7.3 ns. A capture in one cycle needs
+9.0 x 1.05 (late derate) + 0.3 ns (setup uncertainty) + about 0.4 ns (setup of
+a scan flop) = 10.15 ns before any wire, which misses the 10 ns cycle. The
+read therefore takes two cycles.
 
 The read edge is the rising edge at the end of the cycle in which a tap
 store is enabled for a read. Both tap stores are disabled in the cycle
@@ -186,9 +186,8 @@ read edge, and the capture flops at their data pins load at the second edge
 after it. For the pipeline's read of record p in phase 7 of period p-1, the
 store is disabled in phase 0, the capture flops load at the end of phase 1,
 and the record is valid in phase 2 of period p, which is where 17a has it.
-An access read in phase f (2 to 5) is captured at the end of
-phase f+1, and ``DATA0`` to ``DATA3`` take the record after that, as in
-17a.
+An access read in phase f (2 to 5) is captured at the end of phase f+1, and
+``DATA0`` to ``DATA3`` take the record after that, as in 17a.
 
 The partition's constraints carry ``set_multicycle_path -setup 2`` and
 ``-hold 1`` from the clock pins of the two tap stores to these capture
@@ -306,10 +305,10 @@ idle window after a symbol, from its last equalized beat to 16 cycles
 before the next leading beat, is 25,000 - 16,409 - 16 = 8,575 cycles, since
 the last equalized beat comes 2,048 T + 25 = 16,409 cycles after the
 leading beat. The drain starts about 10 cycles after the last equalized
-beat, so a report fits the idle window only with
-``err_ready`` high in about 96% of the cycles or more. Below that it runs
-into the next symbol, by about 2,300 cycles in the workload, and one band's
-store gate runs through the whole idle window.
+beat, so a report fits the idle window only with ``err_ready`` high in
+about 96% of the cycles or more. Below that it runs into the next symbol,
+by about 2,300 cycles in the workload, and one band's store gate runs
+through the whole idle window.
 
 Report into the next symbol
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -383,7 +382,7 @@ wrapper that ties the BIST inputs low and ``A_DLY`` high.
 The tone record and the error word (Er in bits 31 to 16 and Ei in bits 15
 to 0 of each half) are laid out as in 17a. The tap stores write whole
 words, with the bit mask at all ones. The error store writes one half of a
-word at a time: an error write or an access write of tone k sets ``A_BM``
+word at a time. An error write or an access write of tone k sets ``A_BM``
 high over bits 32(k mod 2)+31 to 32(k mod 2) and low over the other half,
 which keeps its value. No write of the error store reads the word first. A
 read of tone k reads word k/2, and a multiplexer ahead of the capture flops
@@ -402,8 +401,9 @@ and is given whole in *Kowmung-FEQ-35b interface*. Three things change:
 * ``INDEX.TONE`` is bits 10 to 0, and the tone index that the top carries
   to a partition in ``acc_wdata`` grows with it. A ``FILL`` writes tones 0
   to 2047 and takes about 2,060 cycles when the band is idle.
-* ``ID`` reads 0x4B463500: 0x4B46 in bits 31 to 16, ``PRODUCT`` = 0x35 in
-  bits 15 to 8, zero in bits 7 to 4 and ``REVISION`` = 0 in bits 3 to 0.
+* ``ID`` reads 0x4B463500, with 0x4B46 in bits 31 to 16, ``PRODUCT`` =
+  0x35 in bits 15 to 8, zero in bits 7 to 4 and ``REVISION`` = 0 in bits
+  3 to 0.
   17a reads 0x4B464551, so software tells the products apart by
   ``PRODUCT``.
 * Each bit of ``REVISION`` is driven by a tie cell of its own
@@ -436,9 +436,9 @@ Port budgets
 Every partition port is still taken or driven by a flop on each side, and
 the budgets of *Kowmung-FEQ port budgets* hold with the figures of that
 document. The stack of the derivative is about 1 mm taller (about 5,060 um
-against 4,041 um as built in 17a), so the runs in the east strip from
-the packer and the hub to the outer bands grow by up to about 0.5 mm, or
-0.25 ns at 0.5 ns/mm. The west strip keeps one hop from each station to its
+against 4,041 um as built in 17a), so the runs in the east strip from the
+packer and the hub to the outer bands grow by up to about 0.5 mm, or 0.25
+ns at 0.5 ns/mm. The west strip keeps one hop from each station to its
 band.
 
 .. list-table::
@@ -494,10 +494,10 @@ Partition
 
 The macros take M = 2 x 784.48 x 626.70 + 784.48 x 336.46 um2 = 1.247 mm2.
 The cell area is estimated at A = 0.32 mm2 after scan, clock tree and
-repair: 17a's 0.29 to 0.30 mm2, with wider tone counters, the error store's
-half multiplexer and the spare islands of a larger area. At 52% the core is
-(A + M) / 0.52 = 3.01 mm2, which at 2:1 is about 2,455 x 1,228 um. With the
-margins of 17a (27.8 um across and 26.5 um down) the die is about
+repair. That is 17a's 0.29 to 0.30 mm2 with wider tone counters, the error
+store's half multiplexer and the spare islands of a larger area. At 52% the
+core is (A + M) / 0.52 = 3.01 mm2, which at 2:1 is about 2,455 x 1,228 um.
+With the margins of 17a (27.8 um across and 26.5 um down) the die is about
 2,485 x 1,255 um. It is taken as about 2,490 x 1,245 um (3.10 mm2) until
 the outline is set from the measured area.
 
@@ -530,7 +530,7 @@ with full 30 um channels. The top's ceiling therefore holds up to about 12%
 above the estimate with the channels of 17a, and only up to 10% with 30 um
 channels, so keep the channels at seven rows.
 
-The outline is set again from measured areas: the partition's floorplan
+The outline is set again from measured areas. The partition's floorplan
 computes its core from the synthesized cell area with the scan growth and
 an allowance for the clock tree and repair, as in 17a, and the top's
 outline follows from the partition's. The own floorplan check measures
