@@ -286,24 +286,23 @@ module feq_store_35b #(
   // Check the two-cycle tap-store read that the multicycle constraint relies on
   reg       check_read_first;
   reg       check_read_second;
-  reg [1:0] check_edges;
+  reg [1:0] check_ready;
 
-  initial check_edges = 2'd0;
+  initial check_ready = 2'b00;
 
   always @(posedge store_clk or negedge reset_n) begin
     if (!reset_n) begin
       check_read_first <= 1'b0;
       check_read_second <= 1'b0;
-      check_edges <= 2'd0;
+      check_ready <= 2'b00;
     end else begin
       check_read_first <= tap_reading;
       check_read_second <= check_read_first;
-      if (check_edges != 2'd2)
-        check_edges <= check_edges + 2'd1;
-      if ((check_edges == 2'd2) && check_read_first && tap_select)
-        $fatal(1, "tap store enabled in the cycle after a read");
-      if ((check_edges == 2'd2) && (tap_capture_load != check_read_second))
-        $fatal(1, "tap capture flops loaded on an edge other than the second after a read");
+      check_ready <= {check_ready[0], 1'b1};
+      assert (!check_ready[1] || !(check_read_first && tap_select))
+        else $fatal(1, "tap store enabled in the cycle after a read");
+      assert (!check_ready[1] || (tap_capture_load == check_read_second))
+        else $fatal(1, "tap capture flops loaded on an edge other than the second after a read");
     end
   end
 `endif
