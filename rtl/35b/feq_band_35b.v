@@ -1,8 +1,6 @@
 // Equalizer band partition
 
-module feq_band_35b #(
-  parameter LANES = 1
-) (
+module feq_band_35b (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        test_mode,
@@ -92,9 +90,7 @@ module feq_band_35b #(
   );
 
   // Follow the tone bus
-  feq_schedule_35b #(
-    .LANES (LANES)
-  ) u_schedule (
+  feq_schedule_35b u_schedule (
     .clk        (clk),
     .pipe_clk   (pipe_clk),
     .reset_n    (reset_n),
@@ -115,9 +111,7 @@ module feq_band_35b #(
   );
 
   // Equalize and adapt
-  feq_datapath_35b #(
-    .LANES (LANES)
-  ) u_datapath (
+  feq_datapath_35b u_datapath (
     .clk        (pipe_clk),
     .reset_n    (reset_n),
     .phase      (phase),
@@ -136,9 +130,7 @@ module feq_band_35b #(
   );
 
   // Serve the stores
-  feq_store_35b #(
-    .LANES (LANES)
-  ) u_store (
+  feq_store_35b u_store (
     .clk           (clk),
     .store_clk     (store_clk),
     .reset_n       (reset_n),

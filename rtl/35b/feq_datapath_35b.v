@@ -1,8 +1,6 @@
 // Equalizer and tap update pipeline
 
-module feq_datapath_35b #(
-  parameter LANES = 1
-) (
+module feq_datapath_35b (
   input  wire             clk,
   input  wire             reset_n,
   input  wire [2:0]       phase,
@@ -21,11 +19,11 @@ module feq_datapath_35b #(
 );
 
   // Place the sum, error and update steps in the period
-  localparam [2:0] FIRST_PHASE = (LANES == 1) ? 3'd4 : 3'd0;
-  localparam [2:0] ERROR_PHASE = (LANES == 1) ? 3'd2 : 3'd3;
-  localparam [2:0] MINUS_PHASE = (LANES == 1) ? 3'd5 : 3'd2;
-  localparam [2:0] ZERO_PHASE = (LANES == 1) ? 3'd6 : 3'd3;
-  localparam DEPTH = (LANES == 1) ? 4 : 3;
+  localparam [2:0] FIRST_PHASE = 3'd4;
+  localparam [2:0] ERROR_PHASE = 3'd2;
+  localparam [2:0] MINUS_PHASE = 3'd5;
+  localparam [2:0] ZERO_PHASE = 3'd6;
+  localparam DEPTH = 4;
 
   wire [35:0]         window;
   wire [36*DEPTH-1:0] history;
@@ -43,8 +41,6 @@ module feq_datapath_35b #(
 
   wire signed [37:0]  lane_re;
   wire signed [37:0]  lane_im;
-  wire signed [37:0]  gradient_re;
-  wire signed [37:0]  gradient_im;
   wire [31:0]         z;
 
   // Window the tones
@@ -76,102 +72,50 @@ module feq_datapath_35b #(
   wire [19:0] error_re = {{4{error[31]}}, error[31:16]};
   wire [19:0] error_im = {{4{error[15]}}, error[15:0]};
 
-  // Select the operands of the lanes
-  generate
-    if (LANES == 1) begin : gen_single
-      reg [39:0] tap;
-      reg [35:0] operand;
-      wire [35:0] y4 = history[143:108];
+  // Select the operands of the lane
+  reg  [39:0] tap;
+  reg  [35:0] operand;
+  wire [35:0] y4 = history[143:108];
 
-      always @(*) begin
-        case (phase)
-          3'd0: begin
-            tap = record2[119:80];
-            operand = window;
-          end
-          3'd1: begin
-            tap = record1[79:40];
-            operand = y1;
-          end
-          3'd2: begin
-            tap = record[39:0];
-            operand = y1;
-          end
-          3'd3: begin
-            tap = {error_re, error_im};
-            operand = y4;
-          end
-          3'd4: begin
-            tap = {error_re, error_im};
-            operand = y3;
-          end
-          default: begin
-            tap = {error_re, error_im};
-            operand = y2;
-          end
-        endcase
+  always @(*) begin
+    case (phase)
+      3'd0: begin
+        tap = record2[119:80];
+        operand = window;
       end
-
-      feq_complex_multiplier u_lane (
-        .clk        (clk),
-        .a_re       (tap[39:20]),
-        .a_im       (tap[19:0]),
-        .b_re       (operand[35:18]),
-        .b_im       (operand[17:0]),
-        .conjugate  (phase > 3'd2),
-        .product_re (lane_re),
-        .product_im (lane_im)
-      );
-
-      assign gradient_re = lane_re;
-      assign gradient_im = lane_im;
-    end else begin : gen_dual
-      reg [39:0] tap;
-      reg [35:0] operand;
-
-      always @(*) begin
-        case (phase)
-          3'd0: begin
-            tap = record2[119:80];
-            operand = window;
-          end
-          3'd1: begin
-            tap = record1[79:40];
-            operand = y1;
-          end
-          default: begin
-            tap = record[39:0];
-            operand = y1;
-          end
-        endcase
+      3'd1: begin
+        tap = record1[79:40];
+        operand = y1;
       end
+      3'd2: begin
+        tap = record[39:0];
+        operand = y1;
+      end
+      3'd3: begin
+        tap = {error_re, error_im};
+        operand = y4;
+      end
+      3'd4: begin
+        tap = {error_re, error_im};
+        operand = y3;
+      end
+      default: begin
+        tap = {error_re, error_im};
+        operand = y2;
+      end
+    endcase
+  end
 
-      feq_complex_multiplier u_lane (
-        .clk        (clk),
-        .a_re       (tap[39:20]),
-        .a_im       (tap[19:0]),
-        .b_re       (operand[35:18]),
-        .b_im       (operand[17:0]),
-        .conjugate  (1'b0),
-        .product_re (lane_re),
-        .product_im (lane_im)
-      );
-
-      // Feed the update lane Y(p-4), Y(p-3) and Y(p-2)
-      wire [35:0] update_operand = phase[1] ? y2 : y3;
-
-      feq_complex_multiplier u_update_lane (
-        .clk        (clk),
-        .a_re       (error_re),
-        .a_im       (error_im),
-        .b_re       (update_operand[35:18]),
-        .b_im       (update_operand[17:0]),
-        .conjugate  (1'b1),
-        .product_re (gradient_re),
-        .product_im (gradient_im)
-      );
-    end
-  endgenerate
+  feq_complex_multiplier u_lane (
+    .clk        (clk),
+    .a_re       (tap[39:20]),
+    .a_im       (tap[19:0]),
+    .b_re       (operand[35:18]),
+    .b_im       (operand[17:0]),
+    .conjugate  (phase > 3'd2),
+    .product_re (lane_re),
+    .product_im (lane_im)
+  );
 
   // Sum, round and register the output
   feq_equalizer_sum u_sum (
@@ -210,10 +154,8 @@ module feq_datapath_35b #(
   end
 
   // Update C-, C0 and C+ of tone p-3 in turn
-  wire [39:0] minus_tap = (LANES == 1) ? record4[39:0] : record3[39:0];
-  wire [3:0] minus_mu = (LANES == 1) ? record4[127:124] : record3[127:124];
-  wire [39:0] old_tap = (phase == MINUS_PHASE) ? minus_tap : ((phase == ZERO_PHASE) ? record4[79:40] : record4[119:80]);
-  wire [3:0] update_mu = (phase == MINUS_PHASE) ? minus_mu : record4[127:124];
+  wire [39:0] old_tap = (phase == MINUS_PHASE) ? record4[39:0] : ((phase == ZERO_PHASE) ? record4[79:40] : record4[119:80]);
+  wire [3:0] update_mu = record4[127:124];
   wire [3:0] update_leak = (phase == MINUS_PHASE) ? leak : leak_held;
   wire [19:0] new_re;
   wire [19:0] new_im;
@@ -221,8 +163,8 @@ module feq_datapath_35b #(
   feq_tap_update u_update (
     .tap_re  (old_tap[39:20]),
     .tap_im  (old_tap[19:0]),
-    .prod_re (gradient_re),
-    .prod_im (gradient_im),
+    .prod_re (lane_re),
+    .prod_im (lane_im),
     .mu      (update_mu),
     .leak    (update_leak),
     .new_re  (new_re),

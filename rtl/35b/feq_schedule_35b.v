@@ -1,8 +1,6 @@
 // Tone schedule and bus checks
 
-module feq_schedule_35b #(
-  parameter LANES = 1
-) (
+module feq_schedule_35b (
   input  wire             clk,
   input  wire             pipe_clk,
   input  wire             reset_n,
@@ -22,11 +20,9 @@ module feq_schedule_35b #(
   output wire             lead_error
 );
 
-  localparam [3-LANES:0] LAST_COUNT = {(4 - LANES){1'b1}};
-
   reg             beat_valid;
   reg             beat_lead;
-  reg [3-LANES:0] count;
+  reg [2:0]       count;
 
   // Register the bus on the free clock
   always @(posedge clk or negedge reset_n) begin
@@ -56,29 +52,22 @@ module feq_schedule_35b #(
   assign lead_error = lead_beat & busy;
 
   // Count phases and periods from the accepted lead
-  wire period_end = (count == LAST_COUNT);
+  wire period_end = (count == 3'd7);
   wire symbol_end = period_end & (slot == 12'd2052);
 
   always @(posedge pipe_clk or negedge reset_n) begin
     if (!reset_n) begin
       busy <= 1'b0;
-      count <= 0;
+      count <= 3'd0;
       slot <= 12'd0;
     end else begin
       busy <= accept | (busy & ~symbol_end);
-      count <= ((busy | accept) & ~period_end) ? count + 1'b1 : 0;
+      count <= ((busy | accept) & ~period_end) ? count + 3'd1 : 3'd0;
       if (period_end)
         slot <= symbol_end ? 12'd0 : slot + 12'd1;
     end
   end
 
-  // Widen the phase for both lane counts
-  generate
-    if (LANES == 1) begin : gen_single
-      assign phase = count;
-    end else begin : gen_dual
-      assign phase = {1'b0, count};
-    end
-  endgenerate
+  assign phase = count;
 
 endmodule

@@ -1,8 +1,6 @@
 // Tap and error stores with indirect access
 
-module feq_store_35b #(
-  parameter LANES = 1
-) (
+module feq_store_35b (
   input  wire             clk,
   input  wire             store_clk,
   input  wire             reset_n,
@@ -33,11 +31,11 @@ module feq_store_35b #(
   output wire             report_active
 );
 
-  // Place the pipeline read a cycle ahead of the disabled cycle, and the command cycles after the write-back
-  localparam [2:0] READ_PHASE = (LANES == 1) ? 3'd6 : 3'd2;
-  localparam [2:0] LAST_WRITE_PHASE = (LANES == 1) ? 3'd5 : 3'd1;
-  localparam [2:0] LAST_READ_PHASE = (LANES == 1) ? 3'd4 : 3'd0;
-  localparam [2:0] ERROR_PHASE = (LANES == 1) ? 3'd3 : 3'd0;
+  // Phases that decide the store cycles, one cycle ahead of the macros
+  localparam [2:0] READ_PHASE = 3'd6;
+  localparam [2:0] LAST_WRITE_PHASE = 3'd5;
+  localparam [2:0] LAST_READ_PHASE = 3'd4;
+  localparam [2:0] ERROR_PHASE = 3'd3;
   localparam [1:0] READ = 2'd1;
   localparam [1:0] FILL = 2'd3;
 
@@ -83,7 +81,7 @@ module feq_store_35b #(
     report_address <= err_addr;
   end
 
-  // Schedule the pipeline's own tap-store cycles
+  // Schedule the pipeline's own tap-store cycles, leaving the cycle after every read disabled
   wire pipe_read = busy & (phase == READ_PHASE) & (slot <= 12'd2047);
   wire pipe_write = busy & (phase == 0) & (slot >= 12'd5) & adapt & loaded;
   wire command_writes = (opcode != READ);
@@ -192,7 +190,7 @@ module feq_store_35b #(
     end
   end
 
-  // Capture tap-store data on the second edge after the read, the end of its two-cycle path
+  // Capture tap-store data on the second edge after the read only. The constraints give this path two cycles, which the checks below hold true.
   wire tap_capture_load = tap_read_second;
 
   always @(posedge store_clk) begin
