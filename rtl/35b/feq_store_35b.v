@@ -179,7 +179,7 @@ module feq_store_35b (
     .read_data  (error_read)
   );
 
-  // Count the edges after a tap-store read
+  // Count the edges after a tap-store read. The constraints time the read data into the capture flops over two cycles, which the checks at the end of this module hold true.
   always @(posedge store_clk or negedge reset_n) begin
     if (!reset_n) begin
       tap_read_first <= 1'b0;
@@ -190,7 +190,7 @@ module feq_store_35b (
     end
   end
 
-  // Capture tap-store data on the second edge after the read only. The constraints give this path two cycles, which the checks below hold true.
+  // Capture tap-store data on the second edge after the read, the end of its two-cycle path
   wire tap_capture_load = tap_read_second;
 
   always @(posedge store_clk) begin
