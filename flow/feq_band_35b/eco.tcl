@@ -1,0 +1,3 @@
+# Band partition repairs after placement, 35b derivative
+
+repair_timing -setup -setup_margin 0.1

@@ -1,0 +1,57 @@
+# Band partition settings, 35b derivative
+
+set design feq_band_35b
+set sram_masters {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
+set block_views {}
+
+# Outline
+set target_utilization 0.52
+set aspect_ratio 2.0
+set growth_allowance 0.15
+set core_margin 10.0
+set macro_halo 10.0
+set tap_store_gap 20.0
+
+# Stores by instance
+set tap_store_instances {u_store.u_tap_store0.u_macro u_store.u_tap_store1.u_macro}
+set error_store_instance u_store.u_error_store.u_macro
+
+# Layers
+set signal_layers Metal2-Metal5
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set supply_pin_layer TopMetal1
+
+# Pins by edge
+set west_pins {clk rst_n test_mode scan_en scan_in* scan_out* tone_*}
+set east_pins {eq_* err_* acc_*}
+
+# Scan chains: head, output port, clock; no chain ends on a synchronizer's first stage
+set scan_chains {
+  {scan_in[0] scan_out[0] clk}
+  {scan_in[1] scan_out[1] clk}
+}
+set sync_first_stage {*stage1*}
+
+# Placement
+set place_density 0.60
+
+# Spare islands: kind, cell and count of each island, the cover's radius and bin in um, whether the cover takes the
+# whole core or the placed logic alone, and pins a tie cell
+# The cover stays 20 um inside the 200 um bound, for the cells that the clock tree and later repairs add.
+set spare_mix {
+  {inv sg13g2_inv_2 4} {buf sg13g2_buf_2 2} {nand sg13g2_nand2_1 2} {nor sg13g2_nor2_1 2}
+  {and sg13g2_and2_1 1} {or sg13g2_or2_1 1} {xor sg13g2_xor2_1 1} {mux sg13g2_mux2_1 1}
+  {aoi sg13g2_a21oi_1 1} {oai sg13g2_o21ai_1 1} {flop sg13g2_sdfrbpq_1 2}
+}
+set spare_radius 180
+set spare_bin 10
+set spare_whole_area 0
+set spare_tie_fanout 8
+
+# Repair margins; hold keeps 0.1 ns in hand for the SRAMs' data inputs
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Hold margin on extracted wires
+set routed_hold_margin 0.03
