@@ -1,0 +1,76 @@
+# Band partition of the 35b derivative: synthesis, floorplan, GDS, views and pictures
+# The generic stage rules of the Makefile take the layout from the floorplan to the final stage.
+
+BAND_35B := feq_band_35b
+BAND_35B_DESIGN := designs/feq_band_35b.json
+BAND_35B_RTL := $(if $(wildcard $(BAND_35B_DESIGN)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BAND_35B_DESIGN)))
+BAND_35B_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: band-35b views-feq_band_35b images-feq_band_35b check-floorplan-35b signoff-feq_band_35b ci-early-feq_band_35b
+
+band-35b: gds-feq_band_35b views-feq_band_35b
+
+# Synthesis of the files that the design description lists
+
+build/feq_band_35b/synth.sum: $(BAND_35B_DESIGN) $(BAND_35B_RTL) tools/synth.tcl $(wildcard flow/feq_band_35b/constraints/*.sdc) FORCE
+	@test -n "$(BAND_35B_RTL)" || { echo "$(BAND_35B) synthesis: FAILED, $(BAND_35B_DESIGN) lists no files"; exit 1; }
+	$(call checksum,$(BAND_35B_LIBS))
+
+build/feq_band_35b/synth.v: build/feq_band_35b/synth.sum
+	@echo "$(BAND_35B) synthesis: started"
+	@mkdir -p build/$(BAND_35B)/logs
+	@SYNTH_TOP=$(BAND_35B) SYNTH_NETLIST=$@ SYNTH_RTL="$(BAND_35B_RTL)" SYNTH_PARAMETERS="" \
+	  SYNTH_LIBS="$(BAND_35B_LIBS)" SYNTH_LEFS="$(KIT_LEFS)" SYNTH_SDC=flow/$(BAND_35B)/constraints/func.sdc \
+	  $(SYNTHESIS) > build/$(BAND_35B)/logs/synth.log 2>&1 || { tail -30 build/$(BAND_35B)/logs/synth.log; exit 1; }
+	@grep -h "^cells\|^registers\|^area\|^worst slack" build/$(BAND_35B)/logs/synth.log
+	@echo "$(BAND_35B) synthesis: done"
+
+# Floorplan: the derivative has no released pins, so its floorplan places them by edge and group
+
+build/feq_band_35b/floorplan.sum: build/feq_band_35b/synth.v flow/common/floorplan_stage.tcl flow/common/release_pins.tcl \
+  flow/feq_band_35b/floorplan.tcl $(subst %,feq_band_35b,$(STAGE_INPUTS)) FORCE
+	$(call checksum)
+
+# GDS with the kit's cells and the derivative's memories
+
+SRAM_35B_NAMES := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+build/feq_band_35b/final.gds: GDS_LEFS = $(KIT_LEFS) $(foreach name,$(SRAM_35B_NAMES),$(SRAM_DIR)/lef/$(name).lef)
+build/feq_band_35b/final.gds: GDS_CELLS = $(CELL_GDS) $(foreach name,$(SRAM_35B_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+build/feq_band_35b/final.gds: GDS_BLOCKS =
+
+# Views of the finished partition for the top's flow, one corner a session
+
+build/feq_band_35b/views.sum: build/feq_band_35b/final.odb flow/common/views_stage.tcl flow/common/antenna_figures.tcl \
+  flow/feq_band_35b/setup.tcl flow/feq_band_35b/constraints/func.sdc flow/feq_band_35b/constraints/common.sdc flow/common/kit.tcl FORCE
+	$(call checksum,$(CORNERS))
+
+build/feq_band_35b/views/feq_band_35b_slow.lib: build/feq_band_35b/views.sum
+	@for corner in $(CORNERS); do \
+	  echo "$(BAND_35B) views $$corner: started"; \
+	  LEVEL=$(BAND_35B) BUILD_DIR=build/$(BAND_35B) CORNER=$$corner $(PLACE_ROUTE) flow/common/views_stage.tcl \
+	    > build/$(BAND_35B)/logs/views_$$corner.log 2>&1 || { tail -30 build/$(BAND_35B)/logs/views_$$corner.log; exit 1; }; \
+	done
+	@echo "$(BAND_35B) views: done"
+
+build/feq_band_35b/views/feq_band_35b.lef build/feq_band_35b/views/feq_band_35b_typ.lib \
+  build/feq_band_35b/views/feq_band_35b_fast.lib: build/feq_band_35b/views/feq_band_35b_slow.lib ;
+
+views-feq_band_35b: build/feq_band_35b/views/feq_band_35b_slow.lib
+
+# Pictures of the placed and routed partition
+
+images-feq_band_35b: doc/images/feq_band_35b_placed.png doc/images/feq_band_35b_routed.png
+
+# Floorplan and scan targets of the placed partition
+
+check-floorplan-35b: check-floorplan-feq_band_35b
+
+# Constraints before routing, and the sign-off of the finished partition
+
+ci-early-feq_band_35b: build/feq_band_35b/place.def
+	@signoff run signoff/feq_band_35b.toml --early build/feq_band_35b/place.def --out build/ci/feq_band_35b-early
+
+signoff-feq_band_35b: build/feq_band_35b/final.gds build/feq_band_35b/views/feq_band_35b_slow.lib
+	signoff run signoff/feq_band_35b.toml $(SIGNOFF_ARGS)

@@ -1,0 +1,84 @@
+# Kowmung-FEQ-35b band partition: sign-off configuration
+
+include = ["signoff/feq_band_35b.limits.toml"]
+design = "designs/feq_band_35b.json"
+
+[files]
+synth = "build/feq_band_35b/synth.v"
+def = "build/feq_band_35b/final.def"
+gds = "build/feq_band_35b/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/feq_band_35b/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/feq_band_35b/constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Port budgets of the partition, as in the partition budgets document
+[[timing.port]]
+name = ["tone_*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["eq_*"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["acc_*", "err_*"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# The shift mode keeps the functional budgets, so that its hold checks see the same outside delays
+[[timing.port]]
+name = ["tone_*", "eq_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["acc_*", "err_*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+# Asynchronous inputs and their schemes
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the top's synchronized main reset is synchronized again on both edges by the reset sequencer's two-stage synchronizer, whose flops have no reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset sequencer so that scan drives every reset pin straight from rst_n, which is static while the chains shift"
