@@ -281,7 +281,7 @@ module feq_store_35b (
   end
 
 `ifndef SYNTHESIS
-  // Check the two-cycle tap-store read that the multicycle constraint relies on
+  // Check the two-cycle tap-store read that the multicycle constraint relies on. The checks compare by case equality, so that the unknown state ahead of the reset passes.
   reg       check_read_first;
   reg       check_read_second;
   reg [1:0] check_ready;
@@ -297,9 +297,9 @@ module feq_store_35b (
       check_read_first <= tap_reading;
       check_read_second <= check_read_first;
       check_ready <= {check_ready[0], 1'b1};
-      assert (!check_ready[1] || !(check_read_first && tap_select))
+      assert (!check_ready[1] || !((check_read_first === 1'b1) && (tap_select === 1'b1)))
         else $fatal(1, "tap store enabled in the cycle after a read");
-      assert (!check_ready[1] || (tap_capture_load == check_read_second))
+      assert (!check_ready[1] || (tap_capture_load === check_read_second))
         else $fatal(1, "tap capture flops loaded on an edge other than the second after a read");
     end
   end
