@@ -179,7 +179,7 @@ module feq_store_35b (
     .read_data  (error_read)
   );
 
-  // Count the edges after a tap-store read. The constraints time the read data into the capture flops over two cycles, which the checks at the end of this module hold true.
+  // Count the edges after a tap-store read
   always @(posedge store_clk or negedge reset_n) begin
     if (!reset_n) begin
       tap_read_first <= 1'b0;
