@@ -1,0 +1,100 @@
+{
+ "top": "kowmung_feq_35b",
+ "files": [
+  "rtl/35b/feq_band_35b.v",
+  "rtl/35b/feq_store_35b.v",
+  "rtl/35b/feq_sram_2048x64.v",
+  "rtl/feq_clock_gate.v",
+  "rtl/feq_complex_multiplier.v",
+  "rtl/feq_datapath.v",
+  "rtl/feq_equalizer_sum.v",
+  "rtl/feq_registers.v",
+  "rtl/feq_reset_sequencer.v",
+  "rtl/feq_schedule.v",
+  "rtl/feq_slicer.v",
+  "rtl/feq_sync2.v",
+  "rtl/feq_tap_update.v",
+  "rtl/feq_tap_update_part.v",
+  "rtl/feq_window.v",
+  "rtl/35b/kfq_ahb_slave_35b.v",
+  "rtl/35b/kfq_hub_35b.v",
+  "rtl/35b/kfq_report_35b.v",
+  "rtl/35b/kfq_revision_35b.v",
+  "rtl/kfq_distributor.v",
+  "rtl/kfq_merge.v",
+  "rtl/kfq_reset.v",
+  "rtl/35b/kowmung_feq_35b.v"
+ ],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 10,
+   "target_ns": 10
+  },
+  {
+   "port": "hclk",
+   "period_ns": 20,
+   "target_ns": 20
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "hresetn",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "kowmung_feq_35b_tb",
+  "files": [
+   "tb/kowmung_feq_35b_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases/35b"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=loadings",
+   "+test=reset_main",
+   "+test=reset_read",
+   "+test=reset_ahb",
+   "+test=reset_both",
+   "+test=reset_bypass",
+   "+test=collide",
+   "+test=protocol",
+   "+test=gap",
+   "+test=stalls",
+   "+test=report_step+armlost"
+  ]
+ },
+ "macros": [
+  "RM_IHPSG13_1P_2048x64_c2_bm_bist",
+  "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+  "feq_band_35b"
+ ],
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "flow/kowmung_feq_35b/constraints/func.sdc"
+  ]
+ },
+ "inc": [],
+ "spec": "doc/plan_35b.rst",
+ "model": "model/feq_model.py",
+ "platform": "ihp-sg13g2",
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
