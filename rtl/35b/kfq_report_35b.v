@@ -3,7 +3,6 @@
 module kfq_report_35b (
   input  wire         clk,
   input  wire         rst_n,
-  input  wire         test_mode,
   input  wire         arm_write,
   input  wire [1:0]   step,
   output reg          armed,
@@ -35,13 +34,12 @@ module kfq_report_35b (
   wire        grant;
   wire [13:0] stride;
   wire [13:0] index_next;
-  wire        write;
-  wire [31:0] write_data;
+  wire        returned;
+  wire [31:0] returned_data;
+  reg         write;
+  reg  [31:0] write_data;
   wire [3:0]  write_pointer_next;
   wire [3:0]  read_pointer_next;
-  wire        capture_clk;
-  reg  [3:0]  read_valid;
-  reg  [127:0] read_data;
 
   // Arm, drain and release
   assign all_full = err_full == 4'b1111;
@@ -86,36 +84,27 @@ module kfq_report_35b (
 
   assign err_addr = index[10:0];
 
-  // Capture returning reads
-  // The read ports of the outer bands are far up and down the east strip, so
-  // their valid and data go straight into flops, and the FIFO write decode
-  // works from these copies. The round trip grows by one cycle, which the
-  // eight credits still cover at one word a cycle.
-  feq_clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (draining),
-    .test_enable (test_mode),
-    .gclk        (capture_clk)
-  );
+  // Collect returning words
+  // The read ports of the outer bands lie far along the east strip, so the
+  // returning word is registered before the FIFO write decode. The round trip
+  // grows by one cycle, which the eight credits still cover at one word a cycle.
+  assign returned = err_rvalid != 4'b0000;
+  assign returned_data = (err_rdata[31:0] & {32{err_rvalid[0]}})
+                       | (err_rdata[63:32] & {32{err_rvalid[1]}})
+                       | (err_rdata[95:64] & {32{err_rvalid[2]}})
+                       | (err_rdata[127:96] & {32{err_rvalid[3]}});
 
-  always @(posedge capture_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid <= 4'b0000;
+      write <= 1'b0;
     end else begin
-      read_valid <= err_rvalid;
+      write <= returned;
     end
   end
 
-  always @(posedge capture_clk) begin
-    read_data <= err_rdata;
+  always @(posedge clk) begin
+    write_data <= returned_data;
   end
-
-  // Collect returning words
-  assign write = read_valid != 4'b0000;
-  assign write_data = (read_data[31:0] & {32{read_valid[0]}})
-                    | (read_data[63:32] & {32{read_valid[1]}})
-                    | (read_data[95:64] & {32{read_valid[2]}})
-                    | (read_data[127:96] & {32{read_valid[3]}});
 
   always @(posedge clk) begin
     if (write) begin

@@ -226,7 +226,6 @@ module kowmung_feq_35b (
   kfq_report_35b u_report (
     .clk         (clk),
     .rst_n       (rst_top_n),
-    .test_mode   (test_mode),
     .arm_write   (report_arm),
     .step        (report_step),
     .armed       (report_armed),
