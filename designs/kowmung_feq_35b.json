@@ -2,20 +2,21 @@
  "top": "kowmung_feq_35b",
  "files": [
   "rtl/35b/feq_band_35b.v",
-  "rtl/35b/feq_store_35b.v",
+  "rtl/35b/feq_datapath_35b.v",
+  "rtl/35b/feq_registers_35b.v",
+  "rtl/35b/feq_schedule_35b.v",
+  "rtl/35b/feq_sram_1024x64_mask.v",
   "rtl/35b/feq_sram_2048x64.v",
+  "rtl/35b/feq_store_35b.v",
+  "rtl/35b/feq_window_35b.v",
   "rtl/feq_clock_gate.v",
   "rtl/feq_complex_multiplier.v",
-  "rtl/feq_datapath.v",
   "rtl/feq_equalizer_sum.v",
-  "rtl/feq_registers.v",
   "rtl/feq_reset_sequencer.v",
-  "rtl/feq_schedule.v",
   "rtl/feq_slicer.v",
   "rtl/feq_sync2.v",
   "rtl/feq_tap_update.v",
   "rtl/feq_tap_update_part.v",
-  "rtl/feq_window.v",
   "rtl/35b/kfq_ahb_slave_35b.v",
   "rtl/35b/kfq_hub_35b.v",
   "rtl/35b/kfq_report_35b.v",
