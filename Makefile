@@ -669,3 +669,5 @@ ci: ci-function-kowmung_feq ci-function-feq_band ci-function-kowmung_feq_eco2 ci
 
 clean-%:
 	rm -rf build/$*
+
+include flow/kowmung_feq_35b.mk

@@ -1,0 +1,60 @@
+# Top level of the 35b derivative: synthesis, floorplan, GDS, pictures and sign-off
+# The generic stage rules of the Makefile take the layout from the floorplan to the final stage.
+
+TOP_35B := kowmung_feq_35b
+TOP_35B_DESIGN := designs/kowmung_feq_35b.json
+
+# The top's own RTL: its design description less the partition's files, which the partition's views stand for
+TOP_35B_FILES := $(if $(wildcard $(TOP_35B_DESIGN)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_35B_DESIGN)))
+TOP_35B_RTL := $(filter rtl/35b/$(TOP_35B).v rtl/35b/kfq_% rtl/kfq_% rtl/feq_clock_gate.v rtl/feq_sync2.v,$(TOP_35B_FILES))
+TOP_35B_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib build/feq_band_35b/views/feq_band_35b_slow.lib
+
+.PHONY: top-35b images-kowmung_feq_35b check-floorplan-top-35b signoff-kowmung_feq_35b ci-early-kowmung_feq_35b
+
+top-35b: gds-kowmung_feq_35b
+
+# Synthesis against the partition's slow timing view
+
+build/kowmung_feq_35b/synth.sum: $(TOP_35B_DESIGN) $(TOP_35B_RTL) tools/synth.tcl $(wildcard flow/kowmung_feq_35b/constraints/*.sdc) \
+  build/feq_band_35b/views/feq_band_35b_slow.lib FORCE
+	@test -n "$(TOP_35B_RTL)" || { echo "$(TOP_35B) synthesis: FAILED, $(TOP_35B_DESIGN) lists no top files"; exit 1; }
+	$(call checksum,$(TOP_35B_LIBS))
+
+build/kowmung_feq_35b/synth.v: build/kowmung_feq_35b/synth.sum
+	@echo "$(TOP_35B) synthesis: started"
+	@mkdir -p build/$(TOP_35B)/logs
+	@SYNTH_TOP=$(TOP_35B) SYNTH_NETLIST=$@ SYNTH_RTL="$(TOP_35B_RTL)" SYNTH_PARAMETERS="" \
+	  SYNTH_LIBS="$(TOP_35B_LIBS)" SYNTH_LEFS="$(KIT_LEFS)" SYNTH_SDC=flow/$(TOP_35B)/constraints/func.sdc \
+	  $(SYNTHESIS) > build/$(TOP_35B)/logs/synth.log 2>&1 || { tail -30 build/$(TOP_35B)/logs/synth.log; exit 1; }
+	@grep -h "^cells\|^registers\|^area\|^worst slack" build/$(TOP_35B)/logs/synth.log
+	@echo "$(TOP_35B) synthesis: done"
+
+# Floorplan: the derivative has no released pins, so its floorplan places them from the partitions' pins and the
+# units that they serve; the database takes the partition's abstract here, and later stages keep that copy
+
+build/kowmung_feq_35b/floorplan.sum: build/kowmung_feq_35b/synth.v flow/common/floorplan_stage.tcl flow/common/release_pins.tcl \
+  flow/kowmung_feq_35b/floorplan.tcl build/feq_band_35b/views/feq_band_35b.lef $(subst %,kowmung_feq_35b,$(STAGE_INPUTS)) FORCE
+	$(call checksum)
+
+# GDS with the kit's cells and the partition's own GDS
+
+build/kowmung_feq_35b/final.gds: GDS_LEFS = $(KIT_LEFS) build/feq_band_35b/views/feq_band_35b.lef
+build/kowmung_feq_35b/final.gds: GDS_CELLS = $(CELL_GDS)
+build/kowmung_feq_35b/final.gds: GDS_BLOCKS = feq_band_35b=build/feq_band_35b/final.gds
+build/kowmung_feq_35b/gds.sum: build/feq_band_35b/final.gds build/feq_band_35b/views/feq_band_35b_slow.lib
+
+# Pictures of the placed and routed top
+
+images-kowmung_feq_35b: doc/images/kowmung_feq_35b_placed.png doc/images/kowmung_feq_35b_routed.png
+
+# Floorplan and scan targets of the placed top
+
+check-floorplan-top-35b: check-floorplan-kowmung_feq_35b
+
+# Constraints before routing, and the sign-off of the finished top after the partition's
+
+ci-early-kowmung_feq_35b: build/kowmung_feq_35b/synth.v
+	@signoff run signoff/kowmung_feq_35b.toml --early build/kowmung_feq_35b/synth.v --out build/ci/kowmung_feq_35b-early
+
+signoff-kowmung_feq_35b: build/kowmung_feq_35b/final.gds | signoff-feq_band_35b
+	signoff run signoff/kowmung_feq_35b.toml $(SIGNOFF_ARGS)
