@@ -63,15 +63,15 @@
   "plusargs": [
    "+test=workload",
    "+test=loadings",
-   "+test=reset_main",
+   "+test=edges",
+   "+test=reset_main+reset_bypass",
    "+test=reset_read",
    "+test=reset_ahb",
    "+test=reset_both",
-   "+test=reset_bypass",
    "+test=collide",
    "+test=protocol",
-   "+test=gap",
    "+test=stalls",
+   "+test=memories",
    "+test=report_step+armlost"
   ]
  },
