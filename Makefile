@@ -686,3 +686,4 @@ clean-%:
 	rm -rf build/$*
 
 include flow/feq_band_35b.mk
+include flow/kowmung_feq_35b.mk
