@@ -101,9 +101,15 @@ else
     run_one "simulator test=$run" "$build/logs/simulator_$run.log" \
       $simulation $files $top "+test=$run" +period_ns=10
   done
+
+  # The simulator's random start takes the design's module by name, which it silently skips when no instance matches
+  export RANDOM_START_MODULE=kowmung_feq_35b
   for run in "${random_runs[@]}"; do
     for seed in "${random_seeds[@]}"; do
-      if [ -z "$random_start" ]; then
+      if ! grep -q RANDOM_START_MODULE tools/simulate.sh; then
+        summary+=("simulator test=$run random start: the simulator's random start does not take RANDOM_START_MODULE  FAIL")
+        failures=$((failures + 1))
+      elif [ -z "$random_start" ]; then
         summary+=("simulator test=$run random start: SIMULATION_RANDOM_START is not set in tools/tools.mk  FAIL")
         failures=$((failures + 1))
       else
