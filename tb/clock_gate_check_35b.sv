@@ -50,7 +50,7 @@ module clock_gate_check_35b;
   // Edges counted from the cycle in which a leading beat is on the pins. The partition's input register
   // holds it three edges later, so period p begins in cycle lead + 3 + 8 (p + 1); a symbol runs until
   // the end of period 2051, and the next leading beat may come 2,053 T after the last. Record 0 is read
-  // in the last phase of period -1, one edge earlier than the first read of 17a.
+  // in the last phase of period -1, so the store gate opens one edge before period 0.
   localparam int SYMBOL_CYCLES = (TONES + 5) * TONE_INTERVAL;
   localparam int PIPELINE_FIRST_EDGE = 4;
   localparam int PIPELINE_LAST_EDGE = 3 + SYMBOL_CYCLES;
