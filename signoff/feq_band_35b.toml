@@ -82,3 +82,9 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset sequencer so that scan drives every reset pin straight from rst_n, which is static while the chains shift"
+
+# The two-cycle tap-store read that the multicycle path rests on: a capture on the first edge gives the same data in
+# simulation, so only the store's assertion can refuse it
+[[fault]]
+patch = "tests/cases/35b/bench/tap_capture_first_edge.patch"
+fails = "bench"
