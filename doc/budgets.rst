@@ -153,7 +153,10 @@ parasitics, in both modes at the slow and fast corners. You run it with
 ``make own-timing``, which prints the shares below from the ``func`` mode
 at the slow corner. It fails on any negative slack, and on any share of
 the top that exceeds its budget at any partition, with a ``FAIL`` line
-that names the group, the partition, the share and the budget.
+that names the group, the partition, the share and the budget. It takes
+the port groups and their budgets from the table under Budgets above, so
+a budget changed there is judged in the next run. The scan, test and reset
+rows have no group, since the flat run doesn't judge them against a share.
 
 For an input group, the top's share is the arrival at the partition pin,
 counted from the mean clock arrival at that partition's registers. The

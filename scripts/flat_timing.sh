@@ -2,10 +2,14 @@
 # Flat timing across both levels, every mode and corner
 set -u
 
-out_dir=${OUT_DIR:-build/own/timing}
+out_dir=${OUT_DIR:-${OWN_OUT:-build/own}/timing}
 modes=${MODES:-func shift}
 corners=${CORNERS:-slow fast}
 limit=${TIME_LIMIT:-900}
+top_level=${TOP_LEVEL:-kowmung_feq}
+band_level=${BAND_LEVEL:-feq_band}
+budget_document=${BUDGETS:-doc/budgets.rst}
+partitions="u_band0 u_band1 u_band2 u_band3"
 mkdir -p "$out_dir"
 
 if [ -z "${PLACE_ROUTE:-}" ]; then
@@ -13,6 +17,37 @@ if [ -z "${PLACE_ROUTE:-}" ]; then
     exit 1
 fi
 echo "flat timing: top from $TOP_DIR, partitions from $BAND_DIR"
+
+# Read the port budgets from their document
+budget_table="$out_dir/budget_groups.tsv"
+if ! python3 scripts/port_budgets.py "$budget_document" "$budget_table" > "$out_dir/budget_groups.log" 2>&1; then
+    cat "$out_dir/budget_groups.log"
+    echo "flat timing: FAIL, no port budgets"
+    exit 1
+fi
+grep "groups of" "$out_dir/budget_groups.log"
+
+# Take the partition's own exceptions of each mode from its constraints, or from those given in PARTITION_SDC_DIR
+for mode in $modes; do
+    exceptions="$out_dir/partitions_$mode.sdc"
+    if [ "${PARTITION_EXCEPTIONS:-}" = none ]; then
+        echo "# No exceptions of the partition, read by a test that must fail" > "$exceptions"
+        echo "flat timing: $mode without the partition's exceptions"
+    elif [ -n "${PARTITION_SDC_DIR:-}" ]; then
+        if ! cp "$PARTITION_SDC_DIR/${top_level}_${mode}_partitions.sdc" "$exceptions"; then
+            echo "flat timing: FAIL, no partition exceptions of $mode in $PARTITION_SDC_DIR"
+            exit 1
+        fi
+        echo "flat timing: $mode with the partition's exceptions of $PARTITION_SDC_DIR"
+    elif ! python3 scripts/partition_exceptions.py "flow/$band_level/constraints/$mode.sdc" "$exceptions" $partitions \
+        > "$out_dir/partitions_$mode.log" 2>&1; then
+        cat "$out_dir/partitions_$mode.log"
+        echo "flat timing: FAIL, the partition's exceptions of $mode can't be carried flat"
+        exit 1
+    else
+        grep " set on " "$out_dir/partitions_$mode.log"
+    fi
+done
 
 # Time each mode and corner in a session of its own
 failed=0
@@ -24,8 +59,8 @@ for mode in $modes; do
     for corner in $corners; do
         log="$out_dir/$mode-$corner.log"
         echo "flat timing: $mode at $corner started"
-        MODE=$mode CORNER=$corner OUT_DIR="$out_dir/$mode-$corner" \
-            timeout "$limit" $PLACE_ROUTE scripts/flat_timing.tcl > "$log" 2>&1
+        MODE=$mode CORNER=$corner OUT_DIR="$out_dir/$mode-$corner" TOP_LEVEL=$top_level \
+            PARTITION_SDC="$out_dir/partitions_$mode.sdc" BUDGET_TABLE="$budget_table" timeout "$limit" $PLACE_ROUTE scripts/flat_timing.tcl > "$log" 2>&1
         status=$?
         line=$(grep "^flat result: $mode $corner " "$log")
         if [ $status -ne 0 ] || [ -z "$line" ]; then
@@ -39,6 +74,7 @@ for mode in $modes; do
         printf "%-6s %-6s %10.3f %10.3f %10.3f %10.3f\n" "$3" "$4" "$6" "$7" "$9" "${10}" >> "$summary"
         if awk -v a="$6" -v b="$9" 'BEGIN { exit !(a < 0 || b < 0) }'; then
             echo "flat timing: $mode at $corner has negative slack, see $out_dir/$mode-$corner/*_paths.rpt"
+            grep "^flat worst:" "$log"
             failed=1
         fi
 

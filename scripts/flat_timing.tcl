@@ -6,8 +6,8 @@ set corner $::env(CORNER)
 set top_dir $::env(TOP_DIR)
 set band_dir $::env(BAND_DIR)
 set out_dir $::env(OUT_DIR)
+set top_level $::env(TOP_LEVEL)
 set partitions {u_band0 u_band1 u_band2 u_band3}
-set sram_masters {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist}
 file mkdir $out_dir
 
 proc give_up {message} {
@@ -31,14 +31,18 @@ foreach file [list $top_dir/layout/final.v $band_dir/layout/final.v] {
 set top_spef [spef_of $top_dir]
 set band_spef [spef_of $band_dir]
 
-# Read the cells and memories at the corner, and link both levels
+# Read the cells and the memories that the partition holds at the corner, and link both levels
+source scripts/timing_common.tcl
+if {[catch {memory_masters $band_dir/layout/final.v} sram_masters]} {
+  give_up $sram_masters
+}
 read_liberty $platform_dir/lib/sg13g2_stdcell_[dict get $corner_suffix $corner].lib
 foreach master $sram_masters {
   read_liberty $sram_dir/lib/${master}_[dict get $sram_corner_suffix $corner].lib
 }
 read_verilog $band_dir/layout/final.v
 read_verilog $top_dir/layout/final.v
-link_design kowmung_feq
+link_design $top_level
 puts "flat $mode $corner: [llength [get_cells -hierarchical *]] instances linked"
 
 # Read the parasitics, then again behind the constraints so that the ports' loads are annotated
@@ -52,9 +56,9 @@ read_parasitics
 set clock_tree_built 1
 
 # Read the mode's constraints, or those written for the mode and corner in SDC_DIR
-set sdc flow/kowmung_feq/constraints/$mode.sdc
+set sdc flow/$top_level/constraints/$mode.sdc
 if {[info exists ::env(SDC_DIR)] && $::env(SDC_DIR) ne ""} {
-  set sdc $::env(SDC_DIR)/kowmung_feq_${mode}_$corner.sdc
+  set sdc $::env(SDC_DIR)/${top_level}_${mode}_$corner.sdc
 }
 if {![file exists $sdc]} {
   give_up "no constraints $sdc"
@@ -62,6 +66,15 @@ if {![file exists $sdc]} {
 tee -variable messages [list read_sdc $sdc]
 if {[regexp -line {^.*(WARNING|ERROR).*$} $messages line]} {
   give_up "constraints: $line"
+}
+
+# Set the partition's own exceptions on each of its instances, which the top's constraints can't name
+if {![file exists $::env(PARTITION_SDC)]} {
+  give_up "no partition exceptions $::env(PARTITION_SDC)"
+}
+tee -variable messages [list read_sdc $::env(PARTITION_SDC)]
+if {[regexp -line {^.*(WARNING|ERROR).*$} $messages line]} {
+  give_up "partition exceptions: $line"
 }
 if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
   read_sdc $::env(EXTRA_SDC)
@@ -71,7 +84,6 @@ set_propagated_clock [all_clocks]
 read_parasitics
 
 # Count the nets left without parasitics
-source scripts/timing_common.tcl
 puts "flat $mode $corner: parasitics from $top_spef and $band_spef"
 if {[catch {unannotated_loads "flat $mode $corner"} loaded]} {
   give_up $loaded
@@ -89,6 +101,14 @@ report_checks -path_delay max -group_path_count 10 -digits 3 > $out_dir/setup_pa
 report_checks -path_delay min -group_path_count 10 -digits 3 > $out_dir/hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $out_dir/electrical.rpt
 puts [format "flat result: %s %s setup %.3f %.3f hold %.3f %.3f" $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+
+# Name the ends of the worst path on each side that misses
+foreach {side wns} [list max $setup_wns min $hold_wns] {
+  if {$wns >= 0} continue
+  set path [lindex [find_timing_paths -path_delay $side -group_path_count 1] 0]
+  puts [format "flat worst: %s %.3f from %s to %s" [expr {$side eq "max" ? "setup" : "hold"}] $wns \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
 
 # Write each port's worst slack where asked
 if {[info exists ::env(PORT_SLACKS)] && $::env(PORT_SLACKS)} {
@@ -160,13 +180,31 @@ if {$mode ne "func" || $corner ne "slow"} {
 
 set period 10.0
 set uncertainty 0.3
-set budget_groups {
-  tone in 5.0 {tone_valid tone_lead tone_data[*] tone_upper[*]}
-  access_in in 6.0 {acc_req acc_write acc_addr[*] acc_wdata[*]}
-  report_in in 6.0 {err_arm err_release err_req err_addr[*]}
-  equalized out 5.0 {eq_valid eq_first eq_data[*]}
-  access_out out 6.0 {acc_ack acc_rdata[*]}
-  report_out out 6.0 {err_full err_rvalid err_rdata[*]}
+
+# Read the port groups and their budgets from the table that the budget document gives
+set budget_groups {}
+if {[catch {
+  set channel [open $::env(BUDGET_TABLE)]
+  foreach line [lrange [split [string trim [read $channel]] \n] 1 end] {
+    lassign [split $line \t] group direction budget ports
+    lappend budget_groups $group $direction $budget $ports
+  }
+  close $channel
+} message] || ![llength $budget_groups]} {
+  give_up "no port budgets in $::env(BUDGET_TABLE) $message"
+}
+
+# Pins of a port group on one partition, each port a bit or a bus
+proc group_pins {band ports} {
+  set pins {}
+  foreach port $ports {
+    set found [get_pins -quiet [list $band/$port $band/$port\[*\]]]
+    if {![llength $found]} {
+      give_up "$band has no pin $port of the budget table"
+    }
+    lappend pins {*}$found
+  }
+  return $pins
 }
 
 # Mean clock arrival at the registers of one partition, midway between early and late
@@ -222,7 +260,7 @@ foreach band $partitions {
   set mean [mean_arrival $band]
   puts [format "flat budget: %s mean clock arrival %.3f ns" $band $mean]
   foreach {group direction budget ports} $budget_groups {
-    set pins [get_pins [lmap port $ports {string cat $band/ $port}]]
+    set pins [group_pins $band $ports]
     set boundary [expr {$direction eq "in" ? $budget : $period - $budget - $uncertainty}]
     set late [boundary_times $band $pins max $direction]
     set early [boundary_times $band $pins min $direction]

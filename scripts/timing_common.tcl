@@ -50,3 +50,16 @@ proc write_port_slacks {file} {
   }
   close $table
 }
+
+# Memories that a netlist instantiates, whose Liberty a flat run reads
+proc memory_masters {netlist} {
+  set channel [open $netlist]
+  set text [read $channel]
+  close $channel
+  set found [regexp -all -inline -line {^\s*RM_IHPSG13_\w+(?=\s)} $text]
+  set masters [lsort -unique [lmap master $found {string trim $master}]]
+  if {![llength $masters]} {
+    error "no memory found in $netlist"
+  }
+  return $masters
+}
