@@ -1,6 +1,6 @@
 # Bus plan of the top
 
-set level kowmung_feq
+set level $::env(LEVEL)
 set def $::env(DEF)
 set failures 0
 

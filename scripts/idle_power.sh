@@ -2,8 +2,8 @@
 # Idle power over active power on the final netlists
 set -u
 
-out_dir=${OUT_DIR:-build/own/power}
-figures=${FIGURES:-build/own/latency/figures.txt}
+out_dir=${OUT_DIR:-${OWN_OUT:-build/own}/power}
+figures=${FIGURES:-${OWN_OUT:-build/own}/latency/figures.txt}
 limit_percent=${IDLE_LIMIT:-15}
 mkdir -p "$out_dir"
 
@@ -58,10 +58,20 @@ if [ "${KEEP_DUMP:-0}" = 0 ]; then
     rm -f "$dump"
 fi
 
+# Set the partition's own exceptions on each of its instances, as flat timing does
+exceptions=$out_dir/partitions_func.sdc
+if ! python3 scripts/partition_exceptions.py "flow/${BAND_LEVEL:-feq_band}/constraints/func.sdc" "$exceptions" \
+    u_band0 u_band1 u_band2 u_band3 > "$out_dir/partitions_func.log" 2>&1; then
+    cat "$out_dir/partitions_func.log"
+    echo "idle power: FAIL, the partition's exceptions can't be carried flat"
+    exit 1
+fi
+grep " set on " "$out_dir/partitions_func.log"
+
 # Report the power of each window in a session of its own
 for window in idle active; do
     echo "idle power: $window window started"
-    WINDOW=$window ACTIVITY="$out_dir/$window.saif" timeout 1800 $PLACE_ROUTE scripts/idle_power.tcl > "$out_dir/$window.log" 2>&1
+    TOP_LEVEL=${TOP_LEVEL:-kowmung_feq} PARTITION_SDC=$exceptions WINDOW=$window ACTIVITY="$out_dir/$window.saif" timeout 1800 $PLACE_ROUTE scripts/idle_power.tcl > "$out_dir/$window.log" 2>&1
     status=$?
     if [ $status -ne 0 ] || ! grep -q "^power result: $window " "$out_dir/$window.log"; then
         grep "FAIL\|ERROR\|Error" "$out_dir/$window.log" | head -5

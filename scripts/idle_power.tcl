@@ -5,9 +5,9 @@ set window $::env(WINDOW)
 set top_dir $::env(TOP_DIR)
 set band_dir $::env(BAND_DIR)
 set activity $::env(ACTIVITY)
+set top_level $::env(TOP_LEVEL)
 set corner typ
 set partitions {u_band0 u_band1 u_band2 u_band3}
-set sram_masters {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist}
 
 proc give_up {message} {
   puts "power $::window: FAIL, $message"
@@ -28,20 +28,25 @@ foreach file [list $top_dir/layout/final.v $band_dir/layout/final.v $activity] {
   }
 }
 
-# Read both levels at the typical corner, with their parasitics
+# Read both levels at the typical corner, with the memories that the partition holds and the parasitics
+source scripts/timing_common.tcl
+if {[catch {memory_masters $band_dir/layout/final.v} sram_masters]} {
+  give_up $sram_masters
+}
 read_liberty $platform_dir/lib/sg13g2_stdcell_[dict get $corner_suffix $corner].lib
 foreach master $sram_masters {
   read_liberty $sram_dir/lib/${master}_[dict get $sram_corner_suffix $corner].lib
 }
 read_verilog $band_dir/layout/final.v
 read_verilog $top_dir/layout/final.v
-link_design kowmung_feq
+link_design $top_level
 foreach band $partitions {
   read_spef -path $band [spef_of $band_dir]
 }
 read_spef [spef_of $top_dir]
 set clock_tree_built 1
-read_sdc flow/kowmung_feq/constraints/func.sdc
+read_sdc flow/$top_level/constraints/func.sdc
+read_sdc $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
 puts "power $window: [dict get $corner_suffix $corner] corner, parasitics from $top_dir and $band_dir"
 

@@ -16,7 +16,9 @@ def fail(message):
 # Read each level's worst rail from its sign-off report
 total = 0.0
 print(f"{'level':<12} {'report':<44} {'drop (%)':>9}")
-for level, folder in (("feq_band", os.environ.get("BAND_DIR", "")), ("kowmung_feq", os.environ.get("TOP_DIR", ""))):
+levels = ((os.environ.get("BAND_LEVEL", "feq_band"), os.environ.get("BAND_DIR", "")),
+          (os.environ.get("TOP_LEVEL", "kowmung_feq"), os.environ.get("TOP_DIR", "")))
+for level, folder in levels:
     report = os.path.join(folder, "report.json")
     if not folder or not os.path.isfile(report):
         fail(f"no sign-off report for {level} ({report})")

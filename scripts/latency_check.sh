@@ -2,7 +2,7 @@
 # Latency of every band on the final netlists
 set -u
 
-out_dir=${OUT_DIR:-build/own/latency}
+out_dir=${OUT_DIR:-${OWN_OUT:-build/own}/latency}
 limit=${LATENCY_LIMIT:-25}
 
 rm -f "$out_dir/figures.txt"

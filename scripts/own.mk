@@ -1,12 +1,35 @@
 # Own checks of the built layout, beyond what the sign-off command measures
 
+# Judge the levels of one product: PRODUCT=17a (kowmung_feq and feq_band) or PRODUCT=35b (kowmung_feq_35b and
+# feq_band_35b), each with its own bench, test cases, port budgets and output folder.
+PRODUCT ?= 17a
+OWN_PRODUCTS := 17a 35b
+ifeq ($(filter $(PRODUCT),$(OWN_PRODUCTS)),)
+$(error PRODUCT=$(PRODUCT) names no product; give one of $(OWN_PRODUCTS))
+endif
+OWN_TOP_LEVEL_17a := kowmung_feq
+OWN_BAND_LEVEL_17a := feq_band
+OWN_BENCH_17a := tb/kowmung_feq_tb.sv
+OWN_CASES_17a := tests/cases
+OWN_BUDGETS_17a := doc/budgets.rst
+OWN_OUT_17a := build/own
+OWN_TOP_LEVEL_35b := kowmung_feq_35b
+OWN_BAND_LEVEL_35b := feq_band_35b
+OWN_BENCH_35b := tb/kowmung_feq_35b_tb.sv
+OWN_CASES_35b := tests/cases/35b
+OWN_BUDGETS_35b := doc/budgets_35b.rst
+OWN_OUT_35b := build/own_35b
+OWN_TOP_LEVEL := $(OWN_TOP_LEVEL_$(PRODUCT))
+OWN_BAND_LEVEL := $(OWN_BAND_LEVEL_$(PRODUCT))
+OWN_OUT := $(OWN_OUT_$(PRODUCT))
+
 # Read the final netlists and parasitics of the sign-off runs, or OWN_STAGE=clock (route, final) for a stage database.
 # OWN_TOP_RUN and OWN_BAND_RUN name the runs under build/signoff, and OWN_SOURCE the source tree whose bench the
 # netlist simulations use. A change made as an ECO is judged on the runs of its own configurations, with
 # OWN_SOURCE=build/kowmung_feq_change/src.
 OWN_STAGE ?= signoff
-OWN_TOP_RUN ?= kowmung_feq
-OWN_BAND_RUN ?= feq_band
+OWN_TOP_RUN ?= $(OWN_TOP_LEVEL)
+OWN_BAND_RUN ?= $(OWN_BAND_LEVEL)
 OWN_SOURCE ?= .
 ifeq ($(OWN_STAGE),signoff)
 OWN_TOP := build/signoff/$(OWN_TOP_RUN)
@@ -14,15 +37,16 @@ OWN_BAND := build/signoff/$(OWN_BAND_RUN)
 OWN_DEF := $(OWN_TOP)/layout/final.def
 OWN_BAND_DEF := $(OWN_BAND)/layout/final.def
 else
-OWN_TOP := build/own/views/kowmung_feq
-OWN_BAND := build/own/views/feq_band
-OWN_DEF := build/kowmung_feq/$(OWN_STAGE).def
-OWN_BAND_DEF := build/feq_band/final.def
+OWN_TOP := $(OWN_OUT)/views/$(OWN_TOP_LEVEL)
+OWN_BAND := $(OWN_OUT)/views/$(OWN_BAND_LEVEL)
+OWN_DEF := build/$(OWN_TOP_LEVEL)/$(OWN_STAGE).def
+OWN_BAND_DEF := build/$(OWN_BAND_LEVEL)/final.def
 endif
 
-OWN_ENV = TOP_DIR=$(OWN_TOP) BAND_DIR=$(OWN_BAND) LEVEL=kowmung_feq BUILD_DIR=build/kowmung_feq \
+OWN_ENV = TOP_DIR=$(OWN_TOP) BAND_DIR=$(OWN_BAND) LEVEL=$(OWN_TOP_LEVEL) BUILD_DIR=build/$(OWN_TOP_LEVEL) \
   PLACE_ROUTE="$(PLACE_ROUTE)" SIMULATION="$(SIMULATION)" BAND_DEF=$(OWN_BAND_DEF) KIT_LEFS="$(KIT_LEFS)" \
-  BENCH_DIR=$(OWN_SOURCE)
+  BENCH_DIR=$(OWN_SOURCE) TOP_LEVEL=$(OWN_TOP_LEVEL) BAND_LEVEL=$(OWN_BAND_LEVEL) BENCH=$(OWN_BENCH_$(PRODUCT)) \
+  CASES=$(OWN_CASES_$(PRODUCT)) BUDGETS=$(OWN_BUDGETS_$(PRODUCT)) OWN_OUT=$(OWN_OUT) PRODUCT=$(PRODUCT)
 # The checks that own-checks runs, in this order
 OWN_CHECKS := own-timing own-latency own-power own-scan own-reset own-bus-plan own-antenna own-ir-share own-spares
 
@@ -31,12 +55,12 @@ OWN_CHECKS := own-timing own-latency own-power own-scan own-reset own-bus-plan o
 # Netlists and parasitics of a stage database, laid out as a sign-off run lays them
 own-views:
 	@test "$(OWN_STAGE)" != signoff || { echo "own-views: name a stage, as OWN_STAGE=clock"; exit 1; }
-	@mkdir -p build/own
-	@for level in feq_band kowmung_feq; do \
-	  LEVEL=$$level BUILD_DIR=build/$$level STAGE=$(OWN_STAGE) OUT_DIR=build/own/views/$$level \
-	    $(PLACE_ROUTE) scripts/own_views.tcl > build/own/views_$$level.log 2>&1 \
-	    || { tail -20 build/own/views_$$level.log; exit 1; }; \
-	  grep "^views:" build/own/views_$$level.log; \
+	@mkdir -p $(OWN_OUT)
+	@for level in $(OWN_BAND_LEVEL) $(OWN_TOP_LEVEL); do \
+	  LEVEL=$$level BUILD_DIR=build/$$level STAGE=$(OWN_STAGE) OUT_DIR=$(OWN_OUT)/views/$$level \
+	    $(PLACE_ROUTE) scripts/own_views.tcl > $(OWN_OUT)/views_$$level.log 2>&1 \
+	    || { tail -20 $(OWN_OUT)/views_$$level.log; exit 1; }; \
+	  grep "^views:" $(OWN_OUT)/views_$$level.log; \
 	done
 
 # CHAIN_FLOPS names scan flops whose chain neighbours are timed for hold in shift, beside the spare flops in use
@@ -52,8 +76,8 @@ own-power: own-latency
 	@$(OWN_ENV) sh scripts/idle_power.sh
 
 own-scan:
-	@$(OWN_ENV) python3 scripts/scan_check.py feq_band
-	@$(OWN_ENV) python3 scripts/scan_check.py kowmung_feq
+	@$(OWN_ENV) python3 scripts/scan_check.py $(OWN_BAND_LEVEL)
+	@$(OWN_ENV) python3 scripts/scan_check.py $(OWN_TOP_LEVEL)
 
 own-reset:
 	@$(OWN_ENV) sh scripts/reset_check.sh
@@ -62,11 +86,11 @@ own-ir-share:
 	@$(OWN_ENV) python3 scripts/ir_share.py
 
 own-bus-plan:
-	@mkdir -p build/own
+	@mkdir -p $(OWN_OUT)
 	@test -f $(OWN_DEF) || { echo "bus plan: FAIL, no layout $(OWN_DEF)"; exit 1; }
-	@$(OWN_ENV) DEF=$(OWN_DEF) $(PLACE_ROUTE) scripts/check_bus_plan.tcl > build/own/bus_plan.log 2>&1; status=$$?; \
-	  grep "^pass\|^FAIL\|^check_bus_plan\|^[a-z]* *[0-9]\|^bus " build/own/bus_plan.log; \
-	  grep -q "^check_bus_plan: all passed" build/own/bus_plan.log && exit $$status || exit 1
+	@$(OWN_ENV) DEF=$(OWN_DEF) $(PLACE_ROUTE) scripts/check_bus_plan.tcl > $(OWN_OUT)/bus_plan.log 2>&1; status=$$?; \
+	  grep "^pass\|^FAIL\|^check_bus_plan\|^[a-z]* *[0-9]\|^bus " $(OWN_OUT)/bus_plan.log; \
+	  grep -q "^check_bus_plan: all passed" $(OWN_OUT)/bus_plan.log && exit $$status || exit 1
 
 # The partitions' antenna ratios, flat across both levels, where the sign-off reads only their abstract
 own-antenna:
@@ -78,7 +102,7 @@ OWN_SPARE_BASE_kowmung_feq_eco2 := build/kowmung_feq/final.def
 OWN_SPARE_TABLE_kowmung_feq_eco2 := doc/spare_islands_kowmung_feq_2.1.rst
 OWN_SPARE_BASE ?= $(OWN_SPARE_BASE_$(OWN_TOP_RUN))
 OWN_SPARE_TABLE ?= $(OWN_SPARE_TABLE_$(OWN_TOP_RUN))
-OWN_SPARE_LEVELS := feq_band $(if $(OWN_SPARE_BASE),,kowmung_feq)
+OWN_SPARE_LEVELS := $(OWN_BAND_LEVEL) $(if $(OWN_SPARE_BASE),,$(OWN_TOP_LEVEL))
 
 own-spares:
 	@status=0; for level in $(OWN_SPARE_LEVELS); do \
@@ -91,14 +115,14 @@ own-spares:
 	fi; exit $$status
 
 # Show that the spare check refuses a partition with one island taken out
-test-own-spares: build/feq_band/place.def
-	@mkdir -p build/own/tests
-	@python3 tests/cases/own/drop_island.py $(KIT_LEFS) build/feq_band/place.def build/own/tests/no_island.def
+test-own-spares: build/$(OWN_BAND_LEVEL)/place.def
+	@mkdir -p $(OWN_OUT)/tests
+	@python3 tests/cases/own/drop_island.py $(KIT_LEFS) build/$(OWN_BAND_LEVEL)/place.def $(OWN_OUT)/tests/no_island.def
 	@echo "test: spares with an island taken out"
-	@if python3 scripts/spare_check.py $(KIT_LEFS) build/own/tests/no_island.def > build/own/tests/no_island.log 2>&1; then \
-	  tail -5 build/own/tests/no_island.log; echo "test: spares with an island taken out: the check passed a bad input: FAILED"; exit 1; \
-	elif ! grep "farther than 200 um" build/own/tests/no_island.log; then \
-	  tail -5 build/own/tests/no_island.log; echo "test: spares with an island taken out: the check failed for another reason: FAILED"; exit 1; \
+	@if python3 scripts/spare_check.py $(KIT_LEFS) $(OWN_OUT)/tests/no_island.def > $(OWN_OUT)/tests/no_island.log 2>&1; then \
+	  tail -5 $(OWN_OUT)/tests/no_island.log; echo "test: spares with an island taken out: the check passed a bad input: FAILED"; exit 1; \
+	elif ! grep "farther than 200 um" $(OWN_OUT)/tests/no_island.log; then \
+	  tail -5 $(OWN_OUT)/tests/no_island.log; echo "test: spares with an island taken out: the check failed for another reason: FAILED"; exit 1; \
 	fi
 	@echo "test-own-spares: refused as expected"
 

@@ -2,7 +2,8 @@
 # Known control outputs after reset, in four states on the final netlists
 set -u
 
-out_dir=${OUT_DIR:-build/own/reset}
+out_dir=${OUT_DIR:-${OWN_OUT:-build/own}/reset}
+top_level=${TOP_LEVEL:-kowmung_feq}
 mkdir -p "$out_dir"
 
 if [ -z "${SIMULATION:-}" ]; then
@@ -11,8 +12,16 @@ if [ -z "${SIMULATION:-}" ]; then
 fi
 sh scripts/sim_files.sh "$out_dir/netlist.f" "$BAND_DIR/layout/final.v" "$TOP_DIR/layout/final.v" || exit 1
 
+# Take the width of the scan ports from the top's netlist
+scan_msb=$(sed -n 's/^ *output \[\([0-9]*\):0\] scan_out;$/\1/p' "$TOP_DIR/layout/final.v" | head -1)
+if [ -z "$scan_msb" ]; then
+    echo "reset: FAIL, no scan_out port found in $TOP_DIR/layout/final.v"
+    exit 1
+fi
+
 # Hold both resets for their minimum length from an unknown start, then watch the control outputs
-cat > "$out_dir/reset_bench.sv" <<'EOF'
+sed -e "s/@TOP@/$top_level/" -e "s/@SCAN_MSB@/$scan_msb/" -e "s/@SCAN_WIDTH@/$((scan_msb + 1))/" \
+    > "$out_dir/reset_bench.sv" <<'EOF'
 // Reset bench, written by scripts/reset_check.sh
 
 module reset_bench;
@@ -33,16 +42,16 @@ module reset_bench;
   wire [31:0] hrdata;
   wire hreadyout;
   wire hresp;
-  wire [8:0] scan_out;
+  wire [@SCAN_MSB@:0] scan_out;
 
-  kowmung_feq dut (
+  @TOP@ dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .hclk       (hclk),
     .hresetn    (hresetn),
     .test_mode  (1'b0),
     .scan_en    (1'b0),
-    .scan_in    (9'd0),
+    .scan_in    (@SCAN_WIDTH@'d0),
     .scan_out   (scan_out),
     .tone_valid (1'b0),
     .tone_lead  (1'b0),

@@ -265,7 +265,11 @@ def bench(module, chains, patterns):
 
 def main():
     level = sys.argv[1]
-    out_dir = os.environ.get("OUT_DIR", f"build/own/scan/{level}")
+    band_level = os.environ.get("BAND_LEVEL", "feq_band")
+    top_level = os.environ.get("TOP_LEVEL", "kowmung_feq")
+    if level not in (band_level, top_level):
+        fail(f"{level} is neither the partition {band_level} nor the top {top_level}")
+    out_dir = os.environ.get("OUT_DIR", os.path.join(os.environ.get("OWN_OUT", "build/own"), "scan", level))
     band_netlist = os.path.join(os.environ["BAND_DIR"], "layout", "final.v")
     top_netlist = os.path.join(os.environ["TOP_DIR"], "layout", "final.v")
     liberty = os.path.join(os.environ["PLATFORM_DIR"], "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
@@ -273,7 +277,7 @@ def main():
     simulator = os.environ.get("SIMULATION", "").split()
     if not simulator:
         fail("no simulator given (SIMULATION)")
-    netlists = [band_netlist] if level == "feq_band" else [band_netlist, top_netlist]
+    netlists = [band_netlist] if level == band_level else [band_netlist, top_netlist]
     for path in netlists + [liberty]:
         if not os.path.exists(path):
             fail(f"no file {path}")
@@ -282,22 +286,27 @@ def main():
     # Trace the chains of the partition, then those of the top through it
     outputs = output_pins(liberty)
     modules = netlist.read(band_netlist)
-    band = modules["feq_band"]
-    outputs |= {("feq_band", port) for port in band.ports if band.directions[port] == "output"}
+    if band_level not in modules:
+        fail(f"no module {band_level} in {band_netlist}")
+    band = modules[band_level]
+    outputs |= {(band_level, port) for port in band.ports if band.directions[port] == "output"}
     band_chains, band_chained, _ = chains_of(band, outputs, {})
     module, chains, chained, passed = band, band_chains, band_chained, []
-    if level == "kowmung_feq":
-        module = netlist.read(top_netlist)["kowmung_feq"]
-        chains, chained, passed = chains_of(module, outputs, {"feq_band": band_chains})
+    if level == top_level:
+        top_modules = netlist.read(top_netlist)
+        if top_level not in top_modules:
+            fail(f"no module {top_level} in {top_netlist}")
+        module = top_modules[top_level]
+        chains, chained, passed = chains_of(module, outputs, {band_level: band_chains})
     for head, (length, inverted) in chains.items():
         print(f"scan: {level} chain {head} -> {head.replace('scan_in', 'scan_out')}: {length} flops"
               + (", inverted" if inverted else ""))
 
     # Count every flop of the level against the chains, the partition's first
     kinds = sequential_cells(liberty)
-    counted, band_count = count("feq_band", census(band, kinds, memory_libs, {}), band_chained, [], {})
-    if level == "kowmung_feq":
-        partitions = {"feq_band": (band_count, list(band_chains))}
+    counted, band_count = count(band_level, census(band, kinds, memory_libs, {}), band_chained, [], {})
+    if level == top_level:
+        partitions = {band_level: (band_count, list(band_chains))}
         top_counted, _ = count(level, census(module, kinds, memory_libs, partitions), chained, passed, partitions)
         counted = counted and top_counted
 

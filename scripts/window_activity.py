@@ -67,13 +67,15 @@ def main():
         windows[name] = (int(begin) * 1000, int(end) * 1000)
 
     # Map every net of each level to the cell pins on it
-    top = netlist.read(top_netlist)["kowmung_feq"]
-    band = netlist.read(band_netlist)["feq_band"]
-    partitions = [instance.name for instance in top.instances if instance.cell == "feq_band"]
+    top_level = os.environ.get("TOP_LEVEL", "kowmung_feq")
+    band_level = os.environ.get("BAND_LEVEL", "feq_band")
+    top = netlist.read(top_netlist)[top_level]
+    band = netlist.read(band_netlist)[band_level]
+    partitions = [instance.name for instance in top.instances if instance.cell == band_level]
     pins = {}
     for scope, module in [(SCOPE, top)] + [(SCOPE + (name,), band) for name in partitions]:
         for instance in module.instances:
-            if instance.cell == "feq_band":
+            if instance.cell == band_level:
                 continue
             for pin, net in instance.pins.items():
                 pins.setdefault((scope, net), []).append((instance.name, pin))

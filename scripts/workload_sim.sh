@@ -6,6 +6,9 @@ set -u
 out_dir=$1
 shift
 limit=${TIME_LIMIT:-1800}
+bench=${BENCH:-tb/kowmung_feq_tb.sv}
+bench_module=$(basename "$bench" .sv)
+cases=${CASES:-tests/cases}
 mkdir -p "$out_dir"
 
 if [ -z "${SIMULATION:-}" ]; then
@@ -15,12 +18,12 @@ fi
 sh scripts/sim_files.sh "$out_dir/netlist.f" "$BAND_DIR/layout/final.v" "$TOP_DIR/layout/final.v" || exit 1
 
 # Wrap the bench to follow every band's beats from the tone pins to the eq_ pins, and to dump the nets of both levels in a window
-cat > "$out_dir/workload_probe.sv" <<'EOF'
+sed "s/@BENCH@/$bench_module/" > "$out_dir/workload_probe.sv" <<'EOF'
 // Workload probe, written by scripts/workload_sim.sh
 
 module workload_probe;
 
-  kowmung_feq_tb tb ();
+  @BENCH@ tb ();
 
   wire [3:0] band_valid = {tb.dut.u_band3.eq_valid, tb.dut.u_band2.eq_valid,
                            tb.dut.u_band1.eq_valid, tb.dut.u_band0.eq_valid};
@@ -120,13 +123,13 @@ module workload_probe;
 
 endmodule
 EOF
-echo "${BENCH_DIR:-.}/tb/kowmung_feq_tb.sv" >> "$out_dir/netlist.f"
+echo "${BENCH_DIR:-.}/$bench" >> "$out_dir/netlist.f"
 echo "$out_dir/workload_probe.sv" >> "$out_dir/netlist.f"
 
 # Run the workload
 echo "workload: netlist simulation of +test=workload started $*"
 start=$(date +%s)
-timeout "$limit" $SIMULATION "$out_dir/netlist.f" workload_probe +test=workload +cases="${BENCH_DIR:-.}/tests/cases" "$@" > "$out_dir/workload.log" 2>&1
+timeout "$limit" $SIMULATION "$out_dir/netlist.f" workload_probe +test=workload +cases="${BENCH_DIR:-.}/$cases" "$@" > "$out_dir/workload.log" 2>&1
 status=$?
 echo "workload: finished with exit $status in $(($(date +%s) - start)) s, log $out_dir/workload.log"
 grep "^FIGURE\|^PROBE\|^BENCH\|report complete" "$out_dir/workload.log"
