@@ -461,6 +461,40 @@ check-handoff-2.1: handoff-2.1 scripts/check_handoff.sh scripts/check_handoff.tc
 
 .PHONY: handoff-2.1 check-handoff-2.1
 
+# Views of the 35b derivative, in a folder of their own, with the partition's own exceptions on each of the top's
+# instances for flat timing, taken from the partition's written constraints
+HANDOFF_35B_DIR := build/handoff_35b
+
+build/kowmung_feq_35b/handoff.sum: $(HANDOFF_35B_DIR)/feq_band_35b/SHA256SUMS
+
+$(HANDOFF_35B_DIR)/feq_band_35b/SHA256SUMS: build/feq_band_35b/handoff.sum
+	$(call handoff_views,feq_band_35b,build/feq_band_35b,$(HANDOFF_35B_DIR))
+
+$(HANDOFF_35B_DIR)/kowmung_feq_35b/SHA256SUMS: build/kowmung_feq_35b/handoff.sum scripts/partition_exceptions.py
+	$(call handoff_views,kowmung_feq_35b,build/kowmung_feq_35b,$(HANDOFF_35B_DIR))
+	@for mode in $(MODES); do \
+	  exceptions=$(HANDOFF_35B_DIR)/kowmung_feq_35b/kowmung_feq_35b_$${mode}_partitions.sdc; \
+	  python3 scripts/partition_exceptions.py $(HANDOFF_35B_DIR)/feq_band_35b/feq_band_35b_$${mode}_slow.sdc $$exceptions \
+	    u_band0 u_band1 u_band2 u_band3 > build/kowmung_feq_35b/logs/handoff_$${mode}_partitions.log 2>&1 \
+	    || { cat build/kowmung_feq_35b/logs/handoff_$${mode}_partitions.log; echo "kowmung_feq_35b handoff: FAILED"; exit 1; }; \
+	  if grep -q "^set_" $$exceptions; then grep " set on " build/kowmung_feq_35b/logs/handoff_$${mode}_partitions.log; \
+	  else rm $$exceptions; fi; \
+	done
+	@cd $(HANDOFF_35B_DIR)/kowmung_feq_35b && sha256sum kowmung_feq_35b.* kowmung_feq_35b_* > SHA256SUMS
+
+handoff-35b: $(HANDOFF_35B_DIR)/kowmung_feq_35b/SHA256SUMS
+
+HANDOFF_35B_CHECK_ENV = LEVEL=kowmung_feq_35b BUILD_DIR=build/kowmung_feq_35b TOP_LEVEL=kowmung_feq_35b BAND_LEVEL=feq_band_35b \
+  BUDGETS=doc/budgets_35b.rst PLACE_ROUTE="$(PLACE_ROUTE)" HANDOFF_DIR=$(HANDOFF_35B_DIR)
+
+check-handoff-35b: handoff-35b scripts/check_handoff.sh scripts/check_handoff.tcl
+	@$(HANDOFF_35B_CHECK_ENV) OUT_DIR=build/handoff_35b_check sh scripts/check_handoff.sh
+
+test-check-handoff-35b: handoff-35b scripts/check_handoff.sh scripts/check_handoff.tcl
+	@$(HANDOFF_35B_CHECK_ENV) TEST_DIR=build/handoff_35b_tests sh scripts/test_check_handoff.sh
+
+.PHONY: handoff-35b check-handoff-35b test-check-handoff-35b
+
 synth-%: build/%/synth.v
 	@true
 floorplan-%: build/%/floorplan.odb
@@ -610,17 +644,30 @@ check-floorplan-%: build/%/place.odb scripts/check_floorplan.tcl
 	@LEVEL=$* DEF=build/$*/place.def BUILD_DIR=build/$* openroad -exit -no_splash scripts/check_floorplan.tcl \
 	  > build/$*/logs/check_floorplan.log 2>&1; status=$$?; grep "^pass\|^FAIL\|^note\|^check" build/$*/logs/check_floorplan.log; exit $$status
 
-check-floorplan: check-floorplan-feq_band check-floorplan-kowmung_feq
+# Give PRODUCT=35b for the derivative's levels
+check-floorplan: check-floorplan-$(OWN_BAND_LEVEL) check-floorplan-$(OWN_TOP_LEVEL)
 
-# Show that the check refuses a tap store turned to face north
-test-check-floorplan: build/feq_band/place.odb scripts/check_floorplan.tcl
-	@mkdir -p build/flow/tests
-	@awk '/RM_IHPSG13_1P_1024x64_c2_bm_bist/ && !done { sub(/ N ;/, " FS ;"); done = 1 } { print }' build/feq_band/place.def \
-	  > build/flow/tests/flipped.def
-	@if LEVEL=feq_band DEF=build/flow/tests/flipped.def BUILD_DIR=build/feq_band openroad -exit -no_splash scripts/check_floorplan.tcl \
-	  > build/flow/tests/flipped.log 2>&1; then \
+# Show that the check refuses a tap store turned to face north, and a tap store whose instance holds the error store's
+# macro, with the error store's instance at its place
+FLOORPLAN_TESTS := build/flow/tests$(if $(filter-out 17a,$(PRODUCT)),_$(PRODUCT))
+FLOORPLAN_TEST_ENV = LEVEL=$(OWN_BAND_LEVEL) BUILD_DIR=build/$(OWN_BAND_LEVEL)
+
+test-check-floorplan: build/$(OWN_BAND_LEVEL)/place.odb scripts/check_floorplan.tcl
+	@mkdir -p $(FLOORPLAN_TESTS)
+	@awk '$$2 == "u_store.u_tap_store0.u_macro" && !done { sub(/ N ;/, " FS ;"); done = 1 } { print }' \
+	  build/$(OWN_BAND_LEVEL)/place.def > $(FLOORPLAN_TESTS)/flipped.def
+	@if $(FLOORPLAN_TEST_ENV) DEF=$(FLOORPLAN_TESTS)/flipped.def openroad -exit -no_splash scripts/check_floorplan.tcl \
+	  > $(FLOORPLAN_TESTS)/flipped.log 2>&1; then \
 	  echo "check-floorplan passed a flipped tap store: FAILED"; exit 1; \
-	else grep "^FAIL" build/flow/tests/flipped.log; echo "check-floorplan refused the flipped tap store: passed"; fi
+	else grep "^FAIL" $(FLOORPLAN_TESTS)/flipped.log; echo "check-floorplan refused the flipped tap store: passed"; fi
+	@sed -e 's/u_store\.u_tap_store1\.u_macro /u_store.swapped /g' -e 's/u_store\.u_error_store\.u_macro /u_store.u_tap_store1.u_macro /g' \
+	  -e 's/u_store\.swapped /u_store.u_error_store.u_macro /g' build/$(OWN_BAND_LEVEL)/place.def > $(FLOORPLAN_TESTS)/swapped.def
+	@if $(FLOORPLAN_TEST_ENV) DEF=$(FLOORPLAN_TESTS)/swapped.def openroad -exit -no_splash scripts/check_floorplan.tcl \
+	  > $(FLOORPLAN_TESTS)/swapped.log 2>&1; then \
+	  echo "check-floorplan took the error store for a tap store: FAILED"; exit 1; \
+	elif ! grep "^FAIL: two tap stores and one error store" $(FLOORPLAN_TESTS)/swapped.log; then \
+	  grep "^FAIL" $(FLOORPLAN_TESTS)/swapped.log; echo "check-floorplan failed the swapped stores for another reason: FAILED"; exit 1; \
+	else grep "^note" $(FLOORPLAN_TESTS)/swapped.log; echo "check-floorplan refused the error store at a tap store's instance: passed"; fi
 
 # Show that the flow's checks refuse planted faults
 

@@ -1,16 +1,44 @@
 # Floorplan and scan targets of a placed layout
 
+# The stores are found by instance, each with the macro that it must be
 set targets {
   feq_band {
+    kind partition
     utilization {0.45 0.60}
     aspect {1.8 2.2}
+    tap_stores {
+      u_store.u_tap_store0.u_macro RM_IHPSG13_1P_1024x64_c2_bm_bist
+      u_store.u_tap_store1.u_macro RM_IHPSG13_1P_1024x64_c2_bm_bist
+    }
+    error_store {u_store.u_error_store.u_macro RM_IHPSG13_1P_1024x32_c2_bm_bist}
     signal_top Metal5
     supply_layer TopMetal1
   }
   kowmung_feq {
+    kind top
     aspect {1.45 1.55}
     channel 30.0
     strip {340.0 400.0}
+    signal_top TopMetal1
+    supply_layer TopMetal2
+  }
+  feq_band_35b {
+    kind partition
+    utilization {0.45 0.60}
+    aspect {1.8 2.2}
+    tap_stores {
+      u_store.u_tap_store0.u_macro RM_IHPSG13_1P_2048x64_c2_bm_bist
+      u_store.u_tap_store1.u_macro RM_IHPSG13_1P_2048x64_c2_bm_bist
+    }
+    error_store {u_store.u_error_store.u_macro RM_IHPSG13_1P_1024x64_c2_bm_bist}
+    signal_top Metal5
+    supply_layer TopMetal1
+  }
+  kowmung_feq_35b {
+    kind top
+    aspect {1.45 1.55}
+    channel 30.0
+    strip {430.0 520.0}
     signal_top TopMetal1
     supply_layer TopMetal2
   }
@@ -64,7 +92,8 @@ set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getNam
 # Outline and utilization
 set width [microns [$die dx]]
 set height [microns [$die dy]]
-set ratio [expr {$level eq "feq_band" ? $width / $height : $height / $width}]
+set kind [dict get $target kind]
+set ratio [expr {$kind eq "partition" ? $width / $height : $height / $width}]
 lassign [dict get $target aspect] low high
 verdict [expr {$ratio >= $low && $ratio <= $high}] [format "outline %.1f x %.1f um, ratio %.2f within %s" $width $height $ratio [dict get $target aspect]]
 
@@ -118,10 +147,24 @@ proc west_first {a b} {
 }
 
 set site [[lindex [$block getRows] 0] getSite]
-if {$level eq "feq_band"} {
-  set taps [lsort -command west_first [lmap m $macros {expr {[string match *1024x64* [[$m getMaster] getName]] ? $m : [continue]}}]]
-  set stores [lmap m $macros {expr {[string match *1024x32* [[$m getMaster] getName]] ? $m : [continue]}}]
-  verdict [expr {[llength $taps] == 2 && [llength $stores] == 1}] "two tap stores and one error store"
+if {$kind eq "partition"} {
+  # Take each store by its instance, and only if it is the macro it must be and the level holds no other
+  proc stores_of {table} {
+    set found {}
+    foreach {name master} $table {
+      set inst [$::block findInst $name]
+      if {$inst ne "NULL" && [$inst isBlock] && [[$inst getMaster] getName] eq $master} {
+        lappend found $inst
+      } else {
+        puts "note: no $master at $name"
+      }
+    }
+    return $found
+  }
+  set taps [lsort -command west_first [stores_of [dict get $target tap_stores]]]
+  set stores [stores_of [dict get $target error_store]]
+  set expected [expr {([llength [dict get $target tap_stores]] + [llength [dict get $target error_store]]) / 2}]
+  verdict [expr {[llength $taps] == 2 && [llength $stores] == 1 && [llength $macros] == $expected}] "two tap stores and one error store"
   foreach inst $taps {
     set box [$inst getBBox]
     verdict [expr {[$core yMax] - [$box yMax] < 2 * [$site getHeight]}] "[$inst getName] stands on the north edge"
@@ -199,7 +242,7 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {![llength $misplaced]}] "every pin on its edge [lrange $misplaced 0 5]"
 verdict [expr {![llength $high_pins]}] "signal pins at or below [dict get $target signal_top] [lrange $high_pins 0 5]"
-if {$level eq "kowmung_feq"} {
+if {$kind eq "top"} {
   set spread [lmap bterm [$block getBTerms] {
     if {![string match tone_* [$bterm getName]]} continue
     microns [[$bterm getBBox] yCenter]

@@ -8,6 +8,9 @@ limit=${TIME_LIMIT:-600}
 tolerance=0.025
 corners="slow typ fast"
 modes="func shift"
+band=${BAND_LEVEL:-feq_band}
+top=${TOP_LEVEL:-kowmung_feq}
+export BAND_LEVEL=$band TOP_LEVEL=$top
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -19,7 +22,7 @@ echo "check-handoff: views from $views"
 failed=0
 
 # Find every view of both levels
-for level in feq_band kowmung_feq; do
+for level in $band $top; do
     files="$level.gds $level.lef $level.v"
     for corner in $corners; do
         files="$files ${level}_$corner.lib ${level}_$corner.spef"
@@ -41,15 +44,15 @@ fi
 echo "check-handoff: every view present"
 
 # Read each layout: one top cell of the abstract's size, and at the top the four partitions with their layout
-if ! python3 - "$views" <<'EOF'
+if ! python3 - "$views" "$band" "$top" <<'EOF'
 import re
 import sys
 
 import klayout.db
 
-views = sys.argv[1]
+views, band, top = sys.argv[1:4]
 failed = False
-for level, blocks in (("feq_band", {}), ("kowmung_feq", {"feq_band": 4})):
+for level, blocks in ((band, {}), (top, {band: 4})):
     layout = klayout.db.Layout()
     layout.read(f"{views}/{level}/{level}.gds")
     tops = [cell.name for cell in layout.top_cells()]
@@ -115,16 +118,51 @@ for corner in $corners; do
     done
 done
 
+# Derive the partition's own exceptions from its written constraints of every corner, which must agree, and hold
+# the top's views to carry them on each instance for flat timing
+exceptions="$work/exceptions"
+mkdir -p "$exceptions"
+for mode in $modes; do
+    derived="$exceptions/${top}_${mode}_partitions.sdc"
+    for corner in $corners; do
+        if ! python3 scripts/partition_exceptions.py "$views/$band/${band}_${mode}_$corner.sdc" "$exceptions/$corner.sdc" \
+            u_band0 u_band1 u_band2 u_band3 > "$exceptions/${mode}_$corner.log" 2>&1; then
+            cat "$exceptions/${mode}_$corner.log"
+            echo "check-handoff: FAIL, the partition's exceptions of $mode at $corner can't be carried flat"
+            failed=1
+            continue
+        fi
+        if [ -f "$derived" ] && ! tail -n +2 "$exceptions/$corner.sdc" | cmp -s - "$derived"; then
+            echo "check-handoff: FAIL, the partition's exceptions of $mode differ between its corners"
+            failed=1
+        fi
+        tail -n +2 "$exceptions/$corner.sdc" > "$derived"
+    done
+    count=$(grep -c "^set_" "$derived")
+    delivered="$views/$top/${top}_${mode}_partitions.sdc"
+    if [ "$count" -eq 0 ] && [ ! -e "$delivered" ]; then
+        echo "check-handoff: the partition has no exceptions of its own in $mode"
+    elif [ ! -s "$delivered" ]; then
+        echo "check-handoff: FAIL, the partition has $count exceptions of its own in $mode, and the top's views have no $delivered"
+        failed=1
+    elif ! grep -v "^# Exceptions of the partition" "$delivered" | cmp -s - "$derived"; then
+        echo "check-handoff: FAIL, $delivered does not hold the $count exceptions of the partition's written constraints"
+        failed=1
+    else
+        echo "check-handoff: $delivered carries the partition's $count exceptions of $mode"
+    fi
+done
+
 # Time both levels flat on the written constraints, which also links the netlists and counts the annotated nets
 flat="$work/flat"
-for level in feq_band kowmung_feq; do
+for level in $band $top; do
     mkdir -p "$flat/$level/layout" "$flat/$level/parasitics"
     ln -sfn "$(cd "$views/$level" && pwd)/$level.v" "$flat/$level/layout/final.v"
     for corner in $corners; do
         ln -sfn "$(cd "$views/$level" && pwd)/${level}_$corner.spef" "$flat/$level/parasitics/$corner.spef"
     done
 done
-if ! env TOP_DIR="$flat/kowmung_feq" BAND_DIR="$flat/feq_band" SDC_DIR="$views/kowmung_feq" PORT_SLACKS=1 \
+if ! env TOP_DIR="$flat/$top" BAND_DIR="$flat/$band" SDC_DIR="$views/$top" PARTITION_SDC_DIR="$exceptions" PORT_SLACKS=1 \
     MODES="$modes" CORNERS="$corners" OUT_DIR="$work/timing" sh scripts/flat_timing.sh > "$work/flat_timing.log" 2>&1; then
     grep "FAIL\|could not\|negative" "$work/flat_timing.log" | head -5
     echo "check-handoff: flat timing of the views failed, see $work/flat_timing.log"
@@ -133,7 +171,7 @@ fi
 cat "$work/timing/summary.txt"
 
 # Time the views flat once more on the project's own constraints, whose reset bound ignores clock latency
-if ! env TOP_DIR="$flat/kowmung_feq" BAND_DIR="$flat/feq_band" PORT_SLACKS=1 \
+if ! env TOP_DIR="$flat/$top" BAND_DIR="$flat/$band" PORT_SLACKS=1 \
     MODES="$modes" CORNERS="$corners" OUT_DIR="$work/reference" sh scripts/flat_timing.sh > "$work/reference.log" 2>&1; then
     grep "FAIL\|could not\|negative" "$work/reference.log" | head -5
     echo "check-handoff: flat timing of the views on the project's constraints failed, see $work/reference.log"

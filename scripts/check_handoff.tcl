@@ -6,7 +6,9 @@ set views $::env(HANDOFF_DIR)
 set work $::env(OUT_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
-set sram_masters {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist}
+set band $::env(BAND_LEVEL)
+set top $::env(TOP_LEVEL)
+set sram_masters [memory_masters $views/$band/$band.v]
 set corner_suffix {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set sram_corner_suffix {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 set failures 0
@@ -85,7 +87,7 @@ if {$step eq "abstract"} {
   foreach master $sram_masters {
     read_lef $sram_dir/lef/$master.lef
   }
-  foreach {level supply_layer} {feq_band TopMetal1 kowmung_feq TopMetal2} {
+  foreach {level supply_layer} [list $band TopMetal1 $top TopMetal2] {
     set ports [netlist_ports $views/$level/$level.v $level]
     puts "check abstract: $level has [dict size $ports] ports in its netlist"
 
@@ -144,7 +146,7 @@ if {$step eq "abstract"} {
 # Timing models of one corner, each in a session of its own, since a second view of a cell takes the first one's pins
 set corner $::env(CORNER)
 if {$step eq "liberty"} {
-  foreach level {feq_band kowmung_feq} {
+  foreach level [list $band $top] {
     set ports [netlist_ports $views/$level/$level.v $level]
     set lib $views/$level/${level}_$corner.lib
     if {[catch {read_liberty $lib} message]} {
@@ -178,14 +180,14 @@ foreach master $sram_masters {
 # Partition: its netlist links alone, its parasitics cover every loaded net, and each mode's constraints read clean and are met
 if {$step eq "partition"} {
   set mode $::env(MODE)
-  set spef $views/feq_band/feq_band_$corner.spef
-  read_verilog $views/feq_band/feq_band.v
-  if {![link_design -no_black_boxes feq_band]} {
+  set spef $views/$band/${band}_$corner.spef
+  read_verilog $views/$band/$band.v
+  if {![link_design -no_black_boxes $band]} {
     fail "the partition's netlist does not link from the kit's cells and memories alone"
     finish
   }
   read_spef $spef
-  tee -variable messages [list read_sdc $views/feq_band/feq_band_${mode}_$corner.sdc]
+  tee -variable messages [list read_sdc $views/$band/${band}_${mode}_$corner.sdc]
   if {[regexp -line {^.*(WARNING|ERROR).*$} $messages line]} {
     fail "constraints: $line"
   }
@@ -206,8 +208,8 @@ if {$step eq "partition"} {
 # Top's timing model: the ports' slacks in a netlist that holds the model alone
 if {$step eq "model"} {
   set mode $::env(MODE)
-  read_liberty $views/kowmung_feq/kowmung_feq_$corner.lib
-  set ports [netlist_ports $views/kowmung_feq/kowmung_feq.v kowmung_feq]
+  read_liberty $views/$top/${top}_$corner.lib
+  set ports [netlist_ports $views/$top/$top.v $top]
 
   # Wrap the model in a module with the same ports
   set buses {}
@@ -225,16 +227,16 @@ if {$step eq "model"} {
   }
   set wrapper $work/model_wrapper.v
   set channel [open $wrapper w]
-  puts $channel "module kowmung_feq_model ([join [dict keys $buses] {, }]);\n$declarations  kowmung_feq u_block ([join $connections {, }]);\nendmodule"
+  puts $channel "module ${top}_model ([join [dict keys $buses] {, }]);\n$declarations  $top u_block ([join $connections {, }]);\nendmodule"
   close $channel
   read_verilog $wrapper
-  if {![link_design -no_black_boxes kowmung_feq_model]} {
+  if {![link_design -no_black_boxes ${top}_model]} {
     fail "the top's timing model can't be linked"
     finish
   }
 
   # Read the written constraints, whose design name is the top's, not the wrapper's
-  tee -variable messages [list read_sdc $views/kowmung_feq/kowmung_feq_${mode}_$corner.sdc]
+  tee -variable messages [list read_sdc $views/$top/${top}_${mode}_$corner.sdc]
   if {[regexp -line {^.*(WARNING|ERROR)(?!.*current_design).*$} $messages line]} {
     fail "constraints: $line"
   }

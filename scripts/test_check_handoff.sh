@@ -3,7 +3,7 @@
 set -u
 
 views=${HANDOFF_DIR:-build/handoff}
-work=build/handoff_tests
+work=${TEST_DIR:-build/handoff_tests}
 failures=0
 rm -rf "$work"
 mkdir -p "$work"

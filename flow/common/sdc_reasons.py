@@ -8,6 +8,8 @@ EXCEPTIONS = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min
 OBJECT = re.compile(r"\[(get_\w+|all_\w+)((?:\s+-\S+)*)\s*(\{[^}]*\}|[^\]\s]*)\s*\]")
 TOKEN = re.compile(OBJECT.pattern + r"|(\S+)")
 OPTIONS_WITH_OBJECTS = re.compile(r"^-(rise_|fall_)?(from|to|through)$")
+QUERY = re.compile(r"^set\s+(\w+)\s+(\[\s*get_\w+\s[^\[\]]*\])$")
+VARIABLE = re.compile(r"\$\{?(\w+)\}?")
 
 
 def commands(path):
@@ -65,20 +67,38 @@ def shape(line):
     return words[0], frozenset(flags), tuple(sorted(numbers)), objects
 
 
+def matches(item, source):
+    """Whether a written object is a source object, whose name may be a pattern of * and ?"""
+    if item[:2] != source[:2]:
+        return False
+    pattern = "".join(".*" if char == "*" else "." if char == "?" else re.escape(char) for char in source[2])
+    return re.fullmatch(pattern, item[2]) is not None
+
+
 def find_reason(found, reasons):
-    """Comments above the source exception that a written one comes from, or None"""
+    """Comments above the source exception that a written one comes from, or None.
+    An exception whose objects all stand in the source by name is taken ahead of one that names them by pattern."""
     command, flags, numbers, objects = found
     for (other, comments, path) in reasons:
         if other[:3] == (command, flags, numbers) and objects and all(item in other[3] for item in objects):
+            return comments
+    for (other, comments, path) in reasons:
+        if other[:3] == (command, flags, numbers) and objects and \
+                all(any(matches(item, source) for source in other[3]) for item in objects):
             return comments
     return None
 
 
 def main(written_path, source_path, out_path):
     reasons = []
+    queries = {}
     for path in sources(source_path):
         for line, comments in commands(path):
-            found = shape(line)
+            query = QUERY.match(line)
+            if query:
+                queries[query.group(1)] = query.group(2)
+                continue
+            found = shape(VARIABLE.sub(lambda name: queries.get(name.group(1), name.group(0)), line))
             if found and comments:
                 reasons.append((found, comments, path))
 
