@@ -3,10 +3,20 @@
 set -u
 
 cases=tests/cases/own
-work=build/own/tests
+work=${OWN_OUT:-build/own}/tests
+band_level=${BAND_LEVEL:-feq_band}
+top_level=${TOP_LEVEL:-kowmung_feq}
 failures=0
 rm -rf "$work"
 mkdir -p "$work"
+
+# Take the names of the product's layouts that the bad inputs touch
+names=$cases/product_${PRODUCT:-17a}.sh
+if [ ! -f "$names" ]; then
+    echo "test: FAIL, no names of the product's layouts in $names"
+    exit 1
+fi
+. "$names"
 
 for file in "$TOP_DIR/layout/final.v" "$BAND_DIR/layout/final.v" "$DEF"; do
     if [ ! -f "$file" ]; then
@@ -53,9 +63,15 @@ expect_refusal "flat timing without the top's parasitics" "parasitics file" \
     env TOP_DIR=$work/no_parasitics MODES=func CORNERS=slow OUT_DIR=$work/timing_missing sh scripts/flat_timing.sh
 
 # Flat timing: a spare flop on a chain clocked 3 ns late, as from a far leaf
-expect_refusal "flat timing with spare_57_flop0 clocked 3 ns late" "beside a spare flop in use" \
-    env EXTRA_SDC=$cases/late_spare_clock.sdc CHAIN_FLOPS=spare_57_flop0 MODES=shift CORNERS=fast \
+expect_refusal "flat timing with $spare_flop clocked 3 ns late" "beside a spare flop in use" \
+    env EXTRA_SDC=$cases/late_spare_clock.sdc CHAIN_FLOPS=$spare_flop MODES=shift CORNERS=fast \
     OUT_DIR=$work/timing_chain sh scripts/flat_timing.sh
+
+# Flat timing: the partition's own exceptions left out, which times the two-cycle reads of its stores in one
+if [ -n "$unexcepted_path" ]; then
+    expect_refusal "flat timing without the partition's exceptions" "$unexcepted_path" \
+        env PARTITION_EXCEPTIONS=none MODES=func CORNERS=slow OUT_DIR=$work/timing_unexcepted sh scripts/flat_timing.sh
+fi
 
 # Flat timing: the top's wires from the partitions' acc_ack pins a thousand times as resistive
 resistive=$work/resistive_ack
@@ -75,7 +91,7 @@ expect_refusal "latency with u_band2 one cycle late" "latency: band 2" \
 
 # Idle power: the partitions' root clock gates held open
 open=$(bad_level open_gates feq_band "$BAND_DIR")
-python3 $cases/tie_pins.py "$BAND_DIR/layout/final.v" "$open/layout/final.v" 'u_(pipe|store)_gate\.u_cell' SCE "1'b1"
+python3 $cases/tie_pins.py "$BAND_DIR/layout/final.v" "$open/layout/final.v" "$root_gates" SCE "1'b1"
 echo "test: workload with open clock gates, for the power windows"
 if env BAND_DIR="$open" OUT_DIR=$work/power_latency sh scripts/latency_check.sh > "$work/power_latency.log" 2>&1; then
     expect_refusal "idle power with the partitions' clock gates held open" "% of active" \
@@ -88,23 +104,23 @@ fi
 
 # Scan: one flop without its scan enable
 broken=$(bad_level lost_scan_enable feq_band "$BAND_DIR")
-python3 $cases/tie_pins.py "$BAND_DIR/layout/final.v" "$broken/layout/final.v" '^u_schedule\.slot\[5\]' SCE "1'b0"
+python3 $cases/tie_pins.py "$BAND_DIR/layout/final.v" "$broken/layout/final.v" "$scan_flop" SCE "1'b0"
 expect_refusal "scan shift with a flop that lost its scan enable" "did not return its pattern" \
-    env BAND_DIR="$broken" OUT_DIR=$work/scan python3 scripts/scan_check.py feq_band
+    env BAND_DIR="$broken" OUT_DIR=$work/scan python3 scripts/scan_check.py $band_level
 
 # Scan: one flop taken off its chain at each level, with the chain closed around it
 unchained=$(bad_level unchained_flop feq_band "$BAND_DIR")
-python3 $cases/unchain_flop.py "$BAND_DIR/layout/final.v" "$unchained/layout/final.v" '^u_schedule\.slot\['
+python3 $cases/unchain_flop.py "$BAND_DIR/layout/final.v" "$unchained/layout/final.v" "$band_chain_flop"
 expect_refusal "scan count with a partition flop off its chain" "of its flops on no chain" \
-    env BAND_DIR="$unchained" OUT_DIR=$work/scan_unchained_band python3 scripts/scan_check.py feq_band
+    env BAND_DIR="$unchained" OUT_DIR=$work/scan_unchained_band python3 scripts/scan_check.py $band_level
 unchained=$(bad_level unchained_flop kowmung_feq "$TOP_DIR")
-python3 $cases/unchain_flop.py "$TOP_DIR/layout/final.v" "$unchained/layout/final.v" '^u_ahb_slave\.'
+python3 $cases/unchain_flop.py "$TOP_DIR/layout/final.v" "$unchained/layout/final.v" "$top_chain_flop"
 expect_refusal "scan count with a flop of the top off its chain" "of its flops on no chain" \
-    env TOP_DIR="$unchained" OUT_DIR=$work/scan_unchained_top python3 scripts/scan_check.py kowmung_feq
+    env TOP_DIR="$unchained" OUT_DIR=$work/scan_unchained_top python3 scripts/scan_check.py $top_level
 
 # Reset: the error FIFO's pointers without reset
 unreset=$(bad_level lost_reset kowmung_feq "$TOP_DIR")
-python3 $cases/tie_pins.py "$TOP_DIR/layout/final.v" "$unreset/layout/final.v" '^u_report\.(write|read)_pointer' RESET_B "1'b1"
+python3 $cases/tie_pins.py "$TOP_DIR/layout/final.v" "$unreset/layout/final.v" "$fifo_pointers" RESET_B "1'b1"
 expect_refusal "reset with the error FIFO's pointers unreset" "unknown after reset" \
     env TOP_DIR="$unreset" OUT_DIR=$work/reset sh scripts/reset_check.sh
 

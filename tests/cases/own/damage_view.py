@@ -5,9 +5,11 @@ import re
 import sys
 
 views, copy, kind = sys.argv[1:4]
+band = os.environ.get("BAND_LEVEL", "feq_band")
+top = os.environ.get("TOP_LEVEL", "kowmung_feq")
 
 # Link every view into the copy, so that only the damaged one is a file of its own
-for level in ("feq_band", "kowmung_feq"):
+for level in (band, top):
     os.makedirs(f"{copy}/{level}", exist_ok=True)
     for name in os.listdir(f"{views}/{level}"):
         link = f"{copy}/{level}/{name}"
@@ -23,7 +25,7 @@ def replace(path, text):
 
 if kind == "spef":
     # Drop the first net with a cell input on it from the partition's slow parasitics
-    path = f"{copy}/feq_band/feq_band_slow.spef"
+    path = f"{copy}/{band}/{band}_slow.spef"
     text = open(path).read()
     for net in re.finditer(r"\*D_NET (\S+) [^\n]*\n(.*?)\*END\n\n?", text, re.S):
         if re.search(r"^\*I \S+ I", net.group(2), re.M):
@@ -34,7 +36,7 @@ if kind == "spef":
         sys.exit(f"no net with a cell input in {path}")
 elif kind == "setup":
     # Add 0.1 ns to the setup check of tone_data[0] in the top's slow timing model
-    path = f"{copy}/kowmung_feq/kowmung_feq_slow.lib"
+    path = f"{copy}/{top}/{top}_slow.lib"
     text = open(path).read()
     pin = text.find('pin("tone_data[0]")')
     check = text.find("timing_type : setup_rising;", pin)
@@ -46,7 +48,7 @@ elif kind == "setup":
     print(f"moved the setup check of tone_data[0] in {path} by 0.1 ns")
 elif kind == "reset":
     # Put the reset bound that ignores clock latency back into the top's constraints of func at slow
-    path = f"{copy}/kowmung_feq/kowmung_feq_func_slow.sdc"
+    path = f"{copy}/{top}/{top}_func_slow.sdc"
     text = open(path).read()
     pattern = re.compile(r"# Converted from: (set_max_delay [^\n]*?\{rst_n\}[^\n]*?), against [^\n]*\n"
                          r"set_max_delay -from \[get_ports \{rst_n\}\][^\n]*\n")

@@ -1,11 +1,14 @@
 """Delay the tone beat flags of one partition by a register in the top netlist"""
 
+import os
 import re
 import sys
 
 source, target, band = sys.argv[1], sys.argv[2], sys.argv[3]
+band_level = os.environ.get("BAND_LEVEL", "feq_band")
+top_level = os.environ.get("TOP_LEVEL", "kowmung_feq")
 text = open(source).read()
-start = text.index(f"feq_band u_band{band} (")
+start = text.index(f"{band_level} u_band{band} (")
 end = text.index(";", start)
 instance = text[start:end]
 wires = []
@@ -22,7 +25,7 @@ for pin in ("tone_valid", "tone_lead"):
 text = text[:start] + instance + text[end:]
 at = text.rindex("endmodule")
 text = text[:at] + "".join(delays) + text[at:]
-header = text.index(");", text.index("module kowmung_feq")) + 3
+header = text.index(");", text.index(f"module {top_level}")) + 3
 text = text[:header] + "".join(wires) + text[header:]
 open(target, "w").write(text)
 print(f"u_band{band} takes tone_valid and tone_lead one cycle late")

@@ -1,14 +1,16 @@
 """Scale the resistance of the top's nets on one pin of every partition"""
 
+import os
 import re
 import sys
 
 netlist, source, target, port, factor = sys.argv[1:6]
 factor = float(factor)
+band_level = os.environ.get("BAND_LEVEL", "feq_band")
 
 # Find the net on the port of each partition instance
 nets = {}
-for match in re.finditer(r"^ *feq_band +(\\\S+|\w+) *\(([^;]*)\);", open(netlist).read(), flags=re.M):
+for match in re.finditer(r"^ *%s +(\\\S+|\w+) *\(([^;]*)\);" % band_level, open(netlist).read(), flags=re.M):
     connection = re.search(r"\.%s\(\s*(\\\S+ |[^()\s]+)\s*\)" % re.escape(port), match.group(2))
     if connection:
         nets[connection.group(1).strip().lstrip("\\")] = match.group(1).lstrip("\\")

@@ -1,0 +1,11 @@
+# Names in the 35b layouts that the bad inputs of the own checks touch
+
+spare_flop=spare_00_flop0
+root_gates='u_(pipe|store)_gate\.u_cell'
+scan_flop='^u_schedule\.slot\[5\]'
+band_chain_flop='^u_schedule\.slot\['
+top_chain_flop='^u_ahb_slave\.'
+fifo_pointers='^u_report\.(write|read)_pointer'
+
+# Without the partition's multicycle path, a tap store's read must miss its capture flop in one cycle
+unexcepted_path='flat worst: setup .* from u_band./u_store.u_tap_store./u_macro/A_CLK to u_band./u_store.tap_capture'
