@@ -358,6 +358,46 @@ the real track capacity. Area is the standard-cell area without macros.
      - 
      - 0
      - as ``make-signoff-6``
+   * - ``trial-synthesis-35b``
+     - synthesis of the 35b partition
+     - -1.49 (synthesis estimate)
+     - 
+     - 
+     - 
+     - 
+     - 234,445
+   * - ``band35-layout-1``
+     - 35b partition, final stage and GDS
+     - +1.135 (placed), +1.283 (the flow's extraction)
+     - 0
+     - 0.000 (the flow's repair)
+     - 18 before the reroute, then 0
+     - 0 (router)
+     - 304,538
+   * - ``band35-signoff-1`` (``band35-signoff``)
+     - 35b partition, sign-off, FAIL: no bench, specification or cases yet
+     - +1.285
+     - 0
+     - +0.078
+     - 
+     - 0
+     - 304,538
+   * - ``band35-signoff-2`` (``band35-signoff``)
+     - 35b partition, sign-off, FAIL on ``record`` alone; the spare check failed at 200.3 um
+     - +1.143
+     - 0
+     - +0.081
+     - 
+     - 0
+     - 307,180
+   * - ``band35-signoff-3`` (``band35-signoff``)
+     - 35b partition with a spare cover of 160 um, sign-off recorded, SIGNOFF PASS
+     - +0.885
+     - 0
+     - +0.080
+     - 
+     - 0
+     - 307,739
 
 The layouts that ``make`` now builds are those of ``make-signoff-5``,
 release 2.0, and of ``make-signoff-6`` for the change of release 2.1.

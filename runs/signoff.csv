@@ -19,6 +19,27 @@ feq_band,setup_slack_ns,1.3304
 feq_band,synth_cells,16066
 feq_band,timed_endpoints,9611
 feq_band,wire_length_um,1.16122e+06
+feq_band_35b,bench_active_from_ns,848450
+feq_band_35b,bench_active_to_ns,1.01254e+06
+feq_band_35b,bench_idle_from_ns,512540
+feq_band_35b,bench_idle_to_ns,598290
+feq_band_35b,bench_latency,25
+feq_band_35b,bench_latency_spread,0
+feq_band_35b,bench_symbol_cycles,16384
+feq_band_35b,cell_area_um2,307739
+feq_band_35b,core_area_um2,2.98124e+06
+feq_band_35b,die_area_um2,3.06169e+06
+feq_band_35b,excepted_endpoints,1066
+feq_band_35b,exceptions,6
+feq_band_35b,hold_slack_ns,0.080201
+feq_band_35b,max_delays_ns,10
+feq_band_35b,multicycles,3
+feq_band_35b,period_ns,10
+feq_band_35b,power_mw,15.1307
+feq_band_35b,setup_slack_ns,0.88461
+feq_band_35b,synth_cells,16366
+feq_band_35b,timed_endpoints,9863
+feq_band_35b,wire_length_um,1.29699e+06
 feq_band_eco2,bench_active_from_ns,588250
 feq_band_eco2,bench_active_to_ns,670420
 feq_band_eco2,bench_idle_from_ns,420420
