@@ -1,5 +1,4 @@
-# Band partition of the 35b derivative: synthesis, floorplan, GDS, views and pictures
-# The generic stage rules of the Makefile take the layout from the floorplan to the final stage.
+# Make rules of the 35b band partition
 
 BAND_35B := feq_band_35b
 BAND_35B_DESIGN := designs/feq_band_35b.json
@@ -27,7 +26,8 @@ build/feq_band_35b/synth.v: build/feq_band_35b/synth.sum
 	@grep -h "^cells\|^registers\|^area\|^worst slack" build/$(BAND_35B)/logs/synth.log
 	@echo "$(BAND_35B) synthesis: done"
 
-# Floorplan: the derivative has no released pins, so its floorplan places them by edge and group
+# Floorplan without a release pin table, since the derivative's floorplan places its pins by edge and group
+# The generic stage rules of the Makefile take the layout on from the floorplan to the final stage.
 
 build/feq_band_35b/floorplan.sum: build/feq_band_35b/synth.v flow/common/floorplan_stage.tcl flow/common/release_pins.tcl \
   flow/feq_band_35b/floorplan.tcl $(subst %,feq_band_35b,$(STAGE_INPUTS)) FORCE

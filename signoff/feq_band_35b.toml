@@ -28,7 +28,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Port budgets of the partition, as in the partition budgets document
+# Port budgets of the partition, as derived in Kowmung-FEQ port budgets
 [[timing.port]]
 name = ["tone_*"]
 modes = ["func"]
@@ -83,8 +83,8 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset sequencer so that scan drives every reset pin straight from rst_n, which is static while the chains shift"
 
-# The two-cycle tap-store read that the multicycle path rests on: a capture on the first edge gives the same data in
-# simulation, so only the store's assertion can refuse it
+# Plant a capture on the first edge after a tap-store read, which the multicycle path rules out. It gives the same data
+# in simulation, so only the store's assertion can refuse it.
 [[fault]]
 patch = "tests/cases/35b/bench/tap_capture_first_edge.patch"
 fails = "bench"
