@@ -22,12 +22,25 @@ libs="$kit_lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_lib/RM_IHPSG13_1P_1024x6
 partition_lef=""
 clocks="['clk']"
 control=""
-if [ "$level" = kowmung_feq ]; then
-    libs="$libs $project/build/feq_band/views/feq_band_slow.lib"
-    partition_lef="read_lef $project/build/feq_band/views/feq_band.lef"
-    clocks="['clk', 'hclk']"
-    control="control_rule: off"
-fi
+sram_lefs="RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist"
+case $level in
+    *_35b)
+        libs="$kit_lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib $sram_lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib"
+        sram_lefs="RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist"
+        partition=feq_band_35b
+        ;;
+    *)
+        partition=feq_band
+        ;;
+esac
+case $level in
+    kowmung_feq|kowmung_feq_35b)
+        libs="$libs $project/build/$partition/views/${partition}_slow.lib"
+        partition_lef="read_lef $project/build/$partition/views/$partition.lef"
+        clocks="['clk', 'hclk']"
+        control="control_rule: off"
+        ;;
+esac
 
 # Work in the real folder, with the inputs one folder below, as the checker asks
 mkdir -p "$work/in"
@@ -39,8 +52,7 @@ echo "equivalence: writing the netlist of $database"
 cat > "$work/in/write.tcl" <<TCL
 read_lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-read_lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
-read_lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef
+$(for name in $sram_lefs; do echo "read_lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$name.lef"; done)
 $partition_lef
 read_db $project/$database
 write_verilog $work/in/net.v
@@ -71,8 +83,8 @@ rtl=$(python3 - "$project" "$description" "$level" <<'PY'
 import json, os, re, sys
 project, description, level = sys.argv[1:4]
 files = json.load(open(os.path.join(project, description)))["files"]
-if level == "kowmung_feq":
-    files = [f for f in files if re.match(r"(kowmung_feq|kfq_\w+|feq_clock_gate|feq_sync2)\.v$", os.path.basename(f))]
+if level in ("kowmung_feq", "kowmung_feq_35b"):
+    files = [f for f in files if re.match(r"(kowmung_feq(_35b)?|kfq_\w+|feq_clock_gate|feq_sync2)\.v$", os.path.basename(f))]
 print(" ".join(os.path.join(project, f) for f in files))
 PY
 )
