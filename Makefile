@@ -625,12 +625,16 @@ signoff-feq_band_eco2: build/feq_band/final.gds build/feq_band/views/feq_band_sl
 signoff-kowmung_feq_eco2: $(METAL_DIR)/final.gds | signoff-feq_band_eco2 signoff-kowmung_feq
 	signoff run signoff/kowmung_feq_eco2.toml $(SIGNOFF_ARGS)
 
-signoff: signoff-feq_band signoff-kowmung_feq signoff-feq_band_eco2 signoff-kowmung_feq_eco2
+# Both products: 17a as releases 2.0 and 2.1, and the 35b derivative; with make -j3 the derivative's chain runs beside 17a's
+signoff: signoff-feq_band signoff-kowmung_feq signoff-feq_band_eco2 signoff-kowmung_feq_eco2 signoff-feq_band_35b signoff-kowmung_feq_35b
 	@$(MAKE) --no-print-directory -j1 own-checks
 	@$(MAKE) --no-print-directory -j1 own-checks OWN_TOP_RUN=kowmung_feq_eco2 OWN_BAND_RUN=feq_band_eco2 OWN_SOURCE=$(METAL_DIR)/src
 	@$(MAKE) --no-print-directory -j1 own-masks
 	@$(MAKE) --no-print-directory -j1 check-handoff
 	@$(MAKE) --no-print-directory -j1 check-handoff-2.1
+	@$(MAKE) --no-print-directory -j1 own-checks PRODUCT=35b
+	@$(MAKE) --no-print-directory -j1 check-floorplan PRODUCT=35b
+	@$(MAKE) --no-print-directory -j1 check-handoff-35b
 
 # The project's own checks of the finished layouts, each a make target of its own
 include scripts/own.mk
@@ -728,6 +732,28 @@ ci-function-kowmung_feq_eco2 ci-function-feq_band_eco2: $(METAL_DIR)/design.json
 
 ci: ci-function-kowmung_feq ci-function-feq_band ci-function-kowmung_feq_eco2 ci-function-feq_band_eco2 ci-bench metal-change test-metal test-bench-faults build/feq_band/place.odb test-flow-checks \
   ci-equivalence ci-early-feq_band ci-early-kowmung_feq check-floorplan-feq_band test-check-floorplan test-own-spares
+
+# The 35b derivative: function checks of both levels, its bench and planted faults, and its partition through placement
+ci-bench-35b:
+	@sh scripts/run_bench_35b.sh
+
+test-bench-faults-35b:
+	@sh scripts/test_bench_faults_35b.sh
+
+ci-equivalence-35b: build/feq_band_35b/place.odb
+	@tools/equivalence.sh feq_band_35b build/feq_band_35b/place.odb build/ci/equivalence_35b
+	@if tools/equivalence.sh feq_band_35b build/feq_band_35b/place.odb build/ci/equivalence_35b_fault fault > build/ci/equivalence_35b_fault.log 2>&1; then \
+	  echo "equivalence passed a planted fault in the 35b partition: FAILED"; exit 1; \
+	else echo "equivalence refused the planted fault in the 35b partition: passed"; fi
+
+# Show that the floorplan check refuses a flipped tap store and swapped stores of the derivative's partition
+test-check-floorplan-35b: build/feq_band_35b/place.odb
+	@$(MAKE) --no-print-directory test-check-floorplan PRODUCT=35b
+
+.PHONY: ci-bench-35b test-bench-faults-35b ci-equivalence-35b test-check-floorplan-35b
+
+ci: ci-function-kowmung_feq_35b ci-function-feq_band_35b ci-bench-35b test-bench-faults-35b ci-equivalence-35b \
+  ci-early-feq_band_35b ci-early-kowmung_feq_35b check-floorplan-feq_band_35b test-check-floorplan-35b
 
 clean-%:
 	rm -rf build/$*

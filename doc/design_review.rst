@@ -385,3 +385,103 @@ the spare flop's place on its scan chain and the frozen keys held.
      - The integration notes say so. A revision field that the metal can
        change is left to the next base revision.
      - The integration notes (Release 2.1 for the chip)
+   * - D1
+     - The own flat timing and the hand-off read-back link the flat
+       netlist with the top's constraints alone, so all 512 tap-store
+       capture flops are timed in one cycle: 9.02 x 1.05 + 0.4 + 0.3 =
+       10.17 ns, about -0.2 ns before any wire. The top's sign-off
+       constraints can't carry the exception, since the partition is an
+       abstract there. The flat script also reads only the 1024-deep
+       memories' Liberty.
+     - serious
+     - Every flat run sets the partition's own exceptions, taken from the
+       partition's constraints of the mode, on each ``u_band*`` instance,
+       and reads the Liberty of the memories that the partition's netlist
+       holds. The derivative's hand-off views carry the exceptions in a
+       file of their own beside the top's constraints.
+     - ``own-timing`` and ``check-handoff-35b`` on the derivative; the
+       flat run without the exceptions in ``make test-own-checks
+       PRODUCT=35b``, which must miss on a tap-store capture; and
+       ``test-check-handoff-35b``, which refuses views without the
+       exceptions file
+   * - D2
+     - Any 35b line above a hunk of the release 2.1 patch (specification,
+       interface, hub, bench, bench scripts, design descriptions, case
+       notes) gives an offset, which the patch step refuses, so ``make
+       signoff`` can no longer build 2.1. A 35b file named
+       ``rtl/kfq_*.v`` that reuses a module name collides in the
+       metal-only stage's synthesis.
+     - serious
+     - Every file that the patch touches keeps its text. The derivative's
+       RTL stands in ``rtl/35b/`` with modules of its own (suffix
+       ``_35b``), and its bench, design descriptions, specification,
+       interface, cases and scripts are files of its own. The 2.0
+       partition's final DEF and GDS are checked against checksums from
+       a clean build of the 2.0 commit, where the top's are.
+     - ``make signoff`` at the release commit, which builds 2.0, applies
+       the patch and signs off 2.0 and 2.1; ``test-metal-base``, which
+       refuses a partition with one fill cell moved
+   * - D3
+     - At a cell area 10% above the estimate the partition's die is
+       about 3.18 mm2, over a first ceiling of 3,150,000 um2.
+     - serious
+     - Ceilings of 3,200,000 um2 (partition) and 18,300,000 um2 (top),
+       with the headroom stated in the derivative's specification.
+     - The sign-off's ``goals`` on both levels of the derivative
+   * - D4
+     - A store that loads the capture flops on the first edge after a
+       read passes every RTL and gate simulation, since the memory model
+       updates its output at the clock edge, and passes timing, since
+       the exception times only the second edge. A bench assertion can't
+       reach inside the design.
+     - serious
+     - The assertion sits in the store's RTL and stops the simulation if
+       a tap store is enabled in the cycle after a read or the capture
+       flops load on any other edge. Mutant runs leave assertions out, so
+       an inverted ``tap_read_second`` survives there: no port shows it,
+       which is the case that this finding describes.
+     - Every bench run of the derivative; the planted capture on the first
+       edge in ``test-bench-faults-35b`` and as the ``[[fault]]`` of
+       ``feq_band_35b``'s sign-off
+   * - D5
+     - A report of 8,192 words takes at least 8,200 cycles, about 10,900
+       at the workload's 75% ``err_ready``, against an idle window of
+       about 8,600, so a store gate runs through the whole window and
+       into the next symbol.
+     - moderate
+     - The derivative's specification states the overlap and its
+       outcome, and the idle ratio is derived again and measured on the
+       derivative's workload.
+     - ``test=workload`` and ``test=stalls`` of the derivative's bench;
+       ``own-power`` with ``PRODUCT=35b``
+   * - D6
+     - The taller stack adds about 0.5 mm to the east-strip runs, taking
+       the report outputs of ``u_band3`` to about 5.85 of 6.0 ns and the
+       access outputs of ``u_band0`` to about 5.3.
+     - moderate
+     - The budgets are derived again for the stack (*Kowmung-FEQ-35b port
+       budgets*). The partition's ``err_`` pins are centred on its east
+       edge, the packer stands level with the middle of the stack, and
+       the top registers each returning report word right after the band
+       select.
+     - ``own-timing`` with ``PRODUCT=35b``, which fails on any share over
+       its budget
+   * - D7
+     - ``ID`` is served on ``hclk`` by the AHB slave at the north end of
+       the east strip, about 2.5 mm from the hub, so revision ties beside
+       the hub would make a bit flip a 2.5 mm reroute.
+     - moderate
+     - The four revision ties are instances of their own inside the AHB
+       slave, placed together beside its read multiplexer.
+     - ``test=report_step+armlost`` (reads ``ID``), and the place stage of
+       the derivative's top, which fixes the four ties side by side on the
+       row of the multiplexer gates that they feed and fails if they
+       drive nothing
+   * - D8
+     - A band's 2,048 tones can't be addressed on 17a's partition ports,
+       and the floorplan check takes any 1024x64 macro for a tap store.
+     - moderate
+     - ``err_addr`` and ``INDEX.TONE`` are 11 bits. The floorplan check
+       takes the stores by instance, each held to its macro.
+     - ``test=memories``; ``test-check-floorplan-35b``, which refuses the
+       error store at a tap store's instance
