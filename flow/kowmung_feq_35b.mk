@@ -36,6 +36,9 @@ build/kowmung_feq_35b/floorplan.sum: build/kowmung_feq_35b/synth.v flow/common/f
   flow/kowmung_feq_35b/floorplan.tcl build/feq_band_35b/views/feq_band_35b.lef $(subst %,kowmung_feq_35b,$(STAGE_INPUTS)) FORCE
 	$(call checksum)
 
+# The pin procs serve the floorplan and the place stage, which moves the scan outputs below their chains' ends
+build/kowmung_feq_35b/floorplan.sum build/kowmung_feq_35b/place.sum: flow/kowmung_feq_35b/pins.tcl
+
 # GDS with the kit's cells and the partition's own GDS
 
 build/kowmung_feq_35b/final.gds: GDS_LEFS = $(KIT_LEFS) build/feq_band_35b/views/feq_band_35b.lef

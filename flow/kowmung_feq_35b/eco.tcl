@@ -1,13 +1,64 @@
 # Top level repairs after placement of the 35b derivative
 
+source flow/$level/pins.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Move each scan output of clk below the last flop of its chain, which the stitching after global placement chose, with
+# its port buffer beside it; the buffers that served the output alone on the way to its old place go, and repair builds
+# the run again
+set scan_outputs {}
+set stale {}
+set port_buffers {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set net [$port getNet]
+  set cell ""
+  set path {}
+  set alone 1
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} break
+    set cell [$driver getInst]
+    if {[$cell isBlock] || [$cell findITerm SCD] ne "NULL" || [$cell findITerm A] eq "NULL"} break
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+      set alone 0
+    }
+    if {$alone} {
+      lappend path $cell
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  if {$cell eq "" || [$cell findITerm SCD] eq "NULL" || ![llength $path]} {
+    error "place: no chain's last flop found behind scan_out\[$chain\]"
+  }
+  dict set scan_outputs "scan_out\[$chain\]" [expr {[lindex [$cell getLocation] 0] / double($dbu)}]
+  lappend port_buffers [lindex $path 0] $port
+  lappend stale {*}[lrange $path 1 end]
+}
+place_south $partitions $scan_outputs
+set stale [lmap inst $stale {$inst getName}]
+if {[llength $stale]} {
+  remove_buffers {*}$stale
+}
+set core [$block getCoreArea]
+foreach {inst port} $port_buffers {
+  $inst setLocation [[$port getBBox] xMin] [$core yMin]
+  $inst setPlacementStatus PLACED
+}
+puts "place: [dict size $scan_outputs] scan outputs moved below their chains' last flops, [llength $stale] buffers taken off their runs"
+
 # Let repair spend area freely, since the strips are mostly empty and the long runs to the partitions need strong buffers
 set_opt_config -area_per_period 20
 repair_timing -setup -setup_margin 0.1
 
 # Move the revision tie cells side by side onto the row of the read multiplexer that they feed, at the middle of its
 # gates, and fix them there, so that a later change of the metal alone flips a bit with a short wire
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set ties [lmap name $revision_ties {$block findInst $name}]
 set loads {}
 foreach inst $ties {
