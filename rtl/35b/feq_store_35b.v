@@ -1,8 +1,6 @@
 // Tap and error stores with indirect access
 
-module feq_store_35b #(
-  parameter LANES = 1
-) (
+module feq_store_35b (
   input  wire             clk,
   input  wire             store_clk,
   input  wire             reset_n,
@@ -33,11 +31,11 @@ module feq_store_35b #(
   output wire             report_active
 );
 
-  // Place the pipeline read a cycle ahead of the disabled cycle, and the command cycles after the write-back
-  localparam [2:0] READ_PHASE = (LANES == 1) ? 3'd6 : 3'd2;
-  localparam [2:0] LAST_WRITE_PHASE = (LANES == 1) ? 3'd5 : 3'd1;
-  localparam [2:0] LAST_READ_PHASE = (LANES == 1) ? 3'd4 : 3'd0;
-  localparam [2:0] ERROR_PHASE = (LANES == 1) ? 3'd3 : 3'd0;
+  // Phases that decide the store cycles, one cycle ahead of the macros
+  localparam [2:0] READ_PHASE = 3'd6;
+  localparam [2:0] LAST_WRITE_PHASE = 3'd5;
+  localparam [2:0] LAST_READ_PHASE = 3'd4;
+  localparam [2:0] ERROR_PHASE = 3'd3;
   localparam [1:0] READ = 2'd1;
   localparam [1:0] FILL = 2'd3;
 
@@ -83,7 +81,7 @@ module feq_store_35b #(
     report_address <= err_addr;
   end
 
-  // Schedule the pipeline's own tap-store cycles
+  // Schedule the pipeline's own tap-store cycles, leaving the cycle after every read disabled
   wire pipe_read = busy & (phase == READ_PHASE) & (slot <= 12'd2047);
   wire pipe_write = busy & (phase == 0) & (slot >= 12'd5) & adapt & loaded;
   wire command_writes = (opcode != READ);
@@ -181,7 +179,7 @@ module feq_store_35b #(
     .read_data  (error_read)
   );
 
-  // Count the edges after a tap-store read
+  // Count the edges after a tap-store read. The constraints time the read data into the capture flops over two cycles, which the checks at the end of this module hold true.
   always @(posedge store_clk or negedge reset_n) begin
     if (!reset_n) begin
       tap_read_first <= 1'b0;
@@ -286,24 +284,23 @@ module feq_store_35b #(
   // Check the two-cycle tap-store read that the multicycle constraint relies on
   reg       check_read_first;
   reg       check_read_second;
-  reg [1:0] check_edges;
+  reg [1:0] check_ready;
 
-  initial check_edges = 2'd0;
+  initial check_ready = 2'b00;
 
   always @(posedge store_clk or negedge reset_n) begin
     if (!reset_n) begin
       check_read_first <= 1'b0;
       check_read_second <= 1'b0;
-      check_edges <= 2'd0;
+      check_ready <= 2'b00;
     end else begin
       check_read_first <= tap_reading;
       check_read_second <= check_read_first;
-      if (check_edges != 2'd2)
-        check_edges <= check_edges + 2'd1;
-      if ((check_edges == 2'd2) && check_read_first && tap_select)
-        $fatal(1, "tap store enabled in the cycle after a read");
-      if ((check_edges == 2'd2) && (tap_capture_load != check_read_second))
-        $fatal(1, "tap capture flops loaded on an edge other than the second after a read");
+      check_ready <= {check_ready[0], 1'b1};
+      assert (!check_ready[1] || !(check_read_first && tap_select))
+        else $fatal(1, "tap store enabled in the cycle after a read");
+      assert (!check_ready[1] || (tap_capture_load == check_read_second))
+        else $fatal(1, "tap capture flops loaded on an edge other than the second after a read");
     end
   end
 `endif
