@@ -34,8 +34,10 @@ module kfq_report_35b (
   wire        grant;
   wire [13:0] stride;
   wire [13:0] index_next;
-  wire        write;
-  wire [31:0] write_data;
+  wire        returned;
+  wire [31:0] returned_data;
+  reg         write;
+  reg  [31:0] write_data;
   wire [3:0]  write_pointer_next;
   wire [3:0]  read_pointer_next;
 
@@ -83,11 +85,26 @@ module kfq_report_35b (
   assign err_addr = index[10:0];
 
   // Collect returning words
-  assign write = err_rvalid != 4'b0000;
-  assign write_data = (err_rdata[31:0] & {32{err_rvalid[0]}})
-                    | (err_rdata[63:32] & {32{err_rvalid[1]}})
-                    | (err_rdata[95:64] & {32{err_rvalid[2]}})
-                    | (err_rdata[127:96] & {32{err_rvalid[3]}});
+  // The read ports of the outer bands lie far along the east strip, so the
+  // returning word is registered before the FIFO write decode. The round trip
+  // grows by one cycle, which the eight credits still cover at one word a cycle.
+  assign returned = err_rvalid != 4'b0000;
+  assign returned_data = (err_rdata[31:0] & {32{err_rvalid[0]}})
+                       | (err_rdata[63:32] & {32{err_rvalid[1]}})
+                       | (err_rdata[95:64] & {32{err_rvalid[2]}})
+                       | (err_rdata[127:96] & {32{err_rvalid[3]}});
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write <= 1'b0;
+    end else begin
+      write <= returned;
+    end
+  end
+
+  always @(posedge clk) begin
+    write_data <= returned_data;
+  end
 
   always @(posedge clk) begin
     if (write) begin
