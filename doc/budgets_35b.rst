@@ -1,0 +1,119 @@
+Kowmung-FEQ-35b port budgets
+============================
+
+Every port of the partition ``feq_band_35b`` is driven or taken by a flop
+of the top within one cycle of ``clk`` (10 ns), as in 17a. The cycle is
+shared between the partition and the top, and each side is closed alone
+against its share. A budget is the part of the cycle given to the
+outside, as a port delay in the partition's constraints, counted from the
+mean clock arrival at the partition's registers (``at_mean_arrival clk``).
+
+The derivative keeps every budget of *Kowmung-FEQ port budgets*. Its
+partition is about a quarter taller and its port flops still stand at the
+pins, so only the top's share of the east-edge groups grows, by the
+longer runs in the east strip. This document derives the shares again for
+the built stack, with the figures of that document: 0.5 ns clock-to-output
+and 0.4 ns setup of a scan flop, 0.4 ns of port buffer and wire inside the
+partition, 0.4 ns of root clock gate, 0.3 ns of setup uncertainty and
+0.5 ns per mm of buffered wire at the slow corner.
+
+Geometry of the runs
+--------------------
+
+The partitions stand 1,270.1 um apart (1,243.6 um and a channel of
+26.5 um), against 1,016.8 um in 17a, and every partition's pins lie near
+the middle of its edges (*Kowmung-FEQ-35b bus plan*). The run from a unit
+of the east strip to a band is therefore the vertical distance from the
+unit to the band's pins, plus the horizontal hop across the station
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 17a (um)
+     - 35b (um)
+   * - packer to the ``err_`` pins of an outer band
+     - about 1,550
+     - about 1,910, with the packer level with the channel between ``u_band1`` and ``u_band2``
+   * - access hub to the ``acc_`` pins of ``u_band0``
+     - about 500
+     - about 680, with the hub level with the south edge of ``u_band0``
+   * - access hub to the ``acc_`` pins of ``u_band3``
+     - about 2,500
+     - about 3,130
+   * - input register to an outer band's west station
+     - about 1,000
+     - about 1,000 to 1,500, the span of the lane's pins
+   * - partition to its east station
+     - under 150
+     - under 150
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Edge
+     - Budget in (ns)
+     - Budget out (ns)
+     - Derivation for the derivative
+   * - ``tone_valid``, ``tone_lead``, ``tone_data``, ``tone_upper``
+     - west
+     - 5.0
+     -
+     - The west station stands beside the band's west edge, so its clock-to-output, one buffer and under 150 um of wire take about 1.0 ns of the 5.0 ns, as in 17a. The longer runs of the tone bus lie between the input register and the stations, a full cycle of the top's own.
+   * - ``eq_valid``, ``eq_first``, ``eq_data``
+     - east
+     -
+     - 5.0
+     - The east station beside the east edge needs about 1.3 ns of the 5.0 ns for wire, buffer and setup, as in 17a.
+   * - ``acc_req``, ``acc_write``, ``acc_addr``, ``acc_wdata``, ``err_arm``, ``err_release``, ``err_req``, ``err_addr``
+     - east
+     - 6.0
+     -
+     - The runs of 1.9 mm to the outer bands from the packer and of 3.1 mm to ``u_band3`` from the hub add about 0.2 and 0.3 ns of wire to the 17a shares (3.21 and 4.20 ns), which leaves 1.5 ns of the 6.0 ns. Inside, the request flops on the free branch keep 10 - 6.0 - 0.3 - 0.4 (gate) = 3.3 ns for 0.8 ns.
+   * - ``acc_ack``, ``acc_rdata``, ``err_full``, ``err_rvalid``, ``err_rdata``
+     - east
+     -
+     - 6.0
+     - The same runs back to the hub and the packer add about 0.1 ns at ``u_band0`` (17a: 5.19 ns) and 0.2 ns at the outer bands (17a: 5.59 ns), to about 5.3 and 5.8 ns of the 6.0 ns. The report outputs are the tight group, so the packer stands level with the middle of the bands' ``err_`` pins, where the two outer bands are equally far. Inside, the registers behind the store gate keep 10 - 6.0 - 0.3 = 3.7 ns for 0.9 ns.
+   * - ``scan_in``, ``scan_out``
+     - west
+     - 5.0
+     - 5.0
+     - Scan shifts at 40 ns, and at 10 ns these paths are one flop and one buffer on each side.
+   * - ``test_mode``, ``scan_en``
+     - west
+     - 2.5
+     -
+     - Both settle before the first clock of each mode, so the top gives them no delay at its south pins. The buffered run to the west edge of ``u_band0`` is up to 4.7 mm long, about 2.4 ns of the 2.5 ns. Inside, the buffer trees keep 10 - 2.5 - 0.3 - 0.4 (gate) = 6.8 ns.
+   * - ``rst_n``
+     - west
+     - 0.0, bounded by 10.0
+     -
+     - The top's synchronized reset is synchronized again on both edges inside, so it is bounded by ``set_max_delay -ignore_clock_latency`` and has no hold check.
+
+The report outputs of the outer bands and the access outputs of
+``u_band0`` hold the least margin. The estimate for the report outputs,
+about 5.8 ns, keeps about 0.2 ns of the budget. Keep the packer level
+with the middle of the stack, and put no gate of the top between a
+partition's report output and the packer's first flop.
+
+The top's own budgets at its pins are those of the locked limits:
+``tone_*`` 4.5 ns in, ``eq_*`` 5.0 ns out, ``err_*`` 4.0 ns both ways on
+``clk``, and the AHB ports 9.0 ns both ways on ``hclk``. The scan
+outputs keep 5.0 ns, which a chain that ends far from its pin can miss,
+so each scan output of ``clk`` stands below the last flop of its chain.
+
+Measured shares
+---------------
+
+Flat timing of the top with all four partitions, with each level's
+netlist and extracted parasitics and the partition's two-cycle exception
+on each ``u_band*``, gives each share against its budget (``make
+own-timing`` on the derivative's sign-off runs). The top's own sign-off
+times each of these paths whole, through the partition's timing model,
+and passes with every path met (run ``top35-signoff``).

@@ -1,0 +1,121 @@
+35b top: placement
+==================
+
+The first layouts of ``kowmung_feq_35b`` ran on the partition's views of
+its first finished layout (commit cf49e0a of the partition RTL), on 6
+threads, and were judged at the place stage before routing: slow corner,
+scan flops swapped in, the stations' clock gates of the RTL, 5% derates
+and 0.3 ns of setup uncertainty, ideal clocks, placement parasitics.
+
+Scan outputs
+------------
+
+The first place stage missed by 0.627 ns on the functional path to a scan
+output:
+
+.. code-block:: text
+
+   Startpoint: u_report.storage[6][21]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: scan_out[3] (output port clocked by clk)
+     1    0.592    0.134    0.306    3.754 ^ output1907/X (sg13g2_buf_16)
+                   2.992    1.573    5.327 ^ scan_out[3] (out)
+                                     4.700   data required time
+                                    -0.627   slack (VIOLATED)
+
+The floorplan had put ``scan_out[7:0]`` under the west strip beside
+``scan_in``, but the chains are stitched by location after the first
+global placement, and six of the eight ended in the east strip, most of
+them in the packer. The port buffer then drove a wire of about 3 mm to
+the south-west corner, estimated straight through ``u_band3``, where no
+row can take a repeater.
+
+The place stage now moves each scan output of ``clk`` to the south edge
+below the last flop of its chain, puts its port buffer beside the pin and
+removes the 48 buffers that served only the old run, so that repair
+builds the run again inside the strip. The same layout then placed with
++0.276 ns, and the worst endpoint became the report's ``err_data``
+outputs.
+
+.. code-block:: text
+
+   place: 8 scan outputs moved below their chains' last flops, 48 buffers taken off their runs
+   place: worst setup slack 0.276 ns, total negative slack 0.000 ns
+
+The recovery paths from ``test_mode`` and ``rst_n`` into the east strip's
+reset pins also cross from the west strip, with an estimate through a
+partition (1.9 ns on one wire). They are timed only because the flow
+leaves the test pins free. In sign-off ``test_mode`` is held in both
+modes. Once the scan outputs had moved, the worst recovery path of the
+placed layout had 1.42 ns.
+
+Packer
+------
+
+The top RTL of commit b93cb8c (2,680 cells with the four partitions) was
+placed three ways, and each was routed globally. The packer's region is a
+band of the east strip east of the station columns, centred on the mean
+height of the four bands' ``err_`` pins (2,564 um, level with the channel
+between ``u_band1`` and ``u_band2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packer
+     - Place WNS (ns)
+     - Worst report read, ``u_band*/err_*`` to the packer (ns)
+     - Clock stage WNS (ns)
+     - Global route congestion entries
+   * - region 400 um tall
+     - +0.776
+     - +3.76
+     - +0.881
+     - 5
+   * - region 150 um tall
+     - +0.773
+     - +3.25
+     - -0.275
+     - 2
+   * - no region
+     - +0.128
+     - +3.44
+     - +0.595
+     - 2
+
+Without a region the placer spreads the packer over 2,260 to 3,084 um,
+pulled north by the hub. The 400 um region keeps the report reads of the
+outer bands best and is kept. Its cells gather at the region's north and
+south edges, toward the two pairs of bands, and the few congestion
+entries of the first global route lie there (capacity 13 to 19 tracks,
+usage one over); the repair's incremental route cleared them, and the
+route stage ended with 0 markers and 0 antenna violations.
+
+.. code-block:: text
+
+   global_route: worst setup slack 1.481 ns, total negative slack 0.000 ns
+   repaired: worst setup slack 1.099 ns, total negative slack 0.000 ns
+   extracted: worst setup slack 1.176 ns, total negative slack 0.000 ns
+   route: 84 antenna diodes placed beside 21 pins of each partition, 0 tie nets kept as they are
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 3,430.1 x 5,129.5 um, 17.59 mm2
+   * - strips
+     - 463.7 and 464.2 um
+   * - spare islands
+     - 172, 2,064 cells, the whole strips within 180 um
+   * - revision ties
+     - side by side at (3,059.5, 3,609.9) um, beside the 4 gates they feed
+   * - access hub
+     - centred at 3,843 um, level with the south edge of ``u_band0``
+   * - AHB slave
+     - 3,610 to 4,585 um, the north end of the east strip
+
+Not judged here: hold, which the clock stage repairs, and the flat timing
+of the port budgets, which the own checks measure on sign-off runs.
