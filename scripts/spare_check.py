@@ -7,7 +7,7 @@ import sys
 from collections import Counter, defaultdict
 
 LIMIT = 200.0
-SPARE = re.compile(r"spare_(\d{2})_([a-z]+)(\d+)$")
+SPARE = re.compile(r"spare_(\d{2,})_([a-z]+)(\d+)$")
 KINDS = ("inv", "buf", "nand", "nor", "and", "or", "xor", "mux", "aoi", "oai", "flop", "tielo", "tiehi")
 LOGIC_CLASSES = {("CORE",), ("CORE", "TIEHIGH"), ("CORE", "TIELOW")}
 TRANSPARENT = re.compile(r"sg13g2_(buf|dlygate\w+|inv)_\d+$")
