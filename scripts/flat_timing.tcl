@@ -105,7 +105,12 @@ puts [format "flat result: %s %s setup %.3f %.3f hold %.3f %.3f" $mode $corner $
 # Name the ends of the worst path on each side that misses
 foreach {side wns} [list max $setup_wns min $hold_wns] {
   if {$wns >= 0} continue
-  set path [lindex [find_timing_paths -path_delay $side -group_path_count 1] 0]
+  set path {}
+  foreach candidate [find_timing_paths -path_delay $side -group_path_count 1] {
+    if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} {
+      set path $candidate
+    }
+  }
   puts [format "flat worst: %s %.3f from %s to %s" [expr {$side eq "max" ? "setup" : "hold"}] $wns \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }

@@ -78,7 +78,8 @@ resistive=$work/resistive_ack
 mkdir -p "$resistive/layout" "$resistive/parasitics"
 ln -sfn "$(cd "$TOP_DIR/layout" && pwd)/final.v" "$resistive/layout/final.v"
 for spef in "$TOP_DIR"/parasitics/slow*.spef; do
-    python3 $cases/resistive_net.py "$TOP_DIR/layout/final.v" "$spef" "$resistive/parasitics/$(basename "$spef")" acc_ack 1000
+    python3 $cases/resistive_net.py "$TOP_DIR/layout/final.v" "$spef" "$resistive/parasitics/$(basename "$spef")" acc_ack \
+        "$resistive_factor"
 done
 expect_refusal "flat timing with resistive acc_ack wires" "FAIL, access_out of u_band" \
     env TOP_DIR="$resistive" MODES=func CORNERS=slow OUT_DIR=$work/timing_budget sh scripts/flat_timing.sh

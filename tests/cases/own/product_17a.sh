@@ -7,5 +7,8 @@ band_chain_flop='^u_schedule\.slot\['
 top_chain_flop='^u_ahb_slave\.'
 fifo_pointers='^u_report\.(write|read)_pointer'
 
+# Scale the top's wires from the partitions' acc_ack pins by this factor, which takes that share over its budget
+resistive_factor=1000
+
 # The partition has no exception of its own, so no flat run can leave one out
 unexcepted_path=

@@ -7,5 +7,8 @@ band_chain_flop='^u_schedule\.slot\['
 top_chain_flop='^u_ahb_slave\.'
 fifo_pointers='^u_report\.(write|read)_pointer'
 
+# Scale the top's wires from the partitions' acc_ack pins by this factor, which takes that share over its budget
+resistive_factor=10000
+
 # Without the partition's multicycle path, a tap store's read must miss its capture flop in one cycle
 unexcepted_path='flat worst: setup .* from u_band./u_store.u_tap_store./u_macro/A_CLK to u_band./u_store.tap_capture'
