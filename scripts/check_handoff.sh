@@ -139,17 +139,18 @@ for mode in $modes; do
         tail -n +2 "$exceptions/$corner.sdc" > "$derived"
     done
     count=$(grep -c "^set_" "$derived")
+    instances=$(grep -c "^current_instance ." "$derived")
     delivered="$views/$top/${top}_${mode}_partitions.sdc"
     if [ "$count" -eq 0 ] && [ ! -e "$delivered" ]; then
         echo "check-handoff: the partition has no exceptions of its own in $mode"
     elif [ ! -s "$delivered" ]; then
-        echo "check-handoff: FAIL, the partition has $count exceptions of its own in $mode, and the top's views have no $delivered"
+        echo "check-handoff: FAIL, the partition has exceptions of its own in $mode, and the top's views have no $delivered"
         failed=1
     elif ! grep -v "^# Exceptions of the partition" "$delivered" | cmp -s - "$derived"; then
-        echo "check-handoff: FAIL, $delivered does not hold the $count exceptions of the partition's written constraints"
+        echo "check-handoff: FAIL, $delivered does not hold the exceptions of the partition's written constraints"
         failed=1
     else
-        echo "check-handoff: $delivered carries the partition's $count exceptions of $mode"
+        echo "check-handoff: $delivered carries the partition's exceptions of $mode, $count commands on $instances instances"
     fi
 done
 

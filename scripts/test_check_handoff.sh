@@ -41,6 +41,9 @@ expect_refusal() {
 expect_refusal spef "loaded nets have no parasitics"
 expect_refusal setup "FAIL, tone_data\[0\] setup"
 expect_refusal reset "ignoring clock latency" "FAIL, rst_n setup in func at slow: model .* the model optimistic"
+if ls "$views"/*/*_partitions.sdc > /dev/null 2>&1; then
+    expect_refusal exceptions "the top's views have no"
+fi
 
 if [ $failures -ne 0 ]; then
     echo "test-check-handoff: $failures FAILED"

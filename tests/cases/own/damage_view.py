@@ -60,5 +60,12 @@ elif kind == "reset":
     original = bounds[0].group(1)
     replace(path, text[:bounds[0].start()] + original + "\n" + text[bounds[0].end():])
     print(f"put '{original}' back in {path} for {len(bounds)} bounds against the clock pins")
+elif kind == "exceptions":
+    # Take the partition's exceptions of func off the top's views
+    path = f"{copy}/{top}/{top}_func_partitions.sdc"
+    if not os.path.lexists(path):
+        sys.exit(f"no partition exceptions {path}")
+    os.remove(path)
+    print(f"took {path} off the views")
 else:
-    sys.exit(f"unknown damage {kind}: spef, setup or reset")
+    sys.exit(f"unknown damage {kind}: spef, setup, reset or exceptions")
