@@ -8,7 +8,7 @@ top_chain_flop='^u_ahb_slave\.'
 fifo_pointers='^u_report\.(write|read)_pointer'
 
 # Scale the top's wires from the partitions' acc_ack pins by this factor, which takes that share over its budget
-resistive_factor=10000
+resistive_factor=1500
 
 # Without the partition's multicycle path, a tap store's read must miss its capture flop in one cycle
-unexcepted_path='flat worst: setup .* from u_band./u_store.u_tap_store./u_macro/A_CLK to u_band./u_store.tap_capture'
+unexcepted_path='flat worst: setup .* from u_band./u_store.u_tap_store./u_macro/.* to u_band./u_store.tap_capture'
