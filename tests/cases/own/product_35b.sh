@@ -11,4 +11,4 @@ fifo_pointers='^u_report\.(write|read)_pointer'
 resistive_factor=1500
 
 # Without the partition's multicycle path, a tap store's read must miss its capture flop in one cycle
-unexcepted_path='flat worst: setup .* from u_band./u_store.u_tap_store./u_macro/.* to u_band./u_store.tap_capture'
+unexcepted_path='flat worst: setup .* from u_band./u_store.u_tap_store[01].u_macro/A_DOUT.* to u_band./u_store.tap_capture'
