@@ -8,7 +8,7 @@ south, and the top's own logic in a strip along each long side. Its ports,
 pins by edge, clocks, modes, layers and supply pins are those of
 ``kowmung_feq`` in *Kowmung-FEQ integration*, and what this document does
 not give is as given there. The function and registers are given in
-*Kowmung-FEQ-35b specification* and *Kowmung-FEQ-35b interface*.
+*Kowmung-FEQ-35b plan* and *Kowmung-FEQ-35b interface*.
 
 Views
 -----
