@@ -213,15 +213,15 @@ for port in sorted(flat):
             values = {"model": model[port][side], "flat": reference[port][side], "delivered": flat[port][side]}
             if "none" in values.values():
                 if len(set(values.values())) > 1:
-                    faults.append(f"{port} {check} in {where}: "
-                                  + ", ".join(f"{key} {value}" for key, value in values.items()))
+                    faults.append((float("inf"), f"{port} {check} in {where}: "
+                                   + ", ".join(f"{key} {value}" for key, value in values.items())))
                 continue
             project = float(values["flat"])
             for key, name in (("model", "the model"), ("delivered", "the delivered constraints")):
                 gap = float(values[key]) - project
                 if gap > tolerance:
-                    faults.append(f"{port} {check} in {where}: {key} {values[key]}, flat {values['flat']}, "
-                                  f"{name} optimistic by {gap:.3f} ns")
+                    faults.append((gap, f"{port} {check} in {where}: {key} {values[key]}, flat {values['flat']}, "
+                                        f"{name} optimistic by {gap:.3f} ns"))
             margin = project - float(values["model"])
             print(f"check-handoff: {port} {check} in {where}: model {values['model']}, flat {values['flat']} "
                   f"on the project's constraints and {values['delivered']} on the delivered ones, "
@@ -230,16 +230,17 @@ for port in sorted(flat):
         one, other = flat[port][side], model[port][side]
         if "none" in (one, other):
             if one != other:
-                faults.append(f"{port} {check} in {where}: flat {one}, model {other}")
+                faults.append((float("inf"), f"{port} {check} in {where}: flat {one}, model {other}"))
             continue
         gap = abs(float(one) - float(other))
         if gap > worst[0]:
             worst = (gap, port, check)
         if gap > tolerance:
-            faults.append(f"{port} {check} in {where}: flat {one}, model {other}")
+            faults.append((gap, f"{port} {check} in {where}: flat {one}, model {other}"))
 print(f"check-handoff: {where}, {len(flat) - len(bounded)} ports, the model within {worst[0]:.3f} ns of flat timing "
       f"({worst[1]} {worst[2]}), limit {tolerance} ns")
-for fault in faults[:5]:
+# Name the largest misses first, so that a small one on many ports can't hide them
+for _, fault in sorted(faults, key=lambda item: -item[0])[:5]:
     print(f"check-handoff: FAIL, {fault}")
 sys.exit(1 if faults else 0)
 EOF
