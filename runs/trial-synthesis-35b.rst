@@ -58,3 +58,49 @@ The floorplan sizes the core from this netlist at 52% and 2:1, as in 17a:
 and repair, and the macros give a core of 2,441.76 x 1,220.94 um and a
 die of 2,461.92 x 1,243.62 um (3,061,693 um2, against the ceiling of
 3,200,000 um2).
+
+Top
+---
+
+The top ``kowmung_feq_35b`` was synthesized in the same way against the
+partition's slow timing view of that layout (``make
+synth-kowmung_feq_35b THREADS=6``), which stands for each of the four
+partitions. The first top RTL (commit e0b1b6d) gave 2,648 cells with the
+four partitions, and the RTL of commit b93cb8c, which registers the
+returning report word after the band select, gives:
+
+.. code-block:: text
+
+   cells 2680
+   registers 1119
+   area 11765842.348
+   worst slack 0.4131
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Registers
+     - Cell area (um2, partitions excluded)
+     - Estimate
+     - Ceiling
+   * - ``kowmung_feq_35b``, own logic
+     - 2,676
+     - 1,119
+     - 68,734
+     - 2,700
+     - 5,400
+   * - ``kowmung_feq``, 17a release 2.0, for comparison
+     - 2,611
+     - 1,084
+     - 
+     - 2,600
+     - 
+
+The top's own logic comes 0.9% under its estimate and at half its
+ceiling. Against 17a it gains 65 cells and 35 registers: the report
+drain's wider word index and the 11-bit ``err_addr``, ``TOPSTATUS.ARMLOST``
+in the hub, the four revision tie cells of ``ID`` and the register of the
+returning report word. The synthesis estimate leaves +0.41 ns at the slow
+corner, on the path from the report FIFO's read pointer to ``err_data``.
