@@ -4,6 +4,99 @@ source flow/$level/pins.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Bring back into the strips the cells that global placement leaves over the partitions and channels
+# It stops at an overflow of about a tenth, and in this floorplan that leaves about 10% of the cells over the stack,
+# which legalization would then pull to the nearest row, often in the other strip. Each such cell goes to the middle of
+# its neighbours that stand in a strip, in the strip that holds most of them; a cell whose neighbours are all over the
+# stack waits for a later pass.
+set core [$block getCoreArea]
+
+# Take out the buffers that repair put on the stray cells' nets, all but the ports' own, so that repair after the moves
+# buffers the runs where they now lie
+set buffers {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] || [$inst getGroup] ne "NULL"} continue
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+    lappend buffers [$inst getName]
+  }
+}
+if {[llength $buffers]} {
+  remove_buffers {*}$buffers
+}
+puts "place: [llength $buffers] buffers taken out ahead of the moves"
+
+set stack [[$block findInst [lindex $partitions 0]] getBBox]
+set stack_west [$stack xMin]
+set stack_east [$stack xMax]
+set halo [expr {round($macro_halo * $dbu)}]
+set keep_off [expr {round(($macro_halo + $station_column + 5.0) * $dbu)}]
+proc over_stack {x} {
+  expr {$x > $::stack_west - $::halo && $x < $::stack_east + $::halo}
+}
+set strays {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] || [$inst isFixed] || ![$inst isPlaced] || [$inst getGroup] ne "NULL"} continue
+  lassign [instance_centre $inst] x y
+  if {[over_stack $x]} {
+    lappend strays $inst
+  }
+}
+set found [llength $strays]
+for {set pass 0} {$pass < 8 && [llength $strays]} {incr pass} {
+  set waiting {}
+  foreach inst $strays {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 40} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} continue
+        set box [$other getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {[over_stack $x] && ![$neighbour isBlock]} continue
+        lappend xs $x
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {![llength $xs]} {
+      lappend waiting $inst
+      continue
+    }
+    set west [llength [lmap x $xs {expr {$x < ($stack_west + $stack_east) / 2 ? 1 : [continue]}}]]
+    set side [expr {2 * $west >= [llength $xs] ? "west" : "east"}]
+    set chosen {}
+    foreach x $xs y $ys {
+      if {($x < ($stack_west + $stack_east) / 2) == ($side eq "west")} {
+        lappend chosen $x $y
+      }
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap {x y} $chosen {set x}]] / ([llength $chosen] / 2)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap {x y} $chosen {set y}]] / ([llength $chosen] / 2)}]
+    if {$side eq "west"} {
+      set x [expr {min($x, $stack_west - $keep_off)}]
+    } else {
+      set x [expr {max($x, $stack_east + $keep_off)}]
+    }
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
+    $inst setLocation $x $y
+  }
+  set strays $waiting
+}
+if {[llength $strays]} {
+  error "place: [llength $strays] cells over the partitions have no neighbour in a strip"
+}
+puts "place: $found cells moved from over the partitions into the strips"
+estimate_parasitics -placement
+repair_design
+
 # Move each scan output of clk below the last flop of its chain, which the stitching after global placement chose, with
 # its port buffer beside it; the buffers that served the output alone on the way to its old place go, and repair builds
 # the run again
@@ -46,7 +139,6 @@ set stale [lmap inst $stale {$inst getName}]
 if {[llength $stale]} {
   remove_buffers {*}$stale
 }
-set core [$block getCoreArea]
 foreach {inst port} $port_buffers {
   $inst setLocation [[$port getBBox] xMin] [$core yMin]
   $inst setPlacementStatus PLACED
