@@ -156,10 +156,11 @@ Revision ties
 The four tie cells of the ``REVISION`` field of ``ID``
 (``u_ahb_slave.u_revision.u_bit0`` to ``u_bit3``) stand side by side on
 the row of the gates of the AHB slave's read multiplexer that they feed,
-fixed at the middle of those gates in the place stage (3,059.5 to
-3,067.2 um, 3,609.9 um). Repair leaves them and their nets as the
-synthesis wrote them, so a later change of the metal alone moves one
-multiplexer input to a tie-high cell with a wire of a few microns.
+fixed at the middle of those gates in the place stage (3,059.5 to 3,067.2
+um east, 3,802.7 um north, at the south end of the slave). Repair leaves
+them and their nets as the synthesis wrote them, so a later change of the
+metal alone moves one multiplexer input to a tie-high cell with a wire of
+a few microns.
 
 Feedthroughs
 ------------
@@ -178,8 +179,8 @@ antenna figures of the partition's abstract, as in *Antenna protection*
 of *Kowmung-FEQ bus plan*, and the route stage puts a diode of its own
 beside each partition pin whose gates join above the pin's layer or that
 hands the top 1 um2 or more of partition metal before the partition's
-gates or driver do. In the derivative these are 21 pins of each
-partition, 84 diodes over the four. Every net across a partition edge is
+gates or driver do. In the derivative these are 12 pins of each
+partition, 48 diodes over the four. Every net across a partition edge is
 also judged flat, the top's routing together with the partition's, at
 90% of the kit's limit.
 

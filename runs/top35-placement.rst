@@ -2,7 +2,8 @@
 ==================
 
 The first layouts of ``kowmung_feq_35b`` ran on the partition's views of
-its first finished layout (commit cf49e0a of the partition RTL), on 6
+its first finished layout (commit cf49e0a of the partition RTL), and the
+last on those of the merged RTL, on 6
 threads, and were judged at the place stage before routing: slow corner,
 scan flops swapped in, the stations' clock gates of the RTL, 5% derates
 and 0.3 ns of setup uncertainty, ideal clocks, placement parasitics.
@@ -96,6 +97,52 @@ route stage ended with 0 markers and 0 antenna violations.
    extracted: worst setup slack 1.176 ns, total negative slack 0.000 ns
    route: 84 antenna diodes placed beside 21 pins of each partition, 0 tie nets kept as they are
 
+Cells over the partitions
+-------------------------
+
+The partition's views of the merged RTL (the same pins and outline) and
+the top's synthesis against them (2,667 cells) gave a global placement of
+-44.932 ns and a place stage of -10.907 ns, on the report reads into the
+packer:
+
+.. code-block:: text
+
+     5    0.859    5.344    5.962    4.448 ^ u_band2/err_rvalid (feq_band_35b)
+     8    1.865    9.393    4.908    9.356 ^ rebuffer1446/X (sg13g2_buf_1)
+     8    1.182    7.283    7.131   16.487 ^ rebuffer1453/X (sg13g2_buf_1)
+
+Global placement stops at an overflow of about a tenth (0.0935 here), and
+with the partitions taking most of the core it left 435 of 4,372 cells
+over the stack, 367 of them in its east half. The buffers on that path
+stood at x = 1,092 to 2,994 um, over ``u_band2``, and legalization later
+put the packer's gates in the nearest rows, some in the west strip (a
+gate of ``u_report.storage[2][30]`` at 470.9 um).
+
+The place stage now first takes out every buffer but the ports' own (2,095),
+moves each cell left over the stack to the middle of its neighbours in
+the strip that holds most of them (93 cells once the buffers were out),
+and repairs again before its own repairs. The fenced cells stay in their
+regions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (ns)
+     - Before
+     - After
+   * - place
+     - -10.907
+     - +0.565
+   * - clock
+     - -1.168
+     - +0.784
+   * - global route, repaired
+     - +0.098
+     - +1.607
+   * - extracted
+     - +0.792
+     - +2.066
+
 Placement
 ---------
 
@@ -109,13 +156,16 @@ Placement
    * - strips
      - 463.7 and 464.2 um
    * - spare islands
-     - 172, 2,064 cells, the whole strips within 180 um
+     - 170, 2,040 cells, the whole strips within 180 um
    * - revision ties
-     - side by side at (3,059.5, 3,609.9) um, beside the 4 gates they feed
+     - side by side at (3,059.5, 3,802.7) um, beside the 4 gates they feed
    * - access hub
-     - centred at 3,843 um, level with the south edge of ``u_band0``
+     - centred at 3,810 um, level with the south edge of ``u_band0``
    * - AHB slave
-     - 3,610 to 4,585 um, the north end of the east strip
+     - 3,788 to 4,581 um, the north end of the east strip
+   * - antenna diodes
+     - 48, beside 12 pins of each partition; flat worst ratio 162.70 of 200
 
-Not judged here: hold, which the clock stage repairs, and the flat timing
-of the port budgets, which the own checks measure on sign-off runs.
+The figures of this table are those of the last layout. Not judged
+here: hold, which the clock stage repairs, and the flat timing of the
+port budgets, which the own checks measure on sign-off runs.
