@@ -11,12 +11,21 @@ set dbu [$block getDbUnitsPerMicron]
 # stack waits for a later pass.
 set core [$block getCoreArea]
 
-# Take out the buffers that repair put on the stray cells' nets, all but the ports' own, so that repair after the moves
-# buffers the runs where they now lie
+# Take out the buffers that repair put on the stray cells' nets, all but those on a port's own net, so that repair after
+# the moves buffers the runs where they now lie
+proc on_port {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set buffers {}
 foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch] || [$inst getGroup] ne "NULL"} continue
-  if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+  if {[$inst isDoNotTouch] || [$inst getGroup] ne "NULL" || [on_port $inst]} continue
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
     lappend buffers [$inst getName]
   }
 }
