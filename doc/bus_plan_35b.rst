@@ -156,8 +156,8 @@ Revision ties
 The four tie cells of the ``REVISION`` field of ``ID``
 (``u_ahb_slave.u_revision.u_bit0`` to ``u_bit3``) stand side by side on
 the row of the gates of the AHB slave's read multiplexer that they feed,
-fixed at the middle of those gates in the place stage (3,059.5 to 3,067.2
-um east, 3,802.7 um north, at the south end of the slave). Repair leaves
+fixed at the middle of those gates in the place stage (3,049.9 to 3,057.6
+um east, 3,897.2 um north, near the south end of the slave). Repair leaves
 them and their nets as the synthesis wrote them, so a later change of the
 metal alone moves one multiplexer input to a tie-high cell with a wire of
 a few microns.
@@ -179,8 +179,8 @@ antenna figures of the partition's abstract, as in *Antenna protection*
 of *Kowmung-FEQ bus plan*, and the route stage puts a diode of its own
 beside each partition pin whose gates join above the pin's layer or that
 hands the top 1 um2 or more of partition metal before the partition's
-gates or driver do. In the derivative these are 12 pins of each
-partition, 48 diodes over the four. Every net across a partition edge is
+gates or driver do. In the derivative these are 14 pins of each
+partition, 56 diodes over the four. Every net across a partition edge is
 also judged flat, the top's routing together with the partition's, at
 90% of the kit's limit.
 

@@ -143,6 +143,14 @@ regions.
      - +0.792
      - +2.066
 
+The first sign-off of that layout found ``hwrite`` without a port buffer:
+its buffer had a repair's name, and the rule then kept only buffers named
+as the ports' own. The stage now keeps every buffer on a port's net. On
+the signed-off partition (spare cover of 160 um, commit a5c0973) global
+placement read -79.972 ns with 2,326 buffers and 101 cells to bring back,
+and the stages then read +0.331 ns placed, +0.889 ns after the tree and
++2.113 ns extracted.
+
 Placement
 ---------
 
@@ -158,13 +166,15 @@ Placement
    * - spare islands
      - 170, 2,040 cells, the whole strips within 180 um
    * - revision ties
-     - side by side at (3,059.5, 3,802.7) um, beside the 4 gates they feed
+     - side by side at (3,049.9, 3,897.2) um, beside the 4 gates they feed
    * - access hub
-     - centred at 3,810 um, level with the south edge of ``u_band0``
+     - centred at 3,816 um, level with the south edge of ``u_band0``
+   * - packer
+     - 2,366 to 2,759 um, its region
    * - AHB slave
-     - 3,788 to 4,581 um, the north end of the east strip
+     - 3,844 to 4,589 um, the north end of the east strip
    * - antenna diodes
-     - 48, beside 12 pins of each partition; flat worst ratio 162.70 of 200
+     - 56, beside 14 pins of each partition; flat worst ratio 167.53 of 200, within 90% of the limit
 
 The figures of this table are those of the last layout. Not judged
 here: hold, which the clock stage repairs, and the flat timing of the
