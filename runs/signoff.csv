@@ -80,6 +80,26 @@ kowmung_feq,setup_slack_ns,2.01168
 kowmung_feq,synth_cells,2611
 kowmung_feq,timed_endpoints,6316
 kowmung_feq,wire_length_um,1.16905e+06
+kowmung_feq_35b,bench_active_from_ns,848450
+kowmung_feq_35b,bench_active_to_ns,1.01254e+06
+kowmung_feq_35b,bench_idle_from_ns,512540
+kowmung_feq_35b,bench_idle_to_ns,598290
+kowmung_feq_35b,bench_latency,25
+kowmung_feq_35b,bench_latency_spread,0
+kowmung_feq_35b,bench_symbol_cycles,16384
+kowmung_feq_35b,cell_area_um2,142019
+kowmung_feq_35b,core_area_um2,1.72339e+07
+kowmung_feq_35b,die_area_um2,1.75945e+07
+kowmung_feq_35b,excepted_endpoints,780
+kowmung_feq_35b,exceptions,8
+kowmung_feq_35b,hold_slack_ns,0.093877
+kowmung_feq_35b,max_delays_ns,10
+kowmung_feq_35b,period_ns,10
+kowmung_feq_35b,power_mw,66.102
+kowmung_feq_35b,setup_slack_ns,2.27794
+kowmung_feq_35b,synth_cells,2677
+kowmung_feq_35b,timed_endpoints,6628
+kowmung_feq_35b,wire_length_um,1.62556e+06
 kowmung_feq_eco2,bench_active_from_ns,588250
 kowmung_feq_eco2,bench_active_to_ns,670420
 kowmung_feq_eco2,bench_idle_from_ns,420420
