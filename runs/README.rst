@@ -398,6 +398,38 @@ the real track capacity. Area is the standard-cell area without macros.
      - 
      - 0
      - 307,739
+   * - ``trial-synthesis-35b``, top
+     - synthesis of the 35b top against the partition's slow view
+     - +0.41 (synthesis estimate)
+     - 
+     - 
+     - 
+     - 
+     - 68,734 (top's own logic)
+   * - ``top35-placement``
+     - 35b top, placement judged, then the final stage and GDS: scan outputs below their chains' ends, the packer's region, stray cells brought back into the strips
+     - +0.331 (place), +2.113 (flow's extraction)
+     - 0
+     - 0 (flow)
+     - 0 after repair
+     - 0 (router)
+     - 
+   * - ``top35-signoff-1`` to ``-3`` (``top35-signoff``)
+     - 35b top, sign-off, stopped or FAIL: no specification, bench or cases and a stale file list; then ``lvs`` without a partition run; then ``parasitics`` and ``electrical`` (``hwrite`` without a port buffer)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``top35-signoff-4`` (``top35-signoff``)
+     - 35b top on the signed-off partition, sign-off recorded, SIGNOFF PASS
+     - +2.278
+     - 0
+     - +0.094
+     - 
+     - 0
+     - 142,019
 
 The layouts that ``make`` now builds are those of ``make-signoff-5``,
 release 2.0, and of ``make-signoff-6`` for the change of release 2.1.
