@@ -307,7 +307,7 @@ the last equalized beat comes 2,048 T + 25 = 16,409 cycles after the
 leading beat. The drain starts about 10 cycles after the last equalized
 beat, so a report fits the idle window only with ``err_ready`` high in
 about 96% of the cycles or more. Below that it runs into the next symbol,
-by about 2,300 cycles in the workload, and one band's store gate runs
+by about 2,300 cycles in the workload, and one band's report gate runs
 through the whole idle window.
 
 Report into the next symbol
@@ -328,7 +328,7 @@ the symbols during the drain are never captured.
    * - What meets the drain of symbol N's report
      - Outcome
    * - the pipeline of symbol N+1 in any band
-     - both go on at full rate; the pipeline uses the tap stores and the report reads use the error store, and the band's store gate is open while either needs it; the equalized tones, latency and tap updates of N+1 are those of any symbol
+     - both go on at full rate; the pipeline uses the tap stores and the report reads use the error store, and the band's store and report gates are open while the pipeline runs; the equalized tones, latency and tap updates of N+1 are those of any symbol
    * - the error writes of symbol N+1
      - none are made, since every band is full; symbol N+1 is not captured
    * - a write of ``REPORT.ARM`` while armed or draining
@@ -423,12 +423,40 @@ Clocks, resets and modes
 Clocks, clock gating, resets with their minimum lengths, modes and scan are
 those of *Clocks, resets and modes* in *Kowmung-FEQ specification* (release
 2.0). The partition keeps two scan chains and the top nine, so
-``scan_in[8:0]`` and ``scan_out[8:0]`` are unchanged. The store gate clocks
-the three SRAMs, their capture flops and the access and report logic while
-a symbol is in progress, an ``acc_`` request is pending or an ``err_`` read
-burst is running. With a report running into the next symbol, the pipeline
-and the report reads keep the gate open together, and neither waits for the
-other.
+``scan_in[8:0]`` and ``scan_out[8:0]`` are unchanged.
+
+Each partition has three clock gates near the root of its tree, one more
+than 17a, because the derivative's report runs through the whole idle
+window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+     - Open while
+   * - pipeline gate
+     - window, lane, slicer and update
+     - as in 17a, from the leading beat until the last write-back
+   * - store gate
+     - the two tap stores, their capture flops, the command logic and the
+       ``INDEX`` and ``DATA`` registers
+     - a symbol is in progress, a command is pending or an ``acc_``
+       request is being served
+   * - report gate
+     - the error store, the registers that drive it, the error word's
+       capture flops and the ``err_rvalid`` pipeline
+     - the store gate is open, or an ``err_`` read is in progress (from
+       the request until ``err_rvalid``)
+
+A report read therefore clocks only the error store and the few registers
+of its read path, and the tap stores, their 128 capture flops and the
+staging registers stay still while a report drains. Every use of the error
+store by the pipeline or a command comes with the store gate open, so the
+report gate is open for it too. With a report running into the next
+symbol, the pipeline and the report reads keep the gates open together,
+and neither waits for the other. The partition's input register and the
+request flops of ``acc_`` and ``err_`` stay on the free clock, as in 17a.
 
 Port budgets
 ------------
@@ -552,9 +580,12 @@ standard-cell power in its active window. In 17a a full report at 75%
 ``err_ready`` took about 5,500 cycles of a 16,770-cycle idle window, so a
 band's store gate ran in 32% of it and the ratio was 11.0%. In the
 derivative the same report takes about 10,900 cycles against an idle window
-of 8,575, so one band's store gate and the packer run through the whole
-idle window. The 17a figure does not carry over, and the ratio is measured
-on the derivative's workload.
+of 8,575, so one band's report gate and the packer run through the whole
+idle window. With the store gate of 17a in its place, which also clocks the
+tap stores' 128 capture flops and the 128 staging flops in every report
+read, the ratio came to 15.4% on the first layouts, over the limit, so the
+report reads have a gate of their own. The 17a figure does not carry over,
+and the ratio is measured on the derivative's workload.
 
 The workload arms a full report (s = 0). Its idle window runs from the last
 equalized beat of the report symbol to 16 cycles before the next leading
