@@ -64,7 +64,8 @@ if {![file exists $sdc]} {
   give_up "no constraints $sdc"
 }
 tee -variable messages [list read_sdc $sdc]
-if {[regexp -line {^.*(WARNING|ERROR).*$} $messages line]} {
+set line [unknown_warning "flat $mode $corner" $messages]
+if {$line ne ""} {
   give_up "constraints: $line"
 }
 
@@ -73,7 +74,8 @@ if {![file exists $::env(PARTITION_SDC)]} {
   give_up "no partition exceptions $::env(PARTITION_SDC)"
 }
 tee -variable messages [list read_sdc $::env(PARTITION_SDC)]
-if {[regexp -line {^.*(WARNING|ERROR).*$} $messages line]} {
+set line [unknown_warning "flat $mode $corner" $messages]
+if {$line ne ""} {
   give_up "partition exceptions: $line"
 }
 if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {

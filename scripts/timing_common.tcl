@@ -1,5 +1,23 @@
 # Timing reports shared by the own checks
 
+# First warning or error among a command's messages that the tools include doesn't list as known, or ""; each known
+# warning is printed as accepted
+proc unknown_warning {label messages} {
+  set known ""
+  if {[info exists ::env(PARASITICS_KNOWN_WARNINGS)]} {
+    set known $::env(PARASITICS_KNOWN_WARNINGS)
+  }
+  foreach line [split $messages "\n"] {
+    if {![regexp {WARNING|ERROR} $line]} continue
+    if {$known ne "" && [string match *WARNING* $line] && [regexp -- $known $line]} {
+      puts "$label: known warning accepted: $line"
+      continue
+    }
+    return $line
+  }
+  return ""
+}
+
 # Driver pins of loaded nets that have no parasitics; a driver without them and without a load is only noted
 proc unannotated_loads {label} {
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
