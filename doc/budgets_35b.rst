@@ -114,6 +114,10 @@ Measured shares
 Flat timing of the top with all four partitions, with each level's
 netlist and extracted parasitics and the partition's two-cycle exception
 on each ``u_band*``, gives each share against its budget (``make
-own-timing`` on the derivative's sign-off runs). The top's own sign-off
-times each of these paths whole, through the partition's timing model,
-and passes with every path met (run ``top35-signoff``).
+own-timing PRODUCT=35b`` on the derivative's sign-off runs). The top's
+own sign-off times each of these paths whole, through the partition's
+timing model, and passes with every path met, +2.278 ns at worst (run
+``top35-signoff``). The shares of the built layout are not measured yet:
+the flat run on ``top35-signoff-4`` stopped at the parasitics reader's
+warning on resistor loops in the top's extraction, and the estimates
+above stand until it runs.

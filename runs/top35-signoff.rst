@@ -160,6 +160,16 @@ reads. The flat antenna check of every net across a partition edge gave
 167.53 of 200 at worst, within 90% of the limit.
 
 
+``make own-timing PRODUCT=35b`` on this run did not time: the parasitics
+reader warned on the top's extraction, which the flat timing takes as a
+failure, and a check of every net's resistor graph in that file found no
+loop.
+
+.. code-block:: text
+
+   flat func slow: FAIL, constraints: [WARNING STA-3290] build/signoff/kowmung_feq_35b/parasitics/slow_1p08V_125C.spef:
+   loops of resistors are solved. OpenROAD cuts them, and can read worse, unless STA_CLOSED_NET is on.
+
 Not checked by this run: the flat timing across both levels with the
 port budgets, the latency on the netlist, the idle ratio, scan shift
 through every chain and the spare cover, which are the own checks of the
