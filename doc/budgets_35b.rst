@@ -119,5 +119,5 @@ own sign-off times each of these paths whole, through the partition's
 timing model, and passes with every path met, +2.278 ns at worst (run
 ``top35-signoff``). The shares of the built layout are not measured yet:
 the flat run on ``top35-signoff-4`` stopped at the parasitics reader's
-warning on resistor loops in the top's extraction, and the estimates
-above stand until it runs.
+warning on a resistor loop in the partition's ``rst_n`` net, and the
+estimates above stand until it runs.

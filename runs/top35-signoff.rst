@@ -160,10 +160,15 @@ reads. The flat antenna check of every net across a partition edge gave
 167.53 of 200 at worst, within 90% of the limit.
 
 
-``make own-timing PRODUCT=35b`` on this run did not time: the parasitics
-reader warned on the top's extraction, which the flat timing takes as a
-failure, and a check of every net's resistor graph in that file found no
-loop.
+``make own-timing PRODUCT=35b`` on this run did not time: the
+parasitics reader warned of a resistor loop, which the flat timing takes
+as a failure. The warning names the top's extraction, but it comes from
+the partition's: its ``rst_n`` net holds one loop, a 20 ohm resistor that
+joins a node of the net to a pin that the net already reaches, and the
+reader reports it once the top's net joins that pin. A graph check of
+every net found no loop in the top's file, and the same flat read with
+that one resistor taken out of a copy of the partition's file gave no
+warning.
 
 .. code-block:: text
 
