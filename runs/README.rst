@@ -430,6 +430,14 @@ the real track capacity. Area is the standard-cell area without macros.
      - 
      - 0
      - 142,019
+   * - ``top35-signoff-5`` (``top35-signoff``)
+     - 35b top, the same layout, sign-off with the record compared, SIGNOFF PASS
+     - +2.278
+     - 0
+     - +0.094
+     - 
+     - 0
+     - 142,019
 
 The layouts that ``make`` now builds are those of ``make-signoff-5``,
 release 2.0, and of ``make-signoff-6`` for the change of release 2.1.

@@ -6,7 +6,7 @@ signoff/kowmung_feq_35b.toml -j 6 --out build/signoff/kowmung_feq_35b``
 on its final stage, with the partition's GDS, abstract and timing views of
 the partition's signed-off layout (``band35-signoff-3``) and that run's
 folder under ``build/signoff/feq_band_35b`` for the levels check. Four
-runs led there.
+runs led there, and a fifth confirmed it.
 
 Runs before the last
 --------------------
@@ -123,6 +123,11 @@ frozen, rebuilt, faults and record not applicable:
    * - DRC, router violations
      - 0, 0
      - 0
+
+``top35-signoff-5`` ran the same command without ``--record`` on the
+same layout and gave SIGNOFF PASS with 30 checks passed, ``record``
+among them (22 of 22 figures within 2% of the recorded rows), and every
+figure above unchanged.
 
 The stages of the flow on the same layout, with the flow's own
 extraction after routing:
