@@ -6,7 +6,7 @@ signoff/kowmung_feq_35b.toml -j 6 --out build/signoff/kowmung_feq_35b``
 on its final stage, with the partition's GDS, abstract and timing views of
 the partition's signed-off layout (``band35-signoff-3``) and that run's
 folder under ``build/signoff/feq_band_35b`` for the levels check. Four
-runs led there.
+runs led there, and a fifth confirmed it.
 
 Runs before the last
 --------------------
@@ -124,6 +124,11 @@ frozen, rebuilt, faults and record not applicable:
      - 0, 0
      - 0
 
+``top35-signoff-5`` ran the same command without ``--record`` on the
+same layout and gave SIGNOFF PASS with 30 checks passed, ``record``
+among them (22 of 22 figures within 2% of the recorded rows), and every
+figure above unchanged.
+
 The stages of the flow on the same layout, with the flow's own
 extraction after routing:
 
@@ -159,6 +164,21 @@ from ``band35-signoff-3`` with the same GDS and RTL, which the levels check
 reads. The flat antenna check of every net across a partition edge gave
 167.53 of 200 at worst, within 90% of the limit.
 
+
+``make own-timing PRODUCT=35b`` on this run did not time: the
+parasitics reader warned of a resistor loop, which the flat timing takes
+as a failure. The warning names the top's extraction, but it comes from
+the partition's: its ``rst_n`` net holds one loop, a 20 ohm resistor that
+joins a node of the net to a pin that the net already reaches, and the
+reader reports it once the top's net joins that pin. A graph check of
+every net found no loop in the top's file, and the same flat read with
+that one resistor taken out of a copy of the partition's file gave no
+warning.
+
+.. code-block:: text
+
+   flat func slow: FAIL, constraints: [WARNING STA-3290] build/signoff/kowmung_feq_35b/parasitics/slow_1p08V_125C.spef:
+   loops of resistors are solved. OpenROAD cuts them, and can read worse, unless STA_CLOSED_NET is on.
 
 Not checked by this run: the flat timing across both levels with the
 port budgets, the latency on the netlist, the idle ratio, scan shift
