@@ -69,10 +69,11 @@ module clock_gate_check_35b;
   // Gate kinds
   localparam int GATE_PIPELINE = 0;
   localparam int GATE_STORE = 1;
-  localparam int GATE_WEST = 2;
-  localparam int GATE_EAST = 3;
-  localparam int GATE_OUTPUT = 4;
-  localparam int GATE_OTHER = 5;
+  localparam int GATE_REPORT = 2;
+  localparam int GATE_WEST = 3;
+  localparam int GATE_EAST = 4;
+  localparam int GATE_OUTPUT = 5;
+  localparam int GATE_OTHER = 6;
   localparam int MAX_GATES = 64;
 
   kowmung_feq_35b_tb tb ();
@@ -91,6 +92,9 @@ module clock_gate_check_35b;
   bit gate_clocked_before [0:MAX_GATES-1];
   int gate_tally [0:MAX_GATES-1];
   int gate_errors [0:MAX_GATES-1];
+  int store_gate_of [0:BANDS-1];
+  int report_gate_of [0:BANDS-1];
+  int report_misses [0:BANDS-1];
   bit checking = 1'b0;
   int edges_checked = 0;
   int errors = 0;
@@ -144,6 +148,9 @@ module clock_gate_check_35b;
       command_pending[band] = 1'b0;
       report_allowed_until[band] = NEVER;
       window_words[band] = 0;
+      store_gate_of[band] = 0;
+      report_gate_of[band] = 0;
+      report_misses[band] = 0;
     end
     if ($value$plusargs("test=%s", test_name) && test_name == "workload") begin
       tally_wanted = 1'b1;
@@ -192,6 +199,18 @@ module clock_gate_check_35b;
     return -1;
   endfunction
 
+  function automatic string kind_name(int kind);
+    case (kind)
+      GATE_PIPELINE: return "pipeline";
+      GATE_STORE: return "store";
+      GATE_REPORT: return "report";
+      GATE_WEST: return "west station";
+      GATE_EAST: return "east station";
+      GATE_OUTPUT: return "output";
+      default: return "other";
+    endcase
+  endfunction
+
   function automatic bit classify_gates();
     string path;
     int found [0:GATE_OTHER][0:BANDS-1];
@@ -218,6 +237,8 @@ module clock_gate_check_35b;
         gate_kind[i] = GATE_PIPELINE;
       end else if (gate_band[i] >= 0 && text_position(path, "store_gate") >= 0) begin
         gate_kind[i] = GATE_STORE;
+      end else if (gate_band[i] >= 0 && text_position(path, "report_gate") >= 0) begin
+        gate_kind[i] = GATE_REPORT;
       end else if (text_position(path, "u_distributor") >= 0 && index_after(path, "gen_station") >= 0) begin
         gate_kind[i] = GATE_WEST;
         gate_band[i] = index_after(path, "gen_station");
@@ -232,6 +253,11 @@ module clock_gate_check_35b;
         gate_band[i] = 0;
       end
       found[gate_kind[i]][gate_band[i]]++;
+      if (gate_kind[i] == GATE_STORE) begin
+        store_gate_of[gate_band[i]] = i;
+      end else if (gate_kind[i] == GATE_REPORT) begin
+        report_gate_of[gate_band[i]] = i;
+      end
       position = text_position(path, "dut.");
       gate_name[i] = (position >= 0) ? path.substr(position + 4, path.len() - 1) : path;
       position = text_position(gate_name[i], ".u_edge_probe");
@@ -245,7 +271,7 @@ module clock_gate_check_35b;
     for (int band = 0; band < BANDS; band++) begin
       for (int kind = GATE_PIPELINE; kind <= GATE_EAST; kind++) begin
         if (found[kind][band] != 1) begin
-          fail($sformatf("found %0d clock gates of kind %0d for band %0d, expected one", found[kind][band], kind, band));
+          fail($sformatf("found %0d %s gates for band %0d, expected one", found[kind][band], kind_name(kind), band));
           complete = 1'b0;
         end
       end
@@ -402,6 +428,7 @@ module clock_gate_check_35b;
     bit settled;
     bit beat;
     bit store_busy;
+    bit report_read;
 
     band = gate_band[index];
     must = 1'b0;
@@ -418,7 +445,8 @@ module clock_gate_check_35b;
       return;
     end
 
-    // Close every gate in reset, the store gates first
+    // Close every gate in reset, the store gates first. The report gate closes with the rest, once the
+    // partition's own reset has cut any err_ read.
     if (tb.rst_n !== 1'b1) begin
       if (edge_cycle >= reset_fell_at + (gate_kind[index] == GATE_STORE ? 4 : 6)) begin
         may = 1'b0;
@@ -428,10 +456,10 @@ module clock_gate_check_35b;
     end
     settled = edge_cycle - reset_rose_at >= SETTLE_CYCLES;
 
-    // Follow the beats, the symbols and the accesses
+    // Follow the beats, the symbols, the accesses and the report reads of this band
     store_busy = band_access_open[band] || edge_cycle <= band_access_ended_at[band] + ACCESS_CYCLES ||
-                 command_pending[band] || edge_cycle <= report_allowed_until[band] ||
-                 edge_cycle <= ahb_reset_seen_at + AHB_RESET_CYCLES;
+                 command_pending[band] || edge_cycle <= ahb_reset_seen_at + AHB_RESET_CYCLES;
+    report_read = edge_cycle <= report_allowed_until[band];
     case (gate_kind[index])
       GATE_WEST: begin
         beat = sampled_valid[(edge_cycle - 1) & 3];
@@ -462,13 +490,24 @@ module clock_gate_check_35b;
       GATE_STORE: begin
         must = settled && in_symbol(edge_cycle, STORE_FIRST_EDGE, STORE_LAST_EDGE);
         may = in_symbol(edge_cycle, PIPELINE_FIRST_EDGE - 1, PIPELINE_LAST_EDGE + 1) || store_busy;
-        rule = "with no symbol, access, command or report read";
+        rule = "with no symbol, access or command";
+        if (report_read) begin
+          rule = "with only a report read of its band";
+        end
+        if (must) begin
+          rule = "while the symbol uses the stores";
+        end
+      end
+      GATE_REPORT: begin
+        must = settled && in_symbol(edge_cycle, STORE_FIRST_EDGE, STORE_LAST_EDGE);
+        may = in_symbol(edge_cycle, PIPELINE_FIRST_EDGE - 1, PIPELINE_LAST_EDGE + 1) || store_busy || report_read;
+        rule = "with no symbol, access, command or report read of its band";
         if (must) begin
           rule = "while the symbol uses the stores";
         end
       end
       default: begin
-        may = in_symbol(edge_cycle, 0, PIPELINE_LAST_EDGE + 2 * TONE_INTERVAL + 9) || store_busy;
+        may = in_symbol(edge_cycle, 0, PIPELINE_LAST_EDGE + 2 * TONE_INTERVAL + 9) || store_busy || report_read;
         rule = "with the whole design idle";
       end
     endcase
@@ -499,8 +538,8 @@ module clock_gate_check_35b;
     end
     for (int i = 0; i < gate_count; i++) begin
       counts[gate_kind[i]] = {counts[gate_kind[i]], $sformatf(" %0d", gate_tally[i])};
-      // The full report outlasts the idle window, so a band's store is held only to the words taken in it
-      if (gate_kind[i] == GATE_STORE) begin
+      // The full report outlasts the idle window, so a band's report gate is held only to the words taken in it
+      if (gate_kind[i] == GATE_REPORT) begin
         if (gate_tally[i] < window_words[gate_band[i]] - FIFO_WORDS) begin
           fail($sformatf("clock gate %s clocked %0d times in the idle window, too few for its %0d report reads",
                          gate_name[i], gate_tally[i], window_words[gate_band[i]]));
@@ -509,9 +548,9 @@ module clock_gate_check_35b;
         fail($sformatf("clock gate %s clocked %0d times in the idle window", gate_name[i], gate_tally[i]));
       end
     end
-    note($sformatf("clock gates in the idle window, cycles %0d to %0d: pipeline%s, store%s, west%s, east%s, output%s",
-                   tally_from, tally_to, counts[GATE_PIPELINE], counts[GATE_STORE], counts[GATE_WEST],
-                   counts[GATE_EAST], counts[GATE_OUTPUT]));
+    note($sformatf("clock gates in the idle window, cycles %0d to %0d: pipeline%s, store%s, report%s, west%s, east%s, output%s",
+                   tally_from, tally_to, counts[GATE_PIPELINE], counts[GATE_STORE], counts[GATE_REPORT],
+                   counts[GATE_WEST], counts[GATE_EAST], counts[GATE_OUTPUT]));
     note($sformatf("report words taken in the idle window: %0d %0d %0d %0d", window_words[0], window_words[1],
                    window_words[2], window_words[3]));
     if (window_words[0] == 0) begin
@@ -520,7 +559,7 @@ module clock_gate_check_35b;
   endfunction
 
   function automatic void check_edges();
-    bit clocked;
+    bit clocked [0:MAX_GATES-1];
     bit judged;
     bit must;
     bit may;
@@ -561,9 +600,9 @@ module clock_gate_check_35b;
 
     // Judge each gate
     for (int i = 0; i < gate_count; i++) begin
-      clocked = clock_gate_edges_35b::edges[i] != gate_edges_seen[i];
+      clocked[i] = clock_gate_edges_35b::edges[i] != gate_edges_seen[i];
       gate_edges_seen[i] = clock_gate_edges_35b::edges[i];
-      if (clocked && tally_from != NEVER && cycle >= tally_from && (tally_to == NEVER || cycle <= tally_to)) begin
+      if (clocked[i] && tally_from != NEVER && cycle >= tally_from && (tally_to == NEVER || cycle <= tally_to)) begin
         gate_tally[i]++;
       end
 
@@ -572,10 +611,10 @@ module clock_gate_check_35b;
         judged = gate_clocked_before[i];
         edge_cycle = cycle - 1;
       end else begin
-        judged = clocked;
+        judged = clocked[i];
         edge_cycle = cycle;
       end
-      gate_clocked_before[i] = clocked;
+      gate_clocked_before[i] = clocked[i];
       gate_rule(i, edge_cycle, must, may, rule);
       if (judged && !may) begin
         gate_errors[i]++;
@@ -586,6 +625,19 @@ module clock_gate_check_35b;
         gate_errors[i]++;
         if (gate_errors[i] <= 3) begin
           fail($sformatf("clock gate %s did not clock at the edge of cycle %0d %s", gate_name[i], edge_cycle, rule));
+        end
+      end
+    end
+
+    // Clock the error store at every edge of the tap stores, outside test mode
+    if (tb.test_mode === 1'b0 && cycle - test_mode_changed_at >= 3) begin
+      for (int band = 0; band < BANDS; band++) begin
+        if (clocked[store_gate_of[band]] && !clocked[report_gate_of[band]]) begin
+          report_misses[band]++;
+          if (report_misses[band] <= 3) begin
+            fail($sformatf("clock gate %s did not clock at the edge of cycle %0d with the store gate of its band",
+                           gate_name[report_gate_of[band]], cycle));
+          end
         end
       end
     end
@@ -607,6 +659,9 @@ module clock_gate_check_35b;
     wrong = 0;
     for (int i = 0; i < gate_count; i++) begin
       wrong += gate_errors[i];
+    end
+    for (int band = 0; band < BANDS; band++) begin
+      wrong += report_misses[band];
     end
     if (!checking) begin
       $display("ERROR clock gates were never checked");
