@@ -33,6 +33,7 @@ module feq_band_35b (
   wire             reset_n;
   wire             pipe_clk;
   wire             store_clk;
+  wire             report_clk;
 
   wire [31:0]      tone;
   wire [31:0]      upper;
@@ -74,7 +75,7 @@ module feq_band_35b (
     .reset_n   (reset_n)
   );
 
-  // Gate the pipeline and the stores
+  // Gate the pipeline, the stores and the report
   feq_clock_gate u_pipe_gate (
     .clk         (clk),
     .enable      (accept | busy),
@@ -84,9 +85,17 @@ module feq_band_35b (
 
   feq_clock_gate u_store_gate (
     .clk         (clk),
-    .enable      (~quiesce & (busy | pending | access_active | report_active)),
+    .enable      (~quiesce & (busy | pending | access_active)),
     .test_enable (test_mode),
     .gclk        (store_clk)
+  );
+
+  // Open the report gate with the store gate and for report reads, which clock only the error store and its read path
+  feq_clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (~quiesce & (busy | pending | access_active | report_active)),
+    .test_enable (test_mode),
+    .gclk        (report_clk)
   );
 
   // Follow the tone bus
@@ -133,6 +142,7 @@ module feq_band_35b (
   feq_store_35b u_store (
     .clk           (clk),
     .store_clk     (store_clk),
+    .report_clk    (report_clk),
     .reset_n       (reset_n),
     .quiesce       (quiesce),
     .busy          (busy),

@@ -3,6 +3,7 @@
 module feq_store_35b (
   input  wire             clk,
   input  wire             store_clk,
+  input  wire             report_clk,
   input  wire             reset_n,
   input  wire             quiesce,
   input  wire             busy,
@@ -124,7 +125,7 @@ module feq_store_35b (
   end
 
   // Drive the error store, holding a cycle that a report read displaced
-  always @(posedge store_clk or negedge reset_n) begin
+  always @(posedge report_clk or negedge reset_n) begin
     if (!reset_n) begin
       error_enable <= 1'b0;
       error_write <= 1'b0;
@@ -136,7 +137,7 @@ module feq_store_35b (
     end
   end
 
-  always @(posedge store_clk) begin
+  always @(posedge report_clk) begin
     if (!error_hold) begin
       error_address <= error_slot ? slot[10:0] - 11'd4 : command_address;
       error_data <= error_slot ? error : data[31:0];
@@ -170,7 +171,7 @@ module feq_store_35b (
 
   // Send report reads straight to the macro to return them in three cycles
   feq_sram_1024x64_mask u_error_store (
-    .clk        (store_clk),
+    .clk        (report_clk),
     .enable     (error_select),
     .write      (error_writing),
     .upper      (error_tone[0]),
@@ -201,14 +202,14 @@ module feq_store_35b (
   assign record = tap_capture;
 
   // Capture the error word's half in the cycle after the read
-  always @(posedge store_clk) begin
+  always @(posedge report_clk) begin
     if (error_select & ~error_writing)
       error_half <= error_tone[0];
     err_rdata <= error_half ? error_read[63:32] : error_read[31:0];
   end
 
   // Return report reads three cycles after the request
-  always @(posedge store_clk or negedge reset_n) begin
+  always @(posedge report_clk or negedge reset_n) begin
     if (!reset_n) begin
       report_second <= 1'b0;
       err_rvalid <= 1'b0;
