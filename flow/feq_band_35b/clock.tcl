@@ -1,21 +1,21 @@
 # Band partition clock tree, 35b derivative
 
-# Find the root clock gates, the pipeline's and the stores'
+# Find the root clock gates, the pipeline's, the stores' and the report's
 set block [ord::get_db_block]
 set gates [lsort [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
   $inst getName
 }]]
-if {[llength $gates] != 2} {
-  error "clock: expected the pipeline and store gates, found $gates"
+if {[llength $gates] != 3} {
+  error "clock: expected the pipeline, store and report gates, found $gates"
 }
 
-# Put both gates beside the clock pin, so that the tree behind them carries nearly all of it
+# Put the gates beside the clock pin, one a row, so that the tree behind them carries nearly all of it
 set pin_y [[[$block findBTerm clk] getBBox] yMin]
 set rows [lsort -integer -index 0 [lmap row [$block getRows] {
   list [expr {abs([lindex [$row getOrigin] 1] - $pin_y)}] $row
 }]]
-foreach gate $gates entry [lrange $rows 0 1] {
+foreach gate $gates entry [lrange $rows 0 [expr {[llength $gates] - 1}]] {
   set row [lindex $entry 1]
   lassign [$row getOrigin] x y
   set inst [$block findInst $gate]
