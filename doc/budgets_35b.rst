@@ -79,7 +79,7 @@ Budgets
      - east
      -
      - 6.0
-     - The same runs back to the hub and the packer add about 0.1 ns at ``u_band0`` (17a: 5.19 ns) and 0.2 ns at the outer bands (17a: 5.59 ns), to about 5.3 and 5.8 ns of the 6.0 ns. The report outputs are the tight group, so the packer stands level with the middle of the bands' ``err_`` pins, where the two outer bands are equally far. Inside, the registers behind the store gate keep 10 - 6.0 - 0.3 = 3.7 ns for 0.9 ns.
+     - The same runs back to the hub and the packer add about 0.1 ns at ``u_band0`` (17a: 5.19 ns) and 0.2 ns at the outer bands (17a: 5.59 ns), to about 5.3 and 5.8 ns of the 6.0 ns. The report outputs are the tight group, so the packer stands level with the middle of the bands' ``err_`` pins, where the two outer bands are equally far. Inside, the registers behind the store and report gates keep 10 - 6.0 - 0.3 = 3.7 ns for 0.9 ns.
    * - ``scan_in``, ``scan_out``
      - west
      - 5.0
