@@ -154,9 +154,22 @@ foreach {inst port} $port_buffers {
 }
 puts "place: [dict size $scan_outputs] scan outputs moved below their chains' last flops, [llength $stale] buffers taken off their runs"
 
+# Hold the buffer on each port's own net through timing repair, which can take one out and leave the port on logic
+set kept_buffers [lmap inst [$block getInsts] {
+  if {[$inst isDoNotTouch] || ![string match sg13g2_buf_* [[$inst getMaster] getName]] || ![on_port $inst]} continue
+  set inst
+}]
+foreach inst $kept_buffers {
+  $inst setDoNotTouch 1
+}
+
 # Let repair spend area freely, since the strips are mostly empty and the long runs to the partitions need strong buffers
 set_opt_config -area_per_period 20
 repair_timing -setup -setup_margin 0.1
+foreach inst $kept_buffers {
+  $inst setDoNotTouch 0
+}
+puts "place: [llength $kept_buffers] buffers on port nets held through timing repair"
 
 # Move the revision tie cells side by side onto the row of the read multiplexer that they feed, at the middle of its
 # gates, and fix them there, so that a later change of the metal alone flips a bit with a short wire
