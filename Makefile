@@ -177,7 +177,8 @@ build/feq_band/views/feq_band_slow.lib: build/feq_band/views.sum
 # The change stands as a patch of the source, which a copy takes: make eco-change ECO_PATCH=eco/NAME.patch
 
 # The final stage and the ECO stage finish a layout with the same procs
-build/feq_band/final.sum build/kowmung_feq/final.sum: flow/common/finish.tcl
+build/feq_band/final.sum build/kowmung_feq/final.sum build/feq_band_35b/final.sum build/kowmung_feq_35b/final.sum: flow/common/finish.tcl \
+  flow/common/wire_order.tcl
 
 ECO_PATCH ?=
 ECO_NAME = $(basename $(notdir $(ECO_PATCH)))

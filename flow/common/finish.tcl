@@ -1,5 +1,7 @@
 # Finished layout
 
+source flow/common/wire_order.tcl
+
 # Fill, check and write the finished layout, and report it on extracted wires
 proc finish_layout {} {
   global build_dir macro_halo
@@ -14,6 +16,11 @@ proc finish_layout {} {
   check_macros $macro_halo
   check_supplies
   check_loads
+
+  # Write each net's paths in order from its driver where the level asks for it
+  if {[info exists ::order_wires] && $::order_wires} {
+    order_wires
+  }
   write_db $build_dir/final.odb
   write_def $build_dir/final.def
 

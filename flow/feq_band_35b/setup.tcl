@@ -57,3 +57,6 @@ set hold_margin 0.1
 
 # Hold margin on extracted wires
 set routed_hold_margin 0.03
+
+# Finished layout: each net's paths written in order from its driver
+set order_wires 1

@@ -70,3 +70,6 @@ set hold_margin 0.1
 
 # Hold margin on extracted wires, where only the RC corners of the sign-off remain to take slack away
 set routed_hold_margin 0.03
+
+# Finished layout: each net's paths written in order from its driver
+set order_wires 1
