@@ -435,19 +435,23 @@ window:
    * - Gate
      - Clocks
      - Open while
+     - Closed in a main reset from
    * - pipeline gate
      - window, lane, slicer and update
      - as in 17a, from the leading beat until the last write-back
+     - the sixth edge
    * - store gate
      - the two tap stores, their capture flops, the command logic and the
        ``INDEX`` and ``DATA`` registers
      - a symbol is in progress, a command is pending or an ``acc_``
        request is being served
+     - the fourth edge
    * - report gate
      - the error store, the registers that drive it, the error word's
        capture flops and the ``err_rvalid`` pipeline
      - the store gate is open, or an ``err_`` read is in progress (from
        the request until ``err_rvalid``)
+     - the fourth edge
 
 A report read therefore clocks only the error store and the few registers
 of its read path, and the tap stores, their 128 capture flops and the
@@ -457,6 +461,19 @@ report gate is open for it too. With a report running into the next
 symbol, the pipeline and the report reads keep the gates open together,
 and neither waits for the other. The partition's input register and the
 request flops of ``acc_`` and ``err_`` stay on the free clock, as in 17a.
+
+The edges in the last column are rising edges of ``clk``, counted from
+the fall of ``rst_n`` at the block's pin. The top passes that fall to the
+partitions at once. The partition's two-stage reset synchronizer takes it
+on the first two edges and raises the sequencer's quiesce term, which
+removes the enable of the store gate and of the report gate, so the gate
+cells' latches hold both gates closed from the third edge. The bound is
+the fourth edge because a fall close to an edge may reach the first stage
+one edge late. The report gate closes with the store gate, not with the
+partition's own reset, even when the reset cuts an ``err_`` read. That
+reset asserts two stages after the quiesce term and clears the pipeline
+gate's enable and the read in progress, so the pipeline gate is closed
+from the sixth edge.
 
 Port budgets
 ------------

@@ -95,6 +95,8 @@ expect_failure report_gate_open workload "clock gate u_band[0-3].u_report_gate.u
     $cases/report_gate_open.patch
 expect_failure report_gate_alone workload "clock gate u_band[0-3].u_report_gate.u_cell did not clock at the edge of cycle [0-9]* with the store gate of its band" \
     $cases/report_gate_alone.patch
+expect_failure report_gate_quiesce reset_main+reset_bypass "u_report_gate.u_cell clocked at the edge of cycle [0-9]* [0-9]* cycles into a main reset" \
+    $cases/report_gate_quiesce.patch
 expect_failure east_station_open workload "clock gate u_merge.gen_station.[0-3].*clocked .*with no equalized beat" \
     $shared/east_station_open.patch
 

@@ -64,6 +64,8 @@ module clock_gate_check_35b;
   localparam int AHB_RESET_CYCLES = 40;
   localparam int FIFO_WORDS = 16;
   localparam int STEP_SETTLE_CYCLES = 64;
+  localparam int QUIESCE_CYCLES = 4;
+  localparam int RESET_CYCLES = 6;
   localparam int NEVER = -1_000_000;
 
   // Gate kinds
@@ -445,10 +447,11 @@ module clock_gate_check_35b;
       return;
     end
 
-    // Close every gate in reset, the store gates first. The report gate closes with the rest, once the
-    // partition's own reset has cut any err_ read.
+    // Close every gate in reset. The sequencer closes the store and report gates from its synchronizer, two
+    // stages ahead of the partition's own reset that closes the pipeline gate. The top's gates keep the later bound.
     if (tb.rst_n !== 1'b1) begin
-      if (edge_cycle >= reset_fell_at + (gate_kind[index] == GATE_STORE ? 4 : 6)) begin
+      if (edge_cycle >= reset_fell_at + ((gate_kind[index] == GATE_STORE || gate_kind[index] == GATE_REPORT) ?
+                                          QUIESCE_CYCLES : RESET_CYCLES)) begin
         may = 1'b0;
         rule = $sformatf("%0d cycles into a main reset", edge_cycle - reset_fell_at);
       end
