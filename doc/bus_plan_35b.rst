@@ -156,8 +156,9 @@ Revision ties
 The four tie cells of the ``REVISION`` field of ``ID``
 (``u_ahb_slave.u_revision.u_bit0`` to ``u_bit3``) stand side by side on
 the row of the gates of the AHB slave's read multiplexer that they feed,
-fixed at the middle of those gates in the place stage (3,049.9 to 3,057.6
-um east, 3,897.2 um north, near the south end of the slave). Repair leaves
+fixed at the middle of those gates in the place stage (3,036.0 to 3,043.7
+um east, 3,829.1 um north, near the south end of the slave, run
+``top35-stray-cells``). Repair leaves
 them and their nets as the synthesis wrote them, so a later change of the
 metal alone moves one multiplexer input to a tie-high cell with a wire of
 a few microns.
@@ -204,3 +205,13 @@ The station columns, the input register's column and the packer's band
 are placement regions of the floorplan, so the placer can't pull the
 outer bands' stations toward the tone pins or the packer toward one
 pair of bands.
+
+The merge, the output register and the access hub have no region. Global
+placement can leave one of their cells in the west strip when the reset
+and scan enable trees pulled it over the stack, as it did with
+``u_merge.eq_data[29]`` and ``u_hub.ahb_rdata[1]`` on the release layout,
+so that the bus crosses the stack twice. The place stage therefore sends
+every cell of ``u_merge``, ``u_report``, ``u_hub`` and ``u_ahb_slave``
+that it finds in the west strip to the east strip, together with the
+gates there whose loads all lie in those units. The check names the first
+cell that it finds away from its strip.

@@ -109,6 +109,13 @@ proc span {cells} {
   format "%.0f to %.0f um" [microns [tcl::mathfunc::min {*}$ys]] [microns [tcl::mathfunc::max {*}$ys]]
 }
 
+proc away {stray} {
+  if {![llength $stray]} {
+    return "0 away"
+  }
+  return "[llength $stray] away, as [lindex $stray 0]"
+}
+
 # Stations: west ones in the west strip beside their band, east ones in the east strip beside it
 foreach band $bands index {0 1 2 3} {
   set box [$band getBBox]
@@ -136,11 +143,11 @@ verdict [expr {[llength $input_register] && ![llength $stray]}] \
   "top input register: [llength $input_register] cells in the west strip within $register_reach um of the tone pins ([llength $stray] away)"
 set merge [cells_matching {^u_merge\.}]
 set stray [outside $merge [list [lindex $east_strip 0] [$core yMin] [lindex $east_strip 1] [$core yMax]]]
-verdict [expr {[llength $merge] && ![llength $stray]}] "merge and output register: [llength $merge] cells in the east strip ([llength $stray] away)"
+verdict [expr {[llength $merge] && ![llength $stray]}] "merge and output register: [llength $merge] cells in the east strip ([away $stray])"
 foreach unit {u_report u_hub u_ahb_slave} {
   set cells [cells_matching "^$unit\\."]
   set stray [outside $cells [list [lindex $east_strip 0] [$core yMin] [lindex $east_strip 1] [$core yMax]]]
-  verdict [expr {[llength $cells] && ![llength $stray]}] "$unit: [llength $cells] cells in the east strip ([llength $stray] away)"
+  verdict [expr {[llength $cells] && ![llength $stray]}] "$unit: [llength $cells] cells in the east strip ([away $stray])"
 }
 set slave [cells_matching {^u_ahb_slave\.}]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]

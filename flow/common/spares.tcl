@@ -27,6 +27,14 @@ proc spare_sites {build_dir radius bin whole_area} {
     lassign $stack x1 y1 x2 y2
     set stack [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
   }
+
+  # Stretch the box over the core's height where the level sets spare_stack_column, since no row lies above or below
+  # the stack there and legalization would push those islands to the strips' corners
+  if {[llength $stack] && [info exists ::spare_stack_column] && $::spare_stack_column} {
+    set core [$block getCoreArea]
+    lset stack 1 [$core yMin]
+    lset stack 3 [$core yMax]
+  }
   set cells [open $build_dir/spare_cells.txt w]
   set count 0
   foreach inst [$block getInsts] {
@@ -100,11 +108,23 @@ proc spare_islands {sites mix tie_fanout} {
   }
   puts "spares: [llength $gates] gated branches of clk, [llength $chain_flops] flops of clk on chains"
 
+  # Let an island whose site lies in a fence join the fence's group where the level sets spare_join_fences, since
+  # legalization would otherwise push it out, up to a fence's height away
+  set fences {}
+  if {[info exists ::spare_join_fences] && $::spare_join_fences} {
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [lindex [$region getGroups] 0]
+      }
+    }
+  }
+
   set island 0
   set counts {}
   foreach site $sites {
     lassign $site x y
     set prefix [format "spare_%02d" $island]
+    set members {}
     set low_pins {}
     set high_pins {}
     set flops {}
@@ -118,6 +138,7 @@ proc spare_islands {sites mix tie_fanout} {
         set inst [odb::dbInst_create $block $master $prefix\_$kind$index]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
+        lappend members $inst
         dict incr counts $kind
         foreach iterm [$inst getITerms] {
           set pin [[$iterm getMTerm] getName]
@@ -146,6 +167,7 @@ proc spare_islands {sites mix tie_fanout} {
         set tie [odb::dbInst_create $block [$db findMaster $master_name] $prefix\_$kind$index]
         $tie setLocation $x $y
         $tie setPlacementStatus PLACED
+        lappend members $tie
         dict incr counts $kind
         set net [odb::dbNet_create $block $prefix\_$kind${index}_net]
         lappend kept $tie $net
@@ -174,6 +196,14 @@ proc spare_islands {sites mix tie_fanout} {
     # Keep the gates, ties and tie nets as they are
     foreach object $kept {
       $object setDoNotTouch 1
+    }
+    foreach {box group} $fences {
+      if {[inside $box $x $y]} {
+        foreach inst $members {
+          $group addInst $inst
+        }
+        break
+      }
     }
     incr island
   }

@@ -42,15 +42,64 @@ set keep_off [expr {round(($macro_halo + $station_column + 5.0) * $dbu)}]
 proc over_stack {x} {
   expr {$x > $::stack_west - $::halo && $x < $::stack_east + $::halo}
 }
+
+proc east_unit {inst} {
+  regexp "^([join $::east_units |])\\." [string map {\\ {}} [$inst getName]]
+}
+
+proc loads_of {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} {
+      return {}
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [$load getInst]
+      }
+    }
+  }
+  return $loads
+}
+
 set strays {}
+set west_cells {}
 foreach inst [$block getInsts] {
   if {[$inst isBlock] || [$inst isFixed] || ![$inst isPlaced] || [$inst getGroup] ne "NULL"} continue
   lassign [instance_centre $inst] x y
   if {[over_stack $x]} {
     lappend strays $inst
+  } elseif {$x < $stack_west} {
+    lappend west_cells $inst
   }
 }
 set found [llength $strays]
+
+# Send the east units' cells in the west strip east, with the gates there that feed them alone
+# Global placement can leave a stray that the reset or scan enable trees pulled west in the west strip, where its bus
+# then crosses the stack twice.
+array set eastward {}
+foreach inst $west_cells {
+  if {[east_unit $inst]} {
+    set eastward($inst) 1
+  }
+}
+for {set pass 0} {$pass < 10} {incr pass} {
+  set added 0
+  foreach inst $west_cells {
+    if {[info exists eastward($inst)]} continue
+    set loads [loads_of $inst]
+    if {[llength $loads] && [llength [lmap load $loads {expr {[info exists eastward($load)] ? [continue] : $load}}]] == 0} {
+      set eastward($inst) 1
+      incr added
+    }
+  }
+  if {!$added} break
+}
+set west_found [array size eastward]
+lappend strays {*}[array names eastward]
 for {set pass 0} {$pass < 8 && [llength $strays]} {incr pass} {
   set waiting {}
   foreach inst $strays {
@@ -79,12 +128,15 @@ for {set pass 0} {$pass < 8 && [llength $strays]} {incr pass} {
       continue
     }
     set west [llength [lmap x $xs {expr {$x < ($stack_west + $stack_east) / 2 ? 1 : [continue]}}]]
-    set side [expr {2 * $west >= [llength $xs] ? "west" : "east"}]
+    set side [expr {2 * $west >= [llength $xs] && ![info exists eastward($inst)] ? "west" : "east"}]
     set chosen {}
     foreach x $xs y $ys {
       if {($x < ($stack_west + $stack_east) / 2) == ($side eq "west")} {
         lappend chosen $x $y
       }
+    }
+    if {![llength $chosen]} {
+      lappend chosen [expr {$stack_east + $keep_off}] [lindex [instance_centre $inst] 1]
     }
     set x [expr {[tcl::mathop::+ {*}[lmap {x y} $chosen {set x}]] / ([llength $chosen] / 2)}]
     set y [expr {[tcl::mathop::+ {*}[lmap {x y} $chosen {set y}]] / ([llength $chosen] / 2)}]
@@ -102,7 +154,7 @@ for {set pass 0} {$pass < 8 && [llength $strays]} {incr pass} {
 if {[llength $strays]} {
   error "place: [llength $strays] cells over the partitions have no neighbour in a strip"
 }
-puts "place: $found cells moved from over the partitions into the strips"
+puts "place: $found cells moved from over the partitions into the strips, and $west_found cells of the east units and their gates from the west strip"
 estimate_parasitics -placement
 repair_design
 

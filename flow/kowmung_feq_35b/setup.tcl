@@ -45,6 +45,9 @@ set sync_first_stage {*stage1*}
 # Placement
 set place_density 0.60
 
+# Units that the bus plan holds to the east strip, which the place stage brings back from the west strip
+set east_units {u_merge u_report u_hub u_ahb_slave}
+
 # Units held to places in the east strip: the packer level with the middle of the four bands' error ports
 set packer_pattern {^u_report\.}
 set packer_height 400.0
@@ -54,7 +57,8 @@ set revision_ties {u_ahb_slave.u_revision.u_bit0 u_ahb_slave.u_revision.u_bit1 u
 
 # Spare islands, with the mix of the 17a top
 # The cover takes the whole strips, because they are mostly empty and the clock tree and later repairs put buffers far
-# from the placed logic.
+# from the placed logic. It leaves out the stack's whole column, which has no rows, and an island in a fence joins it,
+# since legalization would push either far away.
 set spare_mix {
   {inv sg13g2_inv_2 2} {buf sg13g2_buf_2 1} {nand sg13g2_nand2_1 1} {nor sg13g2_nor2_1 1}
   {xor sg13g2_xor2_1 1} {mux sg13g2_mux2_1 1} {aoi sg13g2_a21oi_1 1} {flop sg13g2_sdfrbpq_1 1}
@@ -62,6 +66,8 @@ set spare_mix {
 set spare_radius 180
 set spare_bin 10
 set spare_whole_area 1
+set spare_stack_column 1
+set spare_join_fences 1
 set spare_tie_fanout 8
 
 # Repair margins
