@@ -75,7 +75,7 @@ edges, two tracks apart at the least.
      - the AHB-Lite ports
      - packed over the middle of the east strip (3,137 to 3,219 um), above the AHB slave
    * - south
-     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``
      - packed under the middle of the west strip (247 to 257 um), below the partitions' west edges that take them
    * - south
      - ``scan_out[7:0]``
@@ -83,9 +83,6 @@ edges, two tracks apart at the least.
    * - south
      - ``hclk``, ``hresetn``, ``scan_in[8]``, ``scan_out[8]``
      - packed under the middle of the east strip
-   * - south
-     - ``clk``
-     - the middle of the edge (1,715 um), since its sinks are split between the two strips
 
 The chains are stitched by location after the first global placement, and
 most of them end in the east strip. A scan output left under the west
@@ -131,7 +128,7 @@ horizontal hops on Metal3 and Metal5 into the partition pins.
      - trees on the shared ``acc_write``, ``acc_addr`` and ``acc_wdata``
      - Metal1 to TopMetal1
    * - clock (``clk``, ``hclk``)
-     - none, since ``clk`` enters at the middle of the south edge and its tree reaches every partition's ``clk`` pin on the west edge, and ``hclk`` reaches the AHB slave at the north end of the east strip
+     - none, since ``clk`` enters under the west strip and its tree reaches every partition's ``clk`` pin on the west edge, and ``hclk`` reaches the AHB slave at the north end of the east strip
      - about 5.7 mm from the south pin to the ``clk`` pin of ``u_band0``, measured along the axes
      - the tree's buffers
      - Metal2 to TopMetal1

@@ -142,7 +142,7 @@ south-west corner in um.
      - the AHB-Lite ports
      - 3,137 to 3,219, over the middle of the east strip
    * - south
-     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``
      - 247 to 257, under the middle of the west strip
    * - south
      - ``scan_out[7:0]``
@@ -150,9 +150,6 @@ south-west corner in um.
    * - south
      - ``hclk``, ``hresetn``, ``scan_in[8]``, ``scan_out[8]``
      - under the middle of the east strip (make-signoff-7)
-   * - south
-     - ``clk``
-     - 1,715, the middle of the edge
 
 Three groups moved against 17a. The tone pins take the middle third of
 the taller west edge (17a: 1,372.1 to 2,743.9 um). Each ``eq_data`` bit
@@ -233,7 +230,7 @@ Clocks
 
 The clocks, their periods in both modes and the registers that each one
 reaches are those of *Clocks* in *Kowmung-FEQ integration*. Only the pins
-have moved: ``clk`` enters at the middle of the south edge and ``hclk``
+have moved: ``clk`` enters under the west strip and ``hclk``
 under the east strip, whose north end holds the AHB-Lite slave. At the
 slow corner the
 top's sign-off measured a latency of 3.398 ns at the top's registers, a

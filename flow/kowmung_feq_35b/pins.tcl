@@ -97,13 +97,14 @@ proc strip_centres {bands} {
   list [expr {([$core xMin] + [$first xMin]) / 2.0 / $dbu}] [expr {([$first xMax] + [$core xMax]) / 2.0 / $dbu}]
 }
 
-# Put the main domain's reset and test pins under the west strip, below the partitions' west edges that take them,
-# the AHB domain's under the east strip, and clk midway, since its sinks are split between the strips; each scan output
-# of clk stands at the place given for it, or else beside its scan input
+# Put the main domain's clock, reset and test pins under the west strip, below the partitions' west edges that take
+# them, and the AHB domain's under the east strip; each scan output of clk stands at the place given for it, or else
+# beside its scan input
+# A clk pin midway lies under the stack, where no row is, and its wire to the tree's root in a strip was 1.2 mm long.
 proc place_south {bands {scan_outputs {}}} {
   lassign [strip_centres $bands] west_strip east_strip
   set block [ord::get_db_block]
-  set main {rst_n test_mode scan_en}
+  set main {clk rst_n test_mode scan_en}
   set south {}
   for {set chain 0} {$chain < 8} {incr chain} {
     lappend main "scan_in\[$chain\]"
@@ -115,6 +116,5 @@ proc place_south {bands {scan_outputs {}}} {
   }
   lappend south {*}[pack south $main $west_strip]
   lappend south {*}[pack south {hclk hresetn scan_in[8] scan_out[8]} $east_strip]
-  lappend south clk [expr {[[$block getDieArea] dx] / 2.0 / [$block getDbUnitsPerMicron]}]
   place_edge south $south
 }
