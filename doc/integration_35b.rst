@@ -481,12 +481,18 @@ Spare cells
 Both levels carry islands of spare cells with the mix, naming, ties and
 scan of *Spare cells* in *Kowmung-FEQ integration*, and no logic cell
 lies farther than 200 um (Manhattan) from a spare cell. The partition's
-islands come from a cover of its placed logic at 160 um, 40 um inside
-the bound, because the trunk of its clock tree is built after the islands
-and runs across the wide columns beside the tap stores. The signed-off
-partition holds 28 islands, and its farthest logic cell lies 155.5 um
-from one (``band35-signoff-3``). The top's place stage recorded 170
-islands of 2,040 cells (``top35-placement``).
+islands come from a cover of all of its rows at 180 um, not of its placed
+logic alone, because the clock tree and the repairs are built after the
+islands and put buffers where the placement left rows empty. The rows
+stop at the memories' halos, so no island stands under a memory, and the
+cover takes the columns beside the tap stores as well. The rows hold about
+1.69 mm2 and an island reaches at most 2 x 180 x 180 um2 = 0.065 mm2, so
+the cover needs at least 27 islands. The columns, 416 um wide, and the
+edges of the rows leave each island only part of its reach, and the cover
+takes 51 islands of 1,173 cells. The farthest logic cell of the final
+layout lies 175.2 um from a spare cell, and the partition's table below
+comes from the same run (``band35-spares``). The top's place stage
+recorded 170 islands of 2,040 cells (``top35-placement``).
 
 The tables below give each island's position and its contents.
 ``make own-spares PRODUCT=35b`` writes them from the final layouts and

@@ -2,9 +2,10 @@
 # Island sites from a cover of the placed logic
 #
 # Usage: spare_sites.py CELLS AREA SITES RADIUS BIN [X1 Y1 X2 Y2]
-# CELLS holds one cell centre a line, as "x y" in um. AREA is empty, or holds the core as "x1 y1 x2 y2", whose
-# every bin outside the box X1 Y1 X2 Y2 is then covered too. Each written site is the centre of a bin that is
-# covered, and every bin lies within RADIUS um (Manhattan) of a site, counting from bin centre to bin centre.
+# CELLS holds one cell centre a line, as "x y" in um. AREA is empty, or holds boxes as "x1 y1 x2 y2", one a line
+# (the core, or the merged rows), whose every bin outside the box X1 Y1 X2 Y2 is then covered too. Each written site
+# is the centre of a bin that is covered, and every bin lies within RADIUS um (Manhattan) of a site, counting from
+# bin centre to bin centre.
 
 import heapq
 import sys
@@ -24,7 +25,7 @@ def main():
         sys.exit("spare sites: FAIL, no placed logic")
     cells = len(bins)
 
-    # Add the bins of the core outside the box
+    # Add the bins of the area outside the box
     for line in open(area_path):
         x1, y1, x2, y2 = (float(value) for value in line.split())
         for column in range(int(x1 // size), int(x2 // size)):
@@ -35,7 +36,7 @@ def main():
                     continue
                 bins.add((column, row))
     reach = int(radius // size)
-    print(f"spare sites: {cells} bins of {size:g} um hold placed logic, {len(bins) - cells} more of the core")
+    print(f"spare sites: {cells} bins of {size:g} um hold placed logic, {len(bins) - cells} more of the area")
 
     # Find the bins that each candidate site covers
     covers = {}

@@ -13,8 +13,8 @@ proc inside {box x y} {
   expr {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2}
 }
 
-# Island sites from a cover of the placed logic, or of the whole core, kept out of the box that holds the partitions
-# and their channels
+# Island sites from a cover of the placed logic, of the whole core kept out of the box that holds the partitions and
+# their channels (whole_area 1), or of every row (whole_area rows)
 proc spare_sites {build_dir radius bin whole_area} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -49,9 +49,31 @@ proc spare_sites {build_dir radius bin whole_area} {
   close $cells
   puts "spares: $count logic cells placed outside the partitions"
 
-  # Write the core as the area to cover, or none where the cover takes the placed logic alone
+  # Write the rows or the core as the area to cover, or none where the cover takes the placed logic alone
   set area [open $build_dir/spare_area.txt w]
-  if {$whole_area} {
+  if {$whole_area eq "rows"} {
+    # Merge the abutting rows of each span into boxes, since one row is lower than a bin
+    set spans {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      dict lappend spans [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
+    }
+    dict for {span heights} $spans {
+      lassign $span x1 x2
+      set boxes {}
+      foreach height [lsort -integer -index 0 $heights] {
+        lassign $height y1 y2
+        if {[llength $boxes] && [lindex $boxes end 3] == $y1} {
+          lset boxes end 3 $y2
+        } else {
+          lappend boxes [list $x1 $y1 $x2 $y2]
+        }
+      }
+      foreach box $boxes {
+        puts $area [lmap value $box {expr {double($value) / $dbu}}]
+      }
+    }
+  } elseif {$whole_area} {
     set core [$block getCoreArea]
     puts $area [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {double($value) / $dbu}}]
   }

@@ -37,18 +37,18 @@ set sync_first_stage {*stage1*}
 set place_density 0.60
 
 # Spare islands: kind, cell and count of each island, the cover's radius and bin in um, whether the cover takes the
-# whole core or the placed logic alone, and pins a tie cell
-# The cover stays 40 um inside the 200 um bound, for the cells that the clock tree and later repairs add. The columns
-# beside the tap stores are 426 um wide and hold almost no logic, so the tree's trunk from the gates at the clock pin
-# crosses the west one outside the placed logic; at 180 um its buffers came 200.3 um from the nearest spare.
+# placed logic (0), the whole core (1) or the rows (rows), and pins a tie cell
+# The cover takes every row, not the placed logic alone, because the clock tree and the repairs put buffers where the
+# placement left rows empty. A cover of the placed logic at 160 um left a clock buffer 215.1 um from a spare, in an empty
+# pocket below the west tap store. Rows end at the memories' halos, so no site falls under a memory.
 set spare_mix {
   {inv sg13g2_inv_2 4} {buf sg13g2_buf_2 2} {nand sg13g2_nand2_1 2} {nor sg13g2_nor2_1 2}
   {and sg13g2_and2_1 1} {or sg13g2_or2_1 1} {xor sg13g2_xor2_1 1} {mux sg13g2_mux2_1 1}
   {aoi sg13g2_a21oi_1 1} {oai sg13g2_o21ai_1 1} {flop sg13g2_sdfrbpq_1 2}
 }
-set spare_radius 160
+set spare_radius 180
 set spare_bin 10
-set spare_whole_area 0
+set spare_whole_area rows
 set spare_tie_fanout 8
 
 # Repair margins; hold keeps 0.1 ns in hand for the SRAMs' data inputs
