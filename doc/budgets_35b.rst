@@ -102,6 +102,16 @@ about 5.8 ns, keeps about 0.2 ns of the budget. Keep the packer level
 with the middle of the stack, and put no gate of the top between a
 partition's report output and the packer's first flop.
 
+Timed against the clock alone, the top's flow spends the slack that a
+partition leaves unused, and on the taller stack the access hub's read
+path from ``u_band3`` came to use 6.23 ns of its 6.0 ns share
+(``top35-budgets``). The top's route stage therefore bounds every path
+from a partition's output pins to a register of the top at the group's
+budget less 0.6 ns, which keeps room for the extracted wires and for the
+clock arrival at the band, and repairs setup on those bounds. Such a bound
+cuts every other path at the pin, hold included, so it is taken off
+before the stage's own repair.
+
 The top's own budgets at its pins are those of the locked limits:
 ``tone_*`` 4.5 ns in, ``eq_*`` 5.0 ns out, ``err_*`` 4.0 ns both ways on
 ``clk``, and the AHB ports 9.0 ns both ways on ``hclk``. The scan

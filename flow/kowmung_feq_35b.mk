@@ -39,6 +39,10 @@ build/kowmung_feq_35b/floorplan.sum: build/kowmung_feq_35b/synth.v flow/common/f
 # The pin procs serve the floorplan and the place stage, which moves the scan outputs below their chains' ends
 build/kowmung_feq_35b/floorplan.sum build/kowmung_feq_35b/place.sum: flow/kowmung_feq_35b/pins.tcl
 
+# The route and ECO stages repair the partitions' output paths to the budgets of the budget document
+build/kowmung_feq_35b/route.sum build/kowmung_feq_35b/eco.sum: doc/budgets_35b.rst scripts/port_budgets.py \
+  flow/kowmung_feq_35b/budgets.tcl
+
 # GDS with the kit's cells and the partition's own GDS
 
 build/kowmung_feq_35b/final.gds: GDS_LEFS = $(KIT_LEFS) build/feq_band_35b/views/feq_band_35b.lef

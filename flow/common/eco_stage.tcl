@@ -20,6 +20,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 global_route -start_incremental
 repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $routed_hold_margin
+if {[llength [info procs repair_budgets]]} {
+  repair_budgets extracted
+}
 detailed_placement
 global_route -end_incremental
 set top_layer [lindex [split $signal_layers -] 1]

@@ -20,6 +20,9 @@ report_wns -min -digits 3
 # Repair on the global routes, then route the moved cells again
 repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+if {[llength [info procs repair_budgets]]} {
+  repair_budgets global_routing
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt

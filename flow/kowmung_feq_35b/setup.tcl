@@ -70,6 +70,12 @@ set spare_stack_column 1
 set spare_join_fences 1
 set spare_tie_fanout 8
 
+# Port budgets of the partition, and the part of the top's share that the route and ECO stages keep in hand for the
+# clock arriving later at the band than at the top's registers, and for the wires of later stages
+set budget_document doc/budgets_35b.rst
+set budget_margin 1.0
+source flow/kowmung_feq_35b/budgets.tcl
+
 # Repair margins
 set setup_margin 0.05
 set hold_margin 0.1

@@ -1,0 +1,41 @@
+# Port budgets of the partitions' outputs
+
+# Repair the paths from the partitions' outputs to the top's share of each port budget, on the wires given
+# Timed against the clock alone, the top spends the slack that a partition leaves unused, and the access hub's read path
+# from the far band used 6.23 ns of its 6.0 ns share. A bound from a partition's output pins cuts every other path
+# there, hold included, so it serves a setup repair alone and is taken off after it. The route stage repairs on
+# placement wires and again on the global routes, and the ECO stage on the extracted wires, each after its own repair.
+proc repair_budgets {wires} {
+  global build_dir budget_document budget_margin
+  set table $build_dir/reports/port_budgets.tsv
+  exec python3 scripts/port_budgets.py $budget_document $table
+  set bounded {}
+  set channel [open $table]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    lassign [split $line \t] group direction budget ports
+    if {$direction ne "out"} continue
+    set pins {}
+    foreach port $ports {
+      lappend pins {*}[get_pins -quiet "u_band*/$port u_band*/$port\[*\]"]
+    }
+    if {![llength $pins]} {
+      error "route: no partition pin of the $group group"
+    }
+    set_max_delay [expr {$budget - $budget_margin}] -ignore_clock_latency -from $pins -to [all_registers -data_pins]
+    lappend bounded $pins
+    puts "route: $group bounded at [expr {$budget - $budget_margin}] ns from [llength $pins] partition pins on $wires wires"
+  }
+  close $channel
+  if {$wires ne "extracted"} {
+    estimate_parasitics -$wires
+  }
+  repair_timing -setup -setup_margin 0
+  report_setup budgets_$wires
+  foreach pins $bounded {
+    unset_path_exceptions -from $pins -to [all_registers -data_pins]
+  }
+  if {$wires ne "extracted"} {
+    estimate_parasitics -$wires
+  }
+}
