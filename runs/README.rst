@@ -438,10 +438,75 @@ the real track capacity. Area is the standard-cell area without macros.
      - 
      - 0
      - 142,019
+   * - ``make-signoff-7``
+     - both products from a clean checkout of 7cb7c7a: five configurations SIGNOFF PASS, the 35b top FAIL on ``electrical`` (``hwrite`` without a port buffer); 35b partition shown
+     - +1.119
+     - 0
+     - +0.074
+     - 
+     - 0
+     - 306,115
+   * - ``top35-signoff-6`` (``make-signoff-7``)
+     - 35b top of release 3.0 (baae204), sign-off, FAIL on ``parasitics`` (one spare tie input outside its net)
+     - +1.394
+     - 0
+     - +0.082
+     - 
+     - 0
+     - 152,346
+   * - ``tie-check`` (``top35-tie-net``)
+     - the same top with each net's paths written in order from its driver, sign-off ``parasitics`` and timing groups, both passed
+     - +1.394
+     - 0
+     - +0.082
+     - 
+     - 
+     - 
+   * - ``stray-*`` (``top35-stray-cells``)
+     - 35b top to the clock stage, seven settings against cells left over the stack
+     - -5.661 to +0.385 (clock stage)
+     - 
+     - 
+     - 2 to 1,731 edges
+     - 
+     - 
+   * - ``band35-spares``
+     - 35b partition with spare islands on every row, to GDS, sign-off ``slack`` alone
+     - +1.139
+     - 0
+     - +0.075
+     - 
+     - 0 (router)
+     - 
+   * - ``handoff-35b``
+     - 35b top with ``clk`` at the middle, east and west of the south edge, to the final stage, hand-off read-back
+     - +0.695 / +0.967 / +1.598 (flow, final)
+     - 0
+     - 
+     - 
+     - 0 (router)
+     - 
+   * - ``top35-budgets``
+     - 35b top with the budget repair in the route and ECO stages, to the final stage, hand-off read-back passed
+     - +1.023 (flow, final)
+     - 0
+     - +0.068 (flat, fast)
+     - 
+     - 0 (router)
+     - 
+   * - ``make-signoff-8``
+     - both products from a clean checkout of 04afb21: all six configurations SIGNOFF PASS; 35b partition / top shown
+     - +1.139 / +2.274
+     - 0
+     - +0.075 / +0.071
+     - 
+     - 0
+     - 317,137 / 141,556
 
 The layouts that ``make`` now builds are those of ``make-signoff-5``,
-release 2.0, and of ``make-signoff-6`` for the change of release 2.1.
-``signoff.csv`` holds the main figures of ``make-signoff-6`` for all four
+release 2.0, of ``make-signoff-6`` for the change of release 2.1, and of
+``make-signoff-8`` for release 3.0.1 of the derivative.
+``signoff.csv`` holds the main figures of ``make-signoff-8`` for all six
 configurations, which the sign-off's ``record`` check compares later runs
-with. Records of releases 1.0 and 1.1 name the commits that rebuild
-their layouts.
+with; the 17a rows are those of ``make-signoff-6``, unchanged. Records of
+releases 1.0 and 1.1 name the commits that rebuild their layouts.
