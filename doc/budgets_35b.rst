@@ -124,10 +124,54 @@ Measured shares
 Flat timing of the top with all four partitions, with each level's
 netlist and extracted parasitics and the partition's two-cycle exception
 on each ``u_band*``, gives each share against its budget (``make
-own-timing PRODUCT=35b`` on the derivative's sign-off runs). The top's
-own sign-off times each of these paths whole, through the partition's
-timing model, and passes with every path met, +2.278 ns at worst (run
-``top35-signoff``). The shares of the built layout are not measured yet:
-the flat run on ``top35-signoff-4`` stopped at the parasitics reader's
-warning on a resistor loop in the partition's ``rst_n`` net, and the
-estimates above stand until it runs.
+own-timing PRODUCT=35b`` on the derivative's sign-off runs). The table
+gives the worst band of each group in ``func`` at slow from
+``make-signoff-8``. The partition's use is counted against the rest of
+the cycle, 10 ns less the budget and 0.3 ns of uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Budget (ns)
+     - Top's use (ns)
+     - Partition's use (ns)
+   * - ``tone_*``, in
+     - 5.0
+     - 2.36 at ``u_band0``
+     - 0.59 of 4.7 at ``u_band2``
+   * - ``acc_*``, in
+     - 6.0
+     - 5.26 at ``u_band3``
+     - 0.60 of 3.7 at ``u_band2``
+   * - ``err_*``, in
+     - 6.0
+     - 3.76 at ``u_band0``
+     - 0.61 of 3.7 at ``u_band1``
+   * - ``eq_*``, out
+     - 5.0
+     - 1.72 at ``u_band0``
+     - 1.45 of 4.7 at ``u_band0``
+   * - ``acc_*``, out
+     - 6.0
+     - 3.48 at ``u_band3``
+     - 1.36 of 3.7 at ``u_band2``
+   * - ``err_*``, out
+     - 6.0
+     - 3.41 at ``u_band3``
+     - 1.99 of 3.7 at ``u_band2``
+
+Every share of the top lies within its budget, and the flat run meets
+setup by +1.139 ns at slow and hold by +0.075 ns at fast in ``func``
+(``make-signoff-8``). The top's own sign-off times each of these paths
+whole, through the partition's timing model, and passes with every path
+met, +2.274 ns at worst (``make-signoff-8``).
+
+The outputs no longer hold the least margin. With the bounds of the route
+and ECO stages, the access and report outputs take 3.48 and 3.41 ns
+against the estimates of 5.3 to 5.8 ns. The access inputs of ``u_band3``
+are now the tight group, at 5.26 ns against an estimate of about 4.5 ns,
+which leaves 0.74 ns. The tone and equalized groups also take more than
+their estimates, 2.36 against 1.0 ns and 1.72 against 1.3 ns, with more
+than 2.6 ns left. The scan, ``test_mode``, ``scan_en`` and ``rst_n``
+ports have no group in the flat run, so their shares stay estimates.

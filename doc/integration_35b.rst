@@ -29,12 +29,11 @@ Everything that this document does not give is as given in *Kowmung-FEQ
 integration*, which you should read first. The function and registers are
 given in *Kowmung-FEQ-35b plan* and *Kowmung-FEQ-35b interface*.
 
-Each figure below is named with its run. The layouts were signed off in
-``top35-signoff-4`` (the top) and ``band35-signoff-3`` (the partition), and
-the top's pins and cells were placed as ``top35-placement`` records. The
-release run ``make-signoff-7`` builds and signs off both levels from a
-clean checkout, runs the own checks and writes and reads back the views.
-A figure that only that run gives is marked (make-signoff-7).
+Each figure below is named with its run. Both levels of release 3.0.1
+were built and signed off in ``make-signoff-8``, a clean ``make signoff``
+of commit 04afb21, which also ran the own checks of the derivative and
+wrote and read back its views. Pin and cell positions are read from that
+run's final layouts.
 
 Views
 -----
@@ -72,16 +71,17 @@ hold from the tap stores' clock pins to the flops that capture their
 reads (``u_store.tap_capture``), and to nothing else. The store's RTL
 asserts in every simulation that a tap store is never enabled in the
 cycle after a read and that those flops load on the second edge alone.
-In ``band35-signoff-3`` the exception covered the 128 capture flops of
-a partition. The error
-store keeps the one-cycle capture of 17a.
+In ``make-signoff-8`` the exception covered the 128 capture flops of a
+partition. The error store keeps the one-cycle capture of 17a.
 
 The top's constraints can't name these flops, since the partition is an
 abstract there. To time the block flat, you read the top's constraints of
 the mode and corner and then ``kowmung_feq_35b_MODE_partitions.sdc``,
 which sets the same two exceptions with ``current_instance`` on each
-partition. Without it each read is timed in one cycle and misses by 1.448 ns at
-slow (test ``flat timing without the partition's exceptions``).
+partition. Without it each read is timed in one cycle and misses by
+1.448 ns at slow. The test ``flat timing without the partition's
+exceptions`` gave that figure on the first layouts of the derivative, and
+``make-signoff-8`` does not run it.
 The file is written from the partition's delivered constraints, and the
 read-back derives it again from those of every corner and fails on any
 difference.
@@ -91,16 +91,17 @@ read-back) take the same exceptions from the partition's constraints of
 each mode, and the Liberty of every memory that the partition's netlist
 holds.
 
-The partition's parasitics hold one loop of resistors, on its ``rst_n``
-net, which the timer solves exactly and reports with a warning (STA-3290)
-once the top's net joins it. The flat runs accept that one warning and
-stop at any other.
+The partition's parasitics of earlier layouts held one loop of resistors,
+on its ``rst_n`` net, which the timer solves exactly and reports with a
+warning once the top's net joins it. The flat runs accept that one warning
+and stop at any other. The flat runs of ``make-signoff-8`` gave no such
+warning.
 
 Outline and pins
 ----------------
 
-The outline, the core and the pins below are those of the layout signed
-off in ``top35-signoff-4``, as *Kowmung-FEQ-35b bus plan* records them.
+The outline, the core and the pins below are those of the final layout
+of ``make-signoff-8``, as *Kowmung-FEQ-35b bus plan* records them.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +132,7 @@ south-west corner in um.
      - Place (um)
    * - west
      - ``tone_valid``, ``tone_lead``, ``tone_data[127:0]``
-     - within the middle third of the edge, 1,710 to 3,419, lane 0 at the north end, lane 3 at the south end and the beat flags between lanes 1 and 2
+     - within the middle third of the edge, 1,711 to 3,419, lane 0 at the north end, lane 3 at the south end and the beat flags between lanes 1 and 2
    * - east
      - ``eq_data`` lane b (bits 32b+31 to 32b)
      - each bit level with the ``eq_data`` pin of ``u_band<b>`` that feeds it, lane 0 at 4,421 to 4,447 and lane 3 at 610 to 636
@@ -146,10 +147,10 @@ south-west corner in um.
      - 247 to 257, under the middle of the west strip
    * - south
      - ``scan_out[7:0]``
-     - each below the last flop of its chain, where the place stage moves it (make-signoff-7)
+     - 2,958 to 3,306, under the east strip, each below the last flop of its chain, where the place stage moves it
    * - south
      - ``hclk``, ``hresetn``, ``scan_in[8]``, ``scan_out[8]``
-     - under the middle of the east strip (make-signoff-7)
+     - 3,177 to 3,180, under the middle of the east strip
 
 Three groups moved against 17a. The tone pins take the middle third of
 the taller west edge (17a: 1,372.1 to 2,743.9 um). Each ``eq_data`` bit
@@ -160,16 +161,18 @@ it, because the packer of the report sits level with the channel between
 ``u_band1`` and ``u_band2``, where the report reads of the two outer bands
 are equally long.
 
-The pins are not frozen. ``top35-signoff-4`` found the ``frozen`` check
+The pins are not frozen. ``make-signoff-8`` found the ``frozen`` check
 not applicable, since the derivative has no released pin table yet. A
 freeze at release 3.0 needs tables of its own, made as *Outline and pins*
 of *Kowmung-FEQ integration* describes.
 
-The signal pins carry antenna figures in the abstract, as in 17a. Inside
-the block, the top places 56 antenna diodes, one beside each of 14 pins of
-each partition (``top35-placement``). The flat antenna check of every net
-across a partition edge gave 167.53 of 200 at worst (``top35-signoff-4``),
-within the 90% of the limit that is kept for a later change of the metal.
+Every signal pin but ``htrans[0]`` carries antenna figures in the
+abstract, as in 17a. Inside the block, the top's route stage places 68
+antenna diodes, one beside each of 17 pins of each partition
+(``make-signoff-8``). The flat antenna check of every net across a
+partition edge gave 167.60 of 200 at worst (``own-antenna`` in
+``make-signoff-8``), within the 90% of the limit that is kept for a later
+change of the metal.
 
 The blockages and the halo are those of *Blockages and halo* in
 *Kowmung-FEQ integration*. Metal1 to TopMetal1 are blocked over the whole
@@ -195,8 +198,8 @@ from above.
      - 3.0 um
    * - pitch
      - 60.0 um for each net, ``VSS`` and ``VDD`` alternating
-   * - straps and their positions
-     - (make-signoff-7), from the abstract
+   * - straps
+     - 84 of ``VDD`` at y = 72.68 to 5,052.68 um and 85 of ``VSS`` at y = 42.68 to 5,082.68 um, the centre lines in the abstract of ``make-signoff-8``
 
 Your grid must join every strap on TopMetal2, as *Power* of *Kowmung-FEQ
 integration* describes. The split of the static drop is that of 17a. Of
@@ -212,35 +215,35 @@ pins and the top to 1.0% from its straps.
      - Static drop
      - Run
    * - the top, from its straps to the partitions' pins and its own cells
-     - 0.12% (1.48 mV)
-     - ``top35-signoff-4``
+     - 0.087% (1.04 mV, ``VSS``)
+     - ``make-signoff-8``
    * - a partition, from its TopMetal1 pins to its cells
-     - 0.044%
-     - ``band35-signoff-3``
+     - 0.046% (0.55 mV, ``VDD``)
+     - ``make-signoff-8``
    * - the block, the worse rail of each level added (``own-ir-share``)
-     - (make-signoff-7)
-     - ``make-signoff-7``
+     - 0.133%
+     - ``make-signoff-8``
 
-The block drew 66.10 mW at the typical corner in the sustained workload,
-of which 60.52 mW in the partitions (``top35-signoff-4``), against
-35.79 mW for the 17a block (``make-signoff-5``).
+The block drew 67.51 mW at the typical corner in the sustained workload,
+of which 62.13 mW in the partitions, against 35.79 mW for the 17a block
+(``make-signoff-8``).
 
 Clocks
 ------
 
 The clocks, their periods in both modes and the registers that each one
 reaches are those of *Clocks* in *Kowmung-FEQ integration*. Only the pins
-have moved: ``clk`` enters under the west strip and ``hclk``
-under the east strip, whose north end holds the AHB-Lite slave. At the
-slow corner the
-top's sign-off measured a latency of 3.398 ns at the top's registers, a
-skew of 0.385 ns, and 0.203 ns of skew between the registers at the
-ports (``top35-signoff-4``).
+have moved. ``clk`` enters under the west strip, at 246.7 um beside the
+main domain's reset and test pins, and ``hclk`` under the east strip,
+whose north end holds the AHB-Lite slave. At the slow corner the top's
+sign-off measured a latency of 2.792 ns at the top's registers, a skew of
+0.416 ns, and 0.184 ns of skew between the registers at the ports
+(``make-signoff-8``).
 
 As in 17a, every port budget counts from the block's mean clock arrival
 at its registers, and your tree must treat each clock pin as a sink that
 deep, less the delay of your own last buffer. The figures to use are
-those of the release run:
+those of ``make-signoff-8``:
 
 .. list-table::
    :header-rows: 1
@@ -251,19 +254,20 @@ those of the release run:
      - Mean arrival, slow (ns)
      - Mean arrival, fast (ns)
    * - ``clk``
-     - (make-signoff-7)
-     - (make-signoff-7)
-     - (make-signoff-7)
-     - (make-signoff-7)
+     - 2.40 to 2.83
+     - 1.00 to 1.14
+     - 2.79
+     - 1.26
    * - ``hclk``
-     - (make-signoff-7)
-     - (make-signoff-7)
-     - (make-signoff-7)
-     - (make-signoff-7)
+     - 0.90 to 0.93
+     - 0.36 to 0.37
+     - 1.08
+     - 0.44
 
 The insertion delays are read from the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of the timing models, and the mean arrivals
-with an ``sg13g2_buf_2`` ahead of the pin, as in 17a.
+``max_clock_tree_path`` arcs of the timing models for a rising edge at an
+ideal input slew, and the mean arrivals are the sign-off's, with an
+``sg13g2_buf_2`` ahead of the pin, as in 17a.
 
 Port budgets
 ------------
@@ -308,10 +312,12 @@ The budgets at the block's pins are those of *Port budgets* in
      -
 
 The top's sign-off times every path through the partition's timing model
-and met them all, with +2.278 ns of setup slack at slow and +0.094 ns of
-hold slack at fast in ``func`` (``top35-signoff-4``). The bounds of
+and met them all, with +2.274 ns of setup slack at slow and +0.071 ns of
+hold slack at fast in ``func`` (``make-signoff-8``). The bounds of
 ``rst_n`` and the clock arrivals that the delivered constraints hold as
-numbers are derived as in 17a and come from the release run.
+numbers are derived as in 17a. In ``func`` at slow they bound ``rst_n``
+at 10.0 ns less 2.529 ns of clock arrival for ``clk`` and less 1.019 ns
+for ``hclk`` (``make-signoff-8``).
 
 Inside the block, each partition port is driven or taken by a flop on
 each side within one cycle of ``clk``, and the cycle is shared between
@@ -327,45 +333,57 @@ the taller stack in *Kowmung-FEQ-35b port budgets*.
      - In (ns)
      - Out (ns)
      - Top's share, estimate (ns)
+     - Top's share, ``make-signoff-8`` (ns)
    * - ``tone_valid``, ``tone_lead``, ``tone_data``, ``tone_upper``
      - west
      - 5.0
      -
      - about 1.0
+     - 2.36 at ``u_band0``
    * - ``eq_valid``, ``eq_first``, ``eq_data``
      - east
      -
      - 5.0
      - about 1.3
+     - 1.72 at ``u_band0``
    * - ``acc_req``, ``acc_write``, ``acc_addr``, ``acc_wdata``, ``err_arm``, ``err_release``, ``err_req``, ``err_addr``
      - east
      - 6.0
      -
      - about 4.5 at ``u_band3``
+     - ``acc_`` 5.26 at ``u_band3``, ``err_`` 3.76 at ``u_band0``
    * - ``acc_ack``, ``acc_rdata``, ``err_full``, ``err_rvalid``, ``err_rdata``
      - east
      -
      - 6.0
      - about 5.3 at ``u_band0``, about 5.8 at the outer bands
+     - ``acc_`` 3.48 at ``u_band3``, ``err_`` 3.41 at ``u_band3``
    * - ``scan_in``, ``scan_out``
      - west
      - 5.0
      - 5.0
      -
+     - not measured
    * - ``test_mode``, ``scan_en``
      - west
      - 2.5
      -
      - about 2.4 at ``u_band0``
+     - not measured
    * - ``rst_n``
      - west
      - 0.0, bounded by 10 ns
      -
      -
+     -
 
-The report outputs of the outer bands hold the least margin, about 0.2 ns
-of their budget by the estimate. The measured shares come from
-``own-timing`` in the release run (make-signoff-7).
+Each measured share is that of the worst band in ``func`` at slow, from
+``own-timing`` in ``make-signoff-8``, and every share lies within its
+budget. The estimate gave the least margin to the report outputs of the
+outer bands, but the top's route and ECO stages now repair those paths to
+their share, and the access inputs of ``u_band3`` hold the least margin,
+0.74 ns. *Measured shares* in *Kowmung-FEQ-35b port budgets* gives the
+partition's side as well.
 
 Resets
 ------
@@ -396,8 +414,8 @@ the chip* of *Kowmung-FEQ integration* describes. A value of 0x4B4635 is
 Each bit of ``REVISION`` is driven by a tie-low cell of its own
 (``u_ahb_slave.u_revision.u_bit0`` to ``u_bit3``). The four cells stand
 side by side on the row of the slave's read multiplexer gates that they
-feed, at 3,049.9 to 3,057.6 um east and 3,897.2 um north
-(``top35-placement``), near the south end of the slave. A later change in
+feed, at 3,046.1 to 3,053.8 um east and 4,006.8 um north
+(``make-signoff-8``), in the south half of the slave. A later change in
 the metal layers alone sets a bit by moving that bit's multiplexer input
 from its tie-low cell to a tie-high cell with a short wire. The nearest
 spare island's tie-high cell is within 200 um, as the spare cover keeps
@@ -451,17 +469,26 @@ flops of both levels are on the chains.
      - Value
      - Run
    * - shift setup slack at slow, top
-     - +3.652 ns
-     - ``top35-signoff-4``
+     - +3.921 ns
+     - ``make-signoff-8``
    * - shift setup slack at slow, partition
-     - +4.747 ns
-     - ``band35-signoff-3``
+     - +5.443 ns
+     - ``make-signoff-8``
    * - shift hold slack at fast, top
-     - +0.094 ns
-     - ``top35-signoff-4``
-   * - flops on chains, and the length of each chain
-     - (make-signoff-7)
-     - ``own-scan`` in ``make-signoff-7``
+     - +0.071 ns
+     - ``make-signoff-8``
+   * - flops on chains
+     - 10,075 of 10,075, of which 1,267 in the top and 2,202 in each partition
+     - ``own-scan`` in ``make-signoff-8``
+   * - chains 0 to 7
+     - 1,282, 1,237, 1,253, 1,226, 1,255, 1,221, 1,256 and 1,266 flops
+     - ``own-scan`` in ``make-signoff-8``
+   * - chain 8
+     - 79 flops
+     - ``own-scan`` in ``make-signoff-8``
+   * - a partition's chains 0 and 1
+     - 1,118 and 1,084 flops
+     - ``own-scan`` in ``make-signoff-8``
 
 The twelve SRAMs are outside the chains. Their wrappers tie every BIST
 input low and ``A_DLY`` high. The tap stores' bit mask is tied to all
@@ -490,14 +517,14 @@ cover takes the columns beside the tap stores as well. The rows hold about
 the cover needs at least 27 islands. The columns, 416 um wide, and the
 edges of the rows leave each island only part of its reach, and the cover
 takes 51 islands of 1,173 cells. The farthest logic cell of the final
-layout lies 175.2 um from a spare cell, and the partition's table below
-comes from the same run (``band35-spares``). The top's place stage
-recorded 170 islands of 2,040 cells (``top35-placement``).
+layout lies 175.2 um from a spare cell. The top holds 148 islands of
+1,776 cells, and its farthest logic cell lies 193.3 um from one. Both
+figures come from ``own-spares`` in ``make-signoff-8``.
 
 The tables below give each island's position and its contents.
 ``make own-spares PRODUCT=35b`` writes them from the final layouts and
-checks the 200 um bound and the chains, and the release run renews them
-(make-signoff-7).
+checks the 200 um bound and the chains, and ``make-signoff-8`` renewed
+them.
 
 .. include:: spare_islands_feq_band_35b.rst
 
@@ -524,43 +551,43 @@ check and its views' read-back after those of 17a.
 
    * - Check
      - Limit
-     - Figure
+     - Result in ``make-signoff-8``
    * - ``own-timing``, setup at slow
      - every share within its budget
-     - (make-signoff-7)
+     - ``flat budget: all 24 shares of the top within their budgets``, setup +1.139 ns in ``func``
    * - ``own-timing``, hold at fast
      - 0.0 ns against the block's mean clock arrival
-     - (make-signoff-7)
+     - ``flat timing: PASS``, hold +0.075 ns in ``func``
    * - ``own-latency``
      - 25 cycles, spread 0
-     - (make-signoff-7)
+     - ``bench figures: latency 25, spread 0``
    * - ``own-power``
      - idle at most 15% of active
-     - (make-signoff-7)
+     - ``idle power: 12.39 % of active, limit 15 %``
    * - ``own-scan``
      - every flop on a chain
-     - (make-signoff-7)
+     - ``scan: kowmung_feq_35b flops: 10075 on chains of 10075``
    * - ``own-reset``
      - every control output known after reset
-     - (make-signoff-7)
+     - ``reset: PASS``, 0 of 600 samples unknown on each of 22 outputs
    * - ``own-bus-plan``
      - the rules of *Kowmung-FEQ-35b bus plan*
-     - (make-signoff-7)
+     - ``check_bus_plan: all passed``
    * - ``own-antenna``
      - 180 of 200
-     - (make-signoff-7)
+     - ``antenna: PASS, worst ratio 167.60 of 200``
    * - ``own-ir-share``
      - 1.0%
-     - (make-signoff-7)
+     - ``ir share: block 0.133 % of the rail, share 1.0 %``
    * - ``own-spares``
      - 200 um
-     - (make-signoff-7)
+     - 175.2 um in the partition and 193.3 um in the top, ``spares: kowmung_feq_35b: PASS``
    * - ``check-floorplan``
      - the specification's utilization, ratios and channels
-     - (make-signoff-7)
+     - ``check_floorplan: all passed`` on both levels
    * - ``check-handoff-35b``
      - the top's model within 25 ps of flat timing
-     - (make-signoff-7)
+     - ``func at slow, 402 ports, the model within 0.016 ns of flat timing``, ``check-handoff: PASS``
 
 The hold of the ``eq_`` outputs at fast, against the block's mean clock
 arrival, is the thinnest figure of 17a's notes (*What is estimated or
@@ -572,12 +599,13 @@ with the block's own constraints.
 What is estimated or unchecked
 ------------------------------
 
-* The shares of the partition port budgets are estimates until the
-  release run's ``own-timing`` measures them.
+* ``own-timing`` measures no share of the scan, ``test_mode``,
+  ``scan_en`` and ``rst_n`` ports of a partition, so those stand as
+  estimates.
 * The pins are not frozen, so a later release of the derivative may move
   them unless tables of release 3.0 are made first.
 * The bench has no run that refuses an inverted control of the tap
-  store's second read cycle (a surviving mutant of ``band35-signoff-3``).
+  store's second read cycle (a surviving mutant of ``make-signoff-8``).
   The store's assertion still refuses a capture on the first edge, which
   the sign-off's planted fault shows.
 * The cause of a tie net with partial parasitics in ``top35-signoff-3``
