@@ -98,7 +98,7 @@ by up to those amounts against the parasitics that ``own-timing`` reads,
 and no check compares the two. The top's sign-off parasitics of
 ``top35-signoff-6`` also leave ``spare_99_tielo1/L_LO`` without
 parasitics. Flat timing of views written from them stops on that
-net, and the constraint writer stops on ``STA-3192``.
+net, and the constraint writer stops on the timer's warning of a load that no resistor joins.
 
 The fix
 -------
