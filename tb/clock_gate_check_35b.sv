@@ -76,7 +76,7 @@ module clock_gate_check_35b;
   localparam int GATE_EAST = 4;
   localparam int GATE_OUTPUT = 5;
   localparam int GATE_OTHER = 6;
-  localparam int MAX_GATES = 64;
+  localparam int MAX_GATES = 256;
 
   kowmung_feq_35b_tb tb ();
 

@@ -1,13 +1,16 @@
 # Band partition clock tree, 35b derivative
 
-# Find the root clock gates, the pipeline's, the stores' and the report's
+# Find the root clock gates, the pipeline's, the stores' and the report's, as the partition's own gates on the clock pin's net
 set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
 set gates [lsort [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  if {[[$inst findITerm CLK] getNet] ne $clock_net} continue
+  if {[llength [split [$inst getName] .]] != 2} continue
   $inst getName
 }]]
 if {[llength $gates] != 3} {
-  error "clock: expected the pipeline, store and report gates, found $gates"
+  error "clock: expected the pipeline, store and report gates on clk, found $gates"
 }
 
 # Put the gates beside the clock pin, one a row, so that the tree behind them carries nearly all of it

@@ -3,6 +3,7 @@
 module feq_datapath_35b (
   input  wire             clk,
   input  wire             reset_n,
+  input  wire             test_mode,
   input  wire [2:0]       phase,
   input  wire [11:0]      slot,
   input  wire             take,
@@ -49,6 +50,7 @@ module feq_datapath_35b (
   ) u_window (
     .clk          (clk),
     .reset_n      (reset_n),
+    .test_mode    (test_mode),
     .period_start (phase == 0),
     .slot         (slot),
     .take         (take),
@@ -58,9 +60,36 @@ module feq_datapath_35b (
     .history      (history)
   );
 
+  // Clock the registers that load once a period, each group in its own phase. The registers keep their enables,
+  // because test_mode opens every gate and the function must hold in test mode with the functional clocks.
+  wire record_clk;
+  wire minus_clk;
+  wire zero_clk;
+
+  feq_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (phase == ERROR_PHASE),
+    .test_enable (test_mode),
+    .gclk        (record_clk)
+  );
+
+  feq_clock_gate u_minus_gate (
+    .clk         (clk),
+    .enable      (phase == MINUS_PHASE),
+    .test_enable (test_mode),
+    .gclk        (minus_clk)
+  );
+
+  feq_clock_gate u_zero_gate (
+    .clk         (clk),
+    .enable      (phase == ZERO_PHASE),
+    .test_enable (test_mode),
+    .gclk        (zero_clk)
+  );
+
   // Hold the tone records from read to write-back
-  always @(posedge clk) begin
-    if (phase == 2) begin
+  always @(posedge record_clk) begin
+    if (phase == ERROR_PHASE) begin
       record1 <= record;
       record2 <= record1;
       record3 <= record2;
@@ -118,9 +147,10 @@ module feq_datapath_35b (
   );
 
   // Sum, round and register the output
-  feq_equalizer_sum u_sum (
+  feq_equalizer_sum_35b u_sum (
     .clk        (clk),
     .reset_n    (reset_n),
+    .test_mode  (test_mode),
     .product_re (lane_re),
     .product_im (lane_im),
     .first      (phase == FIRST_PHASE),
@@ -148,7 +178,7 @@ module feq_datapath_35b (
     .e_im  (slice_error_im)
   );
 
-  always @(posedge clk) begin
+  always @(posedge record_clk) begin
     if (phase == ERROR_PHASE)
       error <= {slice_error_re, slice_error_im};
   end
@@ -172,11 +202,14 @@ module feq_datapath_35b (
   );
 
   // Hold C- and C0 until C+ is ready, and use one leak setting for all three taps
-  always @(posedge clk) begin
+  always @(posedge minus_clk) begin
     if (phase == MINUS_PHASE) begin
       new_minus <= {new_re, new_im};
       leak_held <= leak;
     end
+  end
+
+  always @(posedge zero_clk) begin
     if (phase == ZERO_PHASE)
       new_zero <= {new_re, new_im};
   end

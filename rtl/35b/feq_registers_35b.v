@@ -4,6 +4,7 @@ module feq_registers_35b (
   input  wire         clk,
   input  wire         store_clk,
   input  wire         reset_n,
+  input  wire         test_mode,
   input  wire         acc_req,
   input  wire         acc_write,
   input  wire [2:0]   acc_addr,
@@ -60,7 +61,17 @@ module feq_registers_35b (
     end
   end
 
-  always @(posedge clk) begin
+  // Load the request's fields only with a request at the pins, while the request flag follows every edge
+  wire request_clk;
+
+  feq_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (acc_req),
+    .test_enable (test_mode),
+    .gclk        (request_clk)
+  );
+
+  always @(posedge request_clk) begin
     request_write <= acc_write;
     request_address <= acc_addr;
     write_data <= acc_wdata;
@@ -118,13 +129,28 @@ module feq_registers_35b (
       request_second <= 1'b0;
       read_second <= 1'b0;
       acc_ack <= 1'b0;
-      acc_rdata <= 32'd0;
     end else begin
       request_second <= request;
       read_second <= request & ~request_write;
       acc_ack <= request_second;
-      acc_rdata <= read_second ? read_value : 32'd0;
     end
+  end
+
+  // Clock the read data for a read's answer and for its return to zero after the acknowledge
+  wire answer_clk;
+
+  feq_clock_gate u_answer_gate (
+    .clk         (store_clk),
+    .enable      (read_second | acc_ack),
+    .test_enable (test_mode),
+    .gclk        (answer_clk)
+  );
+
+  always @(posedge answer_clk or negedge reset_n) begin
+    if (!reset_n)
+      acc_rdata <= 32'd0;
+    else
+      acc_rdata <= read_second ? read_value : 32'd0;
   end
 
   always @(posedge store_clk) begin

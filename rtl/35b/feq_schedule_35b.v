@@ -4,6 +4,7 @@ module feq_schedule_35b (
   input  wire             clk,
   input  wire             pipe_clk,
   input  wire             reset_n,
+  input  wire             test_mode,
   input  wire             tone_valid,
   input  wire             tone_lead,
   input  wire [31:0]      tone_data,
@@ -35,7 +36,17 @@ module feq_schedule_35b (
     end
   end
 
-  always @(posedge clk) begin
+  // Load the beat's data only with a valid beat at the pins, while its flags follow every edge
+  wire beat_clk;
+
+  feq_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (tone_valid),
+    .test_enable (test_mode),
+    .gclk        (beat_clk)
+  );
+
+  always @(posedge beat_clk) begin
     tone <= tone_data;
     upper <= tone_upper;
   end

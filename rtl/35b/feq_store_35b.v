@@ -5,6 +5,7 @@ module feq_store_35b (
   input  wire             store_clk,
   input  wire             report_clk,
   input  wire             reset_n,
+  input  wire             test_mode,
   input  wire             quiesce,
   input  wire             busy,
   input  wire [2:0]       phase,
@@ -78,7 +79,17 @@ module feq_store_35b (
       report_request <= err_req;
   end
 
-  always @(posedge clk) begin
+  // Load the report address only with a request at the pins, while the request flag follows every edge
+  wire address_clk;
+
+  feq_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (err_req),
+    .test_enable (test_mode),
+    .gclk        (address_clk)
+  );
+
+  always @(posedge address_clk) begin
     report_address <= err_addr;
   end
 
@@ -119,7 +130,17 @@ module feq_store_35b (
     end
   end
 
-  always @(posedge store_clk) begin
+  // Clock the tap stores' address and data only ahead of a store cycle
+  wire tap_clk;
+
+  feq_clock_gate u_tap_gate (
+    .clk         (store_clk),
+    .enable      (pipe_read | pipe_write | tap_go),
+    .test_enable (test_mode),
+    .gclk        (tap_clk)
+  );
+
+  always @(posedge tap_clk) begin
     tap_address <= pipe_read ? slot[10:0] : (pipe_write ? slot[10:0] - 11'd5 : command_address);
     tap_data <= pipe_write ? write_back : data;
   end
@@ -137,7 +158,17 @@ module feq_store_35b (
     end
   end
 
-  always @(posedge report_clk) begin
+  // Clock the error store's address and data only ahead of a store cycle that no report read displaces
+  wire error_clk;
+
+  feq_clock_gate u_error_gate (
+    .clk         (report_clk),
+    .enable      (~error_hold & (error_slot | error_go)),
+    .test_enable (test_mode),
+    .gclk        (error_clk)
+  );
+
+  always @(posedge error_clk) begin
     if (!error_hold) begin
       error_address <= error_slot ? slot[10:0] - 11'd4 : command_address;
       error_data <= error_slot ? error : data[31:0];
@@ -193,8 +224,16 @@ module feq_store_35b (
 
   // Capture tap-store data on the second edge after the read, the end of its two-cycle path
   wire tap_capture_load = tap_read_second;
+  wire capture_clk;
 
-  always @(posedge store_clk) begin
+  feq_clock_gate u_capture_gate (
+    .clk         (store_clk),
+    .enable      (tap_capture_load),
+    .test_enable (test_mode),
+    .gclk        (capture_clk)
+  );
+
+  always @(posedge capture_clk) begin
     if (tap_capture_load)
       tap_capture <= tap_read;
   end
@@ -258,7 +297,16 @@ module feq_store_35b (
   end
 
   // Keep INDEX and DATA, loading DATA on a completed READ
-  always @(posedge store_clk or negedge reset_n) begin
+  wire data_clk;
+
+  feq_clock_gate u_data_gate (
+    .clk         (store_clk),
+    .enable      (read_done | (~pending & (index_write | (data_write != 4'd0)))),
+    .test_enable (test_mode),
+    .gclk        (data_clk)
+  );
+
+  always @(posedge data_clk or negedge reset_n) begin
     if (!reset_n) begin
       index_tone <= 11'd0;
       index_store <= 1'b0;

@@ -5,6 +5,7 @@ module feq_window_35b #(
 ) (
   input  wire                  clk,
   input  wire                  reset_n,
+  input  wire                  test_mode,
   input  wire                  period_start,
   input  wire [11:0]           slot,
   input  wire                  take,
@@ -44,7 +45,26 @@ module feq_window_35b #(
   assign window = edge_period ? 36'd0 : {difference_re, difference_im};
 
   // Advance once per period
-  always @(posedge clk) begin
+  // Clock the window once a period, and the neighbour once a symbol. The registers keep their enables for test mode,
+  // which opens both gates.
+  wire period_clk;
+  wire neighbour_clk;
+
+  feq_clock_gate u_period_gate (
+    .clk         (clk),
+    .enable      (period_start),
+    .test_enable (test_mode),
+    .gclk        (period_clk)
+  );
+
+  feq_clock_gate u_neighbour_gate (
+    .clk         (clk),
+    .enable      (period_start & (slot == 12'd1)),
+    .test_enable (test_mode),
+    .gclk        (neighbour_clk)
+  );
+
+  always @(posedge period_clk) begin
     if (period_start) begin
       previous_re <= current_re;
       previous_im <= current_im;
@@ -55,7 +75,7 @@ module feq_window_35b #(
   end
 
   // Keep the upper neighbour of data beat 0
-  always @(posedge clk) begin
+  always @(posedge neighbour_clk) begin
     if (period_start & (slot == 12'd1))
       neighbour <= take ? upper : 32'd0;
   end
