@@ -75,17 +75,22 @@ module feq_band_35b (
     .reset_n   (reset_n)
   );
 
-  // Gate the pipeline, the stores and the report
+  // Gate the pipeline, the stores and the report. The register gates below each of them take its enable into theirs
+  // and their clock from clk, so that each stands in the tree where the first buffer of its cluster stood.
+  wire pipe_enable = accept | busy;
+  wire store_enable = ~quiesce & (busy | pending | access_active);
+  wire report_enable = ~quiesce & (busy | pending | access_active | report_active);
+
   feq_clock_gate u_pipe_gate (
     .clk         (clk),
-    .enable      (accept | busy),
+    .enable      (pipe_enable),
     .test_enable (test_mode),
     .gclk        (pipe_clk)
   );
 
   feq_clock_gate u_store_gate (
     .clk         (clk),
-    .enable      (~quiesce & (busy | pending | access_active)),
+    .enable      (store_enable),
     .test_enable (test_mode),
     .gclk        (store_clk)
   );
@@ -93,7 +98,7 @@ module feq_band_35b (
   // Open the report gate with the store gate and for report reads, which clock only the error store and its read path
   feq_clock_gate u_report_gate (
     .clk         (clk),
-    .enable      (~quiesce & (busy | pending | access_active | report_active)),
+    .enable      (report_enable),
     .test_enable (test_mode),
     .gclk        (report_clk)
   );
@@ -123,6 +128,8 @@ module feq_band_35b (
   // Equalize and adapt
   feq_datapath_35b u_datapath (
     .clk        (pipe_clk),
+    .root_clk   (clk),
+    .enable     (pipe_enable),
     .reset_n    (reset_n),
     .test_mode  (test_mode),
     .phase      (phase),
@@ -145,6 +152,8 @@ module feq_band_35b (
     .clk           (clk),
     .store_clk     (store_clk),
     .report_clk    (report_clk),
+    .store_enable  (store_enable),
+    .report_enable (report_enable),
     .reset_n       (reset_n),
     .test_mode     (test_mode),
     .quiesce       (quiesce),
@@ -178,6 +187,7 @@ module feq_band_35b (
   feq_registers_35b u_registers (
     .clk           (clk),
     .store_clk     (store_clk),
+    .store_enable  (store_enable),
     .reset_n       (reset_n),
     .test_mode     (test_mode),
     .acc_req       (acc_req),

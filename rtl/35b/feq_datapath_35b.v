@@ -2,6 +2,8 @@
 
 module feq_datapath_35b (
   input  wire             clk,
+  input  wire             root_clk,
+  input  wire             enable,
   input  wire             reset_n,
   input  wire             test_mode,
   input  wire [2:0]       phase,
@@ -49,6 +51,8 @@ module feq_datapath_35b (
     .DEPTH (DEPTH)
   ) u_window (
     .clk          (clk),
+    .root_clk     (root_clk),
+    .enable       (enable),
     .reset_n      (reset_n),
     .test_mode    (test_mode),
     .period_start (phase == 0),
@@ -67,22 +71,22 @@ module feq_datapath_35b (
   wire zero_clk;
 
   feq_clock_gate u_record_gate (
-    .clk         (clk),
-    .enable      (phase == ERROR_PHASE),
+    .clk         (root_clk),
+    .enable      (enable & (phase == ERROR_PHASE)),
     .test_enable (test_mode),
     .gclk        (record_clk)
   );
 
   feq_clock_gate u_minus_gate (
-    .clk         (clk),
-    .enable      (phase == MINUS_PHASE),
+    .clk         (root_clk),
+    .enable      (enable & (phase == MINUS_PHASE)),
     .test_enable (test_mode),
     .gclk        (minus_clk)
   );
 
   feq_clock_gate u_zero_gate (
-    .clk         (clk),
-    .enable      (phase == ZERO_PHASE),
+    .clk         (root_clk),
+    .enable      (enable & (phase == ZERO_PHASE)),
     .test_enable (test_mode),
     .gclk        (zero_clk)
   );
@@ -149,6 +153,8 @@ module feq_datapath_35b (
   // Sum, round and register the output
   feq_equalizer_sum_35b u_sum (
     .clk        (clk),
+    .root_clk   (root_clk),
+    .enable     (enable),
     .reset_n    (reset_n),
     .test_mode  (test_mode),
     .product_re (lane_re),
