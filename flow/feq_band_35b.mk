@@ -26,11 +26,12 @@ build/feq_band_35b/synth.v: build/feq_band_35b/synth.sum
 	@grep -h "^cells\|^registers\|^area\|^worst slack" build/$(BAND_35B)/logs/synth.log
 	@echo "$(BAND_35B) synthesis: done"
 
-# Floorplan without a release pin table, since the derivative's floorplan places its pins by edge and group
+# Floorplan with the outline and pins of release 3.0.1 from its table
 # The generic stage rules of the Makefile take the layout on from the floorplan to the final stage.
 
 build/feq_band_35b/floorplan.sum: build/feq_band_35b/synth.v flow/common/floorplan_stage.tcl flow/common/release_pins.tcl \
-  flow/feq_band_35b/floorplan.tcl $(subst %,feq_band_35b,$(STAGE_INPUTS)) FORCE
+  flow/common/release_outline.tcl flow/feq_band_35b/release_3.0.1_pins.txt flow/feq_band_35b/floorplan.tcl \
+  $(subst %,feq_band_35b,$(STAGE_INPUTS)) FORCE
 	$(call checksum)
 
 # GDS with the kit's cells and the derivative's memories
@@ -72,5 +73,18 @@ check-floorplan-35b: check-floorplan-feq_band_35b
 ci-early-feq_band_35b: build/feq_band_35b/place.def
 	@signoff run signoff/feq_band_35b.toml --early build/feq_band_35b/place.def --out build/ci/feq_band_35b-early
 
-signoff-feq_band_35b: build/feq_band_35b/final.gds build/feq_band_35b/views/feq_band_35b_slow.lib
+# Start DEF of the frozen check, and the renewal of the table from the released final DEF:
+# make pin-table-feq_band_35b RELEASE_DEF=path/final.def
+
+build/feq_band_35b/release_3.0.1_pins.def: flow/feq_band_35b/release_3.0.1_pins.txt scripts/pin_table.py
+	@python3 scripts/pin_table.py def $< $@
+
+pin-table-feq_band_35b: FORCE
+	@if [ -z "$(RELEASE_DEF)" ]; then echo "pin table: RELEASE_DEF names no DEF: FAILED"; exit 1; fi
+	@python3 scripts/pin_table.py table $(RELEASE_DEF) flow/feq_band_35b/release_3.0.1_pins.txt 3.0.1 $(SRAM_35B_NAMES)
+
+test-pin-table: flow/feq_band_35b/release_3.0.1_pins.txt
+
+signoff-feq_band_35b: build/feq_band_35b/final.gds build/feq_band_35b/views/feq_band_35b_slow.lib \
+  build/feq_band_35b/release_3.0.1_pins.def
 	signoff run signoff/feq_band_35b.toml $(SIGNOFF_ARGS)

@@ -29,14 +29,16 @@ build/kowmung_feq_35b/synth.v: build/kowmung_feq_35b/synth.sum
 	@grep -h "^cells\|^registers\|^area\|^worst slack" build/$(TOP_35B)/logs/synth.log
 	@echo "$(TOP_35B) synthesis: done"
 
-# Floorplan: the derivative has no released pins, so its floorplan places them from the partitions' pins and the
-# units that they serve; the database takes the partition's abstract here, and later stages keep that copy
+# Floorplan with the outline and pins of release 3.0.1 from its table
+# The database takes the partition's abstract here, and later stages keep that copy.
 
 build/kowmung_feq_35b/floorplan.sum: build/kowmung_feq_35b/synth.v flow/common/floorplan_stage.tcl flow/common/release_pins.tcl \
-  flow/kowmung_feq_35b/floorplan.tcl build/feq_band_35b/views/feq_band_35b.lef $(subst %,kowmung_feq_35b,$(STAGE_INPUTS)) FORCE
+  flow/common/release_outline.tcl flow/kowmung_feq_35b/release_3.0.1_pins.txt flow/kowmung_feq_35b/floorplan.tcl \
+  build/feq_band_35b/views/feq_band_35b.lef $(subst %,kowmung_feq_35b,$(STAGE_INPUTS)) FORCE
 	$(call checksum)
 
 # The pin procs serve the floorplan and the place stage, which moves the scan outputs below their chains' ends
+# unless the table holds them
 build/kowmung_feq_35b/floorplan.sum build/kowmung_feq_35b/place.sum: flow/kowmung_feq_35b/pins.tcl
 
 # The route and ECO stages repair the partitions' output paths to the budgets of the budget document
@@ -63,5 +65,17 @@ check-floorplan-top-35b: check-floorplan-kowmung_feq_35b
 ci-early-kowmung_feq_35b: build/kowmung_feq_35b/synth.v
 	@signoff run signoff/kowmung_feq_35b.toml --early build/kowmung_feq_35b/synth.v --out build/ci/kowmung_feq_35b-early
 
-signoff-kowmung_feq_35b: build/kowmung_feq_35b/final.gds | signoff-feq_band_35b
+# Start DEF of the frozen check, and the renewal of the table from the released final DEF:
+# make pin-table-kowmung_feq_35b RELEASE_DEF=path/final.def
+
+build/kowmung_feq_35b/release_3.0.1_pins.def: flow/kowmung_feq_35b/release_3.0.1_pins.txt scripts/pin_table.py
+	@python3 scripts/pin_table.py def $< $@
+
+pin-table-kowmung_feq_35b: FORCE
+	@if [ -z "$(RELEASE_DEF)" ]; then echo "pin table: RELEASE_DEF names no DEF: FAILED"; exit 1; fi
+	@python3 scripts/pin_table.py table $(RELEASE_DEF) flow/kowmung_feq_35b/release_3.0.1_pins.txt 3.0.1 feq_band_35b
+
+test-pin-table: flow/kowmung_feq_35b/release_3.0.1_pins.txt
+
+signoff-kowmung_feq_35b: build/kowmung_feq_35b/final.gds build/kowmung_feq_35b/release_3.0.1_pins.def | signoff-feq_band_35b
 	signoff run signoff/kowmung_feq_35b.toml $(SIGNOFF_ARGS)

@@ -39,14 +39,16 @@ expect_refusal() {
 }
 
 # Write each level's start DEF and read it back into a table equal to the committed one
-for level in feq_band kowmung_feq; do
-    table=flow/$level/release_1.1_pins.txt
+for frozen in feq_band:1.1 kowmung_feq:1.1 feq_band_35b:3.0.1 kowmung_feq_35b:3.0.1; do
+    level=${frozen%%:*}
+    release=${frozen#*:}
+    table=flow/$level/release_${release}_pins.txt
     macros=$(awk '$1 == "macro" { print $3 }' "$table" | sort -u)
     echo "test: $level table through a start DEF and back"
     log=$work/$level.log
     grep -v '^#' "$table" > "$work/$level.committed"
     if python3 scripts/pin_table.py def "$table" "$work/$level.def" > "$log" 2>&1 \
-        && python3 scripts/pin_table.py table "$work/$level.def" "$work/$level.txt" 1.1 $macros >> "$log" 2>&1 \
+        && python3 scripts/pin_table.py table "$work/$level.def" "$work/$level.txt" "$release" $macros >> "$log" 2>&1 \
         && grep -v '^#' "$work/$level.txt" | diff "$work/$level.committed" - > "$work/$level.diff"; then
         pass "$level table kept exactly"
     else

@@ -8,6 +8,12 @@ synth = "build/feq_band_35b/synth.v"
 def = "build/feq_band_35b/final.def"
 gds = "build/feq_band_35b/final.gds"
 
+# Release 3.1 takes the place of release 3.0.1 in the top
+[frozen]
+start = "build/feq_band_35b/release_3.0.1_pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the top of release 3.0.1 places the four partitions and routes to their pins, so a later partition keeps the ports, pin shapes, pin order and outline of release 3.0.1"
+
 [[mode]]
 name = "func"
 sdc = ["flow/feq_band_35b/constraints/func.sdc"]

@@ -29,6 +29,12 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
+# Release 3.1 takes the place of release 3.0.1 in the chip
+[frozen]
+start = "build/kowmung_feq_35b/release_3.0.1_pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the chip takes release 3.1 in the place of release 3.0.1, so the block keeps the ports, pin shapes, pin order and outline of the release 3.0.1 top"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,5 +1,7 @@
 # Band partition floorplan, 35b derivative
 
+source flow/common/release_outline.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -34,9 +36,21 @@ puts [format "floorplan: cells %.0f um2 (scan adds %.0f), macros %.0f um2, core 
 # Make the die around whole rows and sites
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+set die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]]
+set core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# Take the released die and core instead, whatever the netlist's size, so that the partition keeps its place in the top
+if {$pin_table ne ""} {
+  set outline [release_outline $pin_table]
+  set die_area [dict get $outline die]
+  set core_area [dict get $outline core]
+  lassign $core_area core_x1 core_y1 core_x2 core_y2
+  set core_width [expr {round(($core_x2 - $core_x1) / $site_width) * $site_width}]
+  set core_height [expr {round(($core_y2 - $core_y1) / $row_height) * $row_height}]
+  puts [format "floorplan: core %.2f x %.2f um and die %.2f x %.2f um from %s" $core_width $core_height \
+    [lindex $die_area 2] [lindex $die_area 3] $pin_table]
+}
+initialize_floorplan -site CoreSite -die_area $die_area -core_area $core_area
 
 # Lay tracks on the cells' pin grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -107,38 +121,43 @@ add_pdn_connect -grid stores -layers {Metal4 Metal5}
 add_pdn_connect -grid stores -layers [list Metal5 $supply_pin_layer]
 pdngen
 
-# Put each group of pins in one run along its edge, bits in order from south to north
-proc pin_group {pattern edge low high} {
-  set names [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
-  set_io_pin_constraint -pin_names $names -region $edge:$low-$high
-  set_io_pin_constraint -group -order -pin_names $names
-  puts [format "floorplan: %d pins %s on the %s edge from %.1f to %.1f um" [llength $names] $pattern $edge $low $high]
-  return [llength $names]
+# Put the pins where the release table has them, so that the top's wiring to the partitions stays as it was
+if {$pin_table ne ""} {
+  place_release_pins $pin_table
+} else {
+  # Put each group of pins in one run along its edge, bits in order from south to north
+  proc pin_group {pattern edge low high} {
+    set names [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
+    set_io_pin_constraint -pin_names $names -region $edge:$low-$high
+    set_io_pin_constraint -group -order -pin_names $names
+    puts [format "floorplan: %d pins %s on the %s edge from %.1f to %.1f um" [llength $names] $pattern $edge $low $high]
+    return [llength $names]
+  }
+
+  # Size each run at two tracks a pin, since the groups are packed
+  set track [expr {2 * 0.42}]
+  proc run_length {pattern} {
+    expr {[llength [get_ports $pattern]] * $::track}
+  }
+  set die [$block getDieArea]
+  set middle [expr {[$die dy] / 2.0 / $dbu}]
+
+  # Centre the report pins on the east edge, so that in a stack of partitions in R0 those of the outer bands lie as near
+  # the middle of the top's east strip as one layout allows; the access pins sit north of them, the equalized tones south
+  set report_length [run_length err_*]
+  set report_low [expr {$middle - $report_length / 2}]
+  set report_high [expr {$middle + $report_length / 2}]
+  pin_group err_* right $report_low $report_high
+  pin_group acc_* right [expr {$report_high + $track}] [expr {$report_high + $track + [run_length acc_*]}]
+  pin_group eq_* right [expr {$report_low - $track - [run_length eq_*]}] [expr {$report_low - $track}]
+
+  # Centre the tone bus on the west edge, with the clock, reset and test pins south of it
+  set tone_length [run_length tone_*]
+  set tone_low [expr {$middle - $tone_length / 2}]
+  pin_group tone_* left $tone_low [expr {$middle + $tone_length / 2}]
+  set control_pins [lsearch -all -inline -not $west_pins tone_*]
+  set control_length [run_length $control_pins]
+  pin_group $control_pins left [expr {$tone_low - $track - $control_length}] [expr {$tone_low - $track}]
+
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 }
-
-# Size each run at two tracks a pin, since the groups are packed
-set track [expr {2 * 0.42}]
-proc run_length {pattern} {
-  expr {[llength [get_ports $pattern]] * $::track}
-}
-set die [$block getDieArea]
-set middle [expr {[$die dy] / 2.0 / $dbu}]
-
-# Centre the report pins on the east edge, so that in a stack of partitions in R0 those of the outer bands lie as near
-# the middle of the top's east strip as one layout allows; the access pins sit north of them, the equalized tones south
-set report_length [run_length err_*]
-set report_low [expr {$middle - $report_length / 2}]
-set report_high [expr {$middle + $report_length / 2}]
-pin_group err_* right $report_low $report_high
-pin_group acc_* right [expr {$report_high + $track}] [expr {$report_high + $track + [run_length acc_*]}]
-pin_group eq_* right [expr {$report_low - $track - [run_length eq_*]}] [expr {$report_low - $track}]
-
-# Centre the tone bus on the west edge, with the clock, reset and test pins south of it
-set tone_length [run_length tone_*]
-set tone_low [expr {$middle - $tone_length / 2}]
-pin_group tone_* left $tone_low [expr {$middle + $tone_length / 2}]
-set control_pins [lsearch -all -inline -not $west_pins tone_*]
-set control_length [run_length $control_pins]
-pin_group $control_pins left [expr {$tone_low - $track - $control_length}] [expr {$tone_low - $track}]
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical

@@ -195,7 +195,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
   lappend port_buffers [lindex $path 0] $port
   lappend stale {*}[lrange $path 1 end]
 }
-place_south $partitions $scan_outputs
+
+# Keep the pins that a release table holds, so that each scan output stays at its released place
+if {$pin_table eq ""} {
+  place_south $partitions $scan_outputs
+  puts "place: [dict size $scan_outputs] scan outputs moved below their chains' last flops"
+} else {
+  puts "place: [dict size $scan_outputs] scan outputs kept where $pin_table has them"
+}
 set stale [lmap inst $stale {$inst getName}]
 if {[llength $stale]} {
   remove_buffers {*}$stale
@@ -204,7 +211,7 @@ foreach {inst port} $port_buffers {
   $inst setLocation [[$port getBBox] xMin] [$core yMin]
   $inst setPlacementStatus PLACED
 }
-puts "place: [dict size $scan_outputs] scan outputs moved below their chains' last flops, [llength $stale] buffers taken off their runs"
+puts "place: [llength $stale] buffers taken off the scan outputs' runs"
 
 # Hold the buffer on each port's own net through timing repair, which can take one out and leave the port on logic
 set kept_buffers [lmap inst [$block getInsts] {

@@ -1,5 +1,7 @@
 # Top level floorplan of the 35b derivative
 
+source flow/common/release_outline.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height 3.78
@@ -31,9 +33,22 @@ set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+set die_area [list 0 0 $die_width $die_height]
+set core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# Take the released die and core instead, so that the block keeps its place in the chip
+if {$pin_table ne ""} {
+  set outline [release_outline $pin_table]
+  set die_area [dict get $outline die]
+  set core_area [dict get $outline core]
+  lassign $die_area - - die_width die_height
+  lassign $core_area margin_x margin_y core_x2 core_y2
+  set core_width [expr {round(($core_x2 - $margin_x) / $site_width) * $site_width}]
+  set core_height [expr {round(($core_y2 - $margin_y) / $row_height) * $row_height}]
+  set strip_width [expr {($core_width - $band_width) / 2}]
+  puts [format "floorplan: core %.2f x %.2f um from %s, strips %.1f um" $core_width $core_height $pin_table $strip_width]
+}
+initialize_floorplan -site CoreSite -die_area $die_area -core_area $core_area
 puts [format "floorplan: die %.2f x %.2f um, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
 
 # Lay tracks on the cells' pin grid
@@ -80,51 +95,58 @@ pdngen
 # Pin placement by edge
 source flow/$level/pins.tcl
 
-# Put the tone pins over the middle third of the west edge, lane 0 north, each lane's bits in the order of its
-# partition's pins, with the beat flags between lanes 1 and 2
-set west {}
+# Find the level of the middle of the four bands' error ports, where the packer stands
 set lanes [llength $bands]
-set lane_span [expr {$die_height / 3.0 / $lanes}]
-set lane 0
-foreach name $bands {
-  set inst [$block findInst $name]
-  set order {}
-  for {set bit 0} {$bit < 32} {incr bit} {
-    lappend order [list "tone_data\[[expr {32 * $lane + $bit}]\]" [lindex [pin_centre $inst "tone_data\\\[$bit\\\]"] 1]]
-  }
-  set names [lmap entry [lsort -real -decreasing -index 1 $order] {lindex $entry 0}]
-  if {$lane == $lanes / 2} {
-    set names [concat {tone_valid tone_lead} $names]
-  }
-  set north [expr {2.0 * $die_height / 3.0 - $lane * $lane_span - [edge_pitch west]}]
-  lappend west {*}[spread $names $north [expr {$north - $lane_span + 2 * [edge_pitch west]}]]
-  incr lane
-}
-place_edge west $west
-
-# Put each equalized-tone pin level with the partition pin that feeds it, and the error stream and the beat flags
-# level with the middle of the four bands' error ports, where the packer stands
-set east {}
-set lane 0
-foreach name $bands {
-  set inst [$block findInst $name]
-  for {set bit 0} {$bit < 32} {incr bit} {
-    lappend east "eq_data\[[expr {32 * $lane + $bit}]\]" [lindex [pin_centre $inst "eq_data\\\[$bit\\\]"] 1]
-  }
-  incr lane
-}
 set error_height [expr {[tcl::mathop::+ {*}[lmap name $bands {lindex [pin_centre [$block findInst $name] err_*] 1}]] / $lanes}]
-lappend east {*}[pack east [concat {eq_valid eq_first err_ready err_valid err_last} [bus_bits err_data 32]] $error_height]
-place_edge east $east
 
-# Put the AHB pins over the middle of the east strip, where the slave stands at its north end
-lassign [strip_centres $bands] west_strip east_strip
-set ahb [concat hsel [bus_bits htrans 2] hwrite [bus_bits hsize 3] [bus_bits haddr 12] hready \
-  [bus_bits hwdata 32] [bus_bits hrdata 32] hreadyout hresp]
-place_edge north [pack north $ahb $east_strip]
+# Put the pins where the release table has them, so that the block drops into its place in the chip
+if {$pin_table ne ""} {
+  place_release_pins $pin_table
+} else {
+  # Put the tone pins over the middle third of the west edge, lane 0 north, each lane's bits in the order of its
+  # partition's pins, with the beat flags between lanes 1 and 2
+  set west {}
+  set lane_span [expr {$die_height / 3.0 / $lanes}]
+  set lane 0
+  foreach name $bands {
+    set inst [$block findInst $name]
+    set order {}
+    for {set bit 0} {$bit < 32} {incr bit} {
+      lappend order [list "tone_data\[[expr {32 * $lane + $bit}]\]" [lindex [pin_centre $inst "tone_data\\\[$bit\\\]"] 1]]
+    }
+    set names [lmap entry [lsort -real -decreasing -index 1 $order] {lindex $entry 0}]
+    if {$lane == $lanes / 2} {
+      set names [concat {tone_valid tone_lead} $names]
+    }
+    set north [expr {2.0 * $die_height / 3.0 - $lane * $lane_span - [edge_pitch west]}]
+    lappend west {*}[spread $names $north [expr {$north - $lane_span + 2 * [edge_pitch west]}]]
+    incr lane
+  }
+  place_edge west $west
 
-# Put the clock, reset and test pins on the south edge
-place_south $bands
+  # Put each equalized-tone pin level with the partition pin that feeds it, and the error stream and the beat flags
+  # level with the middle of the four bands' error ports, where the packer stands
+  set east {}
+  set lane 0
+  foreach name $bands {
+    set inst [$block findInst $name]
+    for {set bit 0} {$bit < 32} {incr bit} {
+      lappend east "eq_data\[[expr {32 * $lane + $bit}]\]" [lindex [pin_centre $inst "eq_data\\\[$bit\\\]"] 1]
+    }
+    incr lane
+  }
+  lappend east {*}[pack east [concat {eq_valid eq_first err_ready err_valid err_last} [bus_bits err_data 32]] $error_height]
+  place_edge east $east
+
+  # Put the AHB pins over the middle of the east strip, where the slave stands at its north end
+  lassign [strip_centres $bands] west_strip east_strip
+  set ahb [concat hsel [bus_bits htrans 2] hwrite [bus_bits hsize 3] [bus_bits haddr 12] hready \
+    [bus_bits hwdata 32] [bus_bits hrdata 32] hreadyout hresp]
+  place_edge north [pack north $ahb $east_strip]
+
+  # Put the clock, reset and test pins on the south edge
+  place_south $bands
+}
 
 # Fail on a signal pin left without a place
 foreach bterm [$block getBTerms] {

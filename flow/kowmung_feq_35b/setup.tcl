@@ -19,6 +19,9 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set supply_pin_layer TopMetal2
 
+# Table that holds the pins and outline to release 3.0.1, or empty to place the pins by edge
+set pin_table flow/kowmung_feq_35b/release_3.0.1_pins.txt
+
 # Pins by edge
 set west_pins {tone_*}
 set east_pins {eq_* err_*}
