@@ -10,7 +10,7 @@
   "rtl/35b/feq_store_35b.v",
   "rtl/35b/feq_window_35b.v",
   "rtl/feq_clock_gate.v",
-  "rtl/feq_complex_multiplier.v",
+  "rtl/35b/feq_complex_multiplier_35b.v",
   "rtl/35b/feq_equalizer_sum_35b.v",
   "rtl/feq_reset_sequencer.v",
   "rtl/feq_slicer.v",

@@ -139,15 +139,20 @@ module feq_datapath_35b (
     endcase
   end
 
-  feq_complex_multiplier u_lane (
-    .clk        (clk),
-    .a_re       (tap[39:20]),
-    .a_im       (tap[19:0]),
-    .b_re       (operand[35:18]),
-    .b_im       (operand[17:0]),
-    .conjugate  (phase > 3'd2),
-    .product_re (lane_re),
-    .product_im (lane_im)
+  // Take operands in the phases whose products the sum, the update or the write-back use: none are used from
+  // phases 5 and 7, whose products would arrive in phases 7 and 1
+  feq_complex_multiplier_35b u_lane (
+    .clk          (root_clk),
+    .test_mode    (test_mode),
+    .operand_used (enable & (phase != 3'd5) & (phase != 3'd7)),
+    .product_used (enable & (phase != 3'd6) & (phase != 3'd0)),
+    .a_re         (tap[39:20]),
+    .a_im         (tap[19:0]),
+    .b_re         (operand[35:18]),
+    .b_im         (operand[17:0]),
+    .conjugate    (phase > 3'd2),
+    .product_re   (lane_re),
+    .product_im   (lane_im)
   );
 
   // Sum, round and register the output
