@@ -97,6 +97,12 @@ expect_failure report_gate_alone workload "clock gate u_band[0-3].u_report_gate.
     $cases/report_gate_alone.patch
 expect_failure report_gate_quiesce reset_main+reset_bypass "u_report_gate.u_cell clocked at the edge of cycle [0-9]* [0-9]* cycles into a main reset" \
     $cases/report_gate_quiesce.patch
+expect_failure store_gate_late reset_main+reset_bypass "u_store_gate.u_cell clocked at the edge of cycle [0-9]* 3 cycles into a main reset" \
+    $cases/store_gate_late.patch
+expect_failure record_gate_open workload "clock gate u_band[0-3].u_datapath.u_record_gate.u_cell clocked at the edge of cycle [0-9]* in slot [0-9]* phase [0-9]*" \
+    $cases/record_gate_open.patch
+expect_failure beat_valid_gated workload "u_schedule.u_beat_valid_flag: the flag held 1 after an edge of its clock, where its pin gave 0" \
+    $cases/beat_valid_gated.patch
 expect_failure east_station_open workload "clock gate u_merge.gen_station.[0-3].*clocked .*with no equalized beat" \
     $shared/east_station_open.patch
 
