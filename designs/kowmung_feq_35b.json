@@ -21,7 +21,7 @@
   "rtl/35b/kfq_hub_35b.v",
   "rtl/35b/kfq_report_35b.v",
   "rtl/35b/kfq_revision_35b.v",
-  "rtl/kfq_distributor.v",
+  "rtl/35b/kfq_distributor_35b.v",
   "rtl/kfq_merge.v",
   "rtl/kfq_reset.v",
   "rtl/35b/kowmung_feq_35b.v"

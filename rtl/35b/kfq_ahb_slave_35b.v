@@ -3,6 +3,7 @@
 module kfq_ahb_slave_35b (
   input  wire        hclk,
   input  wire        hresetn,
+  input  wire        test_mode,
   input  wire        hsel,
   input  wire [11:0] haddr,
   input  wire [1:0]  htrans,
@@ -44,6 +45,10 @@ module kfq_ahb_slave_35b (
   reg  error_second;
   wire [3:0] revision;
   wire [31:0] identity;
+  wire        wdata_clk;
+  wire        response_clk;
+  wire        read_load;
+  reg         read_held;
 
   // Track main domain reset
   // Both synchronizers clear on the main reset pin, not on hresetn, so that an
@@ -85,10 +90,15 @@ module kfq_ahb_slave_35b (
   assign complete = waiting && main_running && main_req && acknowledged;
   assign abort = waiting && !main_running;
 
-  always @(posedge hclk) begin
-    if (raise && hold_write) begin
-      hold_wdata <= hwdata;
-    end
+  feq_clock_gate u_wdata_gate (
+    .clk         (hclk),
+    .enable      (raise && hold_write),
+    .test_enable (test_mode),
+    .gclk        (wdata_clk)
+  );
+
+  always @(posedge wdata_clk) begin
+    hold_wdata <= hwdata;
   end
 
   always @(posedge hclk or negedge hresetn) begin
@@ -116,7 +126,26 @@ module kfq_ahb_slave_35b (
   assign hreadyout = !(waiting || error_first);
   assign hresp = error_first || error_second;
 
+  // Clock read data at a load and at the clear that follows it
+  // hrdata is zero outside the cycle after a read, so it needs no edge while it holds zero.
+  assign read_load = (local_access && !hwrite) || (complete && !hold_write);
+
   always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      read_held <= 1'b0;
+    end else begin
+      read_held <= read_load;
+    end
+  end
+
+  feq_clock_gate u_response_gate (
+    .clk         (hclk),
+    .enable      (read_load || read_held),
+    .test_enable (test_mode),
+    .gclk        (response_clk)
+  );
+
+  always @(posedge response_clk or negedge hresetn) begin
     if (!hresetn) begin
       hrdata <= 32'd0;
     end else if (local_access && !hwrite) begin

@@ -3,6 +3,7 @@
 module kfq_hub_35b (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         test_mode,
   input  wire         ahb_req,
   input  wire [5:0]   ahb_address,
   input  wire         ahb_write,
@@ -36,6 +37,8 @@ module kfq_hub_35b (
   wire        arm_lost_clear;
   wire        step_write;
   wire [31:0] top_rdata;
+  wire        access_clk;
+  wire        read_clk;
 
   // Synchronize request
   feq_sync2 u_request_sync (
@@ -49,13 +52,18 @@ module kfq_hub_35b (
   assign band_done = band_wait && (acc_ack != 4'b0000);
 
   // Sample holding registers once
-  always @(posedge clk) begin
-    if (start) begin
-      target_band <= ahb_address[4:3];
-      acc_addr <= ahb_address[2:0];
-      acc_write <= ahb_write;
-      acc_wdata <= ahb_wdata;
-    end
+  feq_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_mode),
+    .gclk        (access_clk)
+  );
+
+  always @(posedge access_clk) begin
+    target_band <= ahb_address[4:3];
+    acc_addr <= ahb_address[2:0];
+    acc_write <= ahb_write;
+    acc_wdata <= ahb_wdata;
   end
 
   // Sequence the access
@@ -126,10 +134,17 @@ module kfq_hub_35b (
   end
 
   // Capture read data
-  always @(posedge clk) begin
+  feq_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (band_done || top_access),
+    .test_enable (test_mode),
+    .gclk        (read_clk)
+  );
+
+  always @(posedge read_clk) begin
     if (band_done) begin
       ahb_rdata <= acc_rdata[32*target_band +: 32];
-    end else if (top_access) begin
+    end else begin
       ahb_rdata <= top_rdata;
     end
   end

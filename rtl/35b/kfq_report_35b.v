@@ -3,6 +3,7 @@
 module kfq_report_35b (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         test_mode,
   input  wire         arm_write,
   input  wire [1:0]   step,
   output reg          armed,
@@ -40,9 +41,14 @@ module kfq_report_35b (
   reg  [31:0] write_data;
   wire [3:0]  write_pointer_next;
   wire [3:0]  read_pointer_next;
+  wire        drain_start;
+  wire        read_active;
+  wire        read_clk;
+  wire        return_clk;
 
   // Arm, drain and release
   assign all_full = err_full == 4'b1111;
+  assign drain_start = armed && all_full;
   assign accept = arm_write && !armed && !draining;
   assign finished = index[13] && (credits == DEPTH) && (err_full == 4'b0000);
 
@@ -54,7 +60,7 @@ module kfq_report_35b (
       err_release <= 1'b0;
     end else begin
       armed <= accept || (armed && !all_full);
-      draining <= (armed && all_full) || (draining && !finished);
+      draining <= drain_start || (draining && !finished);
       err_arm <= accept;
       err_release <= pop && err_last;
     end
@@ -70,13 +76,25 @@ module kfq_report_35b (
   assign index_next = index + ({14{err_req != 4'b0000}} & stride);
   assign grant = draining && !index_next[13] && ((credits != 4'd0) || pop);
 
-  always @(posedge clk or negedge rst_n) begin
+  // Clock the read path while a drain runs or a word is held
+  // Requests, credits and pointers change only in a drain, at a write or at a pop
+  // of a held word. The drain's first edge clears the index, so it opens the gate too.
+  assign read_active = drain_start || draining || write || err_valid;
+
+  feq_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_active),
+    .test_enable (test_mode),
+    .gclk        (read_clk)
+  );
+
+  always @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       index <= 14'd0;
       credits <= DEPTH;
       err_req <= 4'b0000;
     end else begin
-      index <= (armed && all_full) ? 14'd0 : index_next;
+      index <= drain_start ? 14'd0 : index_next;
       credits <= credits + {3'd0, pop} - {3'd0, grant};
       err_req <= {4{grant}} & (4'b0001 << index_next[12:11]);
     end
@@ -102,21 +120,41 @@ module kfq_report_35b (
     end
   end
 
-  always @(posedge clk) begin
+  feq_clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (returned),
+    .test_enable (test_mode),
+    .gclk        (return_clk)
+  );
+
+  always @(posedge return_clk) begin
     write_data <= returned_data;
   end
 
-  always @(posedge clk) begin
-    if (write) begin
-      storage[write_pointer[2:0]] <= write_data;
+  // Write each FIFO word on its own gated clock
+  genvar word;
+  generate
+    for (word = 0; word < 8; word = word + 1) begin : gen_word
+      wire word_clk;
+
+      feq_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (write && (write_pointer[2:0] == word)),
+        .test_enable (test_mode),
+        .gclk        (word_clk)
+      );
+
+      always @(posedge word_clk) begin
+        storage[word] <= write_data;
+      end
     end
-  end
+  endgenerate
 
   // Advance FIFO pointers
   assign write_pointer_next = write_pointer + {3'd0, write};
   assign read_pointer_next = read_pointer + {3'd0, pop};
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 4'd0;
       read_pointer <= 4'd0;

@@ -78,7 +78,7 @@ module kowmung_feq_35b (
   );
 
   // Distribute tones
-  kfq_distributor u_distributor (
+  kfq_distributor_35b u_distributor (
     .clk        (clk),
     .rst_n      (rst_top_n),
     .test_mode  (test_mode),
@@ -226,6 +226,7 @@ module kowmung_feq_35b (
   kfq_report_35b u_report (
     .clk         (clk),
     .rst_n       (rst_top_n),
+    .test_mode   (test_mode),
     .arm_write   (report_arm),
     .step        (report_step),
     .armed       (report_armed),
@@ -247,6 +248,7 @@ module kowmung_feq_35b (
   kfq_hub_35b u_hub (
     .clk             (clk),
     .rst_n           (rst_top_n),
+    .test_mode       (test_mode),
     .ahb_req         (main_req),
     .ahb_address     (hold_address),
     .ahb_write       (hold_write),
@@ -269,6 +271,7 @@ module kowmung_feq_35b (
   kfq_ahb_slave_35b u_ahb_slave (
     .hclk         (hclk),
     .hresetn      (hresetn),
+    .test_mode    (test_mode),
     .hsel         (hsel),
     .haddr        (haddr),
     .htrans       (htrans),
