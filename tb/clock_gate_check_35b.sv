@@ -233,6 +233,9 @@ module clock_gate_check_35b;
   // Flag registers of a band: beat valid and lead, request, arm, release and report request, eq valid and first
   localparam int BAND_FLAGS = 8;
 
+  // Flag registers of the top: the distributor's input valid and lead
+  localparam int TOP_FLAGS = 2;
+
   // A band holds 22 gates and the top 24 (four west and four east stations, the output, the input, two of the AHB
   // slave, two of the hub, and the report's read and return gates and its eight FIFO words), 112 in all
   localparam int MAX_GATES = 128;
@@ -275,6 +278,12 @@ module clock_gate_check_35b;
   );
   bind feq_equalizer_sum_35b clock_gate_flag_probe_35b u_eq_first_flag (
     .clk (clk), .reset_n (reset_n), .pin (out_first), .flag (eq_first)
+  );
+  bind kfq_distributor_35b clock_gate_flag_probe_35b u_input_valid_flag (
+    .clk (clk), .reset_n (rst_n), .pin (tone_valid), .flag (input_valid)
+  );
+  bind kfq_distributor_35b clock_gate_flag_probe_35b u_input_lead_flag (
+    .clk (clk), .reset_n (rst_n), .pin (tone_lead), .flag (input_lead)
   );
 
   // Families
@@ -559,8 +568,9 @@ module clock_gate_check_35b;
       fail($sformatf("%0d bands probed at their pins, expected %0d", clock_gate_edges_35b::band_probes, BANDS));
       complete = 1'b0;
     end
-    if (clock_gate_edges_35b::flag_probes != BANDS * BAND_FLAGS) begin
-      fail($sformatf("%0d flag registers probed, expected %0d", clock_gate_edges_35b::flag_probes, BANDS * BAND_FLAGS));
+    if (clock_gate_edges_35b::flag_probes != BANDS * BAND_FLAGS + TOP_FLAGS) begin
+      fail($sformatf("%0d flag registers probed, expected %0d", clock_gate_edges_35b::flag_probes,
+                     BANDS * BAND_FLAGS + TOP_FLAGS));
       complete = 1'b0;
     end
     return complete;
