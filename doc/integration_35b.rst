@@ -530,6 +530,53 @@ them.
 
 .. include:: spare_islands_kowmung_feq_35b.rst
 
+Spare flop clock
+~~~~~~~~~~~~~~~~
+
+The spare flops of each level are clocked from a clock gate of their
+own, ``u_spare_gate`` (``sg13g2_slgcp_1``), whose ``CLK`` is on ``clk``
+and whose ``GATE`` is on ``test_mode``, with ``SCE`` held low by the tie
+cell ``u_spare_gate_tie``. The gate is closed whenever ``test_mode`` is
+low, so in the functional mode the spare flops and the clock buffers
+behind the gate do not switch. In the shift mode the gate is open, and
+the spare flops shift on their chains as before. The gate and its tie
+are dont_touch, as the other spare cells are, and the clock buffers
+behind the gate count as logic for the 200 um cover.
+
+The tree behind the gate is balanced against the rest of ``clk``. The
+partition's gate stands beside the clock pin and drives 93 buffers to its
+102 flops. The top's gate is moved before the tree is built to the
+flops' mean place, which legalization puts on the west strip's edge, and
+drives 194 buffers to its 148 flops. Beside the pin, the top's spare
+branch arrived so late that the balanced tree held every register of
+``clk`` about 1.4 ns later.
+
+A change in the metal layers alone that uses a spare flop gives it a
+functional clock as follows:
+
+#. Take the flop's ``CLK`` off its net behind ``u_spare_gate``.
+#. Connect ``CLK`` to the leaf net given for the flop's island in the
+   tables below, with a wire from the nearest pin on that net.
+#. Leave ``u_spare_gate``, its tie and its branch as they are, so the
+   other spare flops keep shifting in test.
+
+The flop keeps its scan input and output, so it stays on its chain.
+Each table gives, for every island, the nearest leaf of the functional
+clock tree (the output net of a clock buffer or clock gate that drives
+registers) with room for all of the island's flops within the kit's
+fanout limit of 8. It also gives the leaf's driver, its present loads
+and the largest Manhattan distance from a flop of the island to a pin
+on the net. Islands in rows that hold no functional logic lie far from
+any leaf (up to 711.1 um in the partition and 1,434.1 um in the top),
+so the new wire adds clock delay.
+Time the changed layout at both corners before you release it, and use
+a spare buffer of the island on a long wire. ``make spare-leaves-35b``
+writes the tables from both levels' final layouts.
+
+.. include:: spare_leaves_feq_band_35b.rst
+
+.. include:: spare_leaves_kowmung_feq_35b.rst
+
 Own checks
 ----------
 

@@ -9,7 +9,8 @@ TOP_35B_FILES := $(if $(wildcard $(TOP_35B_DESIGN)),$(shell python3 -c 'import j
 TOP_35B_RTL := $(filter rtl/35b/$(TOP_35B).v rtl/35b/kfq_% rtl/kfq_% rtl/feq_clock_gate.v rtl/feq_sync2.v,$(TOP_35B_FILES))
 TOP_35B_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib build/feq_band_35b/views/feq_band_35b_slow.lib
 
-.PHONY: top-35b images-kowmung_feq_35b check-floorplan-top-35b signoff-kowmung_feq_35b ci-early-kowmung_feq_35b
+.PHONY: top-35b images-kowmung_feq_35b check-floorplan-top-35b signoff-kowmung_feq_35b ci-early-kowmung_feq_35b \
+  spare-leaves-35b test-spare-leaves-35b
 
 top-35b: gds-kowmung_feq_35b
 
@@ -59,6 +60,28 @@ images-kowmung_feq_35b: doc/images/kowmung_feq_35b_placed.png doc/images/kowmung
 # Floorplan and scan targets of the placed top
 
 check-floorplan-top-35b: check-floorplan-kowmung_feq_35b
+
+# Nearest functional clock net of each spare island, from both levels' final layouts
+
+SPARE_LEAVES_35B := feq_band_35b kowmung_feq_35b
+
+spare-leaves-35b: $(foreach level,$(SPARE_LEAVES_35B),build/$(level)/final.def) scripts/spare_leaves.py
+	@for level in $(SPARE_LEAVES_35B); do \
+	  python3 scripts/spare_leaves.py --table doc/spare_leaves_$$level.rst $(KIT_LEFS) build/$$level/final.def || exit 1; \
+	done
+
+# Show that the table refuses a partition whose spare flop has left the spare branch
+test-spare-leaves-35b: build/feq_band_35b/final.def scripts/spare_leaves.py
+	@mkdir -p build/tests
+	@echo "test: spare leaves with a spare flop off the spare branch"
+	@sed 's/ ( spare_00_flop0 CLK )//' build/feq_band_35b/final.def > build/tests/spare_off_branch.def
+	@if python3 scripts/spare_leaves.py --table build/tests/spare_off_branch.rst $(KIT_LEFS) build/tests/spare_off_branch.def \
+	  > build/tests/spare_off_branch.log 2>&1; then \
+	  tail -3 build/tests/spare_off_branch.log; echo "test: spare leaves: the script passed a bad input: FAILED"; exit 1; \
+	elif ! grep "spare flop spare_00_flop0 is clocked from no net" build/tests/spare_off_branch.log; then \
+	  tail -3 build/tests/spare_off_branch.log; echo "test: spare leaves: the script failed for another reason: FAILED"; exit 1; \
+	fi
+	@echo "test-spare-leaves-35b: refused as expected"
 
 # Constraints before routing, and the sign-off of the finished top after the partition's
 

@@ -87,7 +87,8 @@ proc check_routing {stage {clean 0}} {
 # Fail on a cell with an output that drives nothing
 # A cell whose loads all drive nothing themselves serves nothing either, so the search repeats until it settles.
 # An antenna diode is no load, and a block may leave an output open, since one view serves every copy.
-# Spare gates and their tie cells are dont_touch and wait unloaded for a later change.
+# Spare gates and their tie cells are dont_touch and wait unloaded for a later change. A dont_touch cell still counts as
+# a load, since a spare clock gate may take test_mode from a buffer that repair put in.
 proc check_loads {} {
   set block [ord::get_db_block]
   if {$block eq "NULL"} {
@@ -144,7 +145,7 @@ proc output_loaded {iterm cells dropped} {
   foreach other [$net getITerms] {
     if {$other eq $iterm || ![$other isInputSignal]} continue
     set inst [$other getInst]
-    if {[$inst isBlock] || ([dict exists $cells $inst] && ![dict exists $dropped $inst])} {
+    if {[$inst isBlock] || [$inst isDoNotTouch] || ([dict exists $cells $inst] && ![dict exists $dropped $inst])} {
       return 1
     }
   }

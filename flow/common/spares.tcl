@@ -105,10 +105,51 @@ proc nearest {insts x y} {
   return $best
 }
 
+# Make the gate of the spare flops' own branch, beside the clock pin, opened by test_mode alone
+# The gate opens only while test_mode is high, so the spare flops and the tree behind it stand still in the functional
+# mode and shift with the chains in test. test_mode drives GATE and the tie holds SCE low, because the sign-off's timer
+# takes a gate whose GATE is tied low as closed whatever SCE is, and would leave the spare flops unclocked in shift.
+proc spare_clock_gate {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set clock [$block findBTerm clk]
+  set test [$block findBTerm test_mode]
+  if {$clock eq "NULL" || $test eq "NULL"} {
+    error "spares: no clk or test_mode port for the spare clock gate"
+  }
+
+  # Place it on the core's edge nearest the clock pin
+  set pin [$clock getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
+
+  set gate [odb::dbInst_create $block [$db findMaster sg13g2_slgcp_1] u_spare_gate]
+  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] u_spare_gate_tie]
+  foreach inst [list $gate $tie] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  set low [odb::dbNet_create $block u_spare_gate_tie_net]
+  [$tie findITerm L_LO] connect $low
+  [$gate findITerm SCE] connect $low
+  [$gate findITerm GATE] connect [$test getNet]
+  [$gate findITerm CLK] connect [$clock getNet]
+  set gated [odb::dbNet_create $block spare_clk]
+  $gated setSigType CLOCK
+  [$gate findITerm GCLK] connect $gated
+  foreach object [list $gate $tie $low] {
+    $object setDoNotTouch 1
+  }
+  puts "spares: spare clock gate [$gate getName] on [[$clock getNet] getName], opened by [[$test getNet] getName]"
+  return $gated
+}
+
 # Put an island of spare cells at each site
 # Gate inputs and the flops' D go to tie-low cells and the flops' reset to tie-high cells, at most tie_fanout pins a tie cell.
-# Each spare flop is clocked from the nearest gated branch of clk and joins the scan chain ahead of the nearest flop of clk,
-# so the tree balances it and the chains test it. Gates and ties are dont_touch, so repair and sweep pass them by; the flops
+# Each spare flop is clocked from the nearest gated branch of clk, or from the spare clock gate where the level sets
+# spare_clock_gate, and joins the scan chain ahead of the nearest flop of clk, so the tree balances it and the chains
+# test it. Gates and ties are dont_touch, so repair and sweep pass them by; the flops
 # are left free, since the tree builder stops on a dont_touch sink.
 proc spare_islands {sites mix tie_fanout} {
   set db [ord::get_db]
@@ -129,6 +170,12 @@ proc spare_islands {sites mix tie_fanout} {
     error "spares: no gated branch of clk or no flop of clk on a chain"
   }
   puts "spares: [llength $gates] gated branches of clk, [llength $chain_flops] flops of clk on chains"
+
+  # Give the spare flops a branch of their own where the level sets spare_clock_gate
+  set spare_clock ""
+  if {[info exists ::spare_clock_gate] && $::spare_clock_gate} {
+    set spare_clock [spare_clock_gate]
+  }
 
   # Let an island whose site lies in a fence join the fence's group where the level sets spare_join_fences, since
   # legalization would otherwise push it out, up to a fence's height away
@@ -200,14 +247,19 @@ proc spare_islands {sites mix tie_fanout} {
       }
     }
 
-    # Clock the flops from the nearest gated branch, and put them on the chain ahead of the nearest flop of clk
+    # Clock the flops from the nearest gated branch or the spare gate, and put them on the chain ahead of the nearest
+    # flop of clk
     set gate [nearest $gates $x $y]
     set next [nearest $chain_flops $x $y]
     set scan_in [$next findITerm SCD]
     set net [$scan_in getNet]
     $scan_in disconnect
     foreach flop $flops {
-      [$flop findITerm CLK] connect [[$gate findITerm GCLK] getNet]
+      if {$spare_clock ne ""} {
+        [$flop findITerm CLK] connect $spare_clock
+      } else {
+        [$flop findITerm CLK] connect [[$gate findITerm GCLK] getNet]
+      }
       [$flop findITerm SCE] connect [[$next findITerm SCE] getNet]
       [$flop findITerm SCD] connect $net
       set net [odb::dbNet_create $block "[$flop getName]_q"]

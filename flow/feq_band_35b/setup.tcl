@@ -54,6 +54,10 @@ set spare_bin 10
 set spare_whole_area rows
 set spare_tie_fanout 8
 
+# Clock the spare flops from a gate that only test_mode opens, so that they and their tree stand still in the
+# functional mode; a change of the metal that uses one moves its CLK to the island's nearest functional leaf
+set spare_clock_gate 1
+
 # Repair margins; hold keeps 0.1 ns in hand for the SRAMs' data inputs
 set setup_margin 0.05
 set hold_margin 0.1

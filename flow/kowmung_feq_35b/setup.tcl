@@ -73,6 +73,10 @@ set spare_stack_column 1
 set spare_join_fences 1
 set spare_tie_fanout 8
 
+# Clock the spare flops from a gate that only test_mode opens, so that they and their tree stand still in the
+# functional mode; a change of the metal that uses one moves its CLK to the island's nearest functional leaf
+set spare_clock_gate 1
+
 # Port budgets of the partition, and the part of the top's share that the route and ECO stages keep in hand for the
 # clock arriving later at the band than at the top's registers, and for the wires of later stages
 set budget_document doc/budgets_35b.rst
