@@ -498,7 +498,7 @@ $(HANDOFF_35B_DIR)/kowmung_feq_35b/SHA256SUMS: build/kowmung_feq_35b/handoff.sum
 handoff-35b: $(HANDOFF_35B_DIR)/kowmung_feq_35b/SHA256SUMS
 
 HANDOFF_35B_CHECK_ENV = LEVEL=kowmung_feq_35b BUILD_DIR=build/kowmung_feq_35b TOP_LEVEL=kowmung_feq_35b BAND_LEVEL=feq_band_35b \
-  BUDGETS=doc/budgets_35b.rst PLACE_ROUTE="$(PLACE_ROUTE)" HANDOFF_DIR=$(HANDOFF_35B_DIR)
+  BUDGETS=doc/budgets_35b.rst PLACE_ROUTE="$(PLACE_ROUTE)" HANDOFF_DIR=$(HANDOFF_35B_DIR) CLOCK_REFERENCE=$(CLOCK_35B_REFERENCE)
 
 check-handoff-35b: handoff-35b scripts/check_handoff.sh scripts/check_handoff.tcl
 	@$(HANDOFF_35B_CHECK_ENV) OUT_DIR=build/handoff_35b_check sh scripts/check_handoff.sh

@@ -118,6 +118,69 @@ The top's own budgets at its pins are those of the locked limits:
 outputs keep 5.0 ns, which a chain that ends far from its pin can miss,
 so each scan output of ``clk`` stands below the last flop of its chain.
 
+Clock arrival at the partitions
+-------------------------------
+
+The top's tree takes each partition's ``clk`` pin as a sink one insertion
+delay deep, the ``max_clock_tree_path`` of the partition's timing view, and
+the budgets count from the mean arrival at the partition's registers, which
+is the arrival at the pin plus that insertion delay. From release 3.1 the
+partition's views are timed on the sign-off's parasitics, so the insertion
+delay is that of the parasitics which ``own-timing`` reads. You print these
+figures with ``make clock-report-35b``, which reads the layouts and
+parasitics of the sign-off runs in ``build/signoff`` and the partition's
+views in ``build/feq_band_35b/views``, and which fails when the insertion
+delay or the mean arrival of ``clk`` or ``hclk`` leaves the tolerance of
+release 3.0.1. The table below comes from that report on the layouts of
+``make-signoff-8`` with the partition's views written from its sign-off
+parasitics (``views-35b-3``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - ``clk`` at the pin, slow (ns)
+     - Insertion, slow (ns)
+     - Registers, slow (ns)
+     - ``clk`` at the pin, fast (ns)
+     - Insertion, fast (ns)
+     - Registers, fast (ns)
+   * - ``u_band0``
+     - 1.337
+     - 1.560
+     - 2.897
+     - 0.616
+     - 0.696
+     - 1.312
+   * - ``u_band1``
+     - 1.423
+     - 1.553
+     - 2.975
+     - 0.673
+     - 0.695
+     - 1.368
+   * - ``u_band2``
+     - 1.457
+     - 1.557
+     - 3.014
+     - 0.665
+     - 0.696
+     - 1.360
+   * - ``u_band3``
+     - 1.457
+     - 1.557
+     - 3.014
+     - 0.665
+     - 0.696
+     - 1.361
+
+The views of the flow's own extraction gave an insertion delay of 1.550
+to 1.553 ns at slow and 0.644 to 0.646 ns at fast on the same pins. The
+partition's own clock report on its sign-off parasitics puts the mean
+arrival at its registers at 1.555 ns at slow and 0.674 ns at fast, with
+the latest at 1.626 and 0.722 ns, so the new views no longer read the
+partition's clock early at fast.
+
 Measured shares
 ---------------
 

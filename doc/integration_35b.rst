@@ -269,6 +269,12 @@ The insertion delays are read from the ``min_clock_tree_path`` and
 ideal input slew, and the mean arrivals are the sign-off's, with an
 ``sg13g2_buf_2`` ahead of the pin, as in 17a.
 
+The partition's timing view is written from the sign-off's parasitics.
+At the top's ``clk`` pins of the partitions it gives an insertion delay of
+1.553 to 1.560 ns at slow and 0.695 to 0.696 ns at fast on the layouts of
+``make-signoff-8`` (``views-35b-3``), and each pin's arrival is listed under
+*Clock arrival at the partitions* in *Kowmung-FEQ-35b port budgets*.
+
 Port budgets
 ------------
 

@@ -41,6 +41,28 @@ build/feq_band_35b/final.gds: GDS_LEFS = $(KIT_LEFS) $(foreach name,$(SRAM_35B_N
 build/feq_band_35b/final.gds: GDS_CELLS = $(CELL_GDS) $(foreach name,$(SRAM_35B_NAMES),$(SRAM_DIR)/gds/$(name).gds)
 build/feq_band_35b/final.gds: GDS_BLOCKS =
 
+# Sign-off's parasitics of the finished partition, for its views and hand-off
+
+BAND_35B_PARASITICS := build/feq_band_35b/signoff_parasitics
+BAND_35B_SPEF := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(BAND_35B_PARASITICS)/parasitics/$(corner).spef)
+
+build/feq_band_35b/signoff_parasitics.sum: build/feq_band_35b/final.def signoff/feq_band_35b.toml signoff/feq_band_35b.limits.toml FORCE
+	$(call checksum)
+
+$(firstword $(BAND_35B_SPEF)): build/feq_band_35b/signoff_parasitics.sum
+	@echo "$(BAND_35B) sign-off parasitics: started"
+	@rm -rf $(BAND_35B_PARASITICS)/parasitics
+	@signoff run signoff/feq_band_35b.toml --only parasitics --out $(BAND_35B_PARASITICS) > build/$(BAND_35B)/logs/signoff_parasitics.log 2>&1; \
+	  grep "parasitics " build/$(BAND_35B)/logs/signoff_parasitics.log; \
+	  grep -q "^PASS  parasitics" build/$(BAND_35B)/logs/signoff_parasitics.log \
+	  || { tail -20 build/$(BAND_35B)/logs/signoff_parasitics.log; echo "$(BAND_35B) sign-off parasitics: FAILED"; exit 1; }
+	@for spef in $(BAND_35B_SPEF); do test -s $$spef || { echo "$(BAND_35B) sign-off parasitics: FAILED, no $$spef"; exit 1; }; done
+	@echo "$(BAND_35B) sign-off parasitics: done"
+
+$(wordlist 2,3,$(BAND_35B_SPEF)): $(firstword $(BAND_35B_SPEF)) ;
+
+build/feq_band_35b/views.sum build/feq_band_35b/handoff.sum: $(BAND_35B_SPEF) scripts/timing_common.tcl
+
 # Views of the finished partition for the top's flow, one corner a session
 
 build/feq_band_35b/views.sum: build/feq_band_35b/final.odb flow/common/views_stage.tcl flow/common/antenna_figures.tcl \

@@ -102,3 +102,79 @@ test-pin-table: flow/kowmung_feq_35b/release_3.0.1_pins.txt
 
 signoff-kowmung_feq_35b: build/kowmung_feq_35b/final.gds build/kowmung_feq_35b/release_3.0.1_pins.def | signoff-feq_band_35b
 	signoff run signoff/kowmung_feq_35b.toml $(SIGNOFF_ARGS)
+
+# Clock arrivals of both levels on the sign-off runs' layouts and parasitics, held to those of release 3.0.1
+CLOCK_35B_RUNS ?= build/signoff
+CLOCK_35B_VIEWS ?= build/feq_band_35b/views
+CLOCK_35B_OUT ?= build/clock_35b
+CLOCK_35B_REFERENCE := flow/kowmung_feq_35b/release_3.0.1_clock.txt
+
+# $(1) is the layout of each $$level, $(2) its parasitics at each $$corner, $(3) the partition's views and $(4) the
+# environment of the session beside them
+define clock_report_35b
+	@mkdir -p $(CLOCK_35B_OUT)
+	@for level in $(BAND_35B) $(TOP_35B); do \
+	  for corner in slow fast typ; do \
+	    log=$(CLOCK_35B_OUT)/$${level}_$$corner.log; \
+	    LEVEL=$$level BUILD_DIR=build/$$level CORNER=$$corner LAYOUT=$(1) PARASITICS=$(2) BLOCK_VIEW_DIR=$(3) $(4) \
+	      $(PLACE_ROUTE) scripts/clock_report.tcl > $$log 2>&1 \
+	      || { grep "^clock report" $$log; tail -5 $$log; echo "clock report $$level: FAILED"; exit 1; }; \
+	    sed -n "s/^clock report/clock report $$level/p" $$log; \
+	  done; \
+	done
+endef
+
+CLOCK_35B_RUN_LAYOUT = $(CLOCK_35B_RUNS)/$$level/layout/final.def
+CLOCK_35B_RUN_PARASITICS = $(CLOCK_35B_RUNS)/$$level/parasitics
+CLOCK_35B_CHECK = CLOCK_REFERENCE=$(CLOCK_35B_REFERENCE) CLOCK_SOURCE=signoff
+
+clock-report-35b: scripts/clock_report.tcl $(CLOCK_35B_REFERENCE)
+	$(call clock_report_35b,$(CLOCK_35B_RUN_LAYOUT),$(CLOCK_35B_RUN_PARASITICS),$(CLOCK_35B_VIEWS),$(CLOCK_35B_CHECK))
+	@echo "clock report: both levels within the tolerance of release 3.0.1"
+
+# Write the release table from the release's own sign-off runs and hand-off views, given as CLOCK_35B_RUNS,
+# CLOCK_35B_VIEWS, CLOCK_35B_BUILD (the final layouts) and CLOCK_35B_HANDOFF
+CLOCK_35B_BUILD ?= build
+CLOCK_35B_HANDOFF ?= $(HANDOFF_35B_DIR)
+CLOCK_35B_BUILD_LAYOUT = $(CLOCK_35B_BUILD)/$$level/final.odb
+CLOCK_35B_HANDOFF_PARASITICS = $(CLOCK_35B_HANDOFF)/$$level/$${level}_$$corner.spef
+CLOCK_35B_TABLE = CLOCK_TABLE=$(CLOCK_35B_OUT)/reference.tsv
+
+clock-reference-35b: scripts/clock_report.tcl
+	@rm -f $(CLOCK_35B_OUT)/reference.tsv
+	$(call clock_report_35b,$(CLOCK_35B_RUN_LAYOUT),$(CLOCK_35B_RUN_PARASITICS),$(CLOCK_35B_VIEWS),$(CLOCK_35B_TABLE) CLOCK_SOURCE=signoff)
+	$(call clock_report_35b,$(CLOCK_35B_BUILD_LAYOUT),$(CLOCK_35B_HANDOFF_PARASITICS),$(CLOCK_35B_HANDOFF)/$(BAND_35B),$(CLOCK_35B_TABLE) CLOCK_SOURCE=views)
+	@{ echo "# Clock arrivals of release 3.0.1 at the registers of both 35b levels, written by make clock-reference-35b"; \
+	  echo "# from make-signoff-8 (commit 04afb21): the sign-off runs with their extracted parasitics and the partition's"; \
+	  echo "# views, and the final layouts with the parasitics and partition views of the hand-off"; \
+	  printf "level\tclock\tcorner\tparasitics\tearliest_ns\tlatest_ns\tmean_ns\n"; \
+	  grep -v "	typ	" $(CLOCK_35B_OUT)/reference.tsv; } > $(CLOCK_35B_REFERENCE)
+	@echo "clock report: $(CLOCK_35B_REFERENCE) written"
+
+# The hand-off read-back holds the delivered views' clock arrivals to the same table
+check-handoff-35b test-check-handoff-35b: scripts/clock_report.tcl $(CLOCK_35B_REFERENCE)
+
+.PHONY: clock-report-35b clock-reference-35b
+
+# Sign-off's parasitics of the finished top, for its hand-off views
+
+TOP_35B_PARASITICS := build/kowmung_feq_35b/signoff_parasitics
+TOP_35B_SPEF := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(TOP_35B_PARASITICS)/parasitics/$(corner).spef)
+
+build/kowmung_feq_35b/signoff_parasitics.sum: build/kowmung_feq_35b/final.def signoff/kowmung_feq_35b.toml \
+  signoff/kowmung_feq_35b.limits.toml FORCE
+	$(call checksum)
+
+$(firstword $(TOP_35B_SPEF)): build/kowmung_feq_35b/signoff_parasitics.sum
+	@echo "$(TOP_35B) sign-off parasitics: started"
+	@rm -rf $(TOP_35B_PARASITICS)/parasitics
+	@signoff run signoff/kowmung_feq_35b.toml --only parasitics --out $(TOP_35B_PARASITICS) > build/$(TOP_35B)/logs/signoff_parasitics.log 2>&1; \
+	  grep "parasitics " build/$(TOP_35B)/logs/signoff_parasitics.log; \
+	  grep -q "^PASS  parasitics" build/$(TOP_35B)/logs/signoff_parasitics.log \
+	  || { tail -20 build/$(TOP_35B)/logs/signoff_parasitics.log; echo "$(TOP_35B) sign-off parasitics: FAILED"; exit 1; }
+	@for spef in $(TOP_35B_SPEF); do test -s $$spef || { echo "$(TOP_35B) sign-off parasitics: FAILED, no $$spef"; exit 1; }; done
+	@echo "$(TOP_35B) sign-off parasitics: done"
+
+$(wordlist 2,3,$(TOP_35B_SPEF)): $(firstword $(TOP_35B_SPEF)) ;
+
+build/kowmung_feq_35b/handoff.sum: $(TOP_35B_SPEF) scripts/timing_common.tcl

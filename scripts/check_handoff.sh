@@ -250,6 +250,25 @@ EOF
     done
 done
 
+# Hold the clock arrivals of both levels, on the delivered parasitics and partition views, to the release's own views
+if [ -n "${CLOCK_REFERENCE:-}" ]; then
+    for level in $band $top; do
+        for corner in slow fast; do
+            log="$work/clock-$level-$corner.log"
+            if env LEVEL=$level BUILD_DIR=build/$level CORNER=$corner LAYOUT=build/$level/final.odb \
+                PARASITICS="$views/$level/${level}_$corner.spef" BLOCK_VIEW_DIR="$views/$band" \
+                CLOCK_REFERENCE="$CLOCK_REFERENCE" CLOCK_SOURCE=views \
+                timeout "$limit" $PLACE_ROUTE scripts/clock_report.tcl > "$log" 2>&1; then
+                grep "^clock report $corner: .*\(insertion\|against\)" "$log" | sed "s/^clock report/check-handoff: clock of $level at/"
+            else
+                grep "^clock report\|Error\|ERROR" "$log" | grep "FAIL\|rror\|against" | tail -5
+                echo "check-handoff: FAIL, the clock of $level at $corner, see $log"
+                failed=1
+            fi
+        done
+    done
+fi
+
 if [ $failed -ne 0 ]; then
     echo "check-handoff: FAIL"
     exit 1

@@ -3,6 +3,9 @@
 source flow/common/kit.tcl
 source flow/common/checks.tcl
 source flow/$level/setup.tcl
+if {[info exists ::env(BLOCK_VIEW_DIR)] && [llength $block_views]} {
+  set block_views [list [lindex $block_views 0] $::env(BLOCK_VIEW_DIR)]
+}
 
 set corner $::env(CORNER)
 set layout $::env(LAYOUT)
@@ -22,7 +25,7 @@ if {$parasitics eq ""} {
   estimate_parasitics -placement
   set wires "placement estimate"
 } else {
-  set spef [glob -nocomplain $parasitics/${corner}_*.spef]
+  set spef [expr {[file isfile $parasitics] ? $parasitics : [glob -nocomplain $parasitics/${corner}_*.spef]}]
   if {[llength $spef] != 1} {
     error "clock report: no parasitics of the $corner corner in $parasitics"
   }
@@ -37,24 +40,30 @@ set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 unset_timing_derate
 
-# Read the partition's insertion delay from its timing view, as a table over the slew at its clk pin
-set view [lindex $block_views 1]/[lindex $block_views 0]_$corner.lib
-set file [open $view]
-set liberty [read $file]
-close $file
-if {![regexp {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $liberty -> template values]} {
-  error "clock report: no insertion delay table in $view"
+# Read the partition's earliest and latest insertion delay from its timing view, as tables over the slew at its clk pin
+set tables {}
+if {[llength $block_views]} {
+  set view [lindex $block_views 1]/[lindex $block_views 0]_$corner.lib
+  set file [open $view]
+  set liberty [read $file]
+  close $file
+  foreach bound {min max} {
+    set pattern [format {%s_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $bound]
+    if {![regexp $pattern $liberty -> template values]} {
+      error "clock report: no $bound insertion delay table in $view"
+    }
+    set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"\)} $template]
+    if {![regexp $pattern $liberty -> steps]} {
+      error "clock report: no template $template in $view"
+    }
+    dict set tables $bound [list [split $steps ,] [split $values ,]]
+  }
 }
-set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"\)} $template]
-if {![regexp $pattern $liberty -> steps]} {
-  error "clock report: no template $template in $view"
-}
-set steps [split $steps ,]
-set values [split $values ,]
 
-# Interpolate the insertion delay at a slew
-proc insertion {slew} {
-  global steps values
+# Interpolate the latest, or the earliest, insertion delay at a slew
+proc insertion {slew {bound max}} {
+  global tables
+  lassign [dict get $tables $bound] steps values
   set last [expr {[llength $steps] - 2}]
   for {set index 0} {$index <= $last} {incr index} {
     set low [lindex $steps $index]
@@ -77,17 +86,25 @@ proc mean {numbers} {
 }
 
 # Report each partition's clk pin and the arrival at its registers
+if {![info exists partitions]} {
+  set partitions {}
+}
 set partition_arrivals {}
+set partition_bounds {}
 foreach band $partitions {
   set pin [arrival $band/clk]
-  set inside [insertion [get_property [get_pins $band/clk] slew_max]]
+  set slew [get_property [get_pins $band/clk] slew_max]
+  set inside [insertion $slew]
   dict set partition_arrivals $band [expr {$pin + $inside}]
+  lappend partition_bounds [expr {$pin + [insertion $slew min]}] [expr {$pin + $inside}]
   puts [format "clock report %s: %s clk pin %.3f ns, insertion %.3f ns, registers %.3f ns" $corner $band $pin $inside \
     [dict get $partition_arrivals $band]]
 }
-set pins [lmap band $partitions {arrival $band/clk}]
-puts [format "clock report %s: partition pin skew %.3f ns" $corner \
-  [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
+if {[llength $partitions]} {
+  set pins [lmap band $partitions {arrival $band/clk}]
+  puts [format "clock report %s: partition pin skew %.3f ns" $corner \
+    [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
+}
 
 # Find the register clock pins behind a clock gate, through buffers
 proc gated_registers {gate} {
@@ -126,8 +143,9 @@ foreach side {west east} module {u_distributor u_merge} {
   }
 }
 
-# Report the top's own registers on clk, and the cells of both clock networks
+# Report the level's own registers on clk, and the cells of both clock networks
 set own {}
+set registers {}
 set count 0
 set area 0.0
 foreach inst [$block getInsts] {
@@ -136,7 +154,13 @@ foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {[$master isSequential] && [$master getName] ne $gate_cell} {
     set pin [get_pins $name/CLK]
-    if {[lsearch [lmap clock [get_property $pin clocks] {get_name $clock}] clk] >= 0} {
+    set names [lmap clock [get_property $pin clocks] {get_name $clock}]
+    foreach clock {clk hclk} {
+      if {$clock in $names} {
+        dict lappend registers $clock [arrival $name/CLK]
+      }
+    }
+    if {"clk" in $names} {
       lappend own [arrival $name/CLK]
     }
   } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName] -> kind]} {
@@ -155,6 +179,73 @@ puts [format "clock report %s: own registers %d, mean %.3f ns, spread %.3f ns" $
 puts [format "clock report %s: clock buffers %d, %.0f um2" $corner $count $area]
 puts [format "clock report %s: setup slack %.3f ns, hold slack %.3f ns, test pins free" $corner \
   $setup_slack $hold_slack]
+
+# Give each clock's insertion delay at the block's registers, the partitions' included, and its mean arrival at the
+# level's own registers
+set block {}
+foreach clock {clk hclk} {
+  if {![dict exists $registers $clock]} continue
+  set arrivals [dict get $registers $clock]
+  set ends $arrivals
+  if {$clock eq "clk"} {
+    lappend ends {*}$partition_bounds
+  }
+  set figures [list [tcl::mathfunc::min {*}$ends] [tcl::mathfunc::max {*}$ends] [mean $arrivals]]
+  dict set block $clock $figures
+  puts [format "clock report %s: %s insertion %.3f to %.3f ns, mean arrival %.3f ns at %d registers" $corner $clock \
+    {*}$figures [llength $arrivals]]
+}
+
+# Write the figures as rows of the release table, named by the source of the parasitics
+if {[info exists ::env(CLOCK_TABLE)]} {
+  set channel [open $::env(CLOCK_TABLE) a]
+  dict for {clock figures} $block {
+    set values [lmap value $figures {format %.3f $value}]
+    puts $channel [join [list $level $clock $corner $::env(CLOCK_SOURCE) {*}$values] \t]
+  }
+  close $channel
+}
+
+# Hold the figures to the release table, within 0.10 ns at slow and 0.05 ns at fast
+set tolerances {slow 0.10 fast 0.05}
+if {[info exists ::env(CLOCK_REFERENCE)] && [dict exists $tolerances $corner]} {
+  set reference $::env(CLOCK_REFERENCE)
+  set source $::env(CLOCK_SOURCE)
+  set tolerance [dict get $tolerances $corner]
+  set file [open $reference]
+  set rows {}
+  foreach line [split [read $file] \n] {
+    if {$line eq "" || [string match "#*" $line] || [string match "level\t*" $line]} continue
+    set fields [split $line \t]
+    if {[llength $fields] != 7} {
+      error "clock report: unreadable line in $reference: $line"
+    }
+    dict set rows [join [lrange $fields 0 3] /] [lrange $fields 4 6]
+  }
+  close $file
+  set breaches 0
+  dict for {clock figures} $block {
+    set key $level/$clock/$corner/$source
+    if {![dict exists $rows $key]} {
+      error "clock report: $reference has no row for $clock of $level at $corner on the $source parasitics"
+    }
+    set gaps {}
+    foreach name {earliest latest mean} value $figures release [dict get $rows $key] {
+      set gap [expr {$value - $release}]
+      lappend gaps [format "%s %+.3f" $name $gap]
+      if {abs($gap) > $tolerance + 1e-9} {
+        incr breaches
+        puts [format "clock report %s: FAIL, %s %s %.3f ns against %.3f ns of the release, limit %.2f ns" $corner \
+          $clock $name $value $release $tolerance]
+      }
+    }
+    puts "clock report $corner: $clock against [file tail $reference] on the $source parasitics:\
+      [join $gaps {, }] ns, limit $tolerance ns"
+  }
+  if {$breaches} {
+    error "clock report: $breaches figures outside the release's tolerance"
+  }
+}
 
 # Report the power of the clock networks at the default activity
 if {$corner eq "typ"} {

@@ -145,6 +145,20 @@ expect_refusal "IR share with the top at 0.96 %" "over its share" \
 expect_refusal "IR share without a drop figure" "no IR drop figure" \
     env TOP_DIR=$cases/no_drop python3 scripts/ir_share.py
 
+# Clock arrivals: the top's mean clk arrival at fast moved in the release table by more than the corner allows
+if [ -n "${clock_reference:-}" ]; then
+    if awk -v level=$top_level -v clock=clk -v corner=fast -v figure=mean -v shift=$clock_shift \
+        -f $cases/shifted_clock.awk "$clock_reference" > "$work/shifted_clock.txt"; then
+        expect_refusal "clock report with the release's mean clk arrival at fast moved $clock_shift ns" "FAIL, clk mean" \
+            env LEVEL=$top_level BUILD_DIR=build/$top_level CORNER=fast LAYOUT="$DEF" PARASITICS="$TOP_DIR/parasitics" \
+            BLOCK_VIEW_DIR=build/$band_level/views CLOCK_REFERENCE="$work/shifted_clock.txt" CLOCK_SOURCE=signoff \
+            $PLACE_ROUTE scripts/clock_report.tcl
+    else
+        echo "test: the release table can't be shifted: FAILED"
+        failures=$((failures + 1))
+    fi
+fi
+
 if [ $failures -ne 0 ]; then
     echo "test-own-checks: $failures FAILED"
     exit 1

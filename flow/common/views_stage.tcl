@@ -32,21 +32,42 @@ if {$handoff} {
 } else {
   set spef $build_dir/views_$corner.spef
 }
-set nominal $spef.nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $nominal
-set channel [open $nominal]
-set text [read $channel]
-close $channel
-if {![regexp -line {^\*C_UNIT (\S+) (\S+)$} $text unit_line value unit]} {
-  error "views: no capacitance unit in $nominal"
+
+# Take the sign-off's parasitics of the corner where the level names their folder, or else extract them here
+if {[info exists view_parasitics]} {
+  set extracted [glob -nocomplain $build_dir/$view_parasitics/${corner}_*.spef]
+  if {[llength $extracted] != 1} {
+    error "views: no sign-off parasitics of the $corner corner in $build_dir/$view_parasitics"
+  }
+  source scripts/timing_common.tcl
+  file copy -force [lindex $extracted 0] $spef
+  tee -variable messages [list read_spef $spef]
+  set warning [unknown_warning views $messages]
+  if {$warning ne ""} {
+    error "views: [file tail [lindex $extracted 0]] does not fit the layout: $warning"
+  }
+  set loaded [unannotated_loads views]
+  if {[llength $loaded]} {
+    error "views: [llength $loaded] loaded nets have no sign-off parasitics, as [lindex $loaded 0]"
+  }
+  puts "views: parasitics at $corner taken from the sign-off's [file tail [lindex $extracted 0]]"
+} else {
+  set nominal $spef.nominal
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $nominal
+  set channel [open $nominal]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\*C_UNIT (\S+) (\S+)$} $text unit_line value unit]} {
+    error "views: no capacitance unit in $nominal"
+  }
+  set channel [open $spef w]
+  puts -nonewline $channel [string map [list $unit_line "*C_UNIT [expr {$value * $scale}] $unit"] $text]
+  close $channel
+  file delete $nominal
+  read_spef $spef
+  puts "views: parasitics at $corner written, capacitance times $scale"
 }
-set channel [open $spef w]
-puts -nonewline $channel [string map [list $unit_line "*C_UNIT [expr {$value * $scale}] $unit"] $text]
-close $channel
-file delete $nominal
-read_spef $spef
-puts "views: parasitics at $corner written, capacitance times $scale"
 report_wns -digits 3
 report_wns -min -digits 3
 

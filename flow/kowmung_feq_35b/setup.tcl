@@ -92,3 +92,6 @@ set routed_hold_margin 0.03
 
 # Finished layout: each net's paths written in order from its driver
 set order_wires 1
+
+# Hand-off views timed on the sign-off's parasitics, which flat timing also reads, rather than on the flow's own extraction
+set view_parasitics signoff_parasitics/parasitics
