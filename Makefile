@@ -639,6 +639,7 @@ signoff: signoff-feq_band signoff-kowmung_feq signoff-feq_band_eco2 signoff-kowm
 
 # The project's own checks of the finished layouts, each a make target of its own
 include scripts/own.mk
+include scripts/power.mk
 OWN_CHECKS ?=
 
 own-checks: $(OWN_CHECKS)
