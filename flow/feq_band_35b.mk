@@ -41,6 +41,9 @@ build/feq_band_35b/final.gds: GDS_LEFS = $(KIT_LEFS) $(foreach name,$(SRAM_35B_N
 build/feq_band_35b/final.gds: GDS_CELLS = $(CELL_GDS) $(foreach name,$(SRAM_35B_NAMES),$(SRAM_DIR)/gds/$(name).gds)
 build/feq_band_35b/final.gds: GDS_BLOCKS =
 
+# The ECO stage recovers power down to the recovery margin
+build/feq_band_35b/eco.sum: flow/common/power_recovery.tcl
+
 # Sign-off's parasitics of the finished partition, for its views and hand-off
 
 BAND_35B_PARASITICS := build/feq_band_35b/signoff_parasitics

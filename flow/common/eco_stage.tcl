@@ -23,6 +23,9 @@ repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $routed_hold
 if {[llength [info procs repair_budgets]]} {
   repair_budgets extracted
 }
+if {[llength [info procs recover_power]]} {
+  recover_power
+}
 detailed_placement
 global_route -end_incremental
 set top_layer [lindex [split $signal_layers -] 1]

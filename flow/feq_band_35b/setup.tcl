@@ -70,3 +70,7 @@ set order_wires 1
 
 # Views timed on the sign-off's parasitics, which own-timing also reads, rather than on the flow's own extraction
 set view_parasitics signoff_parasitics/parasitics
+
+# Power recovery of the ECO stage, down to a setup slack that keeps room for a later change
+source flow/common/power_recovery.tcl
+set recovery_margin 0.5

@@ -6,6 +6,24 @@
 # there, hold included, so it serves a setup repair alone and is taken off after it. The route stage repairs on
 # placement wires and again on the global routes, and the ECO stage on the extracted wires, each after its own repair.
 proc repair_budgets {wires} {
+  set bounded [bound_budgets $wires]
+  if {$wires ne "extracted"} {
+    estimate_parasitics -$wires
+  }
+  repair_timing -setup -setup_margin 0
+  report_setup budgets_$wires
+  foreach bound $bounded {
+    unset_path_exceptions {*}$bound
+  }
+  if {$wires ne "extracted"} {
+    estimate_parasitics -$wires
+  }
+}
+
+# Bound the paths from the partitions' outputs to the top's share of each port budget, and give the bounded pins
+# With inputs, the paths from the top's registers to the partitions' inputs are bounded too, at half the margin, since
+# only the power recovery asks for them and the repairs of the route stage leave them about 0.7 ns inside their share.
+proc bound_budgets {wires {directions out}} {
   global build_dir budget_document budget_margin
   set table $build_dir/reports/port_budgets.tsv
   exec python3 scripts/port_budgets.py $budget_document $table
@@ -14,7 +32,7 @@ proc repair_budgets {wires} {
   gets $channel
   while {[gets $channel line] >= 0} {
     lassign [split $line \t] group direction budget ports
-    if {$direction ne "out"} continue
+    if {$direction ni $directions} continue
     set pins {}
     foreach port $ports {
       lappend pins {*}[get_pins -quiet "u_band*/$port u_band*/$port\[*\]"]
@@ -22,20 +40,17 @@ proc repair_budgets {wires} {
     if {![llength $pins]} {
       error "route: no partition pin of the $group group"
     }
-    set_max_delay [expr {$budget - $budget_margin}] -ignore_clock_latency -from $pins -to [all_registers -data_pins]
-    lappend bounded $pins
-    puts "route: $group bounded at [expr {$budget - $budget_margin}] ns from [llength $pins] partition pins on $wires wires"
+    if {$direction eq "out"} {
+      set bound [expr {$budget - $budget_margin}]
+      set_max_delay $bound -ignore_clock_latency -from $pins -to [all_registers -data_pins]
+      lappend bounded [list -from $pins -to [all_registers -data_pins]]
+    } else {
+      set bound [expr {$budget - $budget_margin / 2.0}]
+      set_max_delay $bound -ignore_clock_latency -from [all_registers -clock_pins] -to $pins
+      lappend bounded [list -from [all_registers -clock_pins] -to $pins]
+    }
+    puts "route: $group bounded at $bound ns at [llength $pins] partition pins on $wires wires"
   }
   close $channel
-  if {$wires ne "extracted"} {
-    estimate_parasitics -$wires
-  }
-  repair_timing -setup -setup_margin 0
-  report_setup budgets_$wires
-  foreach pins $bounded {
-    unset_path_exceptions -from $pins -to [all_registers -data_pins]
-  }
-  if {$wires ne "extracted"} {
-    estimate_parasitics -$wires
-  }
+  return $bounded
 }
