@@ -14,35 +14,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Take the spare gate and its flops off the clock while the functional trees are built, so that these are not balanced
-# to the spare branch across the whole die, which only test_mode opens. Balanced with it, from the gate beside the pin
-# or from the flops' mean place, the top's registers took clk about 1 ns later at the slow corner. The gate stays
-# beside the clock pin, where the spare step put it, so that its input adds no wire to the pin's net.
-set clock_net [[$block findBTerm clk] getNet]
-set spare_flops {}
+# Move the spare gate to the mean place of its flops, which legalization puts on the nearest free row
+# Beside the clock pin its branch across both strips took 4.75 ns at the slow corner, and the balanced tree then held
+# every register of clk that late. The other gates stay where placement put them, at their clusters.
 if {$spare_gate ne ""} {
-  set spare_net [[$spare_gate findITerm GCLK] getNet]
-  foreach iterm [$spare_net getITerms] {
+  set points [lmap iterm [[[$spare_gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm isOutputSignal]} continue
-    lappend spare_flops [$iterm getInst]
-    $iterm disconnect
-  }
-  $spare_gate setDoNotTouch 0
-  [$spare_gate findITerm CLK] disconnect
+    [$iterm getInst] getLocation
+  }]
+  set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+  $spare_gate setLocation $x $y
+  detailed_placement
+  puts "clock: spare gate [$spare_gate getName] at [$spare_gate getLocation] for [llength $points] flops"
 }
 
 # Keep leaves within the kit's fanout limit of 8, and bound the skew that the builder may spend on timing
 clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 80 -max_skew 0.2 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
-
-# Build the spare branch's tree on its own, from the clock pin's net
-if {$spare_gate ne ""} {
-  [$spare_gate findITerm CLK] connect $clock_net
-  $spare_gate setDoNotTouch 1
-  foreach flop $spare_flops {
-    [$flop findITerm CLK] connect $spare_net
-  }
-  clock_tree_synthesis -clk_nets [list [$spare_net getName]] -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
-    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
-  puts "clock: spare branch built for [llength $spare_flops] flops"
-}
