@@ -636,6 +636,7 @@ signoff: signoff-feq_band signoff-kowmung_feq signoff-feq_band_eco2 signoff-kowm
 	@$(MAKE) --no-print-directory -j1 own-checks PRODUCT=35b
 	@$(MAKE) --no-print-directory -j1 check-floorplan PRODUCT=35b
 	@$(MAKE) --no-print-directory -j1 check-handoff-35b
+	@$(MAKE) --no-print-directory -j1 clock-report-35b
 
 # The project's own checks of the finished layouts, each a make target of its own
 include scripts/own.mk

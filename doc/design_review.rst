@@ -485,3 +485,57 @@ the spare flop's place on its scan chain and the frozen keys held.
        takes the stores by instance, each held to its macro.
      - ``test=memories``; ``test-check-floorplan-35b``, which refuses the
        error store at a tap store's instance
+   * - P1
+     - A gate enabled from a pin freezes a flag behind it: a beat valid
+       clocked only while it is 1 never loads the 0 that follows, and a
+       request flag sticks the same way. A packer gate enabled only by a
+       held word or a read in flight never issues a drain's first read.
+     - major
+     - The one-bit flags at the pins stay on the free clock, and only the
+       data and address registers behind them take a gate enabled from
+       the pin. The top's input gate waits for the released main reset,
+       and the packer's read gate opens for a drain.
+     - The locked bench and the 30 runs of ``scripts/run_bench_35b.sh``,
+       whose clock-gate check probes 34 flag registers at every edge and
+       holds each pin-gated gate to the edges after its pin was 1;
+       ``beat_valid_gated.patch`` of ``make test-bench-faults-35b``
+   * - P2
+     - Downsizing against the clock spends the partitions' port shares at
+       the top, which the sign-off times against the clock alone.
+     - major
+     - The power recovery can bound the shares and keeps the cells on
+       nets across a partition's edge. At the top it saved 0.011 mW and
+       left 0.35 ns of setup at sign-off, so only the partition runs it.
+     - ``own-timing`` port shares and ``own-antenna`` with
+       ``PRODUCT=35b`` (``runs/power-35b.rst``)
+   * - P3
+     - The locked bench reads ``ID``, and the planted faults edit RTL
+       lines that the gating changes.
+     - moderate
+     - ``ID`` keeps its 3.0.1 value. The fault patches, the clock-gate
+       check and the bench scripts follow the RTL; only the bench and its
+       cases' stimulus and expected values are locked.
+     - ``signoff lock`` and ``make test-bench-faults-35b`` (19 bad
+       copies refused)
+   * - P4
+     - A new gate level moves the block's clock insertion delay under the
+       chip's tree.
+     - major
+     - Each register gate takes its root gate's enable into its own and
+       its clock from ``clk``, so that it stands where the first buffer
+       of its cluster stood. The clock report and the hand-off read-back
+       compare the arrivals with 3.0.1's and fail outside 0.10 ns at slow
+       and 0.05 ns at fast. The arrivals are not yet held (see the
+       README's open items).
+     - ``make clock-report-35b`` and ``make check-handoff-35b``, and the
+       shifted-clock case of ``make test-own-checks PRODUCT=35b``
+   * - P5
+     - Changes in files that 17a builds would break the 2.0 checksums and
+       the 2.1 metal-only stage.
+     - major
+     - Every 3.1 change lives in the derivative's own files or behind a
+       setting that only the 35b levels make: forked modules in
+       ``rtl/35b``, the spare gate, the views from the sign-off's
+       parasitics and the power recovery.
+     - ``make signoff``, which rebuilds 2.0 to its checksums and signs
+       off 2.1
