@@ -75,8 +75,7 @@ module feq_band_35b (
     .reset_n   (reset_n)
   );
 
-  // Gate the pipeline, the stores and the report. The register gates below each of them take its enable into theirs
-  // and their clock from clk, so that each stands in the tree where the first buffer of its cluster stood.
+  // Gate the pipeline, the stores and the report
   wire pipe_enable = accept | busy;
   wire store_enable = ~quiesce & (busy | pending | access_active);
   wire report_enable = ~quiesce & (busy | pending | access_active | report_active);
@@ -128,8 +127,6 @@ module feq_band_35b (
   // Equalize and adapt
   feq_datapath_35b u_datapath (
     .clk        (pipe_clk),
-    .root_clk   (clk),
-    .enable     (pipe_enable),
     .reset_n    (reset_n),
     .test_mode  (test_mode),
     .phase      (phase),
@@ -152,8 +149,6 @@ module feq_band_35b (
     .clk           (clk),
     .store_clk     (store_clk),
     .report_clk    (report_clk),
-    .store_enable  (store_enable),
-    .report_enable (report_enable),
     .reset_n       (reset_n),
     .test_mode     (test_mode),
     .quiesce       (quiesce),
@@ -187,7 +182,6 @@ module feq_band_35b (
   feq_registers_35b u_registers (
     .clk           (clk),
     .store_clk     (store_clk),
-    .store_enable  (store_enable),
     .reset_n       (reset_n),
     .test_mode     (test_mode),
     .acc_req       (acc_req),

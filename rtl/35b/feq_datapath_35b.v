@@ -2,8 +2,6 @@
 
 module feq_datapath_35b (
   input  wire             clk,
-  input  wire             root_clk,
-  input  wire             enable,
   input  wire             reset_n,
   input  wire             test_mode,
   input  wire [2:0]       phase,
@@ -51,8 +49,6 @@ module feq_datapath_35b (
     .DEPTH (DEPTH)
   ) u_window (
     .clk          (clk),
-    .root_clk     (root_clk),
-    .enable       (enable),
     .reset_n      (reset_n),
     .test_mode    (test_mode),
     .period_start (phase == 0),
@@ -71,22 +67,22 @@ module feq_datapath_35b (
   wire zero_clk;
 
   feq_clock_gate u_record_gate (
-    .clk         (root_clk),
-    .enable      (enable & (phase == ERROR_PHASE)),
+    .clk         (clk),
+    .enable      (phase == ERROR_PHASE),
     .test_enable (test_mode),
     .gclk        (record_clk)
   );
 
   feq_clock_gate u_minus_gate (
-    .clk         (root_clk),
-    .enable      (enable & (phase == MINUS_PHASE)),
+    .clk         (clk),
+    .enable      (phase == MINUS_PHASE),
     .test_enable (test_mode),
     .gclk        (minus_clk)
   );
 
   feq_clock_gate u_zero_gate (
-    .clk         (root_clk),
-    .enable      (enable & (phase == ZERO_PHASE)),
+    .clk         (clk),
+    .enable      (phase == ZERO_PHASE),
     .test_enable (test_mode),
     .gclk        (zero_clk)
   );
@@ -142,10 +138,10 @@ module feq_datapath_35b (
   // Take operands in the phases whose products the sum, the update or the write-back use: none are used from
   // phases 5 and 7, whose products would arrive in phases 7 and 1
   feq_complex_multiplier_35b u_lane (
-    .clk          (root_clk),
+    .clk          (clk),
     .test_mode    (test_mode),
-    .operand_used (enable & (phase != 3'd5) & (phase != 3'd7)),
-    .product_used (enable & (phase != 3'd6) & (phase != 3'd0)),
+    .operand_used ((phase != 3'd5) & (phase != 3'd7)),
+    .product_used ((phase != 3'd6) & (phase != 3'd0)),
     .a_re         (tap[39:20]),
     .a_im         (tap[19:0]),
     .b_re         (operand[35:18]),
@@ -158,8 +154,6 @@ module feq_datapath_35b (
   // Sum, round and register the output
   feq_equalizer_sum_35b u_sum (
     .clk        (clk),
-    .root_clk   (root_clk),
-    .enable     (enable),
     .reset_n    (reset_n),
     .test_mode  (test_mode),
     .product_re (lane_re),

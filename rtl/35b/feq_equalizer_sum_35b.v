@@ -2,8 +2,6 @@
 
 module feq_equalizer_sum_35b (
   input  wire               clk,
-  input  wire               root_clk,
-  input  wire               enable,
   input  wire               reset_n,
   input  wire               test_mode,
   input  wire signed [37:0] product_re,
@@ -52,29 +50,29 @@ module feq_equalizer_sum_35b (
   wire out_clk;
 
   feq_clock_gate u_first_gate (
-    .clk         (root_clk),
-    .enable      (enable & first),
+    .clk         (clk),
+    .enable      (first),
     .test_enable (test_mode),
     .gclk        (first_clk)
   );
 
   feq_clock_gate u_second_gate (
-    .clk         (root_clk),
-    .enable      (enable & second),
+    .clk         (clk),
+    .enable      (second),
     .test_enable (test_mode),
     .gclk        (second_clk)
   );
 
   feq_clock_gate u_last_gate (
-    .clk         (root_clk),
-    .enable      (enable & last),
+    .clk         (clk),
+    .enable      (last),
     .test_enable (test_mode),
     .gclk        (last_clk)
   );
 
   feq_clock_gate u_out_gate (
-    .clk         (root_clk),
-    .enable      (enable & out_load),
+    .clk         (clk),
+    .enable      (out_load),
     .test_enable (test_mode),
     .gclk        (out_clk)
   );

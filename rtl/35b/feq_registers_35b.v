@@ -3,7 +3,6 @@
 module feq_registers_35b (
   input  wire         clk,
   input  wire         store_clk,
-  input  wire         store_enable,
   input  wire         reset_n,
   input  wire         test_mode,
   input  wire         acc_req,
@@ -141,8 +140,8 @@ module feq_registers_35b (
   wire answer_clk;
 
   feq_clock_gate u_answer_gate (
-    .clk         (clk),
-    .enable      (store_enable & (read_second | acc_ack)),
+    .clk         (store_clk),
+    .enable      (read_second | acc_ack),
     .test_enable (test_mode),
     .gclk        (answer_clk)
   );

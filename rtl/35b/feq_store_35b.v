@@ -4,8 +4,6 @@ module feq_store_35b (
   input  wire             clk,
   input  wire             store_clk,
   input  wire             report_clk,
-  input  wire             store_enable,
-  input  wire             report_enable,
   input  wire             reset_n,
   input  wire             test_mode,
   input  wire             quiesce,
@@ -136,8 +134,8 @@ module feq_store_35b (
   wire tap_clk;
 
   feq_clock_gate u_tap_gate (
-    .clk         (clk),
-    .enable      (store_enable & (pipe_read | pipe_write | tap_go)),
+    .clk         (store_clk),
+    .enable      (pipe_read | pipe_write | tap_go),
     .test_enable (test_mode),
     .gclk        (tap_clk)
   );
@@ -164,8 +162,8 @@ module feq_store_35b (
   wire error_clk;
 
   feq_clock_gate u_error_gate (
-    .clk         (clk),
-    .enable      (report_enable & ~error_hold & (error_slot | error_go)),
+    .clk         (report_clk),
+    .enable      (~error_hold & (error_slot | error_go)),
     .test_enable (test_mode),
     .gclk        (error_clk)
   );
@@ -229,8 +227,8 @@ module feq_store_35b (
   wire capture_clk;
 
   feq_clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (store_enable & tap_capture_load),
+    .clk         (store_clk),
+    .enable      (tap_capture_load),
     .test_enable (test_mode),
     .gclk        (capture_clk)
   );
@@ -302,8 +300,8 @@ module feq_store_35b (
   wire data_clk;
 
   feq_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (store_enable & (read_done | (~pending & (index_write | (data_write != 4'd0))))),
+    .clk         (store_clk),
+    .enable      (read_done | (~pending & (index_write | (data_write != 4'd0)))),
     .test_enable (test_mode),
     .gclk        (data_clk)
   );

@@ -4,8 +4,6 @@ module feq_window_35b #(
   parameter DEPTH = 4
 ) (
   input  wire                  clk,
-  input  wire                  root_clk,
-  input  wire                  enable,
   input  wire                  reset_n,
   input  wire                  test_mode,
   input  wire                  period_start,
@@ -53,15 +51,15 @@ module feq_window_35b #(
   wire neighbour_clk;
 
   feq_clock_gate u_period_gate (
-    .clk         (root_clk),
-    .enable      (enable & period_start),
+    .clk         (clk),
+    .enable      (period_start),
     .test_enable (test_mode),
     .gclk        (period_clk)
   );
 
   feq_clock_gate u_neighbour_gate (
-    .clk         (root_clk),
-    .enable      (enable & period_start & (slot == 12'd1)),
+    .clk         (clk),
+    .enable      (period_start & (slot == 12'd1)),
     .test_enable (test_mode),
     .gclk        (neighbour_clk)
   );
