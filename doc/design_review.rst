@@ -521,12 +521,14 @@ the spare flop's place on its scan chain and the frozen keys held.
      - A new gate level moves the block's clock insertion delay under the
        chip's tree.
      - major
-     - Each register gate takes its root gate's enable into its own and
-       its clock from ``clk``, so that it stands where the first buffer
-       of its cluster stood. The clock report and the hand-off read-back
-       compare the arrivals with 3.0.1's and fail outside 0.10 ns at slow
-       and 0.05 ns at fast. The arrivals are not yet held (see the
-       README's open items).
+     - The clock report and the hand-off read-back compare the arrivals
+       with 3.0.1's and fail outside 0.10 ns at slow and 0.05 ns at fast.
+       The partition's register gates stand behind its root gates, since
+       register gates taken from ``clk`` kept the free-running tree across
+       the whole partition and put the idle ratio over its limit; behind
+       the root gates each cluster gets a subtree of two or three buffer
+       levels below its gate, and the balanced tree follows the deepest.
+       The arrivals are not held (see the README's open items).
      - ``make clock-report-35b`` and ``make check-handoff-35b``, and the
        shifted-clock case of ``make test-own-checks PRODUCT=35b``
    * - P5
