@@ -113,3 +113,37 @@ test-pin-table: flow/feq_band_35b/release_3.0.1_pins.txt
 signoff-feq_band_35b: build/feq_band_35b/final.gds build/feq_band_35b/views/feq_band_35b_slow.lib \
   build/feq_band_35b/release_3.0.1_pins.def
 	signoff run signoff/feq_band_35b.toml $(SIGNOFF_ARGS)
+
+# Setup and hold of the clock gates that the partition's input pins enable, on the sign-off run's layout and
+# parasitics, with the input delays of the port budgets
+GATE_ENABLE_RUN ?= build/signoff/feq_band_35b
+GATE_ENABLE_PINS ?= tone_valid u_schedule.u_beat_gate.u_cell acc_req u_registers.u_request_gate.u_cell \
+  err_req u_store.u_address_gate.u_cell
+GATE_ENABLE_OUT ?= build/gate_enable_35b
+# The sign-off run's database is written by OpenROAD, which reads it
+GATE_ENABLE_TIMER ?= openroad -no_splash -exit
+
+gate-enable-35b:
+	@mkdir -p $(GATE_ENABLE_OUT)
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  RUN=$(GATE_ENABLE_RUN) CORNER=$$corner SDC=flow/feq_band_35b/constraints/func.sdc GATES="$(GATE_ENABLE_PINS)" \
+	    SIGNOFF_HELPER=/opt/signoff/sdc.tcl SIGNOFF_CORNER=$$corner \
+	    SIGNOFF_MODE=func SIGNOFF_ROLE=$${corner%%_*} $(GATE_ENABLE_TIMER) scripts/gate_enable.tcl \
+	    > $(GATE_ENABLE_OUT)/$$corner.log 2>&1; status=$$?; \
+	  grep "^gate enable" $(GATE_ENABLE_OUT)/$$corner.log; \
+	  grep -q "^gate enable: PASS" $(GATE_ENABLE_OUT)/$$corner.log && [ $$status -eq 0 ] \
+	    || { tail -5 $(GATE_ENABLE_OUT)/$$corner.log; echo "gate-enable-35b: FAILED"; exit 1; }; \
+	done
+
+# Show that the report refuses a pin paired with a gate that it does not enable
+test-gate-enable-35b:
+	@echo "test: gate enable with tone_valid paired with the report address gate"
+	@if $(MAKE) --no-print-directory gate-enable-35b GATE_ENABLE_OUT=build/tests/gate_enable \
+	  GATE_ENABLE_PINS="tone_valid u_store.u_address_gate.u_cell" > build/tests/gate_enable.log 2>&1; then \
+	  tail -3 build/tests/gate_enable.log; echo "test-gate-enable-35b: the report passed a bad input: FAILED"; exit 1; \
+	elif ! grep "reaches u_store.u_address_gate.u_cell/GATE by no path" build/tests/gate_enable.log; then \
+	  tail -3 build/tests/gate_enable.log; echo "test-gate-enable-35b: failed for another reason: FAILED"; exit 1; \
+	fi
+	@echo "test-gate-enable-35b: refused as expected"
+
+.PHONY: gate-enable-35b test-gate-enable-35b
