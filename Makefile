@@ -761,5 +761,17 @@ ci: ci-function-kowmung_feq_35b ci-function-feq_band_35b ci-bench-35b test-bench
 clean-%:
 	rm -rf build/$*
 
+# Sign-off's parasitics of a finished 35b level, for its views and hand-off: level, its SPEF files
+define signoff_parasitics
+	@echo "$(1) sign-off parasitics: started"
+	@rm -rf build/$(1)/signoff_parasitics/parasitics
+	@signoff run signoff/$(1).toml --only parasitics --out build/$(1)/signoff_parasitics > build/$(1)/logs/signoff_parasitics.log 2>&1; \
+	  grep "parasitics " build/$(1)/logs/signoff_parasitics.log; \
+	  grep -q "^PASS  parasitics" build/$(1)/logs/signoff_parasitics.log \
+	  || { tail -20 build/$(1)/logs/signoff_parasitics.log; echo "$(1) sign-off parasitics: FAILED"; exit 1; }
+	@for spef in $(2); do test -s $$spef || { echo "$(1) sign-off parasitics: FAILED, no $$spef"; exit 1; }; done
+	@echo "$(1) sign-off parasitics: done"
+endef
+
 include flow/feq_band_35b.mk
 include flow/kowmung_feq_35b.mk

@@ -53,14 +53,7 @@ build/feq_band_35b/signoff_parasitics.sum: build/feq_band_35b/final.def signoff/
 	$(call checksum)
 
 $(firstword $(BAND_35B_SPEF)): build/feq_band_35b/signoff_parasitics.sum
-	@echo "$(BAND_35B) sign-off parasitics: started"
-	@rm -rf $(BAND_35B_PARASITICS)/parasitics
-	@signoff run signoff/feq_band_35b.toml --only parasitics --out $(BAND_35B_PARASITICS) > build/$(BAND_35B)/logs/signoff_parasitics.log 2>&1; \
-	  grep "parasitics " build/$(BAND_35B)/logs/signoff_parasitics.log; \
-	  grep -q "^PASS  parasitics" build/$(BAND_35B)/logs/signoff_parasitics.log \
-	  || { tail -20 build/$(BAND_35B)/logs/signoff_parasitics.log; echo "$(BAND_35B) sign-off parasitics: FAILED"; exit 1; }
-	@for spef in $(BAND_35B_SPEF); do test -s $$spef || { echo "$(BAND_35B) sign-off parasitics: FAILED, no $$spef"; exit 1; }; done
-	@echo "$(BAND_35B) sign-off parasitics: done"
+	$(call signoff_parasitics,feq_band_35b,$(BAND_35B_SPEF))
 
 $(wordlist 2,3,$(BAND_35B_SPEF)): $(firstword $(BAND_35B_SPEF)) ;
 

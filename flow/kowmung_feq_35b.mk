@@ -166,14 +166,7 @@ build/kowmung_feq_35b/signoff_parasitics.sum: build/kowmung_feq_35b/final.def si
 	$(call checksum)
 
 $(firstword $(TOP_35B_SPEF)): build/kowmung_feq_35b/signoff_parasitics.sum
-	@echo "$(TOP_35B) sign-off parasitics: started"
-	@rm -rf $(TOP_35B_PARASITICS)/parasitics
-	@signoff run signoff/kowmung_feq_35b.toml --only parasitics --out $(TOP_35B_PARASITICS) > build/$(TOP_35B)/logs/signoff_parasitics.log 2>&1; \
-	  grep "parasitics " build/$(TOP_35B)/logs/signoff_parasitics.log; \
-	  grep -q "^PASS  parasitics" build/$(TOP_35B)/logs/signoff_parasitics.log \
-	  || { tail -20 build/$(TOP_35B)/logs/signoff_parasitics.log; echo "$(TOP_35B) sign-off parasitics: FAILED"; exit 1; }
-	@for spef in $(TOP_35B_SPEF); do test -s $$spef || { echo "$(TOP_35B) sign-off parasitics: FAILED, no $$spef"; exit 1; }; done
-	@echo "$(TOP_35B) sign-off parasitics: done"
+	$(call signoff_parasitics,kowmung_feq_35b,$(TOP_35B_SPEF))
 
 $(wordlist 2,3,$(TOP_35B_SPEF)): $(firstword $(TOP_35B_SPEF)) ;
 
