@@ -112,16 +112,17 @@ CLOCK_35B_REFERENCE := flow/kowmung_feq_35b/release_3.0.1_clock.txt
 # $(1) is the layout of each $$level, $(2) its parasitics at each $$corner, $(3) the partition's views and $(4) the
 # environment of the session beside them
 define clock_report_35b
+# Every level and corner is reported, and the step fails at the end if any of them failed
 	@mkdir -p $(CLOCK_35B_OUT)
-	@for level in $(BAND_35B) $(TOP_35B); do \
+	@status=0; for level in $(BAND_35B) $(TOP_35B); do \
 	  for corner in slow fast typ; do \
 	    log=$(CLOCK_35B_OUT)/$${level}_$$corner.log; \
 	    LEVEL=$$level BUILD_DIR=build/$$level CORNER=$$corner LAYOUT=$(1) PARASITICS=$(2) BLOCK_VIEW_DIR=$(3) $(4) \
-	      $(PLACE_ROUTE) scripts/clock_report.tcl > $$log 2>&1 \
-	      || { grep "^clock report" $$log; tail -5 $$log; echo "clock report $$level: FAILED"; exit 1; }; \
+	      $(PLACE_ROUTE) scripts/clock_report.tcl > $$log 2>&1; result=$$?; \
 	    sed -n "s/^clock report/clock report $$level/p" $$log; \
+	    if [ $$result -ne 0 ]; then grep -v "^clock report" $$log | tail -5; echo "clock report $$level $$corner: FAILED"; status=1; fi; \
 	  done; \
-	done
+	done; exit $$status
 endef
 
 CLOCK_35B_RUN_LAYOUT = $(CLOCK_35B_RUNS)/$$level/layout/final.def
