@@ -140,3 +140,21 @@ test-gate-enable-35b:
 	@echo "test-gate-enable-35b: refused as expected"
 
 .PHONY: gate-enable-35b test-gate-enable-35b
+
+# The bench script's runs on each sign-off mutant that survived, with the clock-gate check
+probe-mutants-35b:
+	@sh scripts/probe_mutants_35b.sh
+
+# Show that the probe fails on a patch that does not apply
+test-probe-mutants-35b:
+	@mkdir -p build/tests/probe_cases
+	@printf '%s\n' "A patch of a line that the RTL does not hold." "" "--- a/rtl/35b/feq_band_35b.v" "+++ b/rtl/35b/feq_band_35b.v" \
+	  "@@ -1,1 +1,1 @@" "-no such line" "+no such line either" > build/tests/probe_cases/missing_line.patch
+	@if PROBE_CASES=build/tests/probe_cases PROBE_OUT=build/tests/probe sh scripts/probe_mutants_35b.sh > build/tests/probe.log 2>&1; then \
+	  tail -3 build/tests/probe.log; echo "test-probe-mutants-35b: the probe passed a bad input: FAILED"; exit 1; \
+	elif ! grep "probe: missing_line does not apply: FAILED" build/tests/probe.log; then \
+	  tail -3 build/tests/probe.log; echo "test-probe-mutants-35b: failed for another reason: FAILED"; exit 1; \
+	fi
+	@echo "test-probe-mutants-35b: refused as expected"
+
+.PHONY: probe-mutants-35b test-probe-mutants-35b

@@ -93,6 +93,9 @@ expect_failure store_gate_report_reads workload "clock gate u_band[0-3].u_store_
     $cases/store_gate_report_reads.patch
 expect_failure report_gate_open workload "clock gate u_band[0-3].u_report_gate.u_cell clocked at the edge of cycle [0-9]* with no symbol, access, command or report read of its band" \
     $cases/report_gate_open.patch
+# The sign-off's mutant that holds the report gate's enable high outside a quiesce survives the locked bench alone
+expect_failure report_enable_mutant workload "clock gate u_band[0-3].u_report_gate.u_cell clocked at the edge of cycle [0-9]* with no symbol, access, command or report read of its band" \
+    tests/cases/35b/mutants/report_enable.patch
 expect_failure report_gate_alone workload "clock gate u_band[0-3].u_report_gate.u_cell did not clock at the edge of cycle [0-9]* with the store gate of its band" \
     $cases/report_gate_alone.patch
 expect_failure report_gate_quiesce reset_main+reset_bypass "u_report_gate.u_cell clocked at the edge of cycle [0-9]* [0-9]* cycles into a main reset" \
