@@ -756,7 +756,8 @@ test-check-floorplan-35b: build/feq_band_35b/place.odb
 .PHONY: ci-bench-35b test-bench-faults-35b ci-equivalence-35b test-check-floorplan-35b
 
 ci: ci-function-kowmung_feq_35b ci-function-feq_band_35b ci-bench-35b test-bench-faults-35b ci-equivalence-35b \
-  ci-early-feq_band_35b ci-early-kowmung_feq_35b check-floorplan-feq_band_35b test-check-floorplan-35b
+  ci-early-feq_band_35b ci-early-kowmung_feq_35b check-floorplan-feq_band_35b test-check-floorplan-35b \
+  test-probe-mutants-35b
 
 clean-%:
 	rm -rf build/$*
