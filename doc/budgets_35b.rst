@@ -132,8 +132,8 @@ parasitics of the sign-off runs in ``build/signoff`` and the partition's
 views in ``build/feq_band_35b/views``, and which fails when the insertion
 delay or the mean arrival of ``clk`` or ``hclk`` leaves the tolerance of
 release 3.0.1. The table below comes from that report on the layouts of
-``make-signoff-8`` with the partition's views written from its sign-off
-parasitics (``views-35b-3``):
+release 3.1 in ``make-signoff-9``, with the partition's views written from
+its sign-off parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -146,40 +146,81 @@ parasitics (``views-35b-3``):
      - Insertion, fast (ns)
      - Registers, fast (ns)
    * - ``u_band0``
-     - 1.337
-     - 1.560
-     - 2.897
-     - 0.616
-     - 0.696
-     - 1.312
+     - 1.452
+     - 1.858
+     - 3.310
+     - 0.608
+     - 0.814
+     - 1.422
    * - ``u_band1``
-     - 1.423
-     - 1.553
-     - 2.975
-     - 0.673
-     - 0.695
-     - 1.368
+     - 1.403
+     - 1.861
+     - 3.264
+     - 0.563
+     - 0.814
+     - 1.377
    * - ``u_band2``
-     - 1.457
-     - 1.557
-     - 3.014
-     - 0.665
-     - 0.696
-     - 1.360
+     - 1.550
+     - 1.853
+     - 3.403
+     - 0.619
+     - 0.812
+     - 1.431
    * - ``u_band3``
-     - 1.457
-     - 1.557
-     - 3.014
-     - 0.665
-     - 0.696
-     - 1.361
+     - 1.495
+     - 1.858
+     - 3.353
+     - 0.584
+     - 0.813
+     - 1.398
 
-The views of the flow's own extraction gave an insertion delay of 1.550
-to 1.553 ns at slow and 0.644 to 0.646 ns at fast on the same pins. The
-partition's own clock report on its sign-off parasitics puts the mean
-arrival at its registers at 1.555 ns at slow and 0.674 ns at fast, with
-the latest at 1.626 and 0.722 ns, so the new views no longer read the
-partition's clock early at fast.
+The partition's own clock report on its sign-off parasitics puts the mean
+arrival at its registers at 1.913 ns at slow and 0.814 ns at fast, with
+the latest at 1.993 and 0.858 ns. In release 3.0.1 (``make-signoff-8``)
+the views gave an insertion delay of 1.553 to 1.560 ns at slow and 0.695
+to 0.696 ns at fast, and the mean arrival was 1.555 and 0.674 ns: the
+register gates of 3.1 put ``clk`` 0.36 ns later at slow inside the
+partition, and the top's tree, which balances its own registers to the
+partitions', follows (*Clocks* in *Kowmung-FEQ-35b integration*).
+
+Gates enabled at the pins
+-------------------------
+
+From release 3.1 three register groups of the partition sit behind
+clock gates enabled from input pins through no register: the beat's data
+behind ``u_schedule.u_beat_gate`` (``tone_valid``), the access request's
+fields behind ``u_registers.u_request_gate`` (``acc_req``) and the report
+address behind ``u_store.u_address_gate`` (``err_req``). Each gate's
+enable must settle ahead of the gate's clock, which the gate takes ahead
+of the registers, so its path has less of the cycle than a flop's at the
+same pin. ``make gate-enable-35b`` times each enable from its pin, with
+the input delay of the pin's budget, on the sign-off run's layout and
+parasitics. In ``make-signoff-9``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Budget in (ns)
+     - Setup slack at slow (ns)
+     - Hold slack at fast (ns)
+   * - ``tone_valid``
+     - 5.0
+     - +2.919
+     - +0.415
+   * - ``acc_req``
+     - 6.0
+     - +2.507
+     - +0.239
+   * - ``err_req``
+     - 6.0
+     - +2.750
+     - +0.141
+
+Each enable keeps at least 2.5 ns of the cycle at slow inside its budget,
+so the budgets stand as they were. The top's own input gate on
+``tone_valid`` is timed by the top's sign-off against the top's budget at
+its pins.
 
 Measured shares
 ---------------
@@ -189,8 +230,9 @@ netlist and extracted parasitics and the partition's two-cycle exception
 on each ``u_band*``, gives each share against its budget (``make
 own-timing PRODUCT=35b`` on the derivative's sign-off runs). The table
 gives the worst band of each group in ``func`` at slow from
-``make-signoff-8``. The partition's use is counted against the rest of
-the cycle, 10 ns less the budget and 0.3 ns of uncertainty.
+``make-signoff-9``, with release 3.0.1's figure from ``make-signoff-8``.
+The partition's use is counted against the rest of the cycle, 10 ns less
+the budget and 0.3 ns of uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -199,42 +241,50 @@ the cycle, 10 ns less the budget and 0.3 ns of uncertainty.
      - Budget (ns)
      - Top's use (ns)
      - Partition's use (ns)
+     - 3.0.1: top's / partition's use (ns)
    * - ``tone_*``, in
      - 5.0
-     - 2.36 at ``u_band0``
-     - 0.59 of 4.7 at ``u_band2``
+     - 2.23 at ``u_band0``
+     - 0.63 of 4.7 at ``u_band1``
+     - 2.36 / 0.59
    * - ``acc_*``, in
      - 6.0
-     - 5.26 at ``u_band3``
-     - 0.60 of 3.7 at ``u_band2``
+     - 5.92 at ``u_band3``
+     - 0.44 of 3.7 at ``u_band2``
+     - 5.26 / 0.60
    * - ``err_*``, in
      - 6.0
-     - 3.76 at ``u_band0``
-     - 0.61 of 3.7 at ``u_band1``
+     - 5.30 at ``u_band1``
+     - 0.40 of 3.7 at ``u_band2``
+     - 3.76 / 0.61
    * - ``eq_*``, out
      - 5.0
-     - 1.72 at ``u_band0``
+     - 1.18 at ``u_band3``
      - 1.45 of 4.7 at ``u_band0``
+     - 1.72 / 1.45
    * - ``acc_*``, out
      - 6.0
-     - 3.48 at ``u_band3``
-     - 1.36 of 3.7 at ``u_band2``
+     - 3.47 at ``u_band0``
+     - 1.46 of 3.7 at ``u_band1``
+     - 3.48 / 1.36
    * - ``err_*``, out
      - 6.0
-     - 3.41 at ``u_band3``
-     - 1.99 of 3.7 at ``u_band2``
+     - 3.22 at ``u_band3``
+     - 2.18 of 3.7 at ``u_band0``
+     - 3.41 / 1.99
 
 Every share of the top lies within its budget, and the flat run meets
-setup by +1.139 ns at slow and hold by +0.075 ns at fast in ``func``
-(``make-signoff-8``). The top's own sign-off times each of these paths
+setup by +0.559 ns at slow and hold by +0.075 ns at fast in ``func``
+(``make-signoff-9``). The top's own sign-off times each of these paths
 whole, through the partition's timing model, and passes with every path
-met, +2.274 ns at worst (``make-signoff-8``).
+met, +2.034 ns at worst (``make-signoff-9``).
 
-The outputs no longer hold the least margin. With the bounds of the route
-and ECO stages, the access and report outputs take 3.48 and 3.41 ns
-against the estimates of 5.3 to 5.8 ns. The access inputs of ``u_band3``
-are now the tight group, at 5.26 ns against an estimate of about 4.5 ns,
-which leaves 0.74 ns. The tone and equalized groups also take more than
-their estimates, 2.36 against 1.0 ns and 1.72 against 1.3 ns, with more
-than 2.6 ns left. The scan, ``test_mode``, ``scan_en`` and ``rst_n``
-ports have no group in the flat run, so their shares stay estimates.
+The access inputs of ``u_band3`` are the tight group: the top's path
+from the hub to the band's pins takes 5.92 of its 6.0 ns, 0.66 ns more
+than in 3.0.1, and the report inputs of ``u_band1`` take 5.30 ns, 1.54 ns
+more than the worst of 3.0.1. The paths were not taken apart; the top's layout, its tree and the
+partition's clock arrival all changed in 3.1. The budget repair of the
+route and ECO stages bounds the output groups alone (*Budgets* above), so
+the inputs are met by timing against the clock. The scan, ``test_mode``,
+``scan_en`` and ``rst_n`` ports have no group in the flat run, so their
+shares stay estimates.

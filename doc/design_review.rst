@@ -515,7 +515,7 @@ the spare flop's place on its scan chain and the frozen keys held.
      - ``ID`` keeps its 3.0.1 value. The fault patches, the clock-gate
        check and the bench scripts follow the RTL; only the bench and its
        cases' stimulus and expected values are locked.
-     - ``signoff lock`` and ``make test-bench-faults-35b`` (19 bad
+     - ``signoff lock`` and ``make test-bench-faults-35b`` (20 bad
        copies refused)
    * - P4
      - A new gate level moves the block's clock insertion delay under the

@@ -23,17 +23,23 @@ supply are those of ``kowmung_feq``. For the chip, these things differ:
 * Each partition holds two 2048x64 tap stores, whose reads take two
   cycles, so flat timing must read the partition's own exceptions
   (*Flat timing*).
-* Each partition has a third clock gate, for the error report.
+* Each partition has a third root clock gate, for the error report, and
+  from release 3.1 both levels have register-level clock gates below
+  their root gates (*Clock gating*), which move the clock arrivals
+  (*Clocks*).
 
 Everything that this document does not give is as given in *Kowmung-FEQ
 integration*, which you should read first. The function and registers are
 given in *Kowmung-FEQ-35b plan* and *Kowmung-FEQ-35b interface*.
 
-Each figure below is named with its run. Both levels of release 3.0.1
-were built and signed off in ``make-signoff-8``, a clean ``make signoff``
-of commit 04afb21, which also ran the own checks of the derivative and
+Each figure below is named with its run. Both levels of release 3.1
+were built and signed off in ``make-signoff-9``, a clean ``make signoff``
+of commit 75f328b, which also ran the own checks of the derivative and
 wrote and read back its views. Pin and cell positions are read from that
-run's final layouts.
+run's final layouts. Release 3.1 takes the place of release 3.0.1
+(``make-signoff-8``, commit 04afb21) with the same ports, pins and
+outline; its power, clock gates and clock arrivals differ, as *Power*,
+*Clock gating* and *Clocks* give them.
 
 Views
 -----
@@ -71,8 +77,8 @@ hold from the tap stores' clock pins to the flops that capture their
 reads (``u_store.tap_capture``), and to nothing else. The store's RTL
 asserts in every simulation that a tap store is never enabled in the
 cycle after a read and that those flops load on the second edge alone.
-In ``make-signoff-8`` the exception covered the 128 capture flops of a
-partition. The error store keeps the one-cycle capture of 17a.
+The exception covers the 128 capture flops of a partition, which sit
+behind a register gate of their own in 3.1 (``u_store.u_capture_gate``). The error store keeps the one-cycle capture of 17a.
 
 The top's constraints can't name these flops, since the partition is an
 abstract there. To time the block flat, you read the top's constraints of
@@ -81,7 +87,7 @@ which sets the same two exceptions with ``current_instance`` on each
 partition. Without it each read is timed in one cycle and misses by
 1.448 ns at slow. The test ``flat timing without the partition's
 exceptions`` gave that figure on the first layouts of the derivative, and
-``make-signoff-8`` does not run it.
+neither ``make-signoff-8`` nor ``make-signoff-9`` runs it.
 The file is written from the partition's delivered constraints, and the
 read-back derives it again from those of every corner and fails on any
 difference.
@@ -94,14 +100,15 @@ holds.
 The partition's parasitics of earlier layouts held one loop of resistors,
 on its ``rst_n`` net, which the timer solves exactly and reports with a
 warning once the top's net joins it. The flat runs accept that one warning
-and stop at any other. The flat runs of ``make-signoff-8`` gave no such
-warning.
+and stop at any other. The flat runs of ``make-signoff-8`` and
+``make-signoff-9`` gave no such warning.
 
 Outline and pins
 ----------------
 
 The outline, the core and the pins below are those of the final layout
-of ``make-signoff-8``, as *Kowmung-FEQ-35b bus plan* records them.
+of ``make-signoff-8`` and of ``make-signoff-9``, which the ``frozen``
+check holds equal, as *Kowmung-FEQ-35b bus plan* records them.
 
 .. list-table::
    :header-rows: 1
@@ -161,18 +168,20 @@ it, because the packer of the report sits level with the channel between
 ``u_band1`` and ``u_band2``, where the report reads of the two outer bands
 are equally long.
 
-The pins are not frozen. ``make-signoff-8`` found the ``frozen`` check
-not applicable, since the derivative has no released pin table yet. A
-freeze at release 3.0 needs tables of its own, made as *Outline and pins*
-of *Kowmung-FEQ integration* describes.
+From release 3.1 the pins are frozen to release 3.0.1. Each level's
+``frozen`` check holds its ports, pin shapes, pin order and outline to a
+pin table of the 3.0.1 layouts (``flow/feq_band_35b/release_3.0.1_pins.txt``
+and ``flow/kowmung_feq_35b/release_3.0.1_pins.txt``, written by
+``scripts/pin_table.py``), as *Outline and pins* of *Kowmung-FEQ
+integration* describes for 17a, and both passed in ``make-signoff-9``.
 
 Every signal pin but ``htrans[0]`` carries antenna figures in the
 abstract, as in 17a. Inside the block, the top's route stage places 68
 antenna diodes, one beside each of 17 pins of each partition
-(``make-signoff-8``). The flat antenna check of every net across a
-partition edge gave 167.60 of 200 at worst (``own-antenna`` in
-``make-signoff-8``), within the 90% of the limit that is kept for a later
-change of the metal.
+(``make-signoff-9``). The flat antenna check of every net across a
+partition edge gave 169.76 of 200 at worst (``own-antenna`` in
+``make-signoff-9``; 167.60 in ``make-signoff-8``), within the 90% of the
+limit that is kept for a later change of the metal.
 
 The blockages and the halo are those of *Blockages and halo* in
 *Kowmung-FEQ integration*. Metal1 to TopMetal1 are blocked over the whole
@@ -199,7 +208,7 @@ from above.
    * - pitch
      - 60.0 um for each net, ``VSS`` and ``VDD`` alternating
    * - straps
-     - 84 of ``VDD`` at y = 72.68 to 5,052.68 um and 85 of ``VSS`` at y = 42.68 to 5,082.68 um, the centre lines in the abstract of ``make-signoff-8``
+     - 84 of ``VDD`` at y = 72.68 to 5,052.68 um and 85 of ``VSS`` at y = 42.68 to 5,082.68 um, the centre lines in the abstracts of ``make-signoff-8`` and ``make-signoff-9``
 
 Your grid must join every strap on TopMetal2, as *Power* of *Kowmung-FEQ
 integration* describes. The split of the static drop is that of 17a. Of
@@ -215,18 +224,51 @@ pins and the top to 1.0% from its straps.
      - Static drop
      - Run
    * - the top, from its straps to the partitions' pins and its own cells
-     - 0.087% (1.04 mV, ``VSS``)
-     - ``make-signoff-8``
+     - 0.048% (0.58 mV, ``VSS``)
+     - ``make-signoff-9``
    * - a partition, from its TopMetal1 pins to its cells
-     - 0.046% (0.55 mV, ``VDD``)
-     - ``make-signoff-8``
+     - 0.034% (0.41 mV, ``VDD``)
+     - ``make-signoff-9``
    * - the block, the worse rail of each level added (``own-ir-share``)
-     - 0.133%
-     - ``make-signoff-8``
+     - 0.083%
+     - ``make-signoff-9``
 
-The block drew 67.51 mW at the typical corner in the sustained workload,
-of which 62.13 mW in the partitions, against 35.79 mW for the 17a block
-(``make-signoff-8``).
+In the sustained workload of the locked bench, at the typical corner,
+release 3.1 draws 40.81 mW: 9.62 mW in each partition and 2.32 mW in the
+top's own cells (``make-signoff-9``). Release 3.0.1 drew 67.51 mW, of
+which 62.13 mW in the partitions (``make-signoff-8``), and the 17a block
+35.79 mW. The top's figure adds four times the partition's own run, so
+it is an estimate from the partition's Liberty view and workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mW
+     - Sequential
+     - Clock
+     - Combinational
+     - SRAMs
+     - Total
+   * - a partition
+     - 2.467
+     - 1.499
+     - 2.511
+     - 3.147
+     - 9.624
+   * - the top's own cells
+     - 0.800
+     - 1.335
+     - 0.181
+     -
+     - 2.316
+
+The sign-off's clock figure holds the clock tree and the clock gates.
+Most of the saving lies in the flops' clock pins and the clock buffers,
+which the register-level gates (*Clock gating*) stop while their groups
+keep their values. The standard cells' idle power is 12.33% of their
+active power (``own-power`` in ``make-signoff-9``; limit 15%), so a
+block that waits for symbols draws about an eighth of the standard
+cells' active power.
 
 Clocks
 ------
@@ -236,14 +278,17 @@ reaches are those of *Clocks* in *Kowmung-FEQ integration*. Only the pins
 have moved. ``clk`` enters under the west strip, at 246.7 um beside the
 main domain's reset and test pins, and ``hclk`` under the east strip,
 whose north end holds the AHB-Lite slave. At the slow corner the top's
-sign-off measured a latency of 2.792 ns at the top's registers, a skew of
-0.416 ns, and 0.184 ns of skew between the registers at the ports
-(``make-signoff-8``).
+sign-off measured a latency of 3.341 ns at the top's registers, a skew of
+0.587 ns, and 0.275 ns of skew between the registers at the ports
+(``make-signoff-9``).
 
 As in 17a, every port budget counts from the block's mean clock arrival
 at its registers, and your tree must treat each clock pin as a sink that
-deep, less the delay of your own last buffer. The figures to use are
-those of ``make-signoff-8``:
+deep, less the delay of your own last buffer. Release 3.1 does not keep
+the arrivals of 3.0.1: its register-level clock gates (*Clock gating*)
+add levels to both trees, so a chip built around 3.0.1 must balance its
+tree again for 3.1. The figures to use are those of ``make-signoff-9``,
+with those of 3.0.1 (``make-signoff-8``) beside them:
 
 .. list-table::
    :header-rows: 1
@@ -253,12 +298,22 @@ those of ``make-signoff-8``:
      - Insertion delay, fast (ns)
      - Mean arrival, slow (ns)
      - Mean arrival, fast (ns)
-   * - ``clk``
+   * - ``clk``, release 3.1
+     - 2.81 to 3.40
+     - 1.15 to 1.39
+     - 3.33
+     - 1.35
+   * - ``hclk``, release 3.1
+     - 2.27 to 2.34
+     - 0.89 to 0.94
+     - 2.51
+     - 0.99
+   * - ``clk``, release 3.0.1
      - 2.40 to 2.83
      - 1.00 to 1.14
      - 2.79
      - 1.26
-   * - ``hclk``
+   * - ``hclk``, release 3.0.1
      - 0.90 to 0.93
      - 0.36 to 0.37
      - 1.08
@@ -267,13 +322,21 @@ those of ``make-signoff-8``:
 The insertion delays are read from the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the timing models for a rising edge at an
 ideal input slew, and the mean arrivals are the sign-off's, with an
-``sg13g2_buf_2`` ahead of the pin, as in 17a.
+``sg13g2_buf_2`` ahead of the pin, as in 17a. ``make clock-report-35b``
+compares the arrivals with those of 3.0.1 and fails outside 0.10 ns at
+slow and 0.05 ns at fast; on these layouts it gives ``clk`` +0.537 ns at
+slow and +0.085 ns at fast at the top's registers, +0.358 and +0.140 ns at
+the partition's, and ``hclk`` +1.433 and +0.544 ns. ``hclk`` runs through
+eleven cells to the AHB slave's gated registers, against seven without
+the slave's two gates, and its free registers take four delay buffers to
+match (``runs/power-35b.rst``).
 
 The partition's timing view is written from the sign-off's parasitics.
 At the top's ``clk`` pins of the partitions it gives an insertion delay of
-1.553 to 1.560 ns at slow and 0.695 to 0.696 ns at fast on the layouts of
-``make-signoff-8`` (``views-35b-3``), and each pin's arrival is listed under
-*Clock arrival at the partitions* in *Kowmung-FEQ-35b port budgets*.
+1.853 to 1.861 ns at slow and 0.812 to 0.814 ns at fast on the layouts of
+``make-signoff-9`` (1.553 to 1.560 and 0.695 to 0.696 ns in 3.0.1), and
+each pin's arrival is listed under *Clock arrival at the partitions* in
+*Kowmung-FEQ-35b port budgets*.
 
 Port budgets
 ------------
@@ -318,12 +381,12 @@ The budgets at the block's pins are those of *Port budgets* in
      -
 
 The top's sign-off times every path through the partition's timing model
-and met them all, with +2.274 ns of setup slack at slow and +0.071 ns of
-hold slack at fast in ``func`` (``make-signoff-8``). The bounds of
+and met them all, with +2.034 ns of setup slack at slow and +0.075 ns of
+hold slack at fast in ``func`` (``make-signoff-9``). The bounds of
 ``rst_n`` and the clock arrivals that the delivered constraints hold as
 numbers are derived as in 17a. In ``func`` at slow they bound ``rst_n``
-at 10.0 ns less 2.529 ns of clock arrival for ``clk`` and less 1.019 ns
-for ``hclk`` (``make-signoff-8``).
+at 10.0 ns less 2.871 ns of clock arrival for ``clk`` and less 2.336 ns
+for ``hclk`` (``make-signoff-9``; 2.529 and 1.019 ns in 3.0.1).
 
 Inside the block, each partition port is driven or taken by a flop on
 each side within one cycle of ``clk``, and the cycle is shared between
@@ -339,31 +402,31 @@ the taller stack in *Kowmung-FEQ-35b port budgets*.
      - In (ns)
      - Out (ns)
      - Top's share, estimate (ns)
-     - Top's share, ``make-signoff-8`` (ns)
+     - Top's share, ``make-signoff-9`` (ns)
    * - ``tone_valid``, ``tone_lead``, ``tone_data``, ``tone_upper``
      - west
      - 5.0
      -
      - about 1.0
-     - 2.36 at ``u_band0``
+     - 2.23 at ``u_band0``
    * - ``eq_valid``, ``eq_first``, ``eq_data``
      - east
      -
      - 5.0
      - about 1.3
-     - 1.72 at ``u_band0``
+     - 1.18 at ``u_band3``
    * - ``acc_req``, ``acc_write``, ``acc_addr``, ``acc_wdata``, ``err_arm``, ``err_release``, ``err_req``, ``err_addr``
      - east
      - 6.0
      -
      - about 4.5 at ``u_band3``
-     - ``acc_`` 5.26 at ``u_band3``, ``err_`` 3.76 at ``u_band0``
+     - ``acc_`` 5.92 at ``u_band3``, ``err_`` 5.30 at ``u_band1``
    * - ``acc_ack``, ``acc_rdata``, ``err_full``, ``err_rvalid``, ``err_rdata``
      - east
      -
      - 6.0
      - about 5.3 at ``u_band0``, about 5.8 at the outer bands
-     - ``acc_`` 3.48 at ``u_band3``, ``err_`` 3.41 at ``u_band3``
+     - ``acc_`` 3.47 at ``u_band0``, ``err_`` 3.22 at ``u_band3``
    * - ``scan_in``, ``scan_out``
      - west
      - 5.0
@@ -384,11 +447,11 @@ the taller stack in *Kowmung-FEQ-35b port budgets*.
      -
 
 Each measured share is that of the worst band in ``func`` at slow, from
-``own-timing`` in ``make-signoff-8``, and every share lies within its
+``own-timing`` in ``make-signoff-9``, and every share lies within its
 budget. The estimate gave the least margin to the report outputs of the
-outer bands, but the top's route and ECO stages now repair those paths to
+outer bands, but the top's route and ECO stages repair those paths to
 their share, and the access inputs of ``u_band3`` hold the least margin,
-0.74 ns. *Measured shares* in *Kowmung-FEQ-35b port budgets* gives the
+0.08 ns (0.74 ns in 3.0.1). *Measured shares* in *Kowmung-FEQ-35b port budgets* gives the
 partition's side as well.
 
 Resets
@@ -405,7 +468,7 @@ ID and revision
 
 ``ID`` at 0x000 reads 0x4B463500. Bits 31 to 16 hold 0x4B46 as in 17a,
 bits 15 to 8 hold ``PRODUCT`` = 0x35, bits 7 to 4 read zero, and bits 3
-to 0 hold ``REVISION``, which is 0 in release 3.0. The AHB-Lite slave
+to 0 hold ``REVISION``, which is 0 in releases 3.0, 3.0.1 and 3.1. The AHB-Lite slave
 answers ``ID`` with no wait state at any time, also while the main
 domain is in reset.
 
@@ -420,8 +483,8 @@ the chip* of *Kowmung-FEQ integration* describes. A value of 0x4B4635 is
 Each bit of ``REVISION`` is driven by a tie-low cell of its own
 (``u_ahb_slave.u_revision.u_bit0`` to ``u_bit3``). The four cells stand
 side by side on the row of the slave's read multiplexer gates that they
-feed, at 3,046.1 to 3,053.8 um east and 4,006.8 um north
-(``make-signoff-8``), in the south half of the slave. A later change in
+feed, with their origins at 3,045.1 to 3,050.9 um east and 3,402.0 um
+north (``make-signoff-9``). A later change in
 the metal layers alone sets a bit by moving that bit's multiplexer input
 from its tie-low cell to a tie-high cell with a short wire. The nearest
 spare island's tie-high cell is within 200 um, as the spare cover keeps
@@ -431,7 +494,7 @@ the source has them.
 Clock gating
 ------------
 
-Each partition has three clock gates near the root of its tree, one more
+Each partition has three root gates near the root of its tree, one more
 than 17a, as *Clocks, resets and modes* of *Kowmung-FEQ-35b plan* gives
 them. The report of the derivative is longer than the idle time between
 symbols, so it has a gate of its own, and the tap stores stay still while
@@ -440,7 +503,7 @@ a report drains.
 .. list-table::
    :header-rows: 1
 
-   * - Gate
+   * - Root gate
      - Clocks
      - Open while
    * - pipeline gate
@@ -453,10 +516,107 @@ a report drains.
      - the error store, the registers that drive it, the error word's capture flops and the ``err_rvalid`` pipeline
      - the store gate is open, or an ``err_`` read is in progress
 
-The partition's input register and the request flops of ``acc_`` and
-``err_`` stay on the free clock. The access and report outputs come from
-registers behind the store and report gates. ``test_mode`` high opens
-every gate, as in 17a.
+From release 3.1 each group of registers that load together has a gate
+of its own below the root gate that feeds it, written in the RTL through
+the clock-gate wrapper (``sg13g2_slgcp_1``) with its test enable on
+``test_mode``. A gate is closed in every cycle in which its registers
+would keep their value. The flop counts below are those of the final
+layouts of ``make-signoff-9``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate (partition)
+     - Below
+     - Flops
+     - Open for
+   * - ``u_datapath.u_window.u_period_gate``, ``u_neighbour_gate``
+     - pipeline gate
+     - 212, 32
+     - the window's registers once a period, and the neighbour's once a symbol
+   * - ``u_datapath.u_lane.u_partial_gate``, ``u_product_gate``
+     - pipeline gate
+     - 233, 76
+     - the complex multiplier's partial products and products, not in the phases whose results nothing takes
+   * - ``u_datapath.u_sum.u_first_gate``, ``u_second_gate``, ``u_last_gate``, ``u_out_gate``
+     - pipeline gate
+     - 76, 78, 32, 32
+     - each partial sum, the sum and the output of the three-tap sum, in the phase that loads it
+   * - ``u_datapath.u_record_gate``, ``u_minus_gate``, ``u_zero_gate``
+     - pipeline gate
+     - 544, 44, 40
+     - the registers that load once a period, each group in its own phase (the tone records from read to write-back among them)
+   * - ``u_store.u_tap_gate``, ``u_capture_gate``, ``u_data_gate``
+     - store gate
+     - 139, 128, 140
+     - the tap stores' address and data ahead of a store cycle, the capture of a read, and ``INDEX`` and ``DATA``
+   * - ``u_registers.u_answer_gate``
+     - store gate
+     - 32
+     - an access read's answer and its return to zero
+   * - ``u_store.u_error_gate``
+     - report gate
+     - 43
+     - the error store's address and data ahead of a store cycle
+   * - ``u_schedule.u_beat_gate``
+     - ``clk``
+     - 64
+     - a valid beat at the pins (``tone_valid``)
+   * - ``u_registers.u_request_gate``
+     - ``clk``
+     - 36
+     - an access request at the pins (``acc_req``)
+   * - ``u_store.u_address_gate``
+     - ``clk``
+     - 11
+     - a report request at the pins (``err_req``)
+
+The last three gates take their enable from the partition's input pins
+through no register, so the enable arrives at the gate within what the
+pin's input budget leaves of the cycle (*Kowmung-FEQ-35b port budgets*).
+The one-bit flags at the pins (beat valid and lead, the access and report
+requests) stay on the free clock, because a flag clocked only while its
+input is 1 would never load the 0 after it; only the data and address
+registers behind them are gated. 21 flops of a partition, the flags and
+the root gates' own control, stay on the free clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate (top)
+     - Clock
+     - Flops
+     - Open for
+   * - ``u_distributor.u_input_gate``
+     - ``clk``
+     - 128
+     - a valid beat at ``tone_valid`` once the main reset is released
+   * - ``u_report.u_read_gate``, ``u_return_gate``
+     - ``clk``
+     - 31, 32
+     - the packer's read path and return register, while a drain runs, a word is held or a read is in flight
+   * - ``u_report.gen_word[0..7].u_word_gate``
+     - ``clk``
+     - 32 each
+     - each FIFO word, when it is written
+   * - ``u_hub.u_access_gate``, ``u_read_gate``
+     - ``clk``
+     - 38, 32
+     - the hub's holding registers once a transfer is sampled, and its read data
+   * - ``u_ahb_slave.u_wdata_gate``, ``u_response_gate``
+     - ``hclk``
+     - 32, 32
+     - the AHB-Lite write data and read response
+
+The stations' and the merge's gates of 17a stay as they are. The top's
+input valid and lead flags, like the partitions', stay on the free clock,
+and so do 43 other ``clk`` flops and 16 ``hclk`` flops of the top.
+``test_mode`` high opens every gate, as in 17a, and the spare flops of
+each level are clocked behind a gate of their own (*Spare flop clock*).
+
+The clock tree starts a subtree at each gate, so a closed gate stops its
+buffers too. The gates add levels to the tree, and the block's clock
+arrivals are later than those of 3.0.1 (*Clocks*).
 
 Test
 ----
@@ -466,7 +626,13 @@ muxed-D flops in nine chains, shifted at 25 MHz with ``test_mode`` and
 ``scan_en`` high. Each partition has two chains, and chain j (0 to 7)
 passes chain j mod 2 of band j/2 and then a share of the top's ``clk``
 flops. Chain 8 holds the ``hclk`` flops of the AHB-Lite slave. The spare
-flops of both levels are on the chains.
+flops of both levels are on the chains, and their gate opens with
+``test_mode``, so they shift with the rest. The clock gates stay off the
+chains (23 in each partition, 25 at the top, the spare gates among them),
+since ``test_mode`` holds each one open. Each partition's chain 0 starts
+at a spare flop, so in ``func``, where the spare gate is closed, the
+block has no timing check at ``scan_in[0]``, ``[2]``, ``[4]`` and
+``[6]``, while its timing model keeps the arcs of ``shift`` there.
 
 .. list-table::
    :header-rows: 1
@@ -475,26 +641,26 @@ flops of both levels are on the chains.
      - Value
      - Run
    * - shift setup slack at slow, top
-     - +3.921 ns
-     - ``make-signoff-8``
+     - +3.498 ns
+     - ``make-signoff-9``
    * - shift setup slack at slow, partition
-     - +5.443 ns
-     - ``make-signoff-8``
+     - +4.843 ns
+     - ``make-signoff-9``
    * - shift hold slack at fast, top
-     - +0.071 ns
-     - ``make-signoff-8``
+     - +0.075 ns
+     - ``make-signoff-9``
    * - flops on chains
-     - 10,075 of 10,075, of which 1,267 in the top and 2,202 in each partition
-     - ``own-scan`` in ``make-signoff-8``
+     - 10,079 of 10,079, of which 1,271 in the top and 2,202 in each partition
+     - ``own-scan`` in ``make-signoff-9``
    * - chains 0 to 7
-     - 1,282, 1,237, 1,253, 1,226, 1,255, 1,221, 1,256 and 1,266 flops
-     - ``own-scan`` in ``make-signoff-8``
+     - 1,286, 1,233, 1,258, 1,229, 1,252, 1,220, 1,258 and 1,263 flops
+     - ``own-scan`` in ``make-signoff-9``
    * - chain 8
-     - 79 flops
-     - ``own-scan`` in ``make-signoff-8``
+     - 80 flops
+     - ``own-scan`` in ``make-signoff-9``
    * - a partition's chains 0 and 1
-     - 1,118 and 1,084 flops
-     - ``own-scan`` in ``make-signoff-8``
+     - 1,120 and 1,082 flops
+     - ``own-scan`` in ``make-signoff-9``
 
 The twelve SRAMs are outside the chains. Their wrappers tie every BIST
 input low and ``A_DLY`` high. The tap stores' bit mask is tied to all
@@ -523,14 +689,14 @@ cover takes the columns beside the tap stores as well. The rows hold about
 the cover needs at least 27 islands. The columns, 416 um wide, and the
 edges of the rows leave each island only part of its reach, and the cover
 takes 51 islands of 1,173 cells. The farthest logic cell of the final
-layout lies 175.2 um from a spare cell. The top holds 148 islands of
-1,776 cells, and its farthest logic cell lies 193.3 um from one. Both
-figures come from ``own-spares`` in ``make-signoff-8``.
+layout lies 178.4 um from a spare cell. The top holds 151 islands of
+1,812 cells, and its farthest logic cell lies 192.6 um from one. Both
+figures come from ``own-spares`` in ``make-signoff-9``.
 
 The tables below give each island's position and its contents.
 ``make own-spares PRODUCT=35b`` writes them from the final layouts and
-checks the 200 um bound and the chains, and ``make-signoff-8`` renewed
-them.
+checks the 200 um bound and the chains, and ``make-signoff-9`` wrote
+them again as committed.
 
 .. include:: spare_islands_feq_band_35b.rst
 
@@ -550,12 +716,13 @@ are dont_touch, as the other spare cells are, and the clock buffers
 behind the gate count as logic for the 200 um cover.
 
 The tree behind the gate is balanced against the rest of ``clk``. The
-partition's gate stands beside the clock pin and drives 93 buffers to its
+partition's gate stands beside the clock pin and drives 100 buffers to its
 102 flops. The top's gate is moved before the tree is built to the
 flops' mean place, which legalization puts on the west strip's edge, and
-drives 194 buffers to its 148 flops. Beside the pin, the top's spare
-branch arrived so late that the balanced tree held every register of
-``clk`` about 1.4 ns later.
+drives 176 buffers to its 151 flops (the final layouts of
+``make-signoff-9``). Beside the pin, the top's spare branch arrived so
+late that the balanced tree held every register of ``clk`` about 1.4 ns
+later.
 
 A change in the metal layers alone that uses a spare flop gives it a
 functional clock as follows:
@@ -570,11 +737,17 @@ The flop keeps its scan input and output, so it stays on its chain.
 Each table gives, for every island, the nearest leaf of the functional
 clock tree (the output net of a clock buffer or clock gate that drives
 registers) with room for all of the island's flops within the kit's
-fanout limit of 8. It also gives the leaf's driver, its present loads
-and the largest Manhattan distance from a flop of the island to a pin
-on the net. Islands in rows that hold no functional logic lie far from
-any leaf (up to 711.1 um in the partition and 1,434.1 um in the top),
-so the new wire adds clock delay.
+fanout limit of 8. It also gives the leaf's driver, its present loads,
+the largest Manhattan distance from a flop of the island to a pin on the
+net, and the clock gates above the leaf, nearest first. From release 3.1
+most leaves lie behind register gates, so a flop on such a leaf takes an
+edge only while its gate is open: take a leaf behind the gate whose
+enable covers the new logic, or the nearest leaf behind no gate, which
+the last two columns give (8 such leaves in the partition, 21 in the
+top). Islands in rows that hold no functional logic lie far from any
+leaf (up to 1,029.6 um in the partition and 1,478.3 um in the top, and
+up to 1,421.2 um from a leaf behind no gate in the partition), so the new
+wire adds clock delay.
 Time the changed layout at both corners before you release it, and use
 a spare buffer of the island on a long wire. ``make spare-leaves-35b``
 writes the tables from both levels' final layouts.
@@ -604,10 +777,10 @@ check and its views' read-back after those of 17a.
 
    * - Check
      - Limit
-     - Result in ``make-signoff-8``
+     - Result in ``make-signoff-9``
    * - ``own-timing``, setup at slow
      - every share within its budget
-     - ``flat budget: all 24 shares of the top within their budgets``, setup +1.139 ns in ``func``
+     - ``flat budget: all 24 shares of the top within their budgets``, setup +0.559 ns in ``func``
    * - ``own-timing``, hold at fast
      - 0.0 ns against the block's mean clock arrival
      - ``flat timing: PASS``, hold +0.075 ns in ``func``
@@ -616,10 +789,10 @@ check and its views' read-back after those of 17a.
      - ``bench figures: latency 25, spread 0``
    * - ``own-power``
      - idle at most 15% of active
-     - ``idle power: 12.39 % of active, limit 15 %``
+     - ``idle power: 12.33 % of active, limit 15 %``
    * - ``own-scan``
      - every flop on a chain
-     - ``scan: kowmung_feq_35b flops: 10075 on chains of 10075``
+     - ``scan: kowmung_feq_35b flops: 10079 on chains of 10079``
    * - ``own-reset``
      - every control output known after reset
      - ``reset: PASS``, 0 of 600 samples unknown on each of 22 outputs
@@ -628,19 +801,25 @@ check and its views' read-back after those of 17a.
      - ``check_bus_plan: all passed``
    * - ``own-antenna``
      - 180 of 200
-     - ``antenna: PASS, worst ratio 167.60 of 200``
+     - ``antenna: PASS, worst ratio 169.76 of 200``
    * - ``own-ir-share``
      - 1.0%
-     - ``ir share: block 0.133 % of the rail, share 1.0 %``
+     - ``ir share: block 0.083 % of the rail, share 1.0 %``
    * - ``own-spares``
      - 200 um
-     - 175.2 um in the partition and 193.3 um in the top, ``spares: kowmung_feq_35b: PASS``
+     - 178.4 um in the partition and 192.6 um in the top, ``spares: kowmung_feq_35b: PASS``
    * - ``check-floorplan``
      - the specification's utilization, ratios and channels
      - ``check_floorplan: all passed`` on both levels
    * - ``check-handoff-35b``
-     - the top's model within 25 ps of flat timing
-     - ``func at slow, 402 ports, the model within 0.016 ns of flat timing``, ``check-handoff: PASS``
+     - the top's model within 25 ps of flat timing, and the clock arrivals within the tolerance of 3.0.1
+     - ``func at slow, 402 ports, the model within 0.013 ns of flat timing``, but ``check-handoff: FAIL`` on the clock arrivals and on ``scan_in[0]``, ``[2]``, ``[4]`` and ``[6]`` in ``func`` (*Clocks*, *Test*)
+   * - ``make clock-report-35b``
+     - the clock arrivals within 0.10 ns at slow and 0.05 ns at fast of 3.0.1
+     - fails at both levels and corners (*Clocks*)
+   * - ``make gate-enable-35b``
+     - slack of the pin-enabled gates >= 0
+     - ``gate enable: PASS`` at slow and fast, setup +2.507 ns and hold +0.141 ns at worst
 
 The hold of the ``eq_`` outputs at fast, against the block's mean clock
 arrival, is the thinnest figure of 17a's notes (*What is estimated or
@@ -655,12 +834,20 @@ What is estimated or unchecked
 * ``own-timing`` measures no share of the scan, ``test_mode``,
   ``scan_en`` and ``rst_n`` ports of a partition, so those stand as
   estimates.
-* The pins are not frozen, so a later release of the derivative may move
-  them unless tables of release 3.0 are made first.
 * The bench has no run that refuses an inverted control of the tap
-  store's second read cycle (a surviving mutant of ``make-signoff-8``).
-  The store's assertion still refuses a capture on the first edge, which
-  the sign-off's planted fault shows.
+  store's second read cycle (a surviving mutant of ``make-signoff-8`` and
+  ``make-signoff-9``). The store's assertion still refuses a capture on
+  the first edge, which the sign-off's planted fault shows. The other
+  mutants that survive in 3.1 and their reading are in the project's
+  mutant record of release 3.1 (``runs/mutants-35b.rst``).
+* The clock arrivals of release 3.0.1 are not held (*Clocks*).
+* The 3.1 netlist is not proved equal to the 3.0.1 RTL: the data and
+  address registers behind the pin-enabled gates keep their values where
+  3.0.1 loaded them at every edge. Each 3.1 netlist is proved equal to the
+  3.1 RTL, the partition's with 277 of its 2,102 register next states on
+  random runs, and the locked bench passes on it.
+* The block's power at the top adds four times the partition's own run,
+  so it is an estimate from the partition's Liberty view and workload.
 * The cause of a tie net with partial parasitics in ``top35-signoff-3``
   was not found. The layout that showed it is gone, and the next one
   passed.

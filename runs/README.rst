@@ -502,11 +502,75 @@ the real track capacity. Area is the standard-cell area without macros.
      - 
      - 0
      - 317,137 / 141,556
+   * - ``power-301``
+     - stage power report on the 3.0.1 layouts at every stage of both 35b levels (``runs/power-35b.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``band31-1`` to ``band31-7``
+     - 35b partition trials of release 3.1 to the final stage, each a sign-off run of power, slack and clocks (``runs/power-35b.rst``); first / last shown
+     - +0.619 / +0.605
+     - 0
+     - +0.085 / +0.096
+     - 
+     - 
+     - 
+   * - ``power-31``
+     - stage power report on the clock stage of ``band31-6``, and of gates inferred by synthesis (``runs/clock-gates-35b.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``top31-1`` to ``top31-7``
+     - 35b top trials of release 3.1 to the final stage, sign-off runs of power, slack and clocks (``runs/power-35b.rst``); first / last shown
+     - +1.820 / +1.281
+     - 0
+     - +0.019 / +0.097
+     - 
+     - 
+     - 
+   * - ``make-signoff-9``
+     - both products from a clean checkout of 75f328b: all six configurations SIGNOFF PASS, release 3.1; 35b partition / top shown
+     - +0.559 / +2.034
+     - 0
+     - +0.085 / +0.075
+     - 
+     - 0
+     - 319,474 / 138,834
+   * - ``power-31r``
+     - stage power report on the 3.1 layouts at the clock and final stages of both 35b levels (``runs/power-35b.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``mutants-31``
+     - the bench script's runs on the sign-off mutants that survived ``make-signoff-9`` (``runs/mutants-35b.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``top31-8``
+     - 35b top without the AHB slave's clock gates, on the 3.1 partition, to the final stage (``runs/power-35b.rst``)
+     - -0.101 (flow, final)
+     - -0.281
+     - 
+     - 
+     - 
+     - 
 
 The layouts that ``make`` now builds are those of ``make-signoff-5``,
 release 2.0, of ``make-signoff-6`` for the change of release 2.1, and of
-``make-signoff-8`` for release 3.0.1 of the derivative.
-``signoff.csv`` holds the main figures of ``make-signoff-8`` for all six
+``make-signoff-9`` for release 3.1 of the derivative.
+``signoff.csv`` holds the main figures of ``make-signoff-9`` for all six
 configurations, which the sign-off's ``record`` check compares later runs
 with; the 17a rows are those of ``make-signoff-6``, unchanged. Records of
 releases 1.0 and 1.1 name the commits that rebuild their layouts.

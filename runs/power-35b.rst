@@ -69,6 +69,81 @@ while the sign-off takes band 0 four times.
 The sign-off gives flops, clock tree and other cells as its sequential,
 clock and combinational figures; its clock figure holds the clock gates.
 
+Release 3.1 by group
+--------------------
+
+The stage report on the 3.1 databases that ``make`` builds from commit
+75f328b (run ``power-31r``, ``make power-stage`` at the clock and final
+stages of both levels), beside the baseline's rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - Flops
+     - Clock tree
+     - Clock gates
+     - SRAMs
+     - Other
+     - Total
+     - Idle ratio
+   * - partition, clock stage, 3.0.1 (``power-301``)
+     - 6.581
+     - 3.415
+     - 0.013
+     - 3.173
+     - 2.543
+     - 15.725
+     - 7.72 %
+   * - partition, clock stage, 3.1 (``power-31r``)
+     - 2.524
+     - 1.452
+     - 0.053
+     - 3.144
+     - 2.581
+     - 9.753
+     - 6.79 %
+   * - partition, final, 3.1 (``power-31r``)
+     - 2.467
+     - 1.461
+     - 0.053
+     - 3.144
+     - 2.528
+     - 9.654
+     - 6.81 %
+   * - top's own cells, clock stage, 3.0.1 (``power-301``)
+     - 3.042
+     - 2.228
+     - 0.021
+     -
+     - 0.362
+     - 5.653
+     - 13.03 % (block)
+   * - top's own cells, clock stage, 3.1 (``power-31r``)
+     - 0.786
+     - 1.372
+     - 0.047
+     -
+     - 0.309
+     - 2.515
+     - 12.75 % (block)
+   * - top's own cells, final, 3.1 (``power-31r``)
+     - 0.753
+     - 1.248
+     - 0.047
+     -
+     - 0.275
+     - 2.323
+     - 12.40 % (block)
+
+At the final stage the report lies within 0.4% of the sign-off's figures
+on the same layouts (9.654 against 9.624 mW for the partition, 40.887
+against 40.81 mW for the block). The partition's idle ratio alone is the
+standard cells' idle power over their active power in that level; the
+block's takes the four partitions and the top together. In the top, the
+report packer draws more in the idle window (1.10 mW) than in the active
+one (0.04 mW), since the report drains between symbols.
+
 Steps on the partition
 ----------------------
 
@@ -152,6 +227,16 @@ a ``signoff run --only power,slack,clocks`` on the step's layout).
      - 9.738
      - 0.605 / 0.096
      -
+   * - ``make-signoff-9``
+     - release 3.1: the register gates behind the root gates again, with
+       the steps of ``band31-5`` to ``band31-7``
+     - 2.467
+     - 1.499
+     - 2.511
+     - 3.147
+     - 9.624
+     - 0.559 / 0.085
+     - 1.915
 
 ``band31-4`` was the frozen-outline check of the ``band31-3`` layout,
 whose figures it repeated. The steps ahead of ``band31-1`` gate the
@@ -162,6 +247,18 @@ gates (3.32 to 1.57 mW). Keeping the enables that test mode needs cost
 0.2 mW. Taking the gates off the root gates' branches cost nothing and
 brought ``clk`` 0.21 ns earlier. The multiplier's gates saved 0.10 mW,
 the spare gate 0.07 mW and the power recovery 0.017 mW.
+
+With the gates taken from ``clk`` (``band31-3`` to ``band31-7``), the
+free-running tree stayed in every cluster of the partition, and the
+block's idle ratio came out at 16.16% on the sign-off's parasitics of
+``band31-7`` and ``top31-4`` (own check ``own-power``), over its limit of
+15%. Release 3.1 therefore puts the register gates behind the root gates
+again, as in ``band31-2``, with the later steps kept: the clock tree then
+stops in the idle window behind the closed root gates, the partition's
+clock power falls from 1.631 to 1.499 mW, and the idle ratio is 12.33%
+(``make-signoff-9``), against 12.39% for 3.0.1. ``clk`` reaches the
+partition's registers 0.23 ns later at slow than with the gates on
+``clk``.
 
 At the clock stage the stage report gives 9.883 mW for the partition of
 ``band31-6`` (flops 2.505, clock tree 1.597, clock gates 0.062, SRAMs
@@ -230,9 +327,46 @@ own cells alone.
      - 0.198
      - 2.155
      - 1.281 / 0.097
+   * - ``make-signoff-9``
+     - release 3.1, the ``top31-7`` top on the partition of release 3.1
+     - 0.800
+     - 1.335
+     - 0.181
+     - 2.316
+     - 2.034 / 0.075
 
 ``top31-3`` and ``top31-4`` were built on the partition of ``band31-7``,
-the others on earlier partitions.
+the others on earlier partitions. In release 3.1 the partition's
+registers take ``clk`` later, and the top balances its own registers to
+the partitions' clock pins, so its tree is deeper than in ``top31-7``
+and draws 0.175 mW more.
+
+The block draws 4 x 9.624 + 2.316 = 40.81 mW in ``make-signoff-9``,
+39.5% less than the 67.51 mW of 3.0.1; the partition draws 38.0% less.
+
+Idle ratio
+----------
+
+The idle ratio is the project's own measure (``own-power``): the
+standard cells' power in the idle window over that in the active
+window, at the typical corner, on the sign-off's parasitics of both
+levels. It was measured on the layouts below; the other steps were
+judged on their power alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layouts
+     - Idle ratio
+   * - 3.0.1 (``make-signoff-8``)
+     - 12.39%
+   * - register gates on ``clk`` (``band31-7``, ``top31-4``)
+     - 16.16%
+   * - release 3.1 (``make-signoff-9``)
+     - 12.33%
+
+At the clock stage the stage report gives 7.72% for the 3.0.1 partition
+alone and 9.36% for that of ``band31-6`` (run ``power-31``).
 
 Tried and not kept
 ------------------
@@ -240,14 +374,29 @@ Tried and not kept
 * Gates inferred by synthesis (``runs/clock-gates-35b.rst``): 1.8 mW
   more at the clock stage, and the sign-off's ``rtl`` and ``equiv``
   checks fail once their test enable is on ``test_mode``.
-* Register gates behind the root gates: the partition's ``clk`` arrival
-  came out 0.33 ns later at slow than in 3.0.1 (``band31-2``).
+* Register gates taken from ``clk`` with their root gate's enable in
+  their own (``band31-3`` to ``band31-7``): ``clk`` came 0.21 ns earlier
+  than behind the root gates, but the idle ratio rose to 16.16%.
 * The top's spare branch built apart from the functional trees: at the
   clock stage the top's registers took ``clk`` about 0.4 ns earlier, but
   on the sign-off's parasitics ``clk`` moved only 0.05 ns at slow, came
   0.09 ns later at fast, and the clock drew 0.27 mW more (``top31-2``).
 * Power recovery at the top: 0.011 mW saved, setup down to 0.35 ns
   (``top31-3``). The recovery runs at the partition alone.
+* The AHB slave's two gates taken out again (run ``top31-8``, on the
+  partition of release 3.1), since they serve 64 of the 80 ``hclk`` flops
+  and save about 0.15 mW, while ``hclk`` reaches the top's registers
+  1.43 ns later at slow than in 3.0.1. In release 3.1 the ``hclk`` tree
+  runs through eleven cells: the five buffers of the run from the pin to
+  the slave, three buffers ahead of each gate, the gate and two buffers
+  behind it, and the free flops take four delay buffers to match. Without
+  the gates the tree came back to seven cells, but the top's layout
+  changed with its netlist: the flow's last
+  setup slack fell from +1.100 to -0.101 ns, with the maximum-delay paths
+  from ``test_mode`` to the slave's first synchronizer stage and from
+  ``rst_n`` to the report's reset pins up to 1.23 ns short before the ECO
+  stage, paths that the late ``hclk`` and the placement of release 3.1
+  had met. The gates stay, and ``hclk`` is listed with ``clk`` as open.
 * The tree builder's option that keeps one tree from waiting for another
   at the top gave the same tree.
 * The SRAMs' access pattern was left as it is: the clock gates saved

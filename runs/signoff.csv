@@ -95,7 +95,7 @@ kowmung_feq_35b,exceptions,8
 kowmung_feq_35b,hold_slack_ns,0.075028
 kowmung_feq_35b,max_delays_ns,10
 kowmung_feq_35b,period_ns,10
-kowmung_feq_35b,power_mw,2.31608
+kowmung_feq_35b,power_mw,40.811
 kowmung_feq_35b,setup_slack_ns,2.03436
 kowmung_feq_35b,synth_cells,1877
 kowmung_feq_35b,timed_endpoints,6403
