@@ -105,6 +105,34 @@ proc nearest {insts x y} {
   return $best
 }
 
+# Follow a scan input back through buffers to a flop, a port or a block's pin
+proc scan_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return port
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[$inst isBlock]} {
+      return block
+    }
+    if {[$inst findITerm SCD] ne "NULL"} {
+      return flop
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # Make the gate of the spare flops' own branch, beside the clock pin, opened by test_mode alone
 # The gate opens only while test_mode is high, so the spare flops and the tree behind it stand still in the functional
 # mode and shift with the chains in test. test_mode drives GATE and the tie holds SCE low, because the sign-off's timer
@@ -175,6 +203,12 @@ proc spare_islands {sites mix tie_fanout} {
   set spare_clock ""
   if {[info exists ::spare_clock_gate] && $::spare_clock_gate} {
     set spare_clock [spare_clock_gate]
+
+    # Keep the spare flops off the chains' heads, since behind the closed spare gate a head leaves its scan input
+    # without a check in func, while a block's timing model, one for both modes, still times it
+    set heads [lmap inst $chain_flops {expr {[scan_source [$inst findITerm SCD]] eq "flop" ? [continue] : $inst}}]
+    set chain_flops [lmap inst $chain_flops {expr {$inst in $heads ? [continue] : $inst}}]
+    puts "spares: [llength $heads] chain heads kept ahead of the spare flops"
   }
 
   # Let an island whose site lies in a fence join the fence's group where the level sets spare_join_fences, since
