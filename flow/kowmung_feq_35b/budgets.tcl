@@ -1,12 +1,13 @@
-# Port budgets of the partitions' outputs
+# Port budgets of the partitions
 
-# Repair the paths from the partitions' outputs to the top's share of each port budget, on the wires given
-# Timed against the clock alone, the top spends the slack that a partition leaves unused, and the access hub's read path
-# from the far band used 6.23 ns of its 6.0 ns share. A bound from a partition's output pins cuts every other path
-# there, hold included, so it serves a setup repair alone and is taken off after it. The route stage repairs on
-# placement wires and again on the global routes, and the ECO stage on the extracted wires, each after its own repair.
+# Repair the paths through the partitions' pins to the top's share of each port budget, on the wires given
+# Timed against the clock alone, the top spends the slack that a partition leaves unused: the access hub's read path
+# from the far band used 6.23 ns of its 6.0 ns share, and the access write into the far band 6.02 ns once its outputs
+# alone were bounded. A bound at a partition's pins cuts every other path there, hold included, so it serves a setup
+# repair alone and is taken off after it. The route stage repairs on placement wires and again on the global routes,
+# and the ECO stage on the extracted wires, each after its own repair.
 proc repair_budgets {wires} {
-  set bounded [bound_budgets $wires]
+  set bounded [bound_budgets $wires {out in}]
   if {$wires ne "extracted"} {
     estimate_parasitics -$wires
   }
@@ -22,7 +23,7 @@ proc repair_budgets {wires} {
 
 # Bound the paths from the partitions' outputs to the top's share of each port budget, and give the bounded pins
 # With inputs, the paths from the top's registers to the partitions' inputs are bounded too, at half the margin, since
-# only the power recovery asks for them and the repairs of the route stage leave them about 0.7 ns inside their share.
+# the budget counts from the mean clock arrival and the launching register's own clock may come after it.
 proc bound_budgets {wires {directions out}} {
   global build_dir budget_document budget_margin
   set table $build_dir/reports/port_budgets.tsv

@@ -5,7 +5,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
-# Repair the partitions' output paths to their budgets on placement wires first
+# Repair the paths through the partitions' pins to their budgets on placement wires first
 repair_budgets placement
 
 # Lowest routing level among a pin's antenna entries, or none
