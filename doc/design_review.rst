@@ -506,8 +506,13 @@ the spare flop's place on its scan chain and the frozen keys held.
      - The power recovery can bound the shares and keeps the cells on
        nets across a partition's edge. At the top it saved 0.011 mW and
        left 0.35 ns of setup at sign-off, so only the partition runs it.
+       The top's budget repair bounds the paths into the partitions'
+       inputs as well as those out of their outputs, since with the
+       outputs bounded alone the access write into the far band took
+       6.02 ns of its 6.0 ns share.
      - ``own-timing`` port shares and ``own-antenna`` with
-       ``PRODUCT=35b`` (``runs/power-35b.rst``)
+       ``PRODUCT=35b`` (``runs/power-35b.rst``,
+       ``runs/make-signoff-10.rst``)
    * - P3
      - The locked bench reads ``ID``, and the planted faults edit RTL
        lines that the gating changes.
@@ -528,7 +533,9 @@ the spare flop's place on its scan chain and the frozen keys held.
        the whole partition and put the idle ratio over its limit; behind
        the root gates each cluster gets a subtree of two or three buffer
        levels below its gate, and the balanced tree follows the deepest.
-       The arrivals are not held (see the README's open items).
+       Gates copied to their leaf clusters came later still, since the
+       kit's one gate cell is slower than the buffer it replaces. The
+       arrivals are not held (see the README's open items).
      - ``make clock-report-35b`` and ``make check-handoff-35b``, and the
        shifted-clock case of ``make test-own-checks PRODUCT=35b``
    * - P5
@@ -537,7 +544,8 @@ the spare flop's place on its scan chain and the frozen keys held.
      - major
      - Every 3.1 change lives in the derivative's own files or behind a
        setting that only the 35b levels make: forked modules in
-       ``rtl/35b``, the spare gate, the views from the sign-off's
-       parasitics and the power recovery.
+       ``rtl/35b``, the spare gate with the chains' heads kept off its
+       flops, the views from the sign-off's parasitics and the power
+       recovery.
      - ``make signoff``, which rebuilds 2.0 to its checksums and signs
        off 2.1

@@ -618,7 +618,10 @@ Spare cells
 Both levels carry spare islands with the mix of release 2.0 and its cover
 of 200 um, sited as in *Spare cells* of *Kowmung-FEQ specification*. The
 larger partition and strips take more islands, and their count is measured
-on the placed layout.
+on the placed layout. From release 3.1 the spare flops are clocked behind a
+gate that only ``test_mode`` opens, so no island joins a chain at its head:
+a chain that started at a spare flop would leave its scan input without a
+check in the functional mode.
 
 Figures
 -------

@@ -73,8 +73,9 @@ Release 3.1 by group
 --------------------
 
 The stage report on the 3.1 databases that ``make`` builds from commit
-75f328b (run ``power-31r``, ``make power-stage`` at the clock and final
-stages of both levels), beside the baseline's rows:
+4cfd573, the layouts of ``make-signoff-11`` (run ``power-31f``, ``make
+power-stage`` at the clock and final stages of both levels), beside the
+baseline's rows:
 
 .. list-table::
    :header-rows: 1
@@ -95,22 +96,22 @@ stages of both levels), beside the baseline's rows:
      - 2.543
      - 15.725
      - 7.72 %
-   * - partition, clock stage, 3.1 (``power-31r``)
+   * - partition, clock stage, 3.1 (``power-31f``)
      - 2.524
      - 1.452
      - 0.053
      - 3.144
      - 2.581
-     - 9.753
+     - 9.754
      - 6.79 %
-   * - partition, final, 3.1 (``power-31r``)
-     - 2.467
-     - 1.461
+   * - partition, final, 3.1 (``power-31f``)
+     - 2.468
+     - 1.463
      - 0.053
      - 3.144
-     - 2.528
-     - 9.654
-     - 6.81 %
+     - 2.520
+     - 9.649
+     - 6.85 %
    * - top's own cells, clock stage, 3.0.1 (``power-301``)
      - 3.042
      - 2.228
@@ -119,29 +120,31 @@ stages of both levels), beside the baseline's rows:
      - 0.362
      - 5.653
      - 13.03 % (block)
-   * - top's own cells, clock stage, 3.1 (``power-31r``)
-     - 0.786
-     - 1.372
+   * - top's own cells, clock stage, 3.1 (``power-31f``)
+     - 0.790
+     - 1.328
+     - 0.048
+     -
+     - 0.313
+     - 2.479
+     - 13.21 % (block)
+   * - top's own cells, final, 3.1 (``power-31f``)
+     - 0.754
+     - 1.189
      - 0.047
      -
-     - 0.309
-     - 2.515
-     - 12.75 % (block)
-   * - top's own cells, final, 3.1 (``power-31r``)
-     - 0.753
-     - 1.248
-     - 0.047
-     -
-     - 0.275
-     - 2.323
-     - 12.40 % (block)
+     - 0.285
+     - 2.275
+     - 12.65 % (block)
 
 At the final stage the report lies within 0.4% of the sign-off's figures
-on the same layouts (9.654 against 9.624 mW for the partition, 40.887
-against 40.81 mW for the block). The partition's idle ratio alone is the
-standard cells' idle power over their active power in that level; the
-block's takes the four partitions and the top together. In the top, the
-report packer draws more in the idle window (1.10 mW) than in the active
+on the same layouts (9.649 against 9.619 mW for the partition, 40.819
+against 40.755 mW for the block). Run ``power-31r`` had given the same
+rows within 0.06 mW on the layouts of ``make-signoff-9``. The
+partition's idle ratio alone is the standard cells' idle power over their
+active power in that level; the block's takes the four partitions and the
+top together. In the top, the
+report packer draws more in the idle window (1.25 mW) than in the active
 one (0.04 mW), since the report drains between symbols.
 
 Steps on the partition
@@ -237,6 +240,16 @@ a ``signoff run --only power,slack,clocks`` on the step's layout).
      - 9.624
      - 0.559 / 0.085
      - 1.915
+   * - ``make-signoff-11``
+     - release 3.1: as ``make-signoff-9``, with the chains' heads kept
+       off the spare flops
+     - 2.468
+     - 1.501
+     - 2.503
+     - 3.147
+     - 9.619
+     - 0.572 / 0.086
+     - 1.918
 
 ``band31-4`` was the frozen-outline check of the ``band31-3`` layout,
 whose figures it repeated. The steps ahead of ``band31-1`` gate the
@@ -334,6 +347,14 @@ own cells alone.
      - 0.181
      - 2.316
      - 2.034 / 0.075
+   * - ``make-signoff-11``
+     - release 3.1: as ``make-signoff-9``, with the paths into the
+       partitions' inputs bounded in the budget repair
+     - 0.801
+     - 1.264
+     - 0.214
+     - 2.278
+     - 1.804 / 0.089
 
 ``top31-3`` and ``top31-4`` were built on the partition of ``band31-7``,
 the others on earlier partitions. In release 3.1 the partition's
@@ -341,8 +362,9 @@ registers take ``clk`` later, and the top balances its own registers to
 the partitions' clock pins, so its tree is deeper than in ``top31-7``
 and draws 0.175 mW more.
 
-The block draws 4 x 9.624 + 2.316 = 40.81 mW in ``make-signoff-9``,
-39.5% less than the 67.51 mW of 3.0.1; the partition draws 38.0% less.
+The block draws 4 x 9.619 + 2.278 = 40.75 mW in ``make-signoff-11``,
+39.6% less than the 67.51 mW of 3.0.1; the partition draws 38.1% less
+(``make-signoff-9``: 40.81 mW and 9.624 mW).
 
 Idle ratio
 ----------
@@ -364,6 +386,8 @@ judged on their power alone.
      - 16.16%
    * - release 3.1 (``make-signoff-9``)
      - 12.33%
+   * - release 3.1 (``make-signoff-11``)
+     - 12.66%
 
 At the clock stage the stage report gives 7.72% for the 3.0.1 partition
 alone and 9.36% for that of ``band31-6`` (run ``power-31``).
@@ -399,5 +423,39 @@ Tried and not kept
   had met. The gates stay, and ``hclk`` is listed with ``clk`` as open.
 * The tree builder's option that keeps one tree from waiting for another
   at the top gave the same tree.
+* Register gates copied to their leaf clusters, so that a gate takes the
+  place of the tree's last buffer (run ``clone-31``, the clock stage alone
+  on the placement of ``make-signoff-10``'s partition, 4 threads,
+  placement estimate). Each register gate was split by location into
+  groups of at most eight flops, 236 copies in all, and trees were built
+  on ``clk`` and the root gates' branches only. The router's own options
+  to copy clock gates and to mark them as leaves left the tree as it was.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Tree
+       - Mean ``clk`` arrival at slow
+       - Spread
+       - Clock buffers
+       - Setup slack
+     * - release 3.1, gates ahead of their subtrees
+       - 1.922 ns
+       - 0.072 ns
+       - 696
+       - +1.131 ns
+     * - gates copied to the leaves
+       - 2.608 ns
+       - 1.740 ns
+       - 267
+       - +0.254 ns
+
+  A copy of the kit's one integrated gate (``sg13g2_slgcp_1``) takes
+  0.31 ns at the median and up to 0.54 ns to drive its eight flops at
+  slow, more than the buffer that it replaces. The tree from the root
+  gates to 236 copies spread over the partition took 1.14 ns, as long as
+  the release's tree to the register gates and behind them, and the
+  balancing delayed the root gates from 0.29 to 1.11 ns. The attempt was
+  not taken further.
 * The SRAMs' access pattern was left as it is: the clock gates saved
   several times the 15% that the targets ask.
