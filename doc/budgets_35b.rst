@@ -105,12 +105,16 @@ partition's report output and the packer's first flop.
 Timed against the clock alone, the top's flow spends the slack that a
 partition leaves unused, and on the taller stack the access hub's read
 path from ``u_band3`` came to use 6.23 ns of its 6.0 ns share
-(``top35-budgets``). The top's route stage therefore bounds every path
-from a partition's output pins to a register of the top at the group's
-budget less 0.6 ns, which keeps room for the extracted wires and for the
-clock arrival at the band, and repairs setup on those bounds. Such a bound
-cuts every other path at the pin, hold included, so it is taken off
-before the stage's own repair.
+(``top35-budgets``). The top's route and ECO stages therefore bound every
+path from a partition's output pins to a register of the top at the
+group's budget less 1.0 ns, which keeps room for the extracted wires and
+for the clock arrival at the band, and every path from a register of the
+top to a partition's input pins at the budget less 0.5 ns, and repair
+setup on those bounds. The inputs are bounded too since release 3.1,
+whose access inputs of ``u_band3`` took 6.02 ns of their 6.0 ns with the
+outputs alone bounded (``runs/make-signoff-10.rst``). Such a bound cuts
+every other path at the pin, hold included, so it is taken off after
+that repair.
 
 The top's own budgets at its pins are those of the locked limits:
 ``tone_*`` 4.5 ns in, ``eq_*`` 5.0 ns out, ``err_*`` 4.0 ns both ways on
@@ -132,7 +136,7 @@ parasitics of the sign-off runs in ``build/signoff`` and the partition's
 views in ``build/feq_band_35b/views``, and which fails when the insertion
 delay or the mean arrival of ``clk`` or ``hclk`` leaves the tolerance of
 release 3.0.1. The table below comes from that report on the layouts of
-release 3.1 in ``make-signoff-9``, with the partition's views written from
+release 3.1 in ``make-signoff-11``, with the partition's views written from
 its sign-off parasitics:
 
 .. list-table::
@@ -146,37 +150,37 @@ its sign-off parasitics:
      - Insertion, fast (ns)
      - Registers, fast (ns)
    * - ``u_band0``
-     - 1.452
-     - 1.858
-     - 3.310
-     - 0.608
-     - 0.814
-     - 1.422
+     - 1.754
+     - 1.865
+     - 3.620
+     - 0.723
+     - 0.816
+     - 1.538
    * - ``u_band1``
-     - 1.403
-     - 1.861
-     - 3.264
-     - 0.563
-     - 0.814
-     - 1.377
+     - 1.761
+     - 1.870
+     - 3.631
+     - 0.724
+     - 0.817
+     - 1.541
    * - ``u_band2``
-     - 1.550
-     - 1.853
-     - 3.403
-     - 0.619
-     - 0.812
-     - 1.431
+     - 1.929
+     - 1.874
+     - 3.803
+     - 0.786
+     - 0.817
+     - 1.604
    * - ``u_band3``
-     - 1.495
-     - 1.858
-     - 3.353
-     - 0.584
-     - 0.813
-     - 1.398
+     - 1.923
+     - 1.869
+     - 3.792
+     - 0.787
+     - 0.816
+     - 1.604
 
 The partition's own clock report on its sign-off parasitics puts the mean
-arrival at its registers at 1.913 ns at slow and 0.814 ns at fast, with
-the latest at 1.993 and 0.858 ns. In release 3.0.1 (``make-signoff-8``)
+arrival at its registers at 1.918 ns at slow and 0.816 ns at fast, with
+the latest at 2.004 and 0.862 ns. In release 3.0.1 (``make-signoff-8``)
 the views gave an insertion delay of 1.553 to 1.560 ns at slow and 0.695
 to 0.696 ns at fast, and the mean arrival was 1.555 and 0.674 ns: the
 register gates of 3.1 put ``clk`` 0.36 ns later at slow inside the
@@ -195,7 +199,7 @@ enable must settle ahead of the gate's clock, which the gate takes ahead
 of the registers, so its path has less of the cycle than a flop's at the
 same pin. ``make gate-enable-35b`` times each enable from its pin, with
 the input delay of the pin's budget, on the sign-off run's layout and
-parasitics. In ``make-signoff-9``:
+parasitics. In ``make-signoff-11``:
 
 .. list-table::
    :header-rows: 1
@@ -206,18 +210,18 @@ parasitics. In ``make-signoff-9``:
      - Hold slack at fast (ns)
    * - ``tone_valid``
      - 5.0
-     - +2.919
-     - +0.415
+     - +2.984
+     - +0.394
    * - ``acc_req``
      - 6.0
-     - +2.507
-     - +0.239
+     - +2.496
+     - +0.240
    * - ``err_req``
      - 6.0
-     - +2.750
-     - +0.141
+     - +2.715
+     - +0.149
 
-Each enable keeps at least 2.5 ns of the cycle at slow inside its budget,
+Each enable keeps about 2.5 ns of the cycle at slow inside its budget,
 so the budgets stand as they were. The top's own input gate on
 ``tone_valid`` is timed by the top's sign-off against the top's budget at
 its pins.
@@ -230,7 +234,7 @@ netlist and extracted parasitics and the partition's two-cycle exception
 on each ``u_band*``, gives each share against its budget (``make
 own-timing PRODUCT=35b`` on the derivative's sign-off runs). The table
 gives the worst band of each group in ``func`` at slow from
-``make-signoff-9``, with release 3.0.1's figure from ``make-signoff-8``.
+``make-signoff-11``, with release 3.0.1's figure from ``make-signoff-8``.
 The partition's use is counted against the rest of the cycle, 10 ns less
 the budget and 0.3 ns of uncertainty.
 
@@ -244,47 +248,45 @@ the budget and 0.3 ns of uncertainty.
      - 3.0.1: top's / partition's use (ns)
    * - ``tone_*``, in
      - 5.0
-     - 2.23 at ``u_band0``
-     - 0.63 of 4.7 at ``u_band1``
+     - 2.32 at ``u_band0``
+     - 0.61 of 4.7 at ``u_band1``
      - 2.36 / 0.59
    * - ``acc_*``, in
      - 6.0
-     - 5.92 at ``u_band3``
-     - 0.44 of 3.7 at ``u_band2``
+     - 5.35 at ``u_band3``
+     - 0.68 of 3.7 at ``u_band0``
      - 5.26 / 0.60
    * - ``err_*``, in
      - 6.0
-     - 5.30 at ``u_band1``
-     - 0.40 of 3.7 at ``u_band2``
+     - 4.89 at ``u_band0``
+     - 0.37 of 3.7 at ``u_band2``
      - 3.76 / 0.61
    * - ``eq_*``, out
      - 5.0
-     - 1.18 at ``u_band3``
-     - 1.45 of 4.7 at ``u_band0``
+     - 1.95 at ``u_band0``
+     - 1.33 of 4.7 at ``u_band2``
      - 1.72 / 1.45
    * - ``acc_*``, out
      - 6.0
-     - 3.47 at ``u_band0``
-     - 1.46 of 3.7 at ``u_band1``
+     - 3.99 at ``u_band3``
+     - 1.38 of 3.7 at ``u_band0``
      - 3.48 / 1.36
    * - ``err_*``, out
      - 6.0
-     - 3.22 at ``u_band3``
-     - 2.18 of 3.7 at ``u_band0``
+     - 4.72 at ``u_band1``
+     - 1.85 of 3.7 at ``u_band3``
      - 3.41 / 1.99
 
 Every share of the top lies within its budget, and the flat run meets
-setup by +0.559 ns at slow and hold by +0.075 ns at fast in ``func``
-(``make-signoff-9``). The top's own sign-off times each of these paths
+setup by +0.572 ns at slow and hold by +0.086 ns at fast in ``func``
+(``make-signoff-11``). The top's own sign-off times each of these paths
 whole, through the partition's timing model, and passes with every path
-met, +2.034 ns at worst (``make-signoff-9``).
+met, +1.804 ns at worst (``make-signoff-11``).
 
 The access inputs of ``u_band3`` are the tight group: the top's path
-from the hub to the band's pins takes 5.92 of its 6.0 ns, 0.66 ns more
-than in 3.0.1, and the report inputs of ``u_band1`` take 5.30 ns, 1.54 ns
-more than the worst of 3.0.1. The paths were not taken apart; the top's layout, its tree and the
-partition's clock arrival all changed in 3.1. The budget repair of the
-route and ECO stages bounds the output groups alone (*Budgets* above), so
-the inputs are met by timing against the clock. The scan, ``test_mode``,
-``scan_en`` and ``rst_n`` ports have no group in the flat run, so their
-shares stay estimates.
+from the hub to the band's pins takes 5.35 of its 6.0 ns, 0.09 ns more
+than in 3.0.1, and the report inputs of ``u_band0`` take 4.89 ns, 1.13 ns
+more than the worst of 3.0.1. Both are held by the input bounds of the
+budget repair (*Budgets* above). The scan, ``test_mode``, ``scan_en`` and
+``rst_n`` ports have no group in the flat run, so their shares stay
+estimates.

@@ -33,8 +33,8 @@ integration*, which you should read first. The function and registers are
 given in *Kowmung-FEQ-35b plan* and *Kowmung-FEQ-35b interface*.
 
 Each figure below is named with its run. Both levels of release 3.1
-were built and signed off in ``make-signoff-9``, a clean ``make signoff``
-of commit 75f328b, which also ran the own checks of the derivative and
+were built and signed off in ``make-signoff-11``, a clean ``make signoff``
+of commit 4cfd573, which also ran the own checks of the derivative and
 wrote and read back its views. Pin and cell positions are read from that
 run's final layouts. Release 3.1 takes the place of release 3.0.1
 (``make-signoff-8``, commit 04afb21) with the same ports, pins and
@@ -87,7 +87,7 @@ which sets the same two exceptions with ``current_instance`` on each
 partition. Without it each read is timed in one cycle and misses by
 1.448 ns at slow. The test ``flat timing without the partition's
 exceptions`` gave that figure on the first layouts of the derivative, and
-neither ``make-signoff-8`` nor ``make-signoff-9`` runs it.
+neither ``make-signoff-8`` nor ``make-signoff-11`` runs it.
 The file is written from the partition's delivered constraints, and the
 read-back derives it again from those of every corner and fails on any
 difference.
@@ -101,13 +101,13 @@ The partition's parasitics of earlier layouts held one loop of resistors,
 on its ``rst_n`` net, which the timer solves exactly and reports with a
 warning once the top's net joins it. The flat runs accept that one warning
 and stop at any other. The flat runs of ``make-signoff-8`` and
-``make-signoff-9`` gave no such warning.
+``make-signoff-11`` gave no such warning.
 
 Outline and pins
 ----------------
 
 The outline, the core and the pins below are those of the final layout
-of ``make-signoff-8`` and of ``make-signoff-9``, which the ``frozen``
+of ``make-signoff-8`` and of ``make-signoff-11``, which the ``frozen``
 check holds equal, as *Kowmung-FEQ-35b bus plan* records them.
 
 .. list-table::
@@ -173,14 +173,14 @@ From release 3.1 the pins are frozen to release 3.0.1. Each level's
 pin table of the 3.0.1 layouts (``flow/feq_band_35b/release_3.0.1_pins.txt``
 and ``flow/kowmung_feq_35b/release_3.0.1_pins.txt``, written by
 ``scripts/pin_table.py``), as *Outline and pins* of *Kowmung-FEQ
-integration* describes for 17a, and both passed in ``make-signoff-9``.
+integration* describes for 17a, and both passed in ``make-signoff-11``.
 
 Every signal pin but ``htrans[0]`` carries antenna figures in the
-abstract, as in 17a. Inside the block, the top's route stage places 68
-antenna diodes, one beside each of 17 pins of each partition
-(``make-signoff-9``). The flat antenna check of every net across a
-partition edge gave 169.76 of 200 at worst (``own-antenna`` in
-``make-signoff-9``; 167.60 in ``make-signoff-8``), within the 90% of the
+abstract, as in 17a. Inside the block, the top's route stage places 56
+antenna diodes, one beside each of 14 pins of each partition
+(``make-signoff-11``). The flat antenna check of every net across a
+partition edge gave 169.61 of 200 at worst (``own-antenna`` in
+``make-signoff-11``; 167.60 in ``make-signoff-8``), within the 90% of the
 limit that is kept for a later change of the metal.
 
 The blockages and the halo are those of *Blockages and halo* in
@@ -208,7 +208,7 @@ from above.
    * - pitch
      - 60.0 um for each net, ``VSS`` and ``VDD`` alternating
    * - straps
-     - 84 of ``VDD`` at y = 72.68 to 5,052.68 um and 85 of ``VSS`` at y = 42.68 to 5,082.68 um, the centre lines in the abstracts of ``make-signoff-8`` and ``make-signoff-9``
+     - 84 of ``VDD`` at y = 72.68 to 5,052.68 um and 85 of ``VSS`` at y = 42.68 to 5,082.68 um, the centre lines in the abstracts of ``make-signoff-8`` and ``make-signoff-11``
 
 Your grid must join every strap on TopMetal2, as *Power* of *Kowmung-FEQ
 integration* describes. The split of the static drop is that of 17a. Of
@@ -224,18 +224,18 @@ pins and the top to 1.0% from its straps.
      - Static drop
      - Run
    * - the top, from its straps to the partitions' pins and its own cells
-     - 0.048% (0.58 mV, ``VSS``)
-     - ``make-signoff-9``
+     - 0.040% (0.48 mV, ``VSS``)
+     - ``make-signoff-11``
    * - a partition, from its TopMetal1 pins to its cells
      - 0.034% (0.41 mV, ``VDD``)
-     - ``make-signoff-9``
+     - ``make-signoff-11``
    * - the block, the worse rail of each level added (``own-ir-share``)
-     - 0.083%
-     - ``make-signoff-9``
+     - 0.073%
+     - ``make-signoff-11``
 
 In the sustained workload of the locked bench, at the typical corner,
-release 3.1 draws 40.81 mW: 9.62 mW in each partition and 2.32 mW in the
-top's own cells (``make-signoff-9``). Release 3.0.1 drew 67.51 mW, of
+release 3.1 draws 40.75 mW: 9.62 mW in each partition and 2.28 mW in the
+top's own cells (``make-signoff-11``). Release 3.0.1 drew 67.51 mW, of
 which 62.13 mW in the partitions (``make-signoff-8``), and the 17a block
 35.79 mW. The top's figure adds four times the partition's own run, so
 it is an estimate from the partition's Liberty view and workload.
@@ -250,23 +250,23 @@ it is an estimate from the partition's Liberty view and workload.
      - SRAMs
      - Total
    * - a partition
-     - 2.467
-     - 1.499
-     - 2.511
+     - 2.468
+     - 1.501
+     - 2.503
      - 3.147
-     - 9.624
+     - 9.619
    * - the top's own cells
-     - 0.800
-     - 1.335
-     - 0.181
+     - 0.801
+     - 1.264
+     - 0.214
      -
-     - 2.316
+     - 2.278
 
 The sign-off's clock figure holds the clock tree and the clock gates.
 Most of the saving lies in the flops' clock pins and the clock buffers,
 which the register-level gates (*Clock gating*) stop while their groups
-keep their values. The standard cells' idle power is 12.33% of their
-active power (``own-power`` in ``make-signoff-9``; limit 15%), so a
+keep their values. The standard cells' idle power is 12.66% of their
+active power (``own-power`` in ``make-signoff-11``; limit 15%), so a
 block that waits for symbols draws about an eighth of the standard
 cells' active power.
 
@@ -277,17 +277,17 @@ The clocks, their periods in both modes and the registers that each one
 reaches are those of *Clocks* in *Kowmung-FEQ integration*. Only the pins
 have moved. ``clk`` enters under the west strip, at 246.7 um beside the
 main domain's reset and test pins, and ``hclk`` under the east strip,
-whose north end holds the AHB-Lite slave. At the slow corner the top's
-sign-off measured a latency of 3.341 ns at the top's registers, a skew of
-0.587 ns, and 0.275 ns of skew between the registers at the ports
-(``make-signoff-9``).
+whose north end holds the AHB-Lite slave. At the slow corner ``clk``
+reaches the top's registers at a mean of 3.665 ns with a spread of
+0.555 ns (``make clock-report-35b``), and the top's sign-off measured
+0.296 ns of skew between the registers at the ports (``make-signoff-11``).
 
 As in 17a, every port budget counts from the block's mean clock arrival
 at its registers, and your tree must treat each clock pin as a sink that
 deep, less the delay of your own last buffer. Release 3.1 does not keep
 the arrivals of 3.0.1: its register-level clock gates (*Clock gating*)
 add levels to both trees, so a chip built around 3.0.1 must balance its
-tree again for 3.1. The figures to use are those of ``make-signoff-9``,
+tree again for 3.1. The figures to use are those of ``make-signoff-11``,
 with those of 3.0.1 (``make-signoff-8``) beside them:
 
 .. list-table::
@@ -299,15 +299,15 @@ with those of 3.0.1 (``make-signoff-8``) beside them:
      - Mean arrival, slow (ns)
      - Mean arrival, fast (ns)
    * - ``clk``, release 3.1
-     - 2.81 to 3.40
-     - 1.15 to 1.39
-     - 3.33
-     - 1.35
+     - 3.16 to 3.72
+     - 1.30 to 1.55
+     - 3.67
+     - 1.50
    * - ``hclk``, release 3.1
-     - 2.27 to 2.34
-     - 0.89 to 0.94
-     - 2.51
-     - 0.99
+     - 1.42 to 1.62
+     - 0.58 to 0.67
+     - 1.79
+     - 0.72
    * - ``clk``, release 3.0.1
      - 2.40 to 2.83
      - 1.00 to 1.14
@@ -324,17 +324,20 @@ The insertion delays are read from the ``min_clock_tree_path`` and
 ideal input slew, and the mean arrivals are the sign-off's, with an
 ``sg13g2_buf_2`` ahead of the pin, as in 17a. ``make clock-report-35b``
 compares the arrivals with those of 3.0.1 and fails outside 0.10 ns at
-slow and 0.05 ns at fast; on these layouts it gives ``clk`` +0.537 ns at
-slow and +0.085 ns at fast at the top's registers, +0.358 and +0.140 ns at
-the partition's, and ``hclk`` +1.433 and +0.544 ns. ``hclk`` runs through
-eleven cells to the AHB slave's gated registers, against seven without
-the slave's two gates, and its free registers take four delay buffers to
-match (``runs/power-35b.rst``).
+slow and 0.05 ns at fast; on these layouts it gives ``clk`` +0.873 ns at
+slow and +0.239 ns at fast at the top's registers, +0.363 and +0.142 ns at
+the partition's, and ``hclk`` +0.715 and +0.277 ns. The top's tree
+delays the partitions' clock pins to 1.75 to 1.93 ns at slow, and its own
+registers follow the partitions'. The arrivals move with the layout: in
+``make-signoff-9``, on nearly the same partition, ``clk`` reached the
+top's registers 0.34 ns earlier and ``hclk`` 0.72 ns later, when
+``hclk`` ran through eleven cells to the AHB slave's gated registers
+(``runs/power-35b.rst``).
 
 The partition's timing view is written from the sign-off's parasitics.
 At the top's ``clk`` pins of the partitions it gives an insertion delay of
-1.853 to 1.861 ns at slow and 0.812 to 0.814 ns at fast on the layouts of
-``make-signoff-9`` (1.553 to 1.560 and 0.695 to 0.696 ns in 3.0.1), and
+1.865 to 1.874 ns at slow and 0.816 to 0.817 ns at fast on the layouts of
+``make-signoff-11`` (1.553 to 1.560 and 0.695 to 0.696 ns in 3.0.1), and
 each pin's arrival is listed under *Clock arrival at the partitions* in
 *Kowmung-FEQ-35b port budgets*.
 
@@ -381,12 +384,12 @@ The budgets at the block's pins are those of *Port budgets* in
      -
 
 The top's sign-off times every path through the partition's timing model
-and met them all, with +2.034 ns of setup slack at slow and +0.075 ns of
-hold slack at fast in ``func`` (``make-signoff-9``). The bounds of
+and met them all, with +1.804 ns of setup slack at slow and +0.089 ns of
+hold slack at fast in ``func`` (``make-signoff-11``). The bounds of
 ``rst_n`` and the clock arrivals that the delivered constraints hold as
 numbers are derived as in 17a. In ``func`` at slow they bound ``rst_n``
-at 10.0 ns less 2.871 ns of clock arrival for ``clk`` and less 2.336 ns
-for ``hclk`` (``make-signoff-9``; 2.529 and 1.019 ns in 3.0.1).
+at 10.0 ns less 3.384 ns of clock arrival for ``clk`` and less 1.641 ns
+for ``hclk`` (``make-signoff-11``; 2.529 and 1.019 ns in 3.0.1).
 
 Inside the block, each partition port is driven or taken by a flop on
 each side within one cycle of ``clk``, and the cycle is shared between
@@ -402,31 +405,31 @@ the taller stack in *Kowmung-FEQ-35b port budgets*.
      - In (ns)
      - Out (ns)
      - Top's share, estimate (ns)
-     - Top's share, ``make-signoff-9`` (ns)
+     - Top's share, ``make-signoff-11`` (ns)
    * - ``tone_valid``, ``tone_lead``, ``tone_data``, ``tone_upper``
      - west
      - 5.0
      -
      - about 1.0
-     - 2.23 at ``u_band0``
+     - 2.32 at ``u_band0``
    * - ``eq_valid``, ``eq_first``, ``eq_data``
      - east
      -
      - 5.0
      - about 1.3
-     - 1.18 at ``u_band3``
+     - 1.95 at ``u_band0``
    * - ``acc_req``, ``acc_write``, ``acc_addr``, ``acc_wdata``, ``err_arm``, ``err_release``, ``err_req``, ``err_addr``
      - east
      - 6.0
      -
      - about 4.5 at ``u_band3``
-     - ``acc_`` 5.92 at ``u_band3``, ``err_`` 5.30 at ``u_band1``
+     - ``acc_`` 5.35 at ``u_band3``, ``err_`` 4.89 at ``u_band0``
    * - ``acc_ack``, ``acc_rdata``, ``err_full``, ``err_rvalid``, ``err_rdata``
      - east
      -
      - 6.0
      - about 5.3 at ``u_band0``, about 5.8 at the outer bands
-     - ``acc_`` 3.47 at ``u_band0``, ``err_`` 3.22 at ``u_band3``
+     - ``acc_`` 3.99 at ``u_band3``, ``err_`` 4.72 at ``u_band1``
    * - ``scan_in``, ``scan_out``
      - west
      - 5.0
@@ -447,11 +450,11 @@ the taller stack in *Kowmung-FEQ-35b port budgets*.
      -
 
 Each measured share is that of the worst band in ``func`` at slow, from
-``own-timing`` in ``make-signoff-9``, and every share lies within its
+``own-timing`` in ``make-signoff-11``, and every share lies within its
 budget. The estimate gave the least margin to the report outputs of the
-outer bands, but the top's route and ECO stages repair those paths to
-their share, and the access inputs of ``u_band3`` hold the least margin,
-0.08 ns (0.74 ns in 3.0.1). *Measured shares* in *Kowmung-FEQ-35b port budgets* gives the
+outer bands, but the top's route and ECO stages repair the paths through
+the partitions' pins, inputs and outputs, to their share, and the access
+inputs of ``u_band3`` hold the least margin, 0.65 ns (0.74 ns in 3.0.1). *Measured shares* in *Kowmung-FEQ-35b port budgets* gives the
 partition's side as well.
 
 Resets
@@ -483,8 +486,8 @@ the chip* of *Kowmung-FEQ integration* describes. A value of 0x4B4635 is
 Each bit of ``REVISION`` is driven by a tie-low cell of its own
 (``u_ahb_slave.u_revision.u_bit0`` to ``u_bit3``). The four cells stand
 side by side on the row of the slave's read multiplexer gates that they
-feed, with their origins at 3,045.1 to 3,050.9 um east and 3,402.0 um
-north (``make-signoff-9``). A later change in
+feed, with their origins at 3,023.5 to 3,029.3 um east and 3,617.5 um
+north (``make-signoff-11``). A later change in
 the metal layers alone sets a bit by moving that bit's multiplexer input
 from its tie-low cell to a tie-high cell with a short wire. The nearest
 spare island's tie-high cell is within 200 um, as the spare cover keeps
@@ -521,7 +524,7 @@ of its own below the root gate that feeds it, written in the RTL through
 the clock-gate wrapper (``sg13g2_slgcp_1``) with its test enable on
 ``test_mode``. A gate is closed in every cycle in which its registers
 would keep their value. The flop counts below are those of the final
-layouts of ``make-signoff-9``.
+layouts of ``make-signoff-11``.
 
 .. list-table::
    :header-rows: 1
@@ -629,10 +632,9 @@ flops. Chain 8 holds the ``hclk`` flops of the AHB-Lite slave. The spare
 flops of both levels are on the chains, and their gate opens with
 ``test_mode``, so they shift with the rest. The clock gates stay off the
 chains (23 in each partition, 25 at the top, the spare gates among them),
-since ``test_mode`` holds each one open. Each partition's chain 0 starts
-at a spare flop, so in ``func``, where the spare gate is closed, the
-block has no timing check at ``scan_in[0]``, ``[2]``, ``[4]`` and
-``[6]``, while its timing model keeps the arcs of ``shift`` there.
+since ``test_mode`` holds each one open. No chain starts at a spare flop,
+so every scan input has its timing check in ``func`` too, where the spare
+gate is closed, as the timing model gives it.
 
 .. list-table::
    :header-rows: 1
@@ -641,26 +643,26 @@ block has no timing check at ``scan_in[0]``, ``[2]``, ``[4]`` and
      - Value
      - Run
    * - shift setup slack at slow, top
-     - +3.498 ns
-     - ``make-signoff-9``
+     - +2.099 ns
+     - ``make-signoff-11``
    * - shift setup slack at slow, partition
-     - +4.843 ns
-     - ``make-signoff-9``
+     - +5.101 ns
+     - ``make-signoff-11``
    * - shift hold slack at fast, top
-     - +0.075 ns
-     - ``make-signoff-9``
+     - +0.089 ns
+     - ``make-signoff-11``
    * - flops on chains
-     - 10,079 of 10,079, of which 1,271 in the top and 2,202 in each partition
-     - ``own-scan`` in ``make-signoff-9``
+     - 10,076 of 10,076, of which 1,268 in the top and 2,202 in each partition
+     - ``own-scan`` in ``make-signoff-11``
    * - chains 0 to 7
-     - 1,286, 1,233, 1,258, 1,229, 1,252, 1,220, 1,258 and 1,263 flops
-     - ``own-scan`` in ``make-signoff-9``
+     - 1,284, 1,235, 1,256, 1,220, 1,258, 1,219, 1,259 and 1,265 flops
+     - ``own-scan`` in ``make-signoff-11``
    * - chain 8
      - 80 flops
-     - ``own-scan`` in ``make-signoff-9``
+     - ``own-scan`` in ``make-signoff-11``
    * - a partition's chains 0 and 1
      - 1,120 and 1,082 flops
-     - ``own-scan`` in ``make-signoff-9``
+     - ``own-scan`` in ``make-signoff-11``
 
 The twelve SRAMs are outside the chains. Their wrappers tie every BIST
 input low and ``A_DLY`` high. The tap stores' bit mask is tied to all
@@ -689,13 +691,13 @@ cover takes the columns beside the tap stores as well. The rows hold about
 the cover needs at least 27 islands. The columns, 416 um wide, and the
 edges of the rows leave each island only part of its reach, and the cover
 takes 51 islands of 1,173 cells. The farthest logic cell of the final
-layout lies 178.4 um from a spare cell. The top holds 151 islands of
-1,812 cells, and its farthest logic cell lies 192.6 um from one. Both
-figures come from ``own-spares`` in ``make-signoff-9``.
+layout lies 178.4 um from a spare cell. The top holds 148 islands of
+1,776 cells, and its farthest logic cell lies 189.4 um from one. Both
+figures come from ``own-spares`` in ``make-signoff-11``.
 
 The tables below give each island's position and its contents.
 ``make own-spares PRODUCT=35b`` writes them from the final layouts and
-checks the 200 um bound and the chains, and ``make-signoff-9`` wrote
+checks the 200 um bound and the chains, and ``make-signoff-11`` wrote
 them again as committed.
 
 .. include:: spare_islands_feq_band_35b.rst
@@ -719,8 +721,8 @@ The tree behind the gate is balanced against the rest of ``clk``. The
 partition's gate stands beside the clock pin and drives 100 buffers to its
 102 flops. The top's gate is moved before the tree is built to the
 flops' mean place, which legalization puts on the west strip's edge, and
-drives 176 buffers to its 151 flops (the final layouts of
-``make-signoff-9``). Beside the pin, the top's spare branch arrived so
+drives 187 buffers to its 148 flops (the final layouts of
+``make-signoff-11``). Beside the pin, the top's spare branch arrived so
 late that the balanced tree held every register of ``clk`` about 1.4 ns
 later.
 
@@ -745,7 +747,7 @@ edge only while its gate is open: take a leaf behind the gate whose
 enable covers the new logic, or the nearest leaf behind no gate, which
 the last two columns give (8 such leaves in the partition, 21 in the
 top). Islands in rows that hold no functional logic lie far from any
-leaf (up to 1,029.6 um in the partition and 1,478.3 um in the top, and
+leaf (up to 1,029.6 um in the partition and 1,479.4 um in the top, and
 up to 1,421.2 um from a leaf behind no gate in the partition), so the new
 wire adds clock delay.
 Time the changed layout at both corners before you release it, and use
@@ -777,22 +779,22 @@ check and its views' read-back after those of 17a.
 
    * - Check
      - Limit
-     - Result in ``make-signoff-9``
+     - Result in ``make-signoff-11``
    * - ``own-timing``, setup at slow
      - every share within its budget
-     - ``flat budget: all 24 shares of the top within their budgets``, setup +0.559 ns in ``func``
+     - ``flat budget: all 24 shares of the top within their budgets``, setup +0.572 ns in ``func``
    * - ``own-timing``, hold at fast
      - 0.0 ns against the block's mean clock arrival
-     - ``flat timing: PASS``, hold +0.075 ns in ``func``
+     - ``flat timing: PASS``, hold +0.086 ns in ``func``
    * - ``own-latency``
      - 25 cycles, spread 0
      - ``bench figures: latency 25, spread 0``
    * - ``own-power``
      - idle at most 15% of active
-     - ``idle power: 12.33 % of active, limit 15 %``
+     - ``idle power: 12.66 % of active, limit 15 %``
    * - ``own-scan``
      - every flop on a chain
-     - ``scan: kowmung_feq_35b flops: 10079 on chains of 10079``
+     - ``scan: kowmung_feq_35b flops: 10076 on chains of 10076``
    * - ``own-reset``
      - every control output known after reset
      - ``reset: PASS``, 0 of 600 samples unknown on each of 22 outputs
@@ -801,25 +803,25 @@ check and its views' read-back after those of 17a.
      - ``check_bus_plan: all passed``
    * - ``own-antenna``
      - 180 of 200
-     - ``antenna: PASS, worst ratio 169.76 of 200``
+     - ``antenna: PASS, worst ratio 169.61 of 200``
    * - ``own-ir-share``
      - 1.0%
-     - ``ir share: block 0.083 % of the rail, share 1.0 %``
+     - ``ir share: block 0.073 % of the rail, share 1.0 %``
    * - ``own-spares``
      - 200 um
-     - 178.4 um in the partition and 192.6 um in the top, ``spares: kowmung_feq_35b: PASS``
+     - 178.4 um in the partition and 189.4 um in the top, ``spares: kowmung_feq_35b: PASS``
    * - ``check-floorplan``
      - the specification's utilization, ratios and channels
      - ``check_floorplan: all passed`` on both levels
    * - ``check-handoff-35b``
      - the top's model within 25 ps of flat timing, and the clock arrivals within the tolerance of 3.0.1
-     - ``func at slow, 402 ports, the model within 0.013 ns of flat timing``, but ``check-handoff: FAIL`` on the clock arrivals and on ``scan_in[0]``, ``[2]``, ``[4]`` and ``[6]`` in ``func`` (*Clocks*, *Test*)
+     - ``func at slow, 402 ports, the model within 0.011 ns of flat timing``, but ``check-handoff: FAIL`` on the clock arrivals (*Clocks*)
    * - ``make clock-report-35b``
      - the clock arrivals within 0.10 ns at slow and 0.05 ns at fast of 3.0.1
      - fails at both levels and corners (*Clocks*)
    * - ``make gate-enable-35b``
      - slack of the pin-enabled gates >= 0
-     - ``gate enable: PASS`` at slow and fast, setup +2.507 ns and hold +0.141 ns at worst
+     - ``gate enable: PASS`` at slow and fast, setup +2.496 ns and hold +0.149 ns at worst
 
 The hold of the ``eq_`` outputs at fast, against the block's mean clock
 arrival, is the thinnest figure of 17a's notes (*What is estimated or
@@ -835,8 +837,8 @@ What is estimated or unchecked
   ``scan_en`` and ``rst_n`` ports of a partition, so those stand as
   estimates.
 * The bench has no run that refuses an inverted control of the tap
-  store's second read cycle (a surviving mutant of ``make-signoff-8`` and
-  ``make-signoff-9``). The store's assertion still refuses a capture on
+  store's second read cycle (a surviving mutant of ``make-signoff-8``,
+  ``make-signoff-9`` and ``make-signoff-11``). The store's assertion still refuses a capture on
   the first edge, which the sign-off's planted fault shows. The other
   mutants that survive in 3.1 and their reading are in the project's
   mutant record of release 3.1 (``runs/mutants-35b.rst``).

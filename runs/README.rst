@@ -558,6 +558,38 @@ the real track capacity. Area is the standard-cell area without macros.
      - 
      - 
      - 
+   * - ``make-signoff-10``
+     - both products from a clean checkout of 417684c, the chains' heads kept off the spare flops: all six configurations SIGNOFF PASS, the 35b port share ``access_in`` over its budget (6.02 of 6.0 ns); 35b partition / top shown
+     - +0.572 / +1.949
+     - 0
+     - +0.086 / +0.093
+     - 
+     - 0
+     - 318,877 / 143,869
+   * - ``clone-31``
+     - 35b partition clock stage with the register gates copied to their leaf clusters, placement estimate (``runs/power-35b.rst``)
+     - +0.254
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - ``make-signoff-11``
+     - both products from a clean checkout of 4cfd573, the top's budget repair bounding the partitions' inputs too: all six configurations SIGNOFF PASS, release 3.1; 35b partition / top shown
+     - +0.572 / +1.804
+     - 0
+     - +0.086 / +0.089
+     - 
+     - 0
+     - 318,877 / 142,559
+   * - ``power-31f``
+     - stage power report on the layouts of ``make-signoff-11`` at the clock and final stages of both 35b levels (``runs/power-35b.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ``top31-8``
      - 35b top without the AHB slave's clock gates, on the 3.1 partition, to the final stage (``runs/power-35b.rst``)
      - -0.101 (flow, final)

@@ -26,20 +26,20 @@ feq_band_35b,bench_idle_to_ns,598290
 feq_band_35b,bench_latency,25
 feq_band_35b,bench_latency_spread,0
 feq_band_35b,bench_symbol_cycles,16384
-feq_band_35b,cell_area_um2,319474
+feq_band_35b,cell_area_um2,318877
 feq_band_35b,core_area_um2,2.98124e+06
 feq_band_35b,die_area_um2,3.06169e+06
 feq_band_35b,excepted_endpoints,1066
 feq_band_35b,exceptions,6
-feq_band_35b,hold_slack_ns,0.084971
+feq_band_35b,hold_slack_ns,0.086387
 feq_band_35b,max_delays_ns,10
 feq_band_35b,multicycles,3
 feq_band_35b,period_ns,10
-feq_band_35b,power_mw,9.62373
-feq_band_35b,setup_slack_ns,0.558565
+feq_band_35b,power_mw,9.61906
+feq_band_35b,setup_slack_ns,0.571855
 feq_band_35b,synth_cells,16393
 feq_band_35b,timed_endpoints,9861
-feq_band_35b,wire_length_um,1.34204e+06
+feq_band_35b,wire_length_um,1.3424e+06
 feq_band_eco2,bench_active_from_ns,588250
 feq_band_eco2,bench_active_to_ns,670420
 feq_band_eco2,bench_idle_from_ns,420420
@@ -87,19 +87,19 @@ kowmung_feq_35b,bench_idle_to_ns,598290
 kowmung_feq_35b,bench_latency,25
 kowmung_feq_35b,bench_latency_spread,0
 kowmung_feq_35b,bench_symbol_cycles,16384
-kowmung_feq_35b,cell_area_um2,138834
+kowmung_feq_35b,cell_area_um2,142559
 kowmung_feq_35b,core_area_um2,1.72339e+07
 kowmung_feq_35b,die_area_um2,1.75945e+07
 kowmung_feq_35b,excepted_endpoints,782
 kowmung_feq_35b,exceptions,8
-kowmung_feq_35b,hold_slack_ns,0.075028
+kowmung_feq_35b,hold_slack_ns,0.088901
 kowmung_feq_35b,max_delays_ns,10
 kowmung_feq_35b,period_ns,10
-kowmung_feq_35b,power_mw,40.811
-kowmung_feq_35b,setup_slack_ns,2.03436
-kowmung_feq_35b,synth_cells,1877
+kowmung_feq_35b,power_mw,40.7545
+kowmung_feq_35b,setup_slack_ns,1.80361
+kowmung_feq_35b,synth_cells,1878
 kowmung_feq_35b,timed_endpoints,6403
-kowmung_feq_35b,wire_length_um,1.48975e+06
+kowmung_feq_35b,wire_length_um,1.62406e+06
 kowmung_feq_eco2,bench_active_from_ns,588250
 kowmung_feq_eco2,bench_active_to_ns,670420
 kowmung_feq_eco2,bench_idle_from_ns,420420
