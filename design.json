@@ -71,7 +71,7 @@
    "+test=protocol",
    "+test=gap",
    "+test=stalls",
-   "+test=report_step"
+   "+test=report_step+armlost"
   ]
  },
  "macros": [

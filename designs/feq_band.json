@@ -59,7 +59,7 @@
    "+test=protocol",
    "+test=gap",
    "+test=stalls",
-   "+test=report_step"
+   "+test=report_step+armlost"
   ],
   "instance": "dut.u_band0"
  },

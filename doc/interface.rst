@@ -237,7 +237,7 @@ that are not listed read as zero and ignore writes. All registers but
      - ``TOPSTATUS``
      - R/W1C
      - 0
-     - bit 0 ``ALIGN``: the four bands' equalized beats were not in the same cycle
+     - bit 0 ``ALIGN``: the four bands' equalized beats were not in the same cycle; bit 1 ``ARMLOST``: a write of ``REPORT.ARM`` was ignored
    * - 0x00C
      - ``REPORTSTEP``
      - R/W
@@ -284,6 +284,14 @@ both read 0, and reads back the step that the next or current report
 uses. ``TOPSTATUS.ALIGN`` is set when
 the equalized beats of the four bands do not arrive in the same cycle; if
 it is set and cleared in the same cycle, it stays set.
+``TOPSTATUS.ARMLOST`` is set by a write of ``REPORT`` with bit 0 high
+that is ignored because a report is armed or draining, and reads 1 from
+the next read on. Writing ``TOPSTATUS`` with bit 1 high clears it, and a
+write with bit 1 low leaves it. A write of ``REPORT`` with bit 0 low, an
+arm write that is taken, and a write of ``TOPSTATUS`` bit 0 never set it.
+The main reset clears it and the AHB reset alone does not. A set and a
+clear both come from writes through the one register port, so they never
+meet in one cycle.
 
 Indirect SRAM access
 ~~~~~~~~~~~~~~~~~~~~
@@ -326,7 +334,7 @@ Collisions
    * - a write of ``INDEX``, ``DATA0`` to ``DATA3`` or ``CMD`` while ``PENDING`` is 1
      - ignored
    * - ``REPORT.ARM`` written while a report is armed or draining
-     - ignored
+     - ignored; ``TOPSTATUS.ARMLOST`` is set
    * - ``REPORTSTEP`` written while a report is armed or draining, from the write that arms it until every band has been released after the last word
      - ignored; the report keeps the step it was armed with, and ``REPORTSTEP`` reads the old value
    * - a main reset while a command is pending

@@ -303,6 +303,13 @@ when it was armed. The step is a register of its own, apart from
 ``REPORT``, because software that writes ones into the unused bits of
 ``REPORT`` must still get the full report.
 
+An arm write that comes while a report is armed or draining is ignored,
+and ``TOPSTATUS.ARMLOST`` records it, so that software which armed at the
+wrong moment does not wait for a report that never comes. The flag is
+sticky until software writes 1 to it, as ``ALIGN`` is, and the main reset
+clears it. ``ID`` is unchanged, so software can't tell this revision from
+the one before it by ``ID``.
+
 Clocks, resets and modes
 ------------------------
 

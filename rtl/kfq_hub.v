@@ -27,10 +27,13 @@ module kfq_hub (
   reg         top_access;
   reg  [1:0]  target_band;
   reg         align;
+  reg         arm_lost;
   wire        start;
   wire        band_done;
   wire        top_write;
   wire        align_clear;
+  wire        arm_lost_set;
+  wire        arm_lost_clear;
   wire        step_write;
   wire [31:0] top_rdata;
 
@@ -85,10 +88,12 @@ module kfq_hub (
   assign top_write = top_access && acc_write;
   assign report_arm = top_write && acc_wdata[0] && (acc_addr[1:0] == 2'd1);
   assign align_clear = top_write && acc_wdata[0] && (acc_addr[1:0] == 2'd2);
+  assign arm_lost_set = report_arm && (report_armed || report_draining);
+  assign arm_lost_clear = top_write && acc_wdata[1] && (acc_addr[1:0] == 2'd2);
   assign step_write = top_write && (acc_addr[1:0] == 2'd3) && !report_armed && !report_draining;
   assign top_rdata = (acc_addr[1:0] == 2'd3) ? {30'd0, report_step}
                    : (acc_addr[1:0] == 2'd1) ? {30'd0, report_draining, report_armed}
-                   : {31'd0, align};
+                   : {30'd0, arm_lost, align};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -97,6 +102,17 @@ module kfq_hub (
       align <= 1'b1;
     end else if (align_clear) begin
       align <= 1'b0;
+    end
+  end
+
+  // Flag an arm write that the report ignored
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arm_lost <= 1'b0;
+    end else if (arm_lost_set) begin
+      arm_lost <= 1'b1;
+    end else if (arm_lost_clear) begin
+      arm_lost <= 1'b0;
     end
   end
 

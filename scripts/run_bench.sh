@@ -9,7 +9,7 @@ fi
 set -u
 cd "$(dirname "$0")/.."
 
-runs=(workload loadings reset_main reset_read reset_ahb reset_both reset_bypass collide protocol gap stalls report_step)
+runs=(workload loadings reset_main reset_read reset_ahb reset_both reset_bypass collide protocol gap stalls report_step+armlost)
 random_runs=(reset_both)
 random_seeds=(1 2 3)
 if [ $# -gt 0 ]; then

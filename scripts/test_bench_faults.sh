@@ -83,6 +83,10 @@ expect_failure east_station_open workload "clock gate u_merge.gen_station.[0-3].
 expect_failure step_write_draining report_step "REPORTSTEP written with .* while the report drains: reads" \
     $cases/step_write_draining.patch
 
+# Ignored arm writes
+expect_failure hub_without_armlost armlost "TOPSTATUS after a REPORT write of 00000001 while armed at 008: read 00000000, expected 00000002" \
+    $cases/hub_without_armlost.patch
+
 # Test-mode reset bypass
 expect_failure reset_bypass_inverted reset_bypass "no equalized beat" \
     $cases/reset_bypass_inverted.patch
