@@ -17,7 +17,7 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 CORNERS := slow typ fast
 
 .PHONY: all band top views-feq_band handoff check-handoff test-check-handoff images clock-report check-floorplan test-check-floorplan test-flow-checks test-bench-faults ci ci-bench ci-equivalence ci-early-feq_band ci-early-kowmung_feq signoff \
-  signoff-feq_band signoff-kowmung_feq signoff-feq_band_eco2 signoff-kowmung_feq_eco2 own-checks FORCE
+  signoff-feq_band signoff-kowmung_feq own-checks check-partition-2.0 FORCE
 
 .SECONDARY:
 
@@ -185,29 +185,16 @@ ECO_NAME = $(basename $(notdir $(ECO_PATCH)))
 ECO_ITEMS := rtl tb model doc design.json designs tests scripts tools
 ECO_DIR := build/kowmung_feq_change
 
-# A change in the metal layers alone, which binds the patch's logic to spare cells of the released top:
-# make metal-change METAL_PATCH=eco/NAME.patch
-# A binding written by hand takes the place of the patch and runs in a folder of its own:
-# make metal-change METAL_DIR=build/NAME METAL_BINDING=tests/cases/metal/NAME.json
-METAL_PATCH ?= eco/armlost.patch
-METAL_DIR ?= build/kowmung_feq_eco2
-METAL_BINDING ?= $(METAL_DIR)/binding.json
-METAL_BASE := build/kowmung_feq
+.PHONY: eco-change eco-change-equivalence eco-change-bench
 
-.PHONY: eco-change eco-change-equivalence eco-change-bench metal-change test-metal test-metal-base test-metal-checks test-metal-hand \
-  test-metal-repair
-
-# Both changes copy and patch the source, synthesize it and write their GDS by the same rules, each in its own folder
-CHANGE_DIRS := $(ECO_DIR) $(METAL_DIR)
+# The change copies and patches the source, synthesizes it and writes its GDS in its own folder
+CHANGE_DIRS := $(ECO_DIR)
 PATCH_$(ECO_DIR) = $(ECO_PATCH)
-PATCH_$(METAL_DIR) = $(METAL_PATCH)
 LABEL_$(ECO_DIR) := kowmung_feq ECO
-LABEL_$(METAL_DIR) := kowmung_feq metal change
 CHANGE_SOURCES := $(shell find $(ECO_ITEMS) -type f -not -name '*.pyc' -not -name '*.png')
 patched_top_rtl = $(1)/src/rtl/kowmung_feq.v $(wildcard $(1)/src/rtl/kfq_*.v) $(1)/src/rtl/feq_clock_gate.v $(1)/src/rtl/feq_sync2.v
 
 $(ECO_DIR)/sources.sum: $(wildcard $(ECO_PATCH))
-$(METAL_DIR)/sources.sum: $(wildcard $(METAL_PATCH))
 
 $(addsuffix /sources.sum,$(CHANGE_DIRS)): %/sources.sum: flow/common/eco_sources.py $(CHANGE_SOURCES) FORCE
 	@test -n "$(PATCH_$*)" -a -f "$(PATCH_$*)" || { echo "$(LABEL_$*): FAILED, no patch found (\"$(PATCH_$*)\")"; exit 1; }
@@ -286,116 +273,6 @@ eco-change-bench: $(ECO_DIR)/design.json
 	@cd $(ECO_DIR)/src && sh scripts/run_bench.sh
 	@cd $(ECO_DIR)/src && sh scripts/test_bench_faults.sh
 
-# Check the base against the released layout's checksums, and write its routed netlist for the binding
-METAL_START_ENV = LEVEL=kowmung_feq METAL_START=$(METAL_BASE)/final.odb METAL_BASE_GDS=$(METAL_BASE)/final.gds \
-  METAL_BAND_DEF=$(METAL_BAND_DEF) METAL_BAND_GDS=build/feq_band/final.gds
-METAL_BAND_DEF ?= build/feq_band/final.def
-
-$(METAL_DIR)/start.sum: $(METAL_BASE)/final.odb $(METAL_BASE)/final.def $(METAL_BASE)/final.gds flow/kowmung_feq/release_2.0_layout.sha256 \
-  build/feq_band/final.def build/feq_band/final.gds flow/feq_band/release_2.0_layout.sha256 \
-  flow/kowmung_feq/metal_start.tcl flow/common/kit.tcl flow/kowmung_feq/setup.tcl FORCE
-	$(call checksum)
-
-$(METAL_DIR)/start.v: $(METAL_DIR)/start.sum
-	@echo "kowmung_feq metal start: started"
-	@mkdir -p $(METAL_DIR)/logs
-	@$(METAL_START_ENV) BUILD_DIR=$(METAL_DIR) METAL_BASE_DEF=$(METAL_BASE)/final.def \
-	  $(PLACE_ROUTE) flow/kowmung_feq/metal_start.tcl > $(METAL_DIR)/logs/start.log 2>&1 \
-	  || { tail -5 $(METAL_DIR)/logs/start.log; echo "kowmung_feq metal start: FAILED"; exit 1; }
-	@grep -h "^metal start:" $(METAL_DIR)/logs/start.log
-	@echo "kowmung_feq metal start: done"
-
-# Find the patch's new logic and bind it to spare cells
-$(METAL_DIR)/binding.json: $(METAL_DIR)/synth.v $(METAL_DIR)/start.v flow/common/spare_patch.py flow/common/eco_cones.py \
-  tools/spare_map.tcl $(wildcard $(METAL_PATCH))
-	@echo "kowmung_feq metal binding: started"
-	@python3 flow/common/spare_patch.py --old $(METAL_DIR)/start.v --def $(METAL_DIR)/start.def --new $(METAL_DIR)/synth.v \
-	  --out $@ --work $(METAL_DIR)/binding --map "$(SPARE_MAP)" --patch $(METAL_PATCH) \
-	  --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --lib build/feq_band/views/feq_band_slow.lib \
-	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef build/feq_band/views/feq_band.lef > $(METAL_DIR)/logs/binding.log 2>&1 \
-	  || { tail -20 $(METAL_DIR)/logs/binding.log; echo "kowmung_feq metal binding: FAILED"; exit 1; }
-	@tail -5 $(METAL_DIR)/logs/binding.log
-	@echo "kowmung_feq metal binding: done"
-
-$(METAL_DIR)/final.sum: $(METAL_BINDING) $(METAL_DIR)/start.v $(METAL_BASE)/final.odb flow/kowmung_feq/metal_eco.tcl scripts/antenna_check.py \
-  flow/common/change.tcl $(subst %,kowmung_feq,$(STAGE_INPUTS)) FORCE
-	$(call checksum)
-
-$(METAL_DIR)/final.odb: $(METAL_DIR)/final.sum
-	@echo "kowmung_feq metal change: started"
-	@start=$$(date +%s); \
-	LEVEL=kowmung_feq BUILD_DIR=$(METAL_DIR) METAL_START=$(METAL_BASE)/final.odb METAL_BINDING=$(METAL_BINDING) \
-	  $(PLACE_ROUTE) flow/kowmung_feq/metal_eco.tcl > $(METAL_DIR)/logs/metal.log 2>&1 \
-	  || { tail -30 $(METAL_DIR)/logs/metal.log; echo "kowmung_feq metal change: FAILED"; exit 1; }; \
-	grep -h "^metal:\|^route:\|^checks:" $(METAL_DIR)/logs/metal.log; \
-	python3 scripts/antenna_check.py $(KIT_LEFS) $(METAL_DIR)/final.def build/feq_band/final.def > $(METAL_DIR)/logs/antenna.log 2>&1 \
-	  || { tail -5 $(METAL_DIR)/logs/antenna.log; rm -f $@; echo "kowmung_feq metal change: FAILED, antenna margin"; exit 1; }; \
-	grep -h "worst ratio" $(METAL_DIR)/logs/antenna.log; \
-	echo "kowmung_feq metal change: done in $$(($$(date +%s) - start)) s"
-
-metal-change: $(METAL_DIR)/final.gds
-
-# Show that the start refuses a base DEF with one fill cell moved by one site, and the database of an earlier stage
-METAL_TESTS := build/metal_tests
-
-test-metal-base: $(METAL_BASE)/final.odb $(METAL_BASE)/final.gds build/feq_band/final.def build/feq_band/final.gds flow/kowmung_feq/metal_start.tcl
-	@mkdir -p $(METAL_TESTS)/base
-	@awk '/^ROW / && !step { step = $$(NF - 2) } \
-	  $$3 ~ /^sg13g2_fill_/ && $$8 == "PLACED" && !done { print "metal test: moved", $$2, "from x", $$10, "by", step > "/dev/stderr"; \
-	  $$10 += step; done = 1 } { print }' $(METAL_BASE)/final.def > $(METAL_TESTS)/base/final.def
-	@if $(METAL_START_ENV) BUILD_DIR=$(METAL_TESTS)/base METAL_BASE_DEF=$(METAL_TESTS)/base/final.def \
-	  $(PLACE_ROUTE) flow/kowmung_feq/metal_start.tcl > $(METAL_TESTS)/base/start.log 2>&1; then \
-	  echo "metal start took a base with a moved fill cell: FAILED"; exit 1; fi
-	@grep -h "metal start: $(METAL_TESTS)/base/final.def differs" $(METAL_TESTS)/base/start.log \
-	  || { tail -5 $(METAL_TESTS)/base/start.log; echo "metal start failed for another reason: FAILED"; exit 1; }
-	@echo "metal start refused a base with a fill cell moved by one site: passed"
-	@if $(METAL_START_ENV) METAL_START=$(METAL_BASE)/eco.odb BUILD_DIR=$(METAL_TESTS)/base METAL_BASE_DEF=$(METAL_BASE)/final.def \
-	  $(PLACE_ROUTE) flow/kowmung_feq/metal_start.tcl > $(METAL_TESTS)/base/start_database.log 2>&1; then \
-	  echo "metal start took the database of an earlier stage: FAILED"; exit 1; fi
-	@grep -h "does not hold the released layout" $(METAL_TESTS)/base/start_database.log \
-	  || { tail -5 $(METAL_TESTS)/base/start_database.log; echo "metal start failed for another reason: FAILED"; exit 1; }
-	@echo "metal start refused eco.odb, the database before fill: passed"
-	@awk '/^ROW / && !step { step = $$(NF - 2) } \
-	  $$3 ~ /^sg13g2_fill_/ && $$8 == "PLACED" && !done { print "metal test: moved", $$2, "from x", $$10, "by", step > "/dev/stderr"; \
-	  $$10 += step; done = 1 } { print }' build/feq_band/final.def > $(METAL_TESTS)/base/band_final.def
-	@if $(METAL_START_ENV) METAL_BAND_DEF=$(METAL_TESTS)/base/band_final.def BUILD_DIR=$(METAL_TESTS)/base METAL_BASE_DEF=$(METAL_BASE)/final.def \
-	  $(PLACE_ROUTE) flow/kowmung_feq/metal_start.tcl > $(METAL_TESTS)/base/start_band.log 2>&1; then \
-	  echo "metal start took a partition with a moved fill cell: FAILED"; exit 1; fi
-	@grep -h "metal start: $(METAL_TESTS)/base/band_final.def differs from the released partition" $(METAL_TESTS)/base/start_band.log \
-	  || { tail -5 $(METAL_TESTS)/base/start_band.log; echo "metal start failed for another reason: FAILED"; exit 1; }
-	@echo "metal start refused a partition with a fill cell moved by one site: passed"
-
-# Show that the stage's checks refuse planted changes of cells, held wires and clock rules
-test-metal-checks: $(METAL_BASE)/final.odb tests/metal_checks.tcl flow/common/change.tcl
-	@mkdir -p $(METAL_TESTS)
-	@LEVEL=kowmung_feq BUILD_DIR=$(METAL_TESTS) METAL_START=$(METAL_BASE)/final.odb $(PLACE_ROUTE) tests/metal_checks.tcl \
-	  > $(METAL_TESTS)/metal_checks.log 2>&1 || { tail -20 $(METAL_TESTS)/metal_checks.log; echo "metal checks: FAILED"; exit 1; }
-	@grep "^test:" $(METAL_TESTS)/metal_checks.log
-
-# Run the stage on bindings written by hand, each in a folder of its own
-test-metal-hand: tests/cases/metal/hand_binding.json tests/cases/metal/islands_binding.json
-	@$(MAKE) --no-print-directory metal-change METAL_DIR=$(METAL_TESTS)/hand METAL_BINDING=tests/cases/metal/hand_binding.json
-	@$(MAKE) --no-print-directory metal-change METAL_DIR=$(METAL_TESTS)/islands METAL_BINDING=tests/cases/metal/islands_binding.json
-
-# Show that a gate bound far from its nets is moved to a near spare, and that a far register, which no move can mend,
-# stops the stage
-test-metal-repair: tests/cases/metal/far_binding.json tests/cases/metal/far_flop_binding.json
-	@$(MAKE) --no-print-directory metal-change METAL_DIR=$(METAL_TESTS)/far METAL_BINDING=tests/cases/metal/far_binding.json
-	@grep -q "given back" $(METAL_TESTS)/far/logs/metal.log || { echo "metal repair moved no gate: FAILED"; exit 1; }
-	@if $(MAKE) --no-print-directory metal-change METAL_DIR=$(METAL_TESTS)/far_flop METAL_BINDING=tests/cases/metal/far_flop_binding.json \
-	  > $(METAL_TESTS)/far_flop.log 2>&1; then echo "metal change took a far register: FAILED"; exit 1; fi
-	@grep -h "violation\|no bound gate" $(METAL_TESTS)/far_flop/logs/metal.log | grep -v "^\[" | tail -4
-	@grep -q "no bound gate can move nearer" $(METAL_TESTS)/far_flop/logs/metal.log \
-	  || { tail -5 $(METAL_TESTS)/far_flop.log; echo "metal change failed the far register for another reason: FAILED"; exit 1; }
-	@echo "metal change refused a far register that no move can mend: passed"
-
-# Show that the binding refuses a patch of the partition, a register the spare flops can't be and more registers
-# than the flops within reach, and that its self-check refuses a binding with two pins swapped
-test-spare-patch: $(METAL_DIR)/binding.json scripts/test_spare_patch.sh
-	@METAL_DIR=$(METAL_DIR) sh scripts/test_spare_patch.sh
-
-test-metal: test-metal-base test-metal-checks test-metal-hand test-metal-repair test-spare-patch
-
 # Hand-off views of each level for the chip, in a folder of its own
 
 HANDOFF_DIR := build/handoff
@@ -451,28 +328,6 @@ check-handoff: handoff scripts/check_handoff.sh scripts/check_handoff.tcl
 
 test-check-handoff: handoff scripts/check_handoff.sh scripts/check_handoff.tcl
 	@$(HANDOFF_CHECK_ENV) sh scripts/test_check_handoff.sh
-
-# Views of release 2.1: the top from the metal-only change, beside the 2.0 partition's views
-HANDOFF_21_DIR := build/handoff_2.1
-
-$(METAL_DIR)/handoff.sum: $(METAL_DIR)/final.odb $(METAL_DIR)/final.gds flow/common/views_stage.tcl flow/common/sdc_view.tcl \
-  flow/common/sdc_reasons.py flow/common/kit.tcl flow/kowmung_feq/setup.tcl $(wildcard flow/kowmung_feq/constraints/*.sdc) \
-  $(HANDOFF_DIR)/feq_band/SHA256SUMS FORCE
-	$(call checksum,$(CORNERS) $(MODES))
-
-$(HANDOFF_21_DIR)/kowmung_feq/SHA256SUMS: $(METAL_DIR)/handoff.sum
-	@rm -rf $(HANDOFF_21_DIR)/feq_band
-	@mkdir -p $(HANDOFF_21_DIR)
-	@cp -r $(HANDOFF_DIR)/feq_band $(HANDOFF_21_DIR)/feq_band
-	$(call handoff_views,kowmung_feq,$(METAL_DIR),$(HANDOFF_21_DIR))
-
-handoff-2.1: $(HANDOFF_21_DIR)/kowmung_feq/SHA256SUMS
-
-check-handoff-2.1: handoff-2.1 scripts/check_handoff.sh scripts/check_handoff.tcl
-	@LEVEL=kowmung_feq BUILD_DIR=$(METAL_DIR) PLACE_ROUTE="$(PLACE_ROUTE)" HANDOFF_DIR=$(HANDOFF_21_DIR) OUT_DIR=build/handoff_2.1_check \
-	  sh scripts/check_handoff.sh
-
-.PHONY: handoff-2.1 check-handoff-2.1
 
 # Views of the 35b derivative, in a folder of their own, with the partition's own exceptions on each of the top's
 # instances for flat timing, taken from the partition's written constraints
@@ -555,16 +410,6 @@ doc/images/%_spares.png: build/%/routed_image.sum
 	  || { tail -20 build/$*/logs/spare_image.log; exit 1; }
 	@ls -l $@
 
-# The strip around the release 2.1 change, with its rerouted nets and taken spares marked
-doc/images/kowmung_feq_2.1_change.png: $(METAL_DIR)/final.odb flow/common/image.tcl
-	@LEVEL=kowmung_feq BUILD_DIR=$(METAL_DIR) STAGE=final PICTURE=$@ CHANGE=1 openroad -exit -no_splash flow/common/image.tcl \
-	  > $(METAL_DIR)/logs/change_image.log 2>&1 || { tail -20 $(METAL_DIR)/logs/change_image.log; exit 1; }
-	@ls -l $@
-
-image-2.1: doc/images/kowmung_feq_2.1_change.png
-
-.PHONY: image-2.1
-
 images: doc/images/feq_band_placed.png doc/images/kowmung_feq_placed.png \
   doc/images/feq_band_routed.png doc/images/kowmung_feq_routed.png \
   doc/images/feq_band_spares.png doc/images/kowmung_feq_spares.png
@@ -589,7 +434,7 @@ test-pin-table: scripts/pin_table.py scripts/test_pin_table.sh flow/feq_band/rel
 .PHONY: test-pin-table
 ci: test-pin-table
 
-# Checksums of the released 2.0 layouts, final DEF and GDS of both levels, which a metal-only change must start from
+# Checksums of the released 2.0 layouts, final DEF and GDS of both levels
 # Renew them only for a new base revision: make release-checksums RELEASE_BUILD=path/build RELEASE_COMMIT=rev
 RELEASE_BUILD ?= build
 RELEASE_COMMIT ?=
@@ -605,6 +450,12 @@ release-checksums: FORCE
 
 .PHONY: release-checksums
 
+# Hold the partition to release 2.0, whose layout the later 17a releases keep
+check-partition-2.0: build/feq_band/final.def build/feq_band/final.gds flow/feq_band/release_2.0_layout.sha256
+	@cd build/feq_band && sha256sum -c $(CURDIR)/flow/feq_band/release_2.0_layout.sha256 \
+	  || { echo "partition: the final DEF or GDS differs from release 2.0: FAILED"; exit 1; }
+	@echo "partition: final DEF and GDS those of release 2.0: passed"
+
 # Sign-off of both levels from a clean checkout, the partition first, then the project's own checks
 
 # Pass --record to renew runs/signoff.csv, or --release for the release bars
@@ -616,23 +467,12 @@ signoff-feq_band: build/feq_band/final.gds build/feq_band/views/feq_band_slow.li
 signoff-kowmung_feq: build/kowmung_feq/final.gds build/kowmung_feq/release_1.1_pins.def | signoff-feq_band
 	signoff run signoff/kowmung_feq.toml $(SIGNOFF_ARGS)
 
-# Release 2.1: the 2.0 partition around the patched source, then the top's metal-only change
-
-signoff-feq_band_eco2: build/feq_band/final.gds build/feq_band/views/feq_band_slow.lib build/feq_band/release_1.1_pins.def \
-  $(METAL_DIR)/design.json | signoff-feq_band
-	signoff run signoff/feq_band_eco2.toml $(SIGNOFF_ARGS)
-
-# One top at a time: with make -j2 the 2.0 top and the partition around the patched source run side by side
-signoff-kowmung_feq_eco2: $(METAL_DIR)/final.gds | signoff-feq_band_eco2 signoff-kowmung_feq
-	signoff run signoff/kowmung_feq_eco2.toml $(SIGNOFF_ARGS)
-
-# Both products: 17a as releases 2.0 and 2.1, and the 35b derivative; with make -j3 the derivative's chain runs beside 17a's
-signoff: signoff-feq_band signoff-kowmung_feq signoff-feq_band_eco2 signoff-kowmung_feq_eco2 signoff-feq_band_35b signoff-kowmung_feq_35b
+# Both products; with make -j2 the derivative's chain runs beside 17a's
+signoff: signoff-feq_band signoff-kowmung_feq signoff-feq_band_35b signoff-kowmung_feq_35b
+	@$(MAKE) --no-print-directory -j1 check-partition-2.0
+	@$(MAKE) --no-print-directory -j1 reset-crossing
 	@$(MAKE) --no-print-directory -j1 own-checks
-	@$(MAKE) --no-print-directory -j1 own-checks OWN_TOP_RUN=kowmung_feq_eco2 OWN_BAND_RUN=feq_band_eco2 OWN_SOURCE=$(METAL_DIR)/src
-	@$(MAKE) --no-print-directory -j1 own-masks
 	@$(MAKE) --no-print-directory -j1 check-handoff
-	@$(MAKE) --no-print-directory -j1 check-handoff-2.1
 	@$(MAKE) --no-print-directory -j1 own-checks PRODUCT=35b
 	@$(MAKE) --no-print-directory -j1 check-floorplan PRODUCT=35b
 	@$(MAKE) --no-print-directory -j1 check-handoff-35b
@@ -641,6 +481,7 @@ signoff: signoff-feq_band signoff-kowmung_feq signoff-feq_band_eco2 signoff-kowm
 # The project's own checks of the finished layouts, each a make target of its own
 include scripts/own.mk
 include scripts/power.mk
+include scripts/reset_crossing.mk
 OWN_CHECKS ?=
 
 own-checks: $(OWN_CHECKS)
@@ -730,10 +571,7 @@ ci-early-kowmung_feq: build/kowmung_feq/synth.v
 ci-bench:
 	@sh scripts/run_bench.sh
 
-# The change of release 2.1 is checked on its patched copy of the source, as the head is
-ci-function-kowmung_feq_eco2 ci-function-feq_band_eco2: $(METAL_DIR)/design.json
-
-ci: ci-function-kowmung_feq ci-function-feq_band ci-function-kowmung_feq_eco2 ci-function-feq_band_eco2 ci-bench metal-change test-metal test-bench-faults build/feq_band/place.odb test-flow-checks \
+ci: ci-function-kowmung_feq ci-function-feq_band ci-bench test-bench-faults build/feq_band/place.odb test-flow-checks reset-crossing test-reset-crossing \
   ci-equivalence ci-early-feq_band ci-early-kowmung_feq check-floorplan-feq_band test-check-floorplan test-own-spares
 
 # The 35b derivative: function checks of both levels, its bench and planted faults, and its partition through placement

@@ -130,15 +130,20 @@ the test or run that covers it. Bench runs are named by their plusargs.
        ERROR. The ``reset_main`` run read a register that was zero anyway,
        so it could not tell.
      - moderate
-     - None needed: the specification already gives ERROR or the held
-       value. The slave's synchronizers of the main domain clear on
-       ``rst_n`` itself, so every waiting transfer ends with ERROR, and the
-       hub's read-data register has no reset, so a completed read keeps
-       its value.
+     - The hub's read-data register has no reset, so a completed read
+       keeps its value. The slave's synchronizers of the main domain's
+       released-reset flag and of the acknowledge have no reset either,
+       so the ``hclk`` logic sees a main reset only through ``hclk``
+       edges. A waiting transfer ends with ERROR, or with OKAY and the
+       value read before the reset if its acknowledge reaches the slave
+       within three ``hclk`` periods after ``rst_n`` falls.
      - ``test=reset_read``: minimum main resets in each ``hclk`` cycle of
        reads of held values and of ``CMD`` writes, at three clock phases.
-       It refuses a copy whose slave sees the reset late, whether the
-       read-data register is reset or not.
+       It refuses a copy whose hub resets its read-data register and one
+       whose slave never sees the main reset. The sign-off's
+       ``crossings`` check and ``make reset-crossing`` refuse an ``hclk``
+       register that the main reset clears or feeds outside a
+       synchronizer.
 
 Release 1.1 change
 ------------------

@@ -13,7 +13,6 @@ module kfq_ahb_slave (
   output reg  [31:0] hrdata,
   output wire        hreadyout,
   output wire        hresp,
-  input  wire        rst_n,
   input  wire        main_ready,
   input  wire        main_ack,
   input  wire [31:0] main_rdata,
@@ -43,18 +42,19 @@ module kfq_ahb_slave (
   reg  error_second;
 
   // Track main domain reset
-  // Both synchronizers clear on the main reset pin, not on hresetn, so that an
-  // acknowledge still high after an AHB reset holds off the next request.
+  // Neither synchronizer has a reset. The main reset reaches hclk only through
+  // their stages, and an acknowledge still high after an AHB reset holds off the
+  // next request.
   feq_sync2 u_ready_sync (
     .clk   (hclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (main_ready),
     .q     (main_running)
   );
 
   feq_sync2 u_ack_sync (
     .clk   (hclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (main_ack),
     .q     (acknowledged)
   );

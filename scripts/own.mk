@@ -50,7 +50,7 @@ OWN_ENV = TOP_DIR=$(OWN_TOP) BAND_DIR=$(OWN_BAND) LEVEL=$(OWN_TOP_LEVEL) BUILD_D
 # The checks that own-checks runs, in this order
 OWN_CHECKS := own-timing own-latency own-power own-scan own-reset own-bus-plan own-antenna own-ir-share own-spares
 
-.PHONY: own-views own-masks test-own-checks test-own-spares test-own-spare-use test-own-masks $(OWN_CHECKS)
+.PHONY: own-views test-own-checks test-own-spares $(OWN_CHECKS)
 
 # Netlists and parasitics of a stage database, laid out as a sign-off run lays them
 own-views:
@@ -97,22 +97,11 @@ own-antenna:
 	@python3 scripts/antenna_check.py $(KIT_LEFS) $(OWN_DEF) $(OWN_BAND_DEF)
 
 # Spare islands of each level on its placed and final stage DEFs, with the island tables of the integration notes
-# A change of the metal alone is judged on its top's final DEF against the released one, with the spares it uses.
-OWN_SPARE_BASE_kowmung_feq_eco2 := build/kowmung_feq/final.def
-OWN_SPARE_TABLE_kowmung_feq_eco2 := doc/spare_islands_kowmung_feq_2.1.rst
-OWN_SPARE_BASE ?= $(OWN_SPARE_BASE_$(OWN_TOP_RUN))
-OWN_SPARE_TABLE ?= $(OWN_SPARE_TABLE_$(OWN_TOP_RUN))
-OWN_SPARE_LEVELS := $(OWN_BAND_LEVEL) $(if $(OWN_SPARE_BASE),,$(OWN_TOP_LEVEL))
-
 own-spares:
-	@status=0; for level in $(OWN_SPARE_LEVELS); do \
+	@status=0; for level in $(OWN_BAND_LEVEL) $(OWN_TOP_LEVEL); do \
 	  python3 scripts/spare_check.py --table doc/spare_islands_$$level.rst $(KIT_LEFS) \
 	    build/$$level/place.def build/$$level/final.def || status=1; \
-	done; \
-	if [ -n "$(OWN_SPARE_BASE)" ]; then \
-	  python3 scripts/spare_check.py --base $(OWN_SPARE_BASE) $(if $(OWN_SPARE_TABLE),--use-table $(OWN_SPARE_TABLE)) \
-	    $(KIT_LEFS) $(OWN_DEF) || status=1; \
-	fi; exit $$status
+	done; exit $$status
 
 # Show that the spare check refuses a partition with one island taken out
 test-own-spares: build/$(OWN_BAND_LEVEL)/place.def
@@ -125,65 +114,6 @@ test-own-spares: build/$(OWN_BAND_LEVEL)/place.def
 	  tail -5 $(OWN_OUT)/tests/no_island.log; echo "test: spares with an island taken out: the check failed for another reason: FAILED"; exit 1; \
 	fi
 	@echo "test-own-spares: refused as expected"
-
-# Show that the spare check counts two spares bound in the released top's nets as used, and refuses the same top
-# with one of them moved and the other resized
-OWN_BOUND_PINS := _0667_ spare_57_nand0/A spare_57_flop0/D
-
-test-own-spare-use: build/kowmung_feq/final.def
-	@mkdir -p build/own/tests
-	@python3 tests/cases/own/bind_spares.py build/kowmung_feq/final.def build/own/tests/bound.def $(OWN_BOUND_PINS)
-	@echo "test: spares bound to a logic net of the top"
-	@python3 scripts/spare_check.py --base build/kowmung_feq/final.def --use-table build/own/tests/bound_use.rst \
-	  $(KIT_LEFS) build/own/tests/bound.def > build/own/tests/bound.log 2>&1 \
-	  || { tail -5 build/own/tests/bound.log; echo "test: spares bound to a logic net: the check failed: FAILED"; exit 1; }
-	@grep "used\|metal alone" build/own/tests/bound.log
-	@test "$$(grep -c '^spares: used spare_57_' build/own/tests/bound.log)" = 2 \
-	  || { echo "test: spares bound to a logic net: not both spares found in use: FAILED"; exit 1; }
-	@python3 tests/cases/own/bind_spares.py build/kowmung_feq/final.def build/own/tests/moved.def $(OWN_BOUND_PINS) \
-	  --move spare_57_nand0 --resize spare_57_flop0 sg13g2_sdfrbpq_2
-	@echo "test: spares bound, one moved and one resized"
-	@if python3 scripts/spare_check.py --base build/kowmung_feq/final.def $(KIT_LEFS) build/own/tests/moved.def \
-	  > build/own/tests/moved.log 2>&1; then \
-	  tail -5 build/own/tests/moved.log; echo "test: spares moved and resized: the check passed a bad input: FAILED"; exit 1; \
-	elif [ "$$(grep -c 'no change of the metal alone' build/own/tests/moved.log)" != 2 ]; then \
-	  tail -5 build/own/tests/moved.log; echo "test: spares moved and resized: the check failed for another reason: FAILED"; exit 1; \
-	fi
-	@grep "FAIL" build/own/tests/moved.log
-	@echo "test-own-spare-use: refused as expected"
-
-# Layers whose shapes differ between the released top and a change of the metal alone, listed for the hand-off
-OWN_MASK_BASE ?= build/kowmung_feq/final.gds
-OWN_MASK_CHANGE ?= build/kowmung_feq_eco2/final.gds
-OWN_MASK_TABLE ?= doc/masks_2.1.rst
-OWN_MASK_ENV = LAYER_PROPERTIES=$(PLATFORM_DIR)/sg13g2.lyp
-KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
-
-own-masks:
-	@$(OWN_MASK_ENV) MASK_BASE=$(OWN_MASK_BASE) MASK_CHANGE=$(OWN_MASK_CHANGE) MASK_TABLE=$(OWN_MASK_TABLE) \
-	  klayout -zz -r scripts/mask_layers.py
-
-# Show that the mask list passes a top with a square of Metal2 added and a via taken out, and refuses the same
-# with a square of Activ
-test-own-masks: build/kowmung_feq/final.gds
-	@mkdir -p build/own/tests
-	@$(OWN_MASK_ENV) $(KLAYOUT_PYTHON) tests/cases/own/edit_gds.py build/kowmung_feq/final.gds build/own/tests/metal.gds \
-	  --add Metal2.drawing --drop kowmung_feq_VIA_
-	@echo "test: masks of a top changed in the metal"
-	@$(OWN_MASK_ENV) MASK_BASE=build/kowmung_feq/final.gds MASK_CHANGE=build/own/tests/metal.gds \
-	  MASK_TABLE=build/own/tests/metal_masks.rst klayout -zz -r scripts/mask_layers.py > build/own/tests/metal_masks.log 2>&1 \
-	  || { tail -5 build/own/tests/metal_masks.log; echo "test: masks of a top changed in the metal: refused: FAILED"; exit 1; }
-	@grep "differ\|PASS" build/own/tests/metal_masks.log
-	@$(OWN_MASK_ENV) $(KLAYOUT_PYTHON) tests/cases/own/edit_gds.py build/kowmung_feq/final.gds build/own/tests/activ.gds \
-	  --add Activ.drawing
-	@echo "test: masks of a top with a square of Activ added"
-	@if $(OWN_MASK_ENV) MASK_BASE=build/kowmung_feq/final.gds MASK_CHANGE=build/own/tests/activ.gds \
-	  klayout -zz -r scripts/mask_layers.py > build/own/tests/activ_masks.log 2>&1; then \
-	  tail -5 build/own/tests/activ_masks.log; echo "test: masks with Activ added: the check passed a bad input: FAILED"; exit 1; \
-	elif ! grep "FAIL, Activ.drawing" build/own/tests/activ_masks.log; then \
-	  tail -5 build/own/tests/activ_masks.log; echo "test: masks with Activ added: the check failed for another reason: FAILED"; exit 1; \
-	fi
-	@echo "test-own-masks: refused as expected"
 
 # Show that each check refuses a bad input
 test-own-checks:

@@ -64,10 +64,10 @@ expect_failure() {
 }
 
 # Main reset during an AHB transfer
-expect_failure ahb_sync_late reset_read "OKAY settled .* after the reset asserted" \
-    $cases/ahb_sync_late.patch
+expect_failure ahb_reset_unseen reset_read "OKAY settled .* after the reset asserted" \
+    $cases/ahb_reset_unseen.patch
 expect_failure hub_read_data_reset reset_read "response 0, 00000000, held" \
-    $cases/ahb_sync_late.patch $cases/hub_read_data_reset.patch
+    $cases/hub_read_data_reset.patch
 
 # Clock gates
 expect_failure store_gate_open workload "clock gate u_band[0-3].u_store_gate.u_cell clocked" \

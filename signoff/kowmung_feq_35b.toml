@@ -91,11 +91,14 @@ scheme = "qualified"
 from = ["u_hub.ahb_rdata"]
 reason = "the read data is held from before the acknowledge rises, and the slave samples it once the synchronized acknowledge completes the transfer"
 
+# The main reset may clear nothing outside the reset control. The AHB slave's two hclk synchronizers have no
+# reset, so that the hclk logic sees a main reset only through hclk edges.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+to = ["u_reset.*"]
 modes = ["func"]
-reason = "the main reset asserts asynchronously and is released through the clk synchronizer and its five further stages. It also clears the two hclk synchronizers that track the main domain"
+reason = "the main reset asserts asynchronously and is released through the clk synchronizer and its five further stages; it reaches no hclk register, since the AHB slave takes the main domain's released-reset flag and the acknowledge through two-stage synchronizers without reset"
 
 [[crossing]]
 scheme = "other"

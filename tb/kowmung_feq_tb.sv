@@ -1977,7 +1977,14 @@ module kowmung_feq_tb;
       join_none
     endtask
 
-    // An OKAY is settled at the rising edge before the one that takes it, and must come before the reset
+    // An OKAY is settled at the rising edge before the one that takes it
+    // The slave sees a main reset through a two-stage synchronizer of hclk, so a transfer whose
+    // acknowledge is already on its way may still settle OKAY up to three hclk periods after the
+    // reset asserts, never later.
+    static function bit settled_in_time();
+      return okay_settled_at < cut_reset_time + 3 * ahb_period;
+    endfunction
+
     static function string settled_text(int response);
       if (response != RESPONSE_OKAY) begin
         return "not an answer of the bus";
@@ -2063,7 +2070,7 @@ module kowmung_feq_tb;
             cut_transfer(start_cycle, fractions[f], 1'b0, address, '0, data, response);
             if (response == RESPONSE_ERROR) begin
               read_errors++;
-            end else if (response == RESPONSE_OKAY && data === value && cut_reset_time > okay_settled_at) begin
+            end else if (response == RESPONSE_OKAY && data === value && settled_in_time()) begin
               read_okays++;
             end else begin
               fail($sformatf("read of %03h with a main reset %0.1f ns after its address phase opened: response %0d, %08h, held %08h, %s",
@@ -2104,7 +2111,7 @@ module kowmung_feq_tb;
             cut_transfer(start_cycle, fractions[f], 1'b1, band_register(band, CMD_OFFSET), 32'(COMMAND_WRITE), data, response);
             if (response == RESPONSE_ERROR) begin
               write_errors++;
-            end else if (response == RESPONSE_OKAY && cut_reset_time > okay_settled_at) begin
+            end else if (response == RESPONSE_OKAY && settled_in_time()) begin
               write_okays++;
             end else begin
               fail($sformatf("CMD write with a main reset %0.1f ns after its address phase opened: response %0d, %s",

@@ -58,7 +58,8 @@ set_output_delay {*}$ahb_outside -min 0.0 [get_ports {scan_out[8]}]
 # Main reset
 set_input_delay 0.0 -clock clk [get_ports rst_n]
 
-# Bound the main reset, which asserts asynchronously and is released through synchronizers of each clock
+# Bound the main reset, which asserts asynchronously and is released through the clk synchronizer
+# No hclk register is cleared by it: the AHB slave's synchronizers of the main domain have no reset.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
 # Drop its hold check, since the synchronizers take either value
 set_false_path -hold -from [get_ports rst_n]
