@@ -479,9 +479,9 @@ every tone record of every band before the first symbol (``FILL`` of
      - Minimum length
      - First access after release
    * - ``rst_n``
-     - clears the main domain: the partitions, the datapath, every register but ``ID``, and the report, which is dropped; a pending command is lost and the stores keep their contents
+     - clears the main domain: the partitions, the datapath, every register but ``ID``, and the report, which is dropped; a pending command is lost, the stores keep their contents, and the words that it has already written keep their new values
      - 8 cycles of ``clk`` and 3 of ``hclk``, with both clocks running
-     - the partitions leave reset 6 cycles of ``clk`` after ``rst_n`` rises and the top's logic 7 cycles after; the tone bus is ignored until then, and the AHB slave answers a main-domain register with ERROR until it sees the main domain running, 2 cycles of ``hclk`` later; ``ID`` answers at any time
+     - Counted in rising edges of ``clk`` from the first after ``rst_n`` rises, which the synchronizer may miss, the partitions leave reset after the 6th and the top's logic after the 7th; a beat up to the 7th edge is ignored, and one from the 9th on is taken. The AHB slave answers a main-domain register with ERROR until it sees the main domain running, 2 cycles of ``hclk`` later, and ``ID`` answers at any time.
    * - ``hresetn``
      - clears the AHB slave alone; the main domain runs on, and a write that the reset cuts completes exactly once or not at all
      - 4 cycles of ``hclk``, with ``clk`` running

@@ -108,7 +108,7 @@ Top ports
      - 1
      - 
      - south
-     - AHB clock, 50 MHz
+     - AHB clock, at most 50 MHz
    * - ``hresetn``
      - in
      - 1
@@ -186,7 +186,7 @@ The slave follows AHB-Lite. A transfer starts in a cycle with ``hsel``,
    * - any register but ``ID`` while the main domain is in reset
      - ERROR
    * - a transfer waiting on the main domain when its reset asserts
-     - ERROR; a write may or may not have reached the register, which the reset then clears
+     - ERROR, or OKAY if its acknowledge reaches the AHB slave within three ``hclk`` periods after ``rst_n`` falls; an OKAY read carries the value read before the reset, and a write may or may not have reached the register, which the reset then clears
    * - an address outside the map, or a size other than a word
      - ERROR
    * - write of ``ID``
@@ -252,7 +252,7 @@ that are not listed read as zero and ignore writes. All registers but
      - ``STATUS`` of band b
      - R/W1C, R
      - 0
-     - bit 0 ``MISSING``, bit 1 ``STRAY``, bit 2 ``LEAD`` (sticky, write 1 to clear); bit 8 ``BUSY`` (a symbol is in progress); bits 10 to 9 report state (0 idle, 1 armed, 2 capturing, 3 full)
+     - bit 0 ``MISSING``, bit 1 ``STRAY``, bit 2 ``LEAD`` (sticky, write 1 to clear; a bit set and cleared in the same cycle stays set); bit 8 ``BUSY`` (a symbol is in progress); bits 10 to 9 report state (0 idle, 1 armed, 2 capturing, 3 full)
    * - 0x408 + 0x100 b
      - ``INDEX`` of band b
      - R/W
@@ -273,7 +273,9 @@ Band b has ``ADAPT`` and ``LEAK`` for all its tones: ``ADAPT`` enables
 the LMS update, and ``LEAK`` is the leak exponent (0 for no leak). They
 are read at each tone's update, so a change during a symbol applies from
 the next tone updated; the three taps of one record always see one
-setting.
+setting. ``LEAK`` is read with a record's first tap and ``ADAPT`` at its
+write-back, so a tone updated while a ``CTRL`` write takes effect may take
+the new value of one field and the old value of the other.
 
 ``REPORT.ARM`` reads 1 from the write that arms a report until all four
 bands hold a complete report. ``DRAINING`` then reads 1 until the last
@@ -313,7 +315,9 @@ a ``WRITE`` or ``FILL`` has written its last word into the store. A write
 of ``CMD`` with bits 1 to 0 at zero does nothing. The tap stores and the
 error store are not reset. After power-up, fill or write every record
 before the first symbol. A command takes a few cycles when the band is
-idle, and a ``FILL`` about 1,030 cycles.
+idle, and a ``FILL`` about 1,030 cycles. During a symbol, a ``FILL`` that
+catches up with the pipeline waits for each record's write-back, so it can
+end only when the symbol ends.
 
 Collisions
 ~~~~~~~~~~
@@ -338,7 +342,7 @@ Collisions
    * - ``REPORTSTEP`` written while a report is armed or draining, from the write that arms it until every band has been released after the last word
      - ignored; the report keeps the step it was armed with, and ``REPORTSTEP`` reads the old value
    * - a main reset while a command is pending
-     - the command is lost; the stores keep their contents
+     - the command is lost; the stores keep their contents; the words that it has already written keep their new values
    * - a main reset during a report
      - the report is dropped; ``err_valid`` falls at once, and ``REPORTSTEP`` returns to 0
    * - an AHB reset during a report
@@ -432,13 +436,17 @@ from flops, and each output of the partition comes from a flop.
      - out
      - 1, 32
      - east
-     - read data, exactly 3 cycles after ``err_req``; ``err_rdata`` holds its value in other cycles
+     - read data, exactly 3 cycles after ``err_req``; ``err_rdata`` is valid only with ``err_rvalid``
 
-The top sends at most one ``acc_req`` to a band until its ``acc_ack``.
+The top sends at most one ``acc_req`` to a band until its ``acc_ack``,
+and the next in the cycle after the acknowledge at the earliest.
 Report reads are never refused, and they take the error store ahead of
 commands. The top reads a band only while it is full; a read during a
 capture symbol would take the store from that cycle's error write.
 ``err_arm`` while the band's report state is not idle is ignored, and so
-is ``err_release`` while it is not full. An ``err_arm`` in the cycle in
-which a leading beat is accepted arms the report for the next symbol.
-``err_full`` rises when the write of E(1023) is issued.
+is ``err_release`` while it is not full. An ``err_arm`` up to the cycle
+before a leading beat is on ``tone_lead`` arms the report for that symbol;
+one in the leading beat's cycle or later arms it for the next.
+``err_full`` rises when the write of E(1023) is issued. The top releases
+the four bands together after the last word of the report, so a band whose
+words have all been read stays full until then.

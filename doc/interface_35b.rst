@@ -152,7 +152,7 @@ its registers at 0x400 + 0x100 b.
      - ``STATUS`` of band b
      - R/W1C, R
      - 0
-     - bit 0 ``MISSING``, bit 1 ``STRAY``, bit 2 ``LEAD`` (sticky, write 1 to clear); bit 8 ``BUSY`` (a symbol is in progress); bits 10 to 9 report state (0 idle, 1 armed, 2 capturing, 3 full)
+     - bit 0 ``MISSING``, bit 1 ``STRAY``, bit 2 ``LEAD`` (sticky, write 1 to clear; a bit set and cleared in the same cycle stays set); bit 8 ``BUSY`` (a symbol is in progress); bits 10 to 9 report state (0 idle, 1 armed, 2 capturing, 3 full)
    * - 0x408 + 0x100 b
      - ``INDEX`` of band b
      - R/W
@@ -217,7 +217,9 @@ when a ``WRITE`` or ``FILL`` has written its last word into the store. A
 write of ``CMD`` with bits 1 to 0 at zero does nothing. The tap stores and
 the error store are not reset. After power-up, fill or write every record
 before the first symbol. A command takes a few cycles when the band is
-idle, and a ``FILL`` about 2,060 cycles.
+idle, and a ``FILL`` about 2,060 cycles. During a symbol, a ``FILL`` that
+catches up with the pipeline waits for each record's write-back, so it can
+end only when the symbol ends.
 
 Collisions
 ~~~~~~~~~~
@@ -248,7 +250,7 @@ Collisions
    * - ``REPORT.ARM`` taken after a report has ended, while a symbol is in progress
      - the symbol in progress is not captured; the report captures the next symbol whose leading beat the bands accept
    * - a main reset while a command is pending
-     - the command is lost; the stores keep their contents
+     - the command is lost; the stores keep their contents; the words that it has already written keep their new values
    * - a main reset during a report
      - the report is dropped; ``err_valid`` falls at once, ``REPORTSTEP`` returns to 0 and ``ARMLOST`` clears
    * - an AHB reset during a report
@@ -344,7 +346,7 @@ comes from a flop.
      - out
      - 1, 32
      - east
-     - read data, exactly 3 cycles after ``err_req``; ``err_rdata`` holds its value in other cycles
+     - read data, exactly 3 cycles after ``err_req``; ``err_rdata`` is valid only with ``err_rvalid``
 
 The two-cycle read of the tap stores does not reach these ports. A register
 request reads the band's registers, not an SRAM, so ``acc_ack`` stays
@@ -352,13 +354,15 @@ exactly 3 cycles after ``acc_req``. A report read goes to the error store,
 which keeps its one-cycle capture, so ``err_rvalid`` stays exactly
 3 cycles after ``err_req`` as in 17a.
 
-The top sends at most one ``acc_req`` to a band until its ``acc_ack``.
+The top sends at most one ``acc_req`` to a band until its ``acc_ack``,
+and the next in the cycle after the acknowledge at the earliest.
 Report reads are never refused, and they take the error store ahead of
 commands. The top reads a band only while it is full; a read during a
 capture symbol would take the store from that cycle's error write.
 ``err_arm`` while the band's report state is not idle is ignored, and so is
-``err_release`` while it is not full. An ``err_arm`` in the cycle in which
-a leading beat is accepted arms the report for the next symbol.
+``err_release`` while it is not full. An ``err_arm`` up to the cycle before
+a leading beat is on ``tone_lead`` arms the report for that symbol; one in
+the leading beat's cycle or later arms it for the next.
 ``err_full`` rises when the write of E(2047) is issued. The top releases
 the four bands together after the last word of the report, so a band whose
 words have all been read stays full until then.

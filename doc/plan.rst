@@ -389,8 +389,12 @@ forwards always finds a partition out of reset.
 A main reset alone clears the main domain and the report, and sets
 ``REPORTSTEP`` back to 0. The AHB slave
 answers every transfer to a main-domain register with ERROR while the main
-domain is in reset, and ends a transfer that was waiting on the main
-domain with ERROR; the ID register still answers. An AHB reset alone
+domain is in reset, and the ID register still answers. Its synchronizers
+of the main domain's released-reset flag and of the acknowledge have no
+reset, so the slave sees a main reset through two stages of ``hclk``. A
+transfer that was waiting on the main domain therefore ends with ERROR,
+or with OKAY if its acknowledge arrives first (*AHB-Lite slave* in
+*Kowmung-FEQ interface*). An AHB reset alone
 leaves the main domain running, so a report in progress drains to its end
 at its step. A register write that an AHB reset cuts
 completes exactly once or not at all, because the AHB slave's holding
