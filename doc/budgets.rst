@@ -108,20 +108,20 @@ delay of that sink. The top's tree is one general tree over every sink of
 ``clk``. A tree from a placed trunk was tried and not kept (run
 ``top-clock-plan``).
 
-Run ``make-signoff-5`` did not print the clock report, so the arrival at
-each partition's ``clk`` pin and at the west and east stations was not
-measured on the release 2.0 layouts. You print these figures for a layout
-with ``make clock-report``, which reads the clock stage's database, or a
-sign-off run's layout and parasitics when you give ``CLOCK_LAYOUT`` (its
-``layout/final.def``) and ``CLOCK_PARASITICS`` (its ``parasitics``
-folder).
+Run ``make-signoff-12`` did not print the clock report of this top, so
+the arrival at each partition's ``clk`` pin and at the west and east
+stations was not measured on the release 2.1.1 layouts. You print these
+figures for a layout with ``make clock-report``, which reads the clock
+stage's database, or a sign-off run's layout and parasitics when you give
+``CLOCK_LAYOUT`` (its ``layout/final.def``) and ``CLOCK_PARASITICS`` (its
+``parasitics`` folder).
 
 The partition's timing model of ``make-signoff-5`` gives its insertion
 delay at the slow corner as 1.25 to 1.37 ns, earliest to latest, at an
 ideal input slew. ``own-timing`` takes the mean clock arrival at each
 partition's registers at the slow corner, with the 5% derates and midway
 between the early and the late arrival, and counts the shares of the next
-section from it (``make-signoff-5``):
+section from it (``make-signoff-12``):
 
 .. list-table::
    :header-rows: 1
@@ -129,19 +129,19 @@ section from it (``make-signoff-5``):
    * - Partition
      - Mean arrival at its registers, slow (ns)
    * - ``u_band0``
-     - 3.091
+     - 2.812
    * - ``u_band1``
-     - 3.146
+     - 2.804
    * - ``u_band2``
-     - 3.162
+     - 2.813
    * - ``u_band3``
-     - 3.114
+     - 2.854
 
-The four means lie within 71 ps of each other. The top's sign-off puts
-the mean arrival at the top's own registers at 3.046 ns at the slow
-corner, with a skew of 334 ps among them, and at 1.253 ns at the fast
-corner. It gives no skew figure at the fast corner, so the spread there
-was not measured.
+The four means lie within 50 ps of each other. The top's sign-off puts
+the mean arrival at the top's own registers at 2.803 ns at the slow
+corner, with a skew of 513 ps among them, and at 1.170 ns at the fast
+corner (``make-signoff-12``). It gives no skew figure at the fast corner,
+so the spread there was not measured.
 
 Flat timing against the budgets
 -------------------------------
@@ -179,67 +179,68 @@ partition that sets it.
      - Flat hold slack (ns)
    * - ``tone_*`` in
      - 5.0
-     - 1.71 (``u_band3``)
+     - 1.62 (``u_band3``)
      - 4.7
-     - 0.47 (``u_band0``)
+     - 0.50 (``u_band3``)
      - 7.58
-     - 0.57
+     - 0.56
    * - ``acc_*`` in
      - 6.0
-     - 4.20 (``u_band3``)
+     - 4.34 (``u_band3``)
      - 3.7
-     - 0.55 (``u_band3``)
-     - 4.95
-     - 0.67
+     - 0.54 (``u_band1``)
+     - 4.82
+     - 1.44
    * - ``err_*`` in
      - 6.0
-     - 3.21 (``u_band3``)
+     - 3.10 (``u_band3``)
      - 3.7
-     - 0.55 (``u_band1``)
-     - 5.95
-     - 0.76
+     - 0.52 (``u_band3``)
+     - 6.08
+     - 1.33
    * - ``eq_*`` out
      - 5.0
-     - 1.37 (``u_band0``)
+     - 1.59 (``u_band3``)
      - 4.7
-     - 1.62 (``u_band0``)
-     - 6.71
-     - 0.81
+     - 1.61 (``u_band2``)
+     - 6.53
+     - 0.71
    * - ``acc_ack``, ``acc_rdata`` out
      - 6.0
-     - 5.19 (``u_band0``)
+     - 4.73 (``u_band2``)
      - 3.7
-     - 1.07 (``u_band0``)
-     - 3.44
-     - 0.85
+     - 1.21 (``u_band0``)
+     - 3.82
+     - 0.77
    * - ``err_full``, ``err_rvalid``, ``err_rdata`` out
      - 6.0
-     - 5.59 (``u_band3``)
+     - 5.08 (``u_band3``)
      - 3.7
-     - 1.44 (``u_band2``)
-     - 3.18
-     - 1.11
+     - 1.34 (``u_band1``)
+     - 3.70
+     - 1.17
 
-Every share lies within its budget (``make-signoff-5``), and the flat
+Every share lies within its budget (``make-signoff-12``), and the flat
 run has no negative slack in either mode at either corner. Its worst
-setup slack, 1.329 ns at the slow corner, lies inside ``u_band2``, from
-``u_schedule.beat_lead`` into the lane's multiplier. Its worst hold
-slack, 0.006 ns at the fast corner, is on the top's ``eq_first`` output,
-whose output delay counts from the block's mean clock arrival. The
-partitions use at most 1.62 ns of any allowance, because their port
-flops sit at the pins. The top's side is the tight one on the east edge,
-where the report outputs of ``u_band3`` take 5.59 ns of their 6.0 ns
-and the access outputs of ``u_band0`` take 5.19 ns, from ``acc_ack`` to
-the hub's read data. Keep the packer and the access hub near the middle
-of the east strip if the east buses change.
+setup slack, 1.330 ns at the slow corner, lies inside every partition
+alike, from ``u_schedule.beat_lead`` into the lane's multiplier. Its
+worst hold slack, 0.011 ns at the fast corner, is on the top's
+``eq_first`` output, whose output delay counts from the block's mean
+clock arrival. The partitions use at most 1.61 ns of any allowance,
+because their port flops sit at the pins. The top's side is the tight
+one on the east edge, where the report outputs of ``u_band3`` take
+5.08 ns of their 6.0 ns and the access outputs of ``u_band2`` take
+4.73 ns. Keep the packer and the access hub near the middle of the east
+strip if the east buses change.
 
 In release 1.1 the ECO's read data of ``REPORTSTEP`` passed a copied
 decode gate between the access acknowledges of the four bands, and the
 top's share from ``acc_ack`` of ``u_band0`` to the hub's read data grew
 to 7.50 ns, over its 6.0 ns (own check ``own-timing`` on the runs of
-``eco1-signoff``). The miss was listed in ``signoff/pending``. Release
-2.0 has the report step in its RTL and both levels were laid out again,
-so the same share is 5.19 ns. The row has left ``signoff/pending``, and
+``eco1-signoff``). The miss was listed in ``signoff/pending``. Since
+release 2.0 the report step is in the RTL, and on the top of release
+2.1.1 the share of the access outputs of ``u_band0`` is 4.61 ns
+(``make-signoff-12``). The row has left ``signoff/pending``, and
 ``own-timing`` fails ``make signoff`` on any share of the top over its
 budget.
 

@@ -389,7 +389,7 @@ the spare flop's place on its scan chain and the frozen keys held.
      - moderate
      - The integration notes say so. A revision field that the metal can
        change is left to the next base revision.
-     - The integration notes (Release 2.1 for the chip)
+     - The integration notes (Release 2.1.1 for the chip)
    * - D1
      - The own flat timing and the hand-off read-back link the flat
        netlist with the top's constraints alone, so all 512 tap-store

@@ -9,45 +9,47 @@ to TopMetal1 and takes its supply on TopMetal2 straps, so you place it,
 feed its straps, clock it, drive its ports within their budgets and route
 nothing across it.
 
-Release 2.0 is the next base revision of the block and takes the place
-of release 1.1 in the chip. Its outline, ports, pins and pin order are
-those of 1.1, and so are its register map and error stream. For the chip,
-these things changed since 1.1:
+The current release is 2.1.1, and it takes the place of release 2.1 in
+the chip. It holds the four partitions of release 2.0, whose final DEF
+and GDS it keeps, around a top laid out again from the source. That
+source carries ``TOPSTATUS.ARMLOST`` (bit 1 of ``TOPSTATUS``), which
+release 2.1 added to the 2.0 top in its metal layers alone, and a mend of
+the AHB-Lite slave. The slave's two ``hclk`` synchronizers, of the main
+domain's released-reset flag and of the hub's acknowledge, have no reset,
+so the ``hclk`` logic sees a main reset only through ``hclk`` edges. For
+the chip, these things changed since release 2.1:
 
-* Both levels were laid out again, so the GDS, abstracts, timing models,
-  parasitics and netlists are new, and the figures below are those of
-  release 2.0.
-* Both levels carry spare cells for a later change in the metal layers
-  alone (Spare cells, below). The spare flops are on the scan chains,
-  which are therefore longer (up to 1,230 flops at the top).
-* A diode stands behind each partition input, and the antenna ratio of
-  every net across a partition edge stays within 90% of the limit, so a
-  later change of the metal can't take it over.
-* The access outputs of the partitions meet their budgets again (5.19 of
-  6.0 ns from ``acc_ack`` to the hub's read data).
+* The top's GDS, abstract, timing models, parasitics and netlist are new,
+  and so are the top's figures below, its clock insertion delays and mean
+  clock arrivals among them.
+* The AHB-Lite slave answers a transfer that a main reset cuts as
+  *Release 2.1.1 for the chip* describes, below.
+* The top's spare islands are those of the new layout (*Spare cells*).
 
-Release 2.1 changes the 2.0 top in its metal layers alone and adds one
-status bit. What that means for the chip is given under *Release 2.1 for
-the chip*, below.
+The ports, pins, pin order and outline are still those of release 1.1,
+which the sign-off's ``frozen`` check holds. The register map, the error
+stream, the clocks, resets and modes and the block's own constraints are
+those of release 2.1.
 
-The figures below come from run ``make-signoff-5``, a ``make signoff``
-with recorded figures from a clean checkout of release 2.0. It built both
-levels, signed them off, ran the own checks, and wrote and read back the
-views that ``make handoff`` builds from those layouts, so the sign-off,
-the own checks and the views all describe the same layouts. Each figure
-is named with its run. The function, registers and protocols are given in
-*Kowmung-FEQ interface* and *Kowmung-FEQ specification*.
+The top's figures below come from run ``make-signoff-12``, a
+``make signoff`` from a clean checkout of commit 9152eb1. It built both
+levels, found the partition's final DEF and GDS equal to the checksums of
+release 2.0, signed both levels off, ran the own checks, and wrote and
+read back the views that ``make handoff`` builds from those layouts, so
+the sign-off, the own checks and the views all describe the same layouts.
+The partition's own figures are those of release 2.0 from run
+``make-signoff-5``, a ``make signoff`` from a clean checkout of release
+2.0, because its layout is the same. Each figure is named with its run.
+The function, registers and protocols are given in *Kowmung-FEQ
+interface* and *Kowmung-FEQ specification*.
 
 Views
 -----
 
-``make handoff`` writes the views of each level of release 2.0 into
+``make handoff`` writes the views of each level of release 2.1.1 into
 ``build/handoff/LEVEL/``, and ``make check-handoff`` reads them back.
-``make handoff-2.1`` writes those of release 2.1 into
-``build/handoff_2.1/``: the top from the metal-only change beside the
-partition's views, which are those of 2.0, and ``make check-handoff-2.1``
-reads them back in the same way. Those of ``kowmung_feq`` are the block.
-Those of ``feq_band`` are included so that you can time the block flat.
+Those of ``kowmung_feq`` are the block. Those of ``feq_band`` are included
+so that you can time the block flat.
 
 .. list-table::
    :header-rows: 1
@@ -81,8 +83,8 @@ The timing models hold the block's 5% derates in their setup and hold
 checks, and none in their delay arcs. Time them with your own derates
 applied, which then reach the clock-to-output and clock tree arcs only.
 Timed so, with the constraints of either mode, the model of the top gives
-every port but ``rst_n`` the slack of flat timing within 16 ps at every
-corner (``make-signoff-5``), and ``make check-handoff`` holds that to 25 ps.
+every port but ``rst_n`` the slack of flat timing within 20 ps at every
+corner (``make-signoff-12``), and ``make check-handoff`` holds that to 25 ps.
 For ``rst_n`` the check holds the model to flat timing under the block's
 own bound. The model may give less slack than flat timing, but at most
 25 ps more (see *Port budgets*).
@@ -91,7 +93,7 @@ Outline and pins
 ----------------
 
 The outline and the pins have not changed since release 1.1. The
-sign-off's ``frozen`` check held the final layouts of ``make-signoff-5``
+sign-off's ``frozen`` check held the final layouts of ``make-signoff-12``
 to the pin tables of 1.1, and the figures below are read from those
 layouts and their abstract.
 
@@ -110,7 +112,7 @@ layouts and their abstract.
      - 405, every one on the die's edge; 0.72 x 0.20 um on Metal3 on the west and east edges, 0.20 x 0.72 um on Metal2 on the south and north edges
 
 Pin positions are the pins' centres, counted along the edge from the
-south-west corner in um, as the abstract of ``make-signoff-5`` gives them.
+south-west corner in um, as the abstract of ``make-signoff-12`` gives them.
 Every pin's exact shape is in the abstract.
 
 .. list-table::
@@ -169,15 +171,14 @@ Every signal pin but ``htrans[0]`` carries antenna figures in the
 abstract: ``ANTENNAGATEAREA`` on inputs, ``ANTENNADIFFAREA`` on outputs,
 and, on most pins, the partial metal areas of the block's own wire to
 the pin. Your router must hold the chip's nets to the kit's antenna rules
-with them. Inside the block, 574 antenna diodes protect the nets that
-cross the partitions' edges (``make-signoff-5``). Each partition holds
-122 of them, one behind each of its inputs. The top holds 80 beside the
-20 outputs of each partition whose driver the top's checks can't judge
-through the partition's abstract, and the router's repair placed the
-other 6. The own check ``own-antenna`` judges every net across a
-partition edge on the wiring of both levels. Its worst ratio is 163.28
-of 200 (``make-signoff-5``), inside the 90% of the limit that is kept for
-a later change of the metal.
+with them. The block holds 570 antenna diodes (``make-signoff-12``).
+Each partition holds 122 of them, one behind each of its inputs. The top
+holds 80 beside the 20 outputs of each partition whose driver the top's
+checks can't judge through the partition's abstract, and the router's
+repair placed the other 2. The own check ``own-antenna`` judges every net
+across a partition edge on the wiring of both levels. Its worst ratio is
+159.28 of 200 (``make-signoff-12``), inside the 90% of the limit that is
+kept for a later change of the metal.
 
 The ports, pins, pin order and outline of both levels are frozen at
 release 1.1, so that a later release drops into the chip in its place and
@@ -214,13 +215,13 @@ You may route no signal over the block. On TopMetal2 the lanes are open
 for your grid alone (see *Power*). Keep a halo of 10 um around the block,
 as the top keeps around each partition, whose pins are drawn the same
 way. With that halo the top's GDS passed the kit's DRC deck with no
-marker, each partition taken as a black box (``make-signoff-5``).
+marker, each partition taken as a black box (``make-signoff-12``).
 
 Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal, and its
-supply pins are its TopMetal2 straps (the abstract of ``make-signoff-5``).
+supply pins are its TopMetal2 straps (the abstract of ``make-signoff-12``).
 
 .. list-table::
    :header-rows: 1
@@ -258,26 +259,26 @@ ideal source, so the figures show the block's own grid.
      - VSS drop
      - Run
    * - the top, from its straps to the partitions' pins and its own cells
-     - 0.060% (0.718 mV)
-     - 0.071% (0.848 mV)
-     - ``make-signoff-5``
+     - 0.056% (0.674 mV)
+     - 0.054% (0.651 mV)
+     - ``make-signoff-12``
    * - a partition, from its TopMetal1 pins to its cells
      - 0.043% (0.511 mV)
      - 0.032% (0.387 mV)
      - ``make-signoff-5``
    * - the block, the sum of the two
-     - 0.102%
-     - 0.103%
+     - 0.099%
+     - 0.087%
      -
 
 The block therefore takes about 0.10% of the 1.0% given to it. The own
 check ``own-ir-share`` holds that share in every ``make signoff``. It
-adds the worse rail of each level, VSS of the top and VDD of the
-partition, and gave 0.113% (``make-signoff-5``). Within the block the
-specification's limits bound the top to 1.0% and each partition to 2.0%,
-each from its own pins, and both parts lie far below them. The block drew
-35.79 mW at the typical corner in the sustained workload, of which
-31.29 mW in the partitions (``make-signoff-5``).
+adds the worse rail of each level, which is VDD at both, and gave 0.099%
+(``make-signoff-12``). Within the block the specification's limits bound
+the top to 1.0% and each partition to 2.0%, each from its own pins, and
+both parts lie far below them. The block drew 35.88 mW at the typical
+corner in the sustained workload, of which 31.28 mW in the partitions
+(``make-signoff-12``).
 
 Clocks
 ------
@@ -308,7 +309,7 @@ the constraints bound it with a maximum delay of 10 ns.
 The insertion delay runs from the clock pin to the block's registers,
 with no driver ahead of the pin. It is read from the ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs of the timing models for a rising edge
-at an ideal input slew (``make-signoff-5``).
+at an ideal input slew (``make-signoff-12``).
 
 .. list-table::
    :header-rows: 1
@@ -317,17 +318,17 @@ at an ideal input slew (``make-signoff-5``).
      - Slow, earliest to latest (ns)
      - Fast, earliest to latest (ns)
    * - ``clk``
-     - 2.58 to 3.00
-     - 1.05 to 1.20
+     - 2.31 to 2.86
+     - 0.95 to 1.15
    * - ``hclk``
-     - 0.98 to 0.99
-     - 0.38 to 0.39
+     - 1.01 to 1.02
+     - 0.40 to 0.41
 
 Every port budget counts from the block's mean clock arrival at its
 registers, not from its clock pin. With an ``sg13g2_buf_2`` ahead of the
-pin, the sign-off measured that mean at 3.05 ns for ``clk`` and 1.06 ns
-for ``hclk`` at slow, and at 1.25 ns and 0.43 ns at fast
-(``make-signoff-5``). Your tree must treat each clock pin of the block as
+pin, the sign-off measured that mean at 2.80 ns for ``clk`` and 1.11 ns
+for ``hclk`` at slow, and at 1.17 ns and 0.49 ns at fast
+(``make-signoff-12``). Your tree must treat each clock pin of the block as
 a sink that deep, less the delay of your own last buffer, so that the
 chip's flops at the block's ports are clocked when the block's registers
 are. The budgets below then hold as shares of the cycle. A flop of the
@@ -345,7 +346,7 @@ pin before its own register's edge. Every minimum is 0.0 ns, so an input
 must not change before the mean arrival, and the chip's hold requirement
 on an output must be 0.0 ns or less. The budgets are the sign-off's
 limits at the top's pins, met at every corner and in both modes
-(``make-signoff-5``). Each port is driven by an ``sg13g2_buf_2`` and
+(``make-signoff-12``). Each port is driven by an ``sg13g2_buf_2`` and
 loaded with 20 fF in the block's timing.
 
 .. list-table::
@@ -400,7 +401,8 @@ latest early clock arrival at the registers that ``rst_n`` reaches in
 that mode, a partition's registers counted with its insertion delay.
 These bounds are never looser than 10 ns at any register, and tighter by
 the clock uncertainty of 0.3 ns and the spread of arrival
-(``make-signoff-5``):
+(``make-signoff-12``). In ``func``, ``rst_n`` reaches no register of
+``hclk``, so that mode bounds it to ``clk`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -412,28 +414,23 @@ the clock uncertainty of 0.3 ns and the spread of arrival
      - Fast (ns)
    * - ``func``
      - ``clk``
-     - 7.0946
-     - 8.2252
-     - 8.8681
-   * - ``func``
-     - ``hclk``
-     - 8.9640
-     - 9.3725
-     - 9.5993
+     - 7.5276
+     - 8.4701
+     - 9.0032
    * - ``shift``
      - ``clk``
-     - 6.9149
-     - 8.0778
-     - 8.7358
+     - 7.1490
+     - 8.2482
+     - 8.8246
    * - ``shift``
      - ``hclk``
-     - 8.9640
-     - 9.3725
-     - 9.5993
+     - 8.9488
+     - 9.3547
+     - 9.5821
 
-Timed with them, the top's model reads ``rst_n`` 0.36 to 0.47 ns
+Timed with them, the top's model reads ``rst_n`` 0.26 to 0.51 ns
 pessimistic against flat timing under the 10 ns bound, in both modes and
-the most at slow (``make-signoff-5``). The model holds no case analysis,
+the most at slow (``make-signoff-12``). The model holds no case analysis,
 so in ``func`` it also keeps the paths through the synchronizers' test
 bypass, which only ``shift`` uses.
 
@@ -442,7 +439,7 @@ pin. An input's maximum adds the latest arrival of the clock at the
 block's reference register, and its minimum the earliest. An output's
 maximum subtracts the earliest arrival, and its minimum the latest. These
 arrivals count the ``sg13g2_buf_2`` ahead of the pin, and they are the
-same in both modes (``make-signoff-5``):
+same in both modes (``make-signoff-12``):
 
 .. list-table::
    :header-rows: 1
@@ -452,15 +449,15 @@ same in both modes (``make-signoff-5``):
      - Typical (ns)
      - Fast (ns)
    * - ``clk``
-     - 3.234, 2.926
-     - 1.980, 1.791
-     - 1.272, 1.151
+     - 2.962, 2.680
+     - 1.816, 1.643
+     - 1.184, 1.072
    * - ``hclk``
-     - 1.145, 1.036
-     - 0.694, 0.628
-     - 0.443, 0.401
+     - 1.171, 1.059
+     - 0.721, 0.653
+     - 0.468, 0.424
 
-For example, ``tone_data`` must arrive between 2.926 and 7.734 ns after
+For example, ``tone_data`` must arrive between 2.680 and 7.462 ns after
 the ``clk`` edge at the block's pin at slow.
 
 Resets
@@ -491,10 +488,11 @@ You must release ``hresetn`` on an ``hclk`` edge. The release counts of
 ``rst_n`` follow from its synchronizers. The top has two stages of
 ``clk`` and five further stages, each partition two stages and two more,
 and the top's released-reset flag passes two stages of ``hclk``. The
-bench's reset runs (``test=reset_main``, ``test=reset_ahb`` and
-``test=reset_both``) exercise both resets in the sign-off's bench check
-(``make-signoff-5``). ``test_mode`` bypasses every reset synchronizer, so
-that scan drives every reset pin straight from ``rst_n``.
+bench's reset runs (``test=reset_main``, ``test=reset_read``,
+``test=reset_ahb`` and ``test=reset_both``) exercise both resets in the
+sign-off's bench check (``make-signoff-12``). ``test_mode`` bypasses
+every reset synchronizer, so that scan drives every reset pin straight
+from ``rst_n``.
 
 Test
 ----
@@ -502,11 +500,11 @@ Test
 Scan is full scan with muxed-D flops in nine chains. Shift them at 25 MHz
 (40 ns on both clock pins) with ``test_mode`` and ``scan_en`` high, which
 is the ``shift`` mode of the constraints. The shift mode met setup by
-2.95 ns at slow and hold by 0.110 ns at fast (``make-signoff-5``). The
+3.89 ns at slow and hold by 0.106 ns at fast (``make-signoff-12``). The
 chain lengths were traced through the final netlists, and a 96-bit
 pattern shifted through each chain unchanged (own check ``own-scan`` in
-``make-signoff-5``). The same check counts every sequential cell against
-the chains. All 9,751 flops are on chains, 1,175 of the top and 2,144 in
+``make-signoff-12``). The same check counts every sequential cell against
+the chains. All 9,752 flops are on chains, 1,176 of the top and 2,144 in
 each partition, spare flops included, and only the 17 clock gates and the
 12 SRAMs are left off.
 
@@ -551,8 +549,8 @@ each partition, spare flops included, and only the 17 clock gates and the
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk``
-     - 1,204
-     - chain 0 of band 3 (1,071 flops), then 133 of the top's ``clk`` flops
+     - 1,205
+     - chain 0 of band 3 (1,071 flops), then 134 of the top's ``clk`` flops
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk``
@@ -617,95 +615,61 @@ must stay on the chain.
 
 The tables below give each island's position, as the mean of its cells'
 centres, and its contents. ``make own-spares`` writes them from the final
-layouts, and checks the 200 um bound and the chains.
+layouts, and checks the 200 um bound and the chains. The partition's table
+is that of ``make-signoff-5`` and ``make-signoff-12`` alike, and the top's
+that of ``make-signoff-12``.
 
 .. include:: spare_islands_feq_band.rst
 
 .. include:: spare_islands_kowmung_feq.rst
 
-Release 2.1 for the chip
-------------------------
+Release 2.1.1 for the chip
+--------------------------
 
-Release 2.1 is the top of release 2.0 changed in its metal layers alone,
-around the unchanged partitions of 2.0, and it takes the place of 2.0 in
-the chip. For the chip, one thing changed since 2.0. ``TOPSTATUS`` bit 1,
-``ARMLOST``, is set when a write of ``REPORT`` with bit 0 high is ignored
-because a report is armed or draining. It stays set until software
-writes ``TOPSTATUS`` with bit 1 high, and ``rst_n`` clears it. The bit is
-described in the *Kowmung-FEQ interface* of release 2.1, which is the
-patched copy of the source in ``build/kowmung_feq_eco2/src``.
+Release 2.1.1 drops into the place of release 2.1. Replace every view of
+the top with those of 2.1.1 and time the block's ports with its
+constraint files. Balance your tree to the insertion delays and mean
+clock arrivals under *Clocks*, because those of release 2.1 do not hold
+for the new layout.
 
-Everything else is that of 2.0:
+A transfer that waits on the main domain when ``rst_n`` asserts ends with
+ERROR, or with OKAY if its acknowledge reaches the AHB-Lite slave within
+three ``hclk`` periods after ``rst_n`` falls, and an OKAY read carries the
+value read before the reset (*AHB-Lite slave* in *Kowmung-FEQ
+interface*). Your software must therefore take either answer from a
+transfer that a main reset cuts. Nothing else changes for the chip.
 
-* the ports, pins, pin order and outline, which the sign-off's
-  ``frozen`` check holds to the 2.0 top's final layout;
-* the partition, whose layout and GDS are those of 2.0;
-* the register map apart from ``TOPSTATUS`` bit 1, the error stream, the
-  clocks, resets and modes, the constraints and the ports and arcs that
-  a timing view of the top carries;
-* every cell of the top, fill and diodes included, in its master and
-  place, so the masks below Metal1 are those of 2.0;
-* the scan chains, on which the spare flop taken into use keeps its place.
-
-``ID`` is unchanged, so software can't tell 2.1 from 2.0 by it, and only
-``ARMLOST`` tells the two apart. With a report armed, write ``REPORT`` =
-1 once more and read ``TOPSTATUS``, whose bit 1 reads 1 on 2.1 and 0 on
-2.0, and then write ``TOPSTATUS`` = 2 to clear it. The report armed by
-the first write is still captured and sent, so make the test when your
+``ID`` is unchanged, so software can't tell 2.1.1 from 2.1 or 2.0 by it.
+``TOPSTATUS.ARMLOST`` (*Kowmung-FEQ interface*) tells 2.0 apart from the
+later releases. With a report armed, write ``REPORT`` = 1 once more and
+read ``TOPSTATUS``, whose bit 1 reads 1 on 2.1 and 2.1.1 and 0 on 2.0,
+and then write ``TOPSTATUS`` = 2 to clear it. The report armed by the
+first write is still captured and sent, so make the test when your
 software wants a report anyway. A revision field that a change of the
 metal can set is left to the next base revision.
 
-The mask layers whose shapes differ from release 2.0 are listed below,
-named as in the kit's layer properties. The table is generated by
-``make own-masks`` from the GDS of both releases.
-
-.. include:: masks_2.1.rst
-
-The change takes its gates and one flop from the top's spare islands.
-The table below gives each island's spares used and left. It is
-generated by ``own-spares`` in ``make own-checks`` on the change's runs
-(see *Changes after a release*), which also holds every spare to its
-master and place of 2.0.
-
-.. include:: spare_islands_kowmung_feq_2.1.rst
-
-The flop taken into use is clocked from a leaf of ``clk`` in the hub. The
-leaf buffer of its old gated branch is left in place without a sink,
-because no cell may be removed. In ``make-signoff-6`` the changed top
-has +1.985 ns of setup slack at slow and +0.110 ns of hold slack at fast
-(2.0: +2.012 and +0.110 ns), the share of the top from ``acc_ack`` to the
-hub's read data stays 5.19 of 6.0 ns, 32 nets were routed again, the
-top's IR drop and antenna figures are those of 2.0, and the idle ratio
-is 11.00% (2.0: 10.99%). The
-views of the changed top are written by ``make handoff-2.1`` and read
-back by ``make check-handoff-2.1``; their timing model was within
-0.016 ns of flat timing in that run.
-
-To rebuild both releases, run ``make signoff`` on the head. It builds and
-signs off both levels of 2.0, applies ``eco/armlost.patch`` to a copy of
-the source, runs the metal-only stage on the 2.0 top, signs off the 2.0
-partition around the patched source (``feq_band_eco2``) and the changed
-top (``kowmung_feq_eco2``), and runs the own checks on the runs of each
-release. If the rebuilt 2.0 top's final DEF or GDS differs from the
-checksums of release 2.0, the metal-only stage stops at its start and
-names the file. ``make signoff`` also renews the mask table
-(``make own-masks``) and writes and reads back the views of both
-releases. The stage and its sign-off are
-described in *Kowmung-FEQ specification*, Release 2.1: a metal-only
-change of the top.
+The head builds release 2.1.1 alone. Releases 2.0 and 2.1 are rebuilt at
+commit 9be3730. Check out that commit and run ``make signoff``, which
+builds and signs off both levels of 2.0, makes the change of release 2.1
+on the 2.0 top in its metal layers alone, signs off the changed top,
+lists the mask layers that differ from 2.0, and writes and reads back the
+views of both releases. ``make metal-change`` at that commit runs the
+change alone. The stage is described in *Release 2.1: a metal-only change
+of the top* in *Kowmung-FEQ specification*.
 
 Changes after a release
 -----------------------
 
 A change that reaches the RTL, the bench, the model and the documents of
-the top can be made as a functional ECO of the top's routed database, as
-release 1.1 added the report step. The ECO keeps the ports, pins,
-outline, clock tree and partitions and moves no placed cell of the top,
-so the block stays a drop-in replacement. You write the change as a
-patch of the source, taken from the project's root as ``git diff``
-writes it, and run ``make eco-change ECO_PATCH=eco/NAME.patch``. The
-patch is applied to a copy of the source in
-``build/kowmung_feq_change/src`` and must apply without fuzz or offset.
+the top can be made as a functional ECO of the top's routed database, that
+of release 2.1.1 in ``build/kowmung_feq``, as release 1.1 added the report
+step. The ECO keeps the ports, pins, outline, clock tree and partitions
+and moves no placed cell of the top, so the block stays a drop-in
+replacement. You write the change as a patch of the source, taken from
+the project's root as ``git diff`` writes it, and run
+``make eco-change ECO_PATCH=eco/NAME.patch``. The patch is applied to a
+copy of the source in ``build/kowmung_feq_change/src`` and must apply
+without fuzz or offset.
 The patched top is synthesized and compared with the netlist of
 ``build/kowmung_feq`` cone by cone, and the ECO stage puts the changed
 cones into that folder's routed database, names the new cells after the
@@ -726,68 +690,17 @@ taken from the stage's change report (``reports/changes.txt``): every
 cell listed as removed, and the new registers, which join the clock
 tree. Every change renews the list.
 
-A change that the spare islands can carry is made in the metal layers
-alone, on the released 2.0 top. It adds, removes, resizes and moves no
-cell, fill and diodes included. You write it as a patch of the source, as
-for the ECO, and run ``make metal-change METAL_PATCH=eco/NAME.patch``,
-which builds in ``build/kowmung_feq_eco2``. A start session compares
-``build/kowmung_feq/final.def`` and ``final.gds`` with the checksums of
-release 2.0, refuses any other base and writes the routed netlist. The
-patched top is synthesized as for the ECO, and the binding step maps its
-new logic onto free spare gates and flops (``binding.json``).
-
-The stage moves the bound pins off their tie nets onto the named nets. A
-bound flop goes onto the nearest leaf of ``clk`` in the module that the
-binding names, among the leaves with fewer than eight sinks, and onto
-the reset net of a named register, and keeps its scan pins on the chain.
-Only the nets whose pins changed are routed again, with every other
-signal and clock net held. A rerouted clock net must keep the
-non-default rule that it has. The tree builder gave the hub's leaves
-none, so their new wires have none either. Antennas are cured by layer
-hops, and the stage fails on any that is left. A setup or limit
-violation on a changed path is mended by moving a bound gate to the
-nearest free spare of its kind. A hold violation, or one that the move
-does not clear, fails the stage. It writes ``final.odb``, ``final.def``,
-the parasitics of each corner, ``reports/changes.txt`` with the pins
-moved and the nets routed again, and ``reports/spares_taken.txt``.
-
-A spare flop that is taken from its gated branch leaves that branch's
-leaf buffer without a sink, because no cell may be removed. The stage
-marks the buffer dont_touch, as the spare cells are, so that the load
-check passes it by. A binding written by hand can take the place of the
-patch, in a folder of its own:
-``make metal-change METAL_DIR=build/NAME METAL_BINDING=FILE.json``.
-
-A change made in the metal layers alone, such as release 2.1 in
-``build/kowmung_feq_eco2``, binds its logic to spare cells and keeps every
-cell of release 2.0 in its master and place. You judge it with the own
-checks on the runs of its own configurations::
-
-   make own-checks OWN_TOP_RUN=kowmung_feq_eco2 OWN_BAND_RUN=feq_band_eco2 \
-     OWN_SOURCE=build/kowmung_feq_eco2/src
-
-For such a run ``own-spares`` reads the change's top DEF against the
-released one. A spare is counted as used when an input is off its
-island's tie nets (a flop's clock and chain pins aside), when an output
-drives a load (a flop's beyond its chain) or when a flop's clock has
-moved to another net. The check lists each used spare with the nets on
-its pins and writes a table of the spares used and left in each island.
-It fails if a spare cell has another master or place than in the
-release, or if a spare flop's scan input or scan enable has left its net.
-
-A spare flop taken into use keeps its place on its chain while its clock
-moves to a leaf of the new logic, so its chain neighbours may be clocked
-from other leaves. In ``shift``, ``own-timing`` reports at slow and fast
-the hold slack from the previous flop into its scan input and from its
-output to the next scan input, and fails on a negative one. It finds the
-spare flops whose D input is off its tie cell, and you can name more in
-``CHAIN_FLOPS``.
-
-``make own-masks`` compares the change's GDS with that of release 2.0,
-layer by layer over the whole top, and lists the layers whose shapes
-differ, named as in the kit's layer properties, for the hand-off. Any
-layer that is neither a metal nor a via fails it, because the masks
-below Metal1 must stay those of release 2.0.
+A change in the metal layers alone was made for release 2.1, by the flow
+of commit 9be3730 on the 2.0 top. That flow binds the change's logic to
+free spare cells, keeps every cell in its master and place and routes
+again only the nets whose pins change. The head does not hold it, because
+its base checks, bindings and tests name the 2.0 top. Its scripts and
+patches are still in the tree, and using them on the 2.1.1 top takes new
+base checksums, which ``make release-checksums`` writes, and new
+bindings. For any change that moves the clock of a scan flop, name the
+flop in ``CHAIN_FLOPS``, and ``own-timing`` then times in ``shift`` the
+hold of the scan paths into and out of it, beside those of every spare
+flop in use.
 
 What is estimated or unchecked
 ------------------------------
@@ -796,29 +709,29 @@ What is estimated or unchecked
   nominal rules, scaled for capacitance alone. They are estimates of the
   slow and fast RC corners. On them a partition's worst setup slack is
   1.246 ns, against 1.330 ns on the sign-off's own extraction
-  (``make-signoff-5``).
+  (``make-signoff-5`` and ``make-signoff-12`` alike).
 * The partition's timing models were read back and not compared with
   flat timing. Its constraints hold its bound of ``rst_n`` in the same
   way as the top's.
 * The bound of ``rst_n`` in the delivered constraints is pessimistic, by
-  up to 0.47 ns on the top's model in ``shift`` at slow
-  (``make-signoff-5``). Time the 10 ns bound flat with the block's own
+  up to 0.51 ns on the top's model in ``shift`` at slow
+  (``make-signoff-12``). Time the 10 ns bound flat with the block's own
   constraints if you need it exactly.
 * The top was closed and signed off against the partition's timing
   models, which are the files delivered here. Flat timing of both levels
-  with the sign-off's parasitics gave setup +1.329 ns at slow, inside
-  ``u_band2`` from ``u_schedule.beat_lead`` into the lane's multiplier,
-  and hold +0.006 ns at fast, on the top's ``eq_first`` output against
-  the block's mean clock arrival (own check ``own-timing`` in
-  ``make-signoff-5``). The top's own sign-off times that output against
-  its own registers and gives +0.188 ns.
+  with the sign-off's parasitics gave setup +1.330 ns at slow, inside
+  every partition alike from ``u_schedule.beat_lead`` into the lane's
+  multiplier, and hold +0.011 ns at fast, on the top's ``eq_first``
+  output against the block's mean clock arrival (own check
+  ``own-timing`` in ``make-signoff-12``). The top's own sign-off times
+  that output against its own registers and gives +0.181 ns.
 * The written output delays are numbers, taken from the clock arrival at
   the block's reference register when the views were written, and they
   lose the credit of the clock path that a port shares with that
-  register. Timed flat on the views of ``make-signoff-5``, hold on the
-  ``eq_*`` outputs at fast is +0.080 ns (``eq_first``) with them, as
-  ``make check-handoff`` times it, and +0.060 ns with the block's own
-  constraints in their place. The written delays are therefore 20 ps
+  register. Timed flat on the views of ``make-signoff-12``, hold on the
+  ``eq_*`` outputs at fast is +0.063 ns (``eq_first``) with them, as
+  ``make check-handoff`` times it, and +0.048 ns with the block's own
+  constraints in their place. The written delays are therefore 15 ps
   looser there, so time the hold of these outputs with the block's own
   constraints if you need it exactly.
 * The drop is static only, with ideal sources on the straps. Dynamic drop,
@@ -832,4 +745,4 @@ What is estimated or unchecked
 * The antenna figures of the abstract are the router's own. The views
   stage compares their gate, diffusion and metal areas with those measured
   on each pin's net in the layout, and all 404 pins that carry them agreed
-  (``make-signoff-5``).
+  (``make-signoff-12``).

@@ -707,8 +707,10 @@ of 2.0. It is written as a patch of the 2.0 source
 (``eco/armlost.patch``), which changes the hub's RTL, adds the bench run
 ``test=armlost`` and extends the specification and the interface. The
 patch is applied to a copy of the source in
-``build/kowmung_feq_eco2/src``, and the source of the head stays that of
-2.0.
+``build/kowmung_feq_eco2/src``. The stage below belongs to release 2.1
+and runs at commit 9be3730, whose source is that of 2.0. Release 2.1.1
+carries the same flag in its source and lays the top out again
+(*Release 2.1.1*, below).
 
 Read path of bit 1
 ~~~~~~~~~~~~~~~~~~
@@ -815,3 +817,24 @@ the routed 2.0 partition again around the patched RTL and bench, since
 the partition's bench is the top's, and its GDS is that of 2.0. The own
 checks then run on the runs of both configurations, and
 ``make own-masks`` lists the mask layers that differ from release 2.0.
+
+Release 2.1.1
+-------------
+
+Release 2.1.1 carries ``TOPSTATUS.ARMLOST`` of release 2.1 in its source
+and mends the AHB slave's view of the main reset. The slave's
+synchronizers of the main domain's released-reset flag and of the hub's
+acknowledge have no reset, so ``rst_n`` clears no ``hclk`` register and
+the ``hclk`` logic sees a main reset only through ``hclk`` edges. Were
+they cleared by ``rst_n``, their outputs could fall at any instant of the
+``hclk`` cycle and reach the D inputs of the response and read-data flops
+inside their setup window. A transfer waiting on the main domain when
+``rst_n`` asserts therefore ends with ERROR, or with OKAY and the value
+read before the reset if its acknowledge reaches the slave within three
+``hclk`` periods after ``rst_n`` falls.
+
+The partitions keep the layout of release 2.0. The top is laid out again
+by the flow of 2.0, with the ports, pins, pin order and outline of
+release 1.1. The sign-off's crossing entry of ``rst_n`` names the reset
+control as its only destination, and ``make reset-crossing`` holds the
+RTL of both products to the rule.

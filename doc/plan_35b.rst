@@ -475,6 +475,12 @@ reset asserts two stages after the quiesce term and clears the pipeline
 gate's enable and the read in progress, so the pipeline gate is closed
 from the sixth edge.
 
+From release 3.1.1 the AHB slave's synchronizers of the main domain's
+released-reset flag and of the hub's acknowledge have no reset, as in
+release 2.1.1 of 17a (*Release 2.1.1* in *Kowmung-FEQ specification*),
+so ``rst_n`` clears no ``hclk`` register. The partition of release 3.1
+is kept, and the top is laid out again.
+
 Port budgets
 ------------
 

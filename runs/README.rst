@@ -598,11 +598,30 @@ the real track capacity. Area is the standard-cell area without macros.
      - 
      - 
      - 
+   * - ``reset-crossing``
+     - the AHB slave's synchronizers without reset: sign-off ``crossings`` with ``rst_n`` held to the reset control, on the 17a top of commit 9be3730, fails; ``make reset-crossing`` and the bench's ``reset_read`` before and after (``runs/reset-crossing.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``make-signoff-12``
+     - both products from a clean checkout of 9152eb1, both tops laid out again with the reset mend: all four configurations SIGNOFF PASS, releases 2.1.1 and 3.1.1; 17a top / 35b top shown
+     - +2.156 / +1.326
+     - 0
+     - +0.106 / +0.070
+     - 
+     - 0
+     - 127,861 / 148,280
 
-The layouts that ``make`` now builds are those of ``make-signoff-5``,
-release 2.0, of ``make-signoff-6`` for the change of release 2.1, and of
-``make-signoff-9`` for release 3.1 of the derivative.
-``signoff.csv`` holds the main figures of ``make-signoff-9`` for all six
+The layouts that ``make`` now builds are those of ``make-signoff-12``:
+release 2.1.1, whose partition is that of release 2.0
+(``make-signoff-5``), and release 3.1.1 of the derivative, whose
+partition is that of release 3.1 (``make-signoff-11``). ``signoff.csv``
+holds the main figures of ``make-signoff-12`` for its four
 configurations, which the sign-off's ``record`` check compares later runs
-with; the 17a rows are those of ``make-signoff-6``, unchanged. Records of
-releases 1.0 and 1.1 name the commits that rebuild their layouts.
+with; the rows of the 2.1 configurations (``feq_band_eco2``,
+``kowmung_feq_eco2``) are those of ``make-signoff-6``, and they are
+judged only at commit 9be3730. Records of releases 1.0 and 1.1 name the
+commits that rebuild their layouts.

@@ -10,8 +10,10 @@ a patch in ``tests/cases/35b/mutants`` (the control mutant of the tap
 store's second read as the planted fault that already stands for it),
 and ``make probe-mutants-35b`` runs the bench script's twelve runs with
 the clock-gate check on a copy of the RTL with each patch (run
-``mutants-31``). The check of ``make-signoff-11`` gave the same counts
-and the same six survivors (partition 28 and 93, top 3, 13, 19 and 23).
+``mutants-31``). The checks of ``make-signoff-11`` and
+``make-signoff-12``, the latter on the top with the AHB slave's reset
+mend, gave the same counts and the same six survivors (partition 28 and
+93, top 3, 13, 19 and 23).
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,9 @@ runs ``test=reset_read`` and ``test=reset_bypass`` were added (runs
 ``mutants-top`` and ``mutants-band``, folders
 ``build/signoff-mutants-top`` and ``build/signoff-mutants-band``). The
 draw comes from the RTL, which is frozen, so both runs drew the same
-mutants. Every level passes its bars in both.
+mutants. Every level passes its bars in both. The sign-off of
+``make-signoff-12``, on the RTL of release 2.1.1, gave the counts of
+``mutants-top`` and ``mutants-band`` and the same survivors.
 
 .. list-table::
    :header-rows: 1

@@ -14,7 +14,7 @@ feq_band,exceptions,4
 feq_band,hold_slack_ns,0.080311
 feq_band,max_delays_ns,10
 feq_band,period_ns,10
-feq_band,power_mw,7.82163
+feq_band,power_mw,7.82037
 feq_band,setup_slack_ns,1.3304
 feq_band,synth_cells,16066
 feq_band,timed_endpoints,9611
@@ -67,19 +67,19 @@ kowmung_feq,bench_idle_to_ns,588090
 kowmung_feq,bench_latency,25
 kowmung_feq,bench_latency_spread,0
 kowmung_feq,bench_symbol_cycles,8192
-kowmung_feq,cell_area_um2,120647
+kowmung_feq,cell_area_um2,127861
 kowmung_feq,core_area_um2,1.10505e+07
 kowmung_feq,die_area_um2,1.13396e+07
-kowmung_feq,excepted_endpoints,774
+kowmung_feq,excepted_endpoints,744
 kowmung_feq,exceptions,8
-kowmung_feq,hold_slack_ns,0.10974
+kowmung_feq,hold_slack_ns,0.105897
 kowmung_feq,max_delays_ns,10
 kowmung_feq,period_ns,10
-kowmung_feq,power_mw,35.7852
-kowmung_feq,setup_slack_ns,2.01168
-kowmung_feq,synth_cells,2611
-kowmung_feq,timed_endpoints,6316
-kowmung_feq,wire_length_um,1.16905e+06
+kowmung_feq,power_mw,35.8767
+kowmung_feq,setup_slack_ns,2.15592
+kowmung_feq,synth_cells,2621
+kowmung_feq,timed_endpoints,6314
+kowmung_feq,wire_length_um,1.1935e+06
 kowmung_feq_35b,bench_active_from_ns,848450
 kowmung_feq_35b,bench_active_to_ns,1.01254e+06
 kowmung_feq_35b,bench_idle_from_ns,512540
@@ -87,19 +87,19 @@ kowmung_feq_35b,bench_idle_to_ns,598290
 kowmung_feq_35b,bench_latency,25
 kowmung_feq_35b,bench_latency_spread,0
 kowmung_feq_35b,bench_symbol_cycles,16384
-kowmung_feq_35b,cell_area_um2,142559
+kowmung_feq_35b,cell_area_um2,148280
 kowmung_feq_35b,core_area_um2,1.72339e+07
 kowmung_feq_35b,die_area_um2,1.75945e+07
-kowmung_feq_35b,excepted_endpoints,782
+kowmung_feq_35b,excepted_endpoints,750
 kowmung_feq_35b,exceptions,8
-kowmung_feq_35b,hold_slack_ns,0.088901
+kowmung_feq_35b,hold_slack_ns,0.069527
 kowmung_feq_35b,max_delays_ns,10
 kowmung_feq_35b,period_ns,10
-kowmung_feq_35b,power_mw,40.7545
-kowmung_feq_35b,setup_slack_ns,1.80361
-kowmung_feq_35b,synth_cells,1878
-kowmung_feq_35b,timed_endpoints,6403
-kowmung_feq_35b,wire_length_um,1.62406e+06
+kowmung_feq_35b,power_mw,40.692
+kowmung_feq_35b,setup_slack_ns,1.3258
+kowmung_feq_35b,synth_cells,1889
+kowmung_feq_35b,timed_endpoints,6396
+kowmung_feq_35b,wire_length_um,1.58431e+06
 kowmung_feq_eco2,bench_active_from_ns,588250
 kowmung_feq_eco2,bench_active_to_ns,670420
 kowmung_feq_eco2,bench_idle_from_ns,420420
