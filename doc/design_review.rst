@@ -301,7 +301,9 @@ the spare step, the ECO stage and the integration notes, together with
 the 2.0 top's synthesized netlist and final layout and the sign-off
 command's help on frozen tables and levels. The findings were worked by
 reading and tracing nets and island positions. The register function,
-the spare flop's place on its scan chain and the frozen keys held.
+the spare flop's place on its scan chain and the frozen keys held. The
+tests named below belong to the metal-only flow, which runs at commit
+9be3730 on the 2.0 top.
 
 .. list-table::
    :header-rows: 1
