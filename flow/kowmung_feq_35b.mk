@@ -127,11 +127,13 @@ endef
 
 CLOCK_35B_RUN_LAYOUT = $(CLOCK_35B_RUNS)/$$level/layout/final.def
 CLOCK_35B_RUN_PARASITICS = $(CLOCK_35B_RUNS)/$$level/parasitics
-CLOCK_35B_CHECK = CLOCK_REFERENCE=$(CLOCK_35B_REFERENCE) CLOCK_SOURCE=signoff
+CLOCK_35B_LISTED := flow/kowmung_feq_35b/release_3.1_clock_listed.txt
+CLOCK_35B_CHECK = CLOCK_REFERENCE=$(CLOCK_35B_REFERENCE) CLOCK_LISTED=$(CLOCK_35B_LISTED) CLOCK_SOURCE=signoff
 
-clock-report-35b: scripts/clock_report.tcl $(CLOCK_35B_REFERENCE)
+# The mean arrivals are also held to the figures of the open item as release 3.1 lists them
+clock-report-35b: scripts/clock_report.tcl $(CLOCK_35B_REFERENCE) $(CLOCK_35B_LISTED)
 	$(call clock_report_35b,$(CLOCK_35B_RUN_LAYOUT),$(CLOCK_35B_RUN_PARASITICS),$(CLOCK_35B_VIEWS),$(CLOCK_35B_CHECK))
-	@echo "clock report: both levels within the tolerance of release 3.0.1"
+	@echo "clock report: both levels within the tolerance of release 3.0.1 and no later than listed"
 
 # Write the release table from the release's own sign-off runs and hand-off views, given as CLOCK_35B_RUNS,
 # CLOCK_35B_VIEWS, CLOCK_35B_BUILD (the final layouts) and CLOCK_35B_HANDOFF

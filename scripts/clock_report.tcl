@@ -242,9 +242,43 @@ if {[info exists ::env(CLOCK_REFERENCE)] && [dict exists $tolerances $corner]} {
     puts "clock report $corner: $clock against [file tail $reference] on the $source parasitics:\
       [join $gaps {, }] ns, limit $tolerance ns"
   }
-  if {$breaches} {
-    error "clock report: $breaches figures outside the release's tolerance"
+}
+
+# Hold the mean arrivals to the figures of the open item as it was listed, which a later layout may not exceed
+set late 0
+if {[info exists ::env(CLOCK_LISTED)] && [dict exists $tolerances $corner]} {
+  set listed $::env(CLOCK_LISTED)
+  set file [open $listed]
+  set bounds {}
+  foreach line [split [read $file] \n] {
+    if {$line eq "" || [string match "#*" $line] || [string match "level\t*" $line]} continue
+    set fields [split $line \t]
+    if {[llength $fields] != 4} {
+      error "clock report: unreadable line in $listed: $line"
+    }
+    dict set bounds [join [lrange $fields 0 2] /] [lindex $fields 3]
   }
+  close $file
+  dict for {clock figures} $block {
+    set key $level/$clock/$corner
+    if {![dict exists $bounds $key]} {
+      error "clock report: $listed has no row for $clock of $level at $corner"
+    }
+    set mean [format %.3f [lindex $figures 2]]
+    set bound [dict get $bounds $key]
+    if {$mean > $bound} {
+      incr late
+      puts [format "clock report %s: FAIL, %s mean %.3f ns later than the listed %.3f ns" $corner $clock $mean $bound]
+    } else {
+      puts [format "clock report %s: %s mean %.3f ns, no later than the listed %.3f ns" $corner $clock $mean $bound]
+    }
+  }
+}
+if {[info exists breaches] && $breaches} {
+  error "clock report: $breaches figures outside the release's tolerance[expr {$late ? ", $late later than listed" : ""}]"
+}
+if {$late} {
+  error "clock report: $late mean arrivals later than listed"
 }
 
 # Report the power of the clock networks at the default activity
