@@ -542,9 +542,14 @@ tests named below belong to the metal-only flow, which runs at commit
        levels below its gate, and the balanced tree follows the deepest.
        Gates copied to their leaf clusters came later still, since the
        kit's one gate cell is slower than the buffer it replaces. The
-       arrivals are not held (see the README's open items).
+       arrivals are not held (see the README's open items). No later
+       layout may bring them later than the figures that release 3.1
+       lists, so the clock report also fails on a mean arrival later
+       than listed, and release 3.1.1 makes its change in the metal
+       layers of the routed 3.1 top, whose clock trees it keeps.
      - ``make clock-report-35b`` and ``make check-handoff-35b``, and the
-       shifted-clock case of ``make test-own-checks PRODUCT=35b``
+       shifted-clock case of ``make test-own-checks PRODUCT=35b``; the
+       ``frozen`` check of ``kowmung_feq_35b`` holds the 3.1 clock trees
    * - P5
      - Changes in files that 17a builds would break the 2.0 checksums and
        the 2.1 metal-only stage.
@@ -554,5 +559,5 @@ tests named below belong to the metal-only flow, which runs at commit
        ``rtl/35b``, the spare gate with the chains' heads kept off its
        flops, the views from the sign-off's parasitics and the power
        recovery.
-     - ``make signoff``, which rebuilds 2.0 to its checksums and signs
-       off 2.1
+     - ``make signoff``, which holds the 17a partition to the checksums
+       of 2.0

@@ -103,8 +103,9 @@ pin-table-feq_band_35b: FORCE
 
 test-pin-table: flow/feq_band_35b/release_3.0.1_pins.txt
 
+# The partition is judged around the top's patched copy of the source, which the top of release 3.1.1 is built from
 signoff-feq_band_35b: build/feq_band_35b/final.gds build/feq_band_35b/views/feq_band_35b_slow.lib \
-  build/feq_band_35b/release_3.0.1_pins.def
+  build/feq_band_35b/release_3.0.1_pins.def build/kowmung_feq_35b_metal/design.json
 	signoff run signoff/feq_band_35b.toml $(SIGNOFF_ARGS)
 
 # Setup and hold of the clock gates that the partition's input pins enable, on the sign-off run's layout and

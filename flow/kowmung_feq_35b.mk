@@ -9,6 +9,13 @@ TOP_35B_FILES := $(if $(wildcard $(TOP_35B_DESIGN)),$(shell python3 -c 'import j
 TOP_35B_RTL := $(filter rtl/35b/$(TOP_35B).v rtl/35b/kfq_% rtl/kfq_% rtl/feq_clock_gate.v rtl/feq_sync2.v,$(TOP_35B_FILES))
 TOP_35B_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib build/feq_band_35b/views/feq_band_35b_slow.lib
 
+# Release 3.1.1 is the change of eco/reset_crossing_35b.patch in the metal layers of the routed 3.1 top, which the
+# head's source builds; the change, its sign-off and hand-off live in a folder of their own
+TOP_35B_PATCH := eco/reset_crossing_35b.patch
+TOP_35B_CHANGE := build/kowmung_feq_35b_metal
+TOP_35B_CHANGE_RTL := $(addprefix $(TOP_35B_CHANGE)/src/,$(TOP_35B_RTL))
+TOP_35B_RELEASE_SUMS := flow/kowmung_feq_35b/release_3.1_layout.sha256 flow/feq_band_35b/release_3.1_layout.sha256
+
 .PHONY: top-35b images-kowmung_feq_35b check-floorplan-top-35b signoff-kowmung_feq_35b ci-early-kowmung_feq_35b \
   spare-leaves-35b test-spare-leaves-35b
 
@@ -53,9 +60,18 @@ build/kowmung_feq_35b/final.gds: GDS_CELLS = $(CELL_GDS)
 build/kowmung_feq_35b/final.gds: GDS_BLOCKS = feq_band_35b=build/feq_band_35b/final.gds
 build/kowmung_feq_35b/gds.sum: build/feq_band_35b/final.gds build/feq_band_35b/views/feq_band_35b_slow.lib
 
-# Pictures of the placed and routed top
+# Pictures of the placed and routed top, the routed one that of the change
 
 images-kowmung_feq_35b: doc/images/kowmung_feq_35b_placed.png doc/images/kowmung_feq_35b_routed.png
+
+$(TOP_35B_CHANGE)/routed_image.sum: $(TOP_35B_CHANGE)/final.odb flow/common/image.tcl flow/common/kit.tcl FORCE
+	$(call checksum)
+
+doc/images/kowmung_feq_35b_routed.png: $(TOP_35B_CHANGE)/routed_image.sum
+	@echo "kowmung_feq_35b routed picture: started"
+	@LEVEL=$(TOP_35B) BUILD_DIR=$(TOP_35B_CHANGE) STAGE=final PICTURE=$@ openroad -exit -no_splash flow/common/image.tcl \
+	  > $(TOP_35B_CHANGE)/logs/routed_image.log 2>&1 || { tail -20 $(TOP_35B_CHANGE)/logs/routed_image.log; exit 1; }
+	@ls -l $@
 
 # Floorplan and scan targets of the placed top
 
@@ -63,11 +79,13 @@ check-floorplan-top-35b: check-floorplan-kowmung_feq_35b
 
 # Nearest functional clock net of each spare island, from both levels' final layouts
 
-SPARE_LEAVES_35B := feq_band_35b kowmung_feq_35b
+# The top's final layout is that of its change
+SPARE_LEAVES_35B := feq_band_35b:build/feq_band_35b kowmung_feq_35b:$(TOP_35B_CHANGE)
 
-spare-leaves-35b: $(foreach level,$(SPARE_LEAVES_35B),build/$(level)/final.def) scripts/spare_leaves.py
-	@for level in $(SPARE_LEAVES_35B); do \
-	  python3 scripts/spare_leaves.py --table doc/spare_leaves_$$level.rst $(KIT_LEFS) build/$$level/final.def || exit 1; \
+spare-leaves-35b: build/feq_band_35b/final.def $(TOP_35B_CHANGE)/final.def scripts/spare_leaves.py
+	@for entry in $(SPARE_LEAVES_35B); do \
+	  level=$${entry%%:*}; \
+	  python3 scripts/spare_leaves.py --table doc/spare_leaves_$$level.rst $(KIT_LEFS) $${entry#*:}/final.def || exit 1; \
 	done
 
 # Show that the table refuses a partition whose spare flop has left the spare branch
@@ -85,8 +103,11 @@ test-spare-leaves-35b: build/feq_band_35b/final.def scripts/spare_leaves.py
 
 # Constraints before routing, and the sign-off of the finished top after the partition's
 
-ci-early-kowmung_feq_35b: build/kowmung_feq_35b/synth.v
-	@signoff run signoff/kowmung_feq_35b.toml --early build/kowmung_feq_35b/synth.v --out build/ci/kowmung_feq_35b-early
+ci-early-kowmung_feq_35b: $(TOP_35B_CHANGE)/synth.v
+	@signoff run signoff/kowmung_feq_35b.toml --early $(TOP_35B_CHANGE)/synth.v --out build/ci/kowmung_feq_35b-early
+
+# The function checks of both levels read the design from the top's patched copy of the source
+ci-function-feq_band_35b ci-function-kowmung_feq_35b: $(TOP_35B_CHANGE)/design.json
 
 # Start DEF of the frozen check, and the renewal of the table from the released final DEF:
 # make pin-table-kowmung_feq_35b RELEASE_DEF=path/final.def
@@ -100,7 +121,9 @@ pin-table-kowmung_feq_35b: FORCE
 
 test-pin-table: flow/kowmung_feq_35b/release_3.0.1_pins.txt
 
-signoff-kowmung_feq_35b: build/kowmung_feq_35b/final.gds build/kowmung_feq_35b/release_3.0.1_pins.def | signoff-feq_band_35b
+# The top of release 3.1.1 is the change of the routed 3.1 top, which its frozen check compares it with
+signoff-kowmung_feq_35b: build/kowmung_feq_35b_metal/final.gds build/kowmung_feq_35b_metal/synth.v \
+  build/kowmung_feq_35b/final.def | signoff-feq_band_35b
 	signoff run signoff/kowmung_feq_35b.toml $(SIGNOFF_ARGS)
 
 # Clock arrivals of both levels on the sign-off runs' layouts and parasitics, held to those of release 3.0.1
@@ -161,16 +184,167 @@ check-handoff-35b test-check-handoff-35b: scripts/clock_report.tcl $(CLOCK_35B_R
 
 # Sign-off's parasitics of the finished top, for its hand-off views
 
-TOP_35B_PARASITICS := build/kowmung_feq_35b/signoff_parasitics
+TOP_35B_PARASITICS := $(TOP_35B_CHANGE)/signoff_parasitics
 TOP_35B_SPEF := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(TOP_35B_PARASITICS)/parasitics/$(corner).spef)
 
-build/kowmung_feq_35b/signoff_parasitics.sum: build/kowmung_feq_35b/final.def signoff/kowmung_feq_35b.toml \
-  signoff/kowmung_feq_35b.limits.toml FORCE
+$(TOP_35B_CHANGE)/signoff_parasitics.sum: $(TOP_35B_CHANGE)/final.def $(TOP_35B_CHANGE)/kowmung_feq_35b.json \
+  signoff/kowmung_feq_35b.toml signoff/kowmung_feq_35b.limits.toml FORCE
 	$(call checksum)
 
-$(firstword $(TOP_35B_SPEF)): build/kowmung_feq_35b/signoff_parasitics.sum
-	$(call signoff_parasitics,kowmung_feq_35b,$(TOP_35B_SPEF))
+$(firstword $(TOP_35B_SPEF)): $(TOP_35B_CHANGE)/signoff_parasitics.sum
+	$(call signoff_parasitics,kowmung_feq_35b,$(TOP_35B_SPEF),$(TOP_35B_CHANGE))
 
 $(wordlist 2,3,$(TOP_35B_SPEF)): $(firstword $(TOP_35B_SPEF)) ;
 
-build/kowmung_feq_35b/handoff.sum: $(TOP_35B_SPEF) scripts/timing_common.tcl
+# Hand-off views of the changed top, from its own folder
+$(TOP_35B_CHANGE)/handoff.sum: $(TOP_35B_CHANGE)/final.odb $(TOP_35B_CHANGE)/final.gds flow/common/views_stage.tcl \
+  flow/common/sdc_view.tcl flow/common/sdc_reasons.py flow/common/kit.tcl flow/common/antenna_figures.tcl \
+  flow/kowmung_feq_35b/setup.tcl $(wildcard flow/kowmung_feq_35b/constraints/*.sdc) $(TOP_35B_SPEF) scripts/timing_common.tcl \
+  $(HANDOFF_35B_DIR)/feq_band_35b/SHA256SUMS FORCE
+	$(call checksum,$(CORNERS) $(MODES))
+
+$(HANDOFF_35B_DIR)/kowmung_feq_35b/SHA256SUMS: $(TOP_35B_CHANGE)/handoff.sum scripts/partition_exceptions.py
+	$(call handoff_views,kowmung_feq_35b,$(TOP_35B_CHANGE),$(HANDOFF_35B_DIR))
+	@for mode in $(MODES); do \
+	  exceptions=$(HANDOFF_35B_DIR)/kowmung_feq_35b/kowmung_feq_35b_$${mode}_partitions.sdc; \
+	  log=$(TOP_35B_CHANGE)/logs/handoff_$${mode}_partitions.log; \
+	  python3 scripts/partition_exceptions.py $(HANDOFF_35B_DIR)/feq_band_35b/feq_band_35b_$${mode}_slow.sdc $$exceptions \
+	    u_band0 u_band1 u_band2 u_band3 > $$log 2>&1 || { cat $$log; echo "kowmung_feq_35b handoff: FAILED"; exit 1; }; \
+	  if grep -q "^set_" $$exceptions; then grep " set on " $$log; else rm $$exceptions; fi; \
+	done
+	@cd $(HANDOFF_35B_DIR)/kowmung_feq_35b && sha256sum kowmung_feq_35b.* kowmung_feq_35b_* > SHA256SUMS
+
+# Release 3.1.1: the change of eco/reset_crossing_35b.patch, made in the metal layers of the routed 3.1 top
+# The head's source builds the 3.1 top above. The change copies and patches the source, synthesizes the copy, finds
+# the pins that the patch moves, binds them on the routed 3.1 top and routes them with every other wire held, so
+# that the top keeps the clock trees, cells and places of release 3.1.
+
+.PHONY: change-35b
+
+change-35b: $(TOP_35B_CHANGE)/final.gds
+
+$(TOP_35B_CHANGE)/sources.sum: flow/common/eco_sources.py $(TOP_35B_PATCH) $(CHANGE_SOURCES) FORCE
+	$(call checksum,$(ECO_ITEMS))
+
+# Refuse a patch of the partition's RTL, since the partition stays that of release 3.1
+$(TOP_35B_CHANGE)/design.json: $(TOP_35B_CHANGE)/sources.sum
+	@for file in $(BAND_35B_RTL); do \
+	  if grep -q "^+++ [^/]*/$$file\b" $(TOP_35B_PATCH); then \
+	    echo "kowmung_feq_35b change: FAILED, $(TOP_35B_PATCH) changes $$file of the partition"; exit 1; fi; \
+	done
+	@python3 flow/common/eco_sources.py $(TOP_35B_PATCH) $(TOP_35B_CHANGE) $(ECO_ITEMS)
+
+$(TOP_35B_CHANGE)/kowmung_feq_35b.json $(TOP_35B_CHANGE)/feq_band_35b.json: $(TOP_35B_CHANGE)/design.json ;
+
+# Synthesis of the patched copy, for the binding and for the sign-off's equivalence
+# The copy's RTL files come with its design description, and their sums go into the checksum.
+$(TOP_35B_CHANGE_RTL): $(TOP_35B_CHANGE)/design.json ;
+
+$(TOP_35B_CHANGE)/synth.sum: $(TOP_35B_CHANGE)/design.json $(TOP_35B_CHANGE_RTL) tools/synth.tcl \
+  $(wildcard flow/kowmung_feq_35b/constraints/*.sdc) build/feq_band_35b/views/feq_band_35b_slow.lib FORCE
+	$(call checksum,$(TOP_35B_LIBS))
+
+$(TOP_35B_CHANGE)/synth.v: $(TOP_35B_CHANGE)/synth.sum
+	@echo "kowmung_feq_35b change synthesis: started"
+	@mkdir -p $(TOP_35B_CHANGE)/logs
+	@SYNTH_TOP=$(TOP_35B) SYNTH_NETLIST=$@ SYNTH_RTL="$(TOP_35B_CHANGE_RTL)" SYNTH_PARAMETERS="" \
+	  SYNTH_LIBS="$(TOP_35B_LIBS)" SYNTH_LEFS="$(KIT_LEFS)" SYNTH_SDC=flow/$(TOP_35B)/constraints/func.sdc \
+	  $(SYNTHESIS) > $(TOP_35B_CHANGE)/logs/synth.log 2>&1 || { tail -30 $(TOP_35B_CHANGE)/logs/synth.log; exit 1; }
+	@grep -h "^cells\|^registers\|^area\|^worst slack" $(TOP_35B_CHANGE)/logs/synth.log
+	@echo "kowmung_feq_35b change synthesis: done"
+
+# Check the base against the checksums of release 3.1, and write its routed netlist for the binding
+$(TOP_35B_CHANGE)/start.sum: build/kowmung_feq_35b/final.odb build/kowmung_feq_35b/final.def build/kowmung_feq_35b/final.gds \
+  build/feq_band_35b/final.def build/feq_band_35b/final.gds $(TOP_35B_RELEASE_SUMS) flow/common/metal_start.tcl \
+  flow/common/kit.tcl flow/kowmung_feq_35b/setup.tcl FORCE
+	$(call checksum)
+
+$(TOP_35B_CHANGE)/start.v: $(TOP_35B_CHANGE)/start.sum
+	@echo "kowmung_feq_35b change start: started"
+	@mkdir -p $(TOP_35B_CHANGE)/logs
+	@LEVEL=$(TOP_35B) BUILD_DIR=$(TOP_35B_CHANGE) METAL_START=build/kowmung_feq_35b/final.odb \
+	  METAL_BASE_DEF=build/kowmung_feq_35b/final.def METAL_BASE_GDS=build/kowmung_feq_35b/final.gds \
+	  METAL_BAND_DEF=build/feq_band_35b/final.def METAL_BAND_GDS=build/feq_band_35b/final.gds \
+	  METAL_SUMS=$(word 1,$(TOP_35B_RELEASE_SUMS)) METAL_BAND_SUMS=$(word 2,$(TOP_35B_RELEASE_SUMS)) \
+	  $(PLACE_ROUTE) flow/common/metal_start.tcl > $(TOP_35B_CHANGE)/logs/start.log 2>&1 \
+	  || { tail -5 $(TOP_35B_CHANGE)/logs/start.log; echo "kowmung_feq_35b change start: FAILED"; exit 1; }
+	@grep -h "^metal start:" $(TOP_35B_CHANGE)/logs/start.log
+	@echo "kowmung_feq_35b change start: done"
+
+# Find the pins and logic that the patch changes, and bind them on the routed top
+$(TOP_35B_CHANGE)/binding.json: $(TOP_35B_CHANGE)/synth.v $(TOP_35B_CHANGE)/start.v flow/common/spare_patch.py \
+  flow/common/eco_cones.py tools/spare_map.tcl $(TOP_35B_PATCH)
+	@echo "kowmung_feq_35b change binding: started"
+	@python3 flow/common/spare_patch.py --old $(TOP_35B_CHANGE)/start.v --def $(TOP_35B_CHANGE)/start.def \
+	  --new $(TOP_35B_CHANGE)/synth.v --out $@ --work $(TOP_35B_CHANGE)/binding --map "$(SPARE_MAP)" --patch $(TOP_35B_PATCH) \
+	  --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --lib build/feq_band_35b/views/feq_band_35b_slow.lib \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef build/feq_band_35b/views/feq_band_35b.lef \
+	  > $(TOP_35B_CHANGE)/logs/binding.log 2>&1 \
+	  || { tail -20 $(TOP_35B_CHANGE)/logs/binding.log; echo "kowmung_feq_35b change binding: FAILED"; exit 1; }
+	@tail -5 $(TOP_35B_CHANGE)/logs/binding.log
+	@echo "kowmung_feq_35b change binding: done"
+
+# Route the bound pins with every other wire held, and hold the antenna margin across the partitions' edges
+$(TOP_35B_CHANGE)/final.sum: $(TOP_35B_CHANGE)/binding.json $(TOP_35B_CHANGE)/start.v build/kowmung_feq_35b/final.odb \
+  flow/common/metal_eco.tcl flow/common/change.tcl scripts/antenna_check.py $(subst %,kowmung_feq_35b,$(STAGE_INPUTS)) FORCE
+	$(call checksum)
+
+$(TOP_35B_CHANGE)/final.odb: $(TOP_35B_CHANGE)/final.sum
+	@echo "kowmung_feq_35b change: started"
+	@start=$$(date +%s); \
+	LEVEL=$(TOP_35B) BUILD_DIR=$(TOP_35B_CHANGE) METAL_START=build/kowmung_feq_35b/final.odb \
+	  METAL_BINDING=$(TOP_35B_CHANGE)/binding.json \
+	  $(PLACE_ROUTE) flow/common/metal_eco.tcl > $(TOP_35B_CHANGE)/logs/metal.log 2>&1 \
+	  || { tail -30 $(TOP_35B_CHANGE)/logs/metal.log; echo "kowmung_feq_35b change: FAILED"; exit 1; }; \
+	grep -h "^metal:\|^route:\|^checks:" $(TOP_35B_CHANGE)/logs/metal.log; \
+	python3 scripts/antenna_check.py $(KIT_LEFS) $(TOP_35B_CHANGE)/final.def build/feq_band_35b/final.def \
+	  > $(TOP_35B_CHANGE)/logs/antenna.log 2>&1 \
+	  || { tail -5 $(TOP_35B_CHANGE)/logs/antenna.log; rm -f $@; echo "kowmung_feq_35b change: FAILED, antenna margin"; exit 1; }; \
+	grep -h "worst ratio" $(TOP_35B_CHANGE)/logs/antenna.log; \
+	echo "kowmung_feq_35b change: done in $$(($$(date +%s) - start)) s"
+
+$(TOP_35B_CHANGE)/final.def: $(TOP_35B_CHANGE)/final.odb ;
+
+# GDS of the changed top with the kit's cells and the partition's own GDS
+$(TOP_35B_CHANGE)/gds.sum: $(TOP_35B_CHANGE)/final.odb build/feq_band_35b/final.gds flow/common/gds.py $(PLATFORM_DIR)/sg13g2.lyt \
+  $(PLATFORM_DIR)/sg13g2.map FORCE
+	$(call checksum,$(KIT_LEFS) build/feq_band_35b/views/feq_band_35b.lef $(CELL_GDS))
+
+$(TOP_35B_CHANGE)/final.gds: $(TOP_35B_CHANGE)/gds.sum
+	@echo "kowmung_feq_35b change gds: started"
+	@DESIGN=$(TOP_35B) DEF=$(TOP_35B_CHANGE)/final.def GDS=$@ KLAYOUT_TECH=$(PLATFORM_DIR)/sg13g2.lyt LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	  LEFS="$(KIT_LEFS) build/feq_band_35b/views/feq_band_35b.lef" CELL_GDS="$(CELL_GDS)" \
+	  BLOCK_GDS="feq_band_35b=build/feq_band_35b/final.gds" ALLOW_EMPTY="$(GDS_EMPTY)" klayout -zz -r flow/common/gds.py \
+	  > $(TOP_35B_CHANGE)/logs/gds.log 2>&1 || { tail -20 $(TOP_35B_CHANGE)/logs/gds.log; echo "kowmung_feq_35b change gds: FAILED"; exit 1; }
+	@if grep -q "Invalid via name\|Macro not found" $(TOP_35B_CHANGE)/logs/gds.log; then \
+	  grep -m 5 "Invalid via name\|Macro not found" $(TOP_35B_CHANGE)/logs/gds.log; \
+	  echo "kowmung_feq_35b change gds: FAILED, views missing"; rm -f $@; exit 1; fi
+	@grep "^gds: wrote" $(TOP_35B_CHANGE)/logs/gds.log
+	@echo "kowmung_feq_35b change gds: done"
+
+# Run the bench and its planted faults in the patched copy, which release 3.1.1 is built from
+ci-bench-35b: $(TOP_35B_CHANGE)/design.json
+	@cd $(TOP_35B_CHANGE)/src && sh scripts/run_bench_35b.sh
+
+test-bench-faults-35b: $(TOP_35B_CHANGE)/design.json
+	@cd $(TOP_35B_CHANGE)/src && sh scripts/test_bench_faults_35b.sh
+
+# Show that the binding's self-check refuses the tied pin on a tie net of the other value
+TOP_35B_BINDING_CHECK = python3 flow/common/spare_patch.py --old $(TOP_35B_CHANGE)/start.v --def $(TOP_35B_CHANGE)/start.def \
+  --new $(TOP_35B_CHANGE)/synth.v --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --lib build/feq_band_35b/views/feq_band_35b_slow.lib --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  --lef build/feq_band_35b/views/feq_band_35b.lef
+
+test-change-35b: $(TOP_35B_CHANGE)/binding.json tests/cases/metal/tie_other_value.py
+	@mkdir -p build/tests
+	@echo "test: change binding with the tied pin on the other value"
+	@python3 tests/cases/metal/tie_other_value.py $(TOP_35B_CHANGE)/binding.json $(TOP_35B_CHANGE)/start.v \
+	  build/tests/tie_other_value.json
+	@if $(TOP_35B_BINDING_CHECK) --check build/tests/tie_other_value.json > build/tests/tie_other_value.log 2>&1; then \
+	  tail -3 build/tests/tie_other_value.log; echo "test-change-35b: the self-check passed a bad binding: FAILED"; exit 1; \
+	elif ! grep "endpoints of the bound netlist differ from the patched synthesis" build/tests/tie_other_value.log; then \
+	  tail -3 build/tests/tie_other_value.log; echo "test-change-35b: failed for another reason: FAILED"; exit 1; \
+	fi
+	@echo "test-change-35b: refused as expected"
+
+.PHONY: test-change-35b

@@ -255,7 +255,12 @@ if [ -n "${CLOCK_REFERENCE:-}" ]; then
     for level in $band $top; do
         for corner in slow fast; do
             log="$work/clock-$level-$corner.log"
-            if env LEVEL=$level BUILD_DIR=build/$level CORNER=$corner LAYOUT=build/$level/final.odb \
+            # The top's final layout is in its own build folder, which a change of a release moves
+            layout_dir=build/$level
+            if [ "$level" = "$top" ]; then
+                layout_dir=${BUILD_DIR:-build/$top}
+            fi
+            if env LEVEL=$level BUILD_DIR=$layout_dir CORNER=$corner LAYOUT=$layout_dir/final.odb \
                 PARASITICS="$views/$level/${level}_$corner.spef" BLOCK_VIEW_DIR="$views/$band" \
                 CLOCK_REFERENCE="$CLOCK_REFERENCE" CLOCK_SOURCE=views \
                 timeout "$limit" $PLACE_ROUTE scripts/clock_report.tcl > "$log" 2>&1; then

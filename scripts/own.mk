@@ -25,12 +25,19 @@ OWN_OUT := $(OWN_OUT_$(PRODUCT))
 
 # Read the final netlists and parasitics of the sign-off runs, or OWN_STAGE=clock (route, final) for a stage database.
 # OWN_TOP_RUN and OWN_BAND_RUN name the runs under build/signoff, and OWN_SOURCE the source tree whose bench the
-# netlist simulations use. A change made as an ECO is judged on the runs of its own configurations, with
-# OWN_SOURCE=build/kowmung_feq_change/src.
+# netlist simulations use. A change made as an ECO is judged on the runs of its own configurations, with its patched
+# copy of the source, as the 35b top of release 3.1.1 is.
 OWN_STAGE ?= signoff
 OWN_TOP_RUN ?= $(OWN_TOP_LEVEL)
 OWN_BAND_RUN ?= $(OWN_BAND_LEVEL)
-OWN_SOURCE ?= .
+OWN_SOURCE_17a := .
+OWN_SOURCE_35b := build/kowmung_feq_35b_metal/src
+OWN_SOURCE ?= $(OWN_SOURCE_$(PRODUCT))
+
+# Final layouts of each level for the spare check, the 35b top's that of its change
+OWN_TOP_FINAL_17a := build/kowmung_feq/final.def
+OWN_TOP_FINAL_35b := build/kowmung_feq_35b_metal/final.def
+OWN_TOP_FINAL := $(OWN_TOP_FINAL_$(PRODUCT))
 ifeq ($(OWN_STAGE),signoff)
 OWN_TOP := build/signoff/$(OWN_TOP_RUN)
 OWN_BAND := build/signoff/$(OWN_BAND_RUN)
@@ -98,10 +105,12 @@ own-antenna:
 
 # Spare islands of each level on its placed and final stage DEFs, with the island tables of the integration notes
 own-spares:
-	@status=0; for level in $(OWN_BAND_LEVEL) $(OWN_TOP_LEVEL); do \
-	  python3 scripts/spare_check.py --table doc/spare_islands_$$level.rst $(KIT_LEFS) \
-	    build/$$level/place.def build/$$level/final.def || status=1; \
-	done; exit $$status
+	@status=0; \
+	python3 scripts/spare_check.py --table doc/spare_islands_$(OWN_BAND_LEVEL).rst $(KIT_LEFS) \
+	  build/$(OWN_BAND_LEVEL)/place.def build/$(OWN_BAND_LEVEL)/final.def || status=1; \
+	python3 scripts/spare_check.py --table doc/spare_islands_$(OWN_TOP_LEVEL).rst $(KIT_LEFS) \
+	  build/$(OWN_TOP_LEVEL)/place.def $(OWN_TOP_FINAL) || status=1; \
+	exit $$status
 
 # Show that the spare check refuses a partition with one island taken out
 test-own-spares: build/$(OWN_BAND_LEVEL)/place.def

@@ -407,11 +407,14 @@ def report_use(used, mixes):
         left = Counter({kind: count - taken[island][kind] for kind, count in mixes[island].items() if kind not in TIES})
         print(f"spares: island {island:02d}: used {describe(taken[island])}; left {describe(left) or 'none'}")
     logic = sum(count for mix in mixes.values() for kind, count in mix.items() if kind not in TIES)
-    if used:
-        print(f"spares: {len(used)} of {logic} spare gates and flops used ({describe(Counter(kind for _, kind, _ in used.values()))}) "
-              f"on {len(taken)} of {len(mixes)} islands")
+    kinds = [kind for _, kind, _ in used.values() if kind not in TIES]
+    ties = len(used) - len(kinds)
+    tied = f"; {ties} tie {'cell drives' if ties == 1 else 'cells drive'} pins beyond its island" if ties else ""
+    if kinds:
+        print(f"spares: {len(kinds)} of {logic} spare gates and flops used ({describe(Counter(kinds))}) "
+              f"on {len({island for island, kind, _ in used.values() if kind not in TIES})} of {len(mixes)} islands{tied}")
     else:
-        print(f"spares: none of the {logic} spare gates and flops used")
+        print(f"spares: none of the {logic} spare gates and flops used{tied}")
     return taken
 
 

@@ -1,7 +1,8 @@
 # Kowmung-FEQ-35b band partition: sign-off configuration
 
 include = ["signoff/feq_band_35b.limits.toml"]
-design = "designs/feq_band_35b.json"
+# Judged around the top's RTL and bench of release 3.1.1, from the top's patched copy of the source
+design = "build/kowmung_feq_35b_metal/feq_band_35b.json"
 
 [files]
 synth = "build/feq_band_35b/synth.v"
@@ -90,7 +91,9 @@ modes = ["shift"]
 reason = "test_mode bypasses the reset sequencer so that scan drives every reset pin straight from rst_n, which is static while the chains shift"
 
 # Plant a capture on the first edge after a tap-store read, which the multicycle path rules out. It gives the same data
-# in simulation, so only the store's assertion can refuse it.
+# in simulation, so only the store's assertion can refuse it. The design is read from the top's patched copy of the
+# source, so the patch goes into that copy as well.
 [[fault]]
 patch = "tests/cases/35b/bench/tap_capture_first_edge.patch"
+build = "patch -s -p1 -d build/kowmung_feq_35b_metal/src -i ../../../tests/cases/35b/bench/tap_capture_first_edge.patch"
 fails = "bench"

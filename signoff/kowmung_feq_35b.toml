@@ -1,12 +1,13 @@
 # Kowmung-FEQ-35b top level: sign-off configuration
 
 include = "signoff/kowmung_feq_35b.limits.toml"
-design = "designs/kowmung_feq_35b.json"
+design = "build/kowmung_feq_35b_metal/kowmung_feq_35b.json"
 
+# Release 3.1.1: the routed 3.1 top with the change of eco/reset_crossing_35b.patch in its metal layers
 [files]
-synth = "build/kowmung_feq_35b/synth.v"
-def = "build/kowmung_feq_35b/final.def"
-gds = "build/kowmung_feq_35b/final.gds"
+synth = "build/kowmung_feq_35b_metal/synth.v"
+def = "build/kowmung_feq_35b_metal/final.def"
+gds = "build/kowmung_feq_35b_metal/final.gds"
 
 [[mode]]
 name = "func"
@@ -29,11 +30,38 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
-# Release 3.1 takes the place of release 3.0.1 in the chip
+# The change is made in the metal layers alone, on the routed top of release 3.1, which the change's start holds to
+# its checksums; that top keeps the ports, pins and outline of release 3.0.1
 [frozen]
-start = "build/kowmung_feq_35b/release_3.0.1_pins.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the chip takes release 3.1 in the place of release 3.0.1, so the block keeps the ports, pin shapes, pin order and outline of the release 3.0.1 top"
+start = "build/kowmung_feq_35b/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+reason = "the chip takes release 3.1.1 in the place of release 3.1 and balances its tree to the block's clock arrivals, so the block keeps the ports, pin shapes, pin order and outline of release 3.1, which are those of release 3.0.1, and every cell, fill and diode and the clock trees of release 3.1; only the metal and via masks change"
+
+# No cell is added, removed, resized or moved; the rerouted nets are counted
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
+# The change left out, with the moved pin back on its 3.1 net, must fail the equivalence with the patched synthesis
+[[fault]]
+name = "change_left_out"
+build = "python3 tests/cases/metal/change_left_out.py build/kowmung_feq_35b_metal/binding.json build/kowmung_feq_35b_metal/final.def"
+fails = "equiv"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -3,6 +3,7 @@
 #
 # Usage: eco_sources.py PATCH FOLDER ITEM...
 
+import filecmp
 import json
 import os
 import shutil
@@ -19,6 +20,17 @@ def moved(value, source):
     if isinstance(value, str) and value and os.path.exists(os.path.join(source, value)):
         return os.path.join(source, value)
     return value
+
+
+def same_tree(first, second):
+    # Tell whether two folders hold the same files with the same contents
+    comparison = filecmp.dircmp(first, second)
+    if comparison.left_only or comparison.right_only or comparison.funny_files:
+        return False
+    _, mismatch, errors = filecmp.cmpfiles(first, second, comparison.common_files, shallow=False)
+    if mismatch or errors:
+        return False
+    return all(same_tree(os.path.join(first, name), os.path.join(second, name)) for name in comparison.common_dirs)
 
 
 def main():
@@ -58,7 +70,9 @@ def main():
     print(f"sources: cases written, {result.stdout.strip().splitlines()[-1]}")
 
     # Write the design descriptions of the copy, the level's own as <level>.json
-    # The bench reads its cases from the folder that +cases names, the copy's here.
+    # The bench reads its cases from the folder that +cases names, the copy of the description's first data folder.
+    # Where that copy equals the project's folder, the runs keep their plusargs and read the project's cases, since
+    # the sign-off names each run by its plusargs and a locked workload may name the run.
     descriptions = [("design.json", "design.json")]
     for name in sorted(os.listdir(os.path.join(source, "designs"))):
         if name.endswith(".json"):
@@ -66,9 +80,16 @@ def main():
     for path, name in descriptions:
         with open(os.path.join(source, path)) as handle:
             description = json.load(handle)
+        data = description["bench"].get("data")
+        folder_name = (data or [os.path.join("tests", "cases")])[0]
         description = moved(description, source)
-        cases = os.path.join(source, "tests", "cases")
-        description["bench"]["plusargs"] = [f"{run} +cases={cases}" for run in description["bench"]["plusargs"]]
+        if same_tree(folder_name, os.path.join(source, folder_name)):
+            if data is not None:
+                description["bench"]["data"] = data
+            print(f"sources: {name} reads the cases of {folder_name}, which the patch leaves as they are")
+        else:
+            cases = os.path.join(source, folder_name)
+            description["bench"]["plusargs"] = [f"{run} +cases={cases}" for run in description["bench"]["plusargs"]]
         with open(os.path.join(folder, name), "w") as handle:
             json.dump(description, handle, indent=1)
             handle.write("\n")

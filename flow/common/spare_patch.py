@@ -20,8 +20,9 @@ HELD_LOW = ("scan_en", "test_mode")
 TEST_OUTPUT = re.compile(r"^scan_out(\[\d+\])?$")
 SPARE = re.compile(r"^spare_(\d+)_([a-z]+)(\d+)$")
 PARTITION = re.compile(r"^u_band\d+$")
-PARTITION_RTL = re.compile(r"^rtl/feq_\w+\.v$")
+PARTITION_RTL = re.compile(r"^rtl/(35b/)?feq_\w+\.v$")
 WIDEST_TABLE = 22
+TIE_FANOUT = 8
 RANKED_SIGNALS = 14
 SEARCH_NODES = 3000
 FINAL_SEARCH_NODES = 100000
@@ -663,6 +664,11 @@ class Patch:
                  f"more than the {WIDEST_TABLE} of an exhaustive table")
         space = Space(names)
         target = space.table(self.new, new_net, {})
+        if target in (0, space.mask):
+            value = "1" if target else "0"
+            log(f"{end[0] or 'port'} {end[1]}: the new cone is the constant {value}, the pin moves to a tie net")
+            return {"end": end, "net": old_net, "moved": [(self.old_ends[end][0], end[1])], "constant": value,
+                    "closure": set()}
         base = {}
         space.table(self.old, old_net, base)
 
@@ -916,6 +922,7 @@ class Binding(Patch):
         # List the spares of each island with their tie nets and places, and find the free ones
         self.spares = {}
         self.ties = {}
+        self.tie_points = {}
         for name, (master, pins) in sorted(self.old.instances.items()):
             match = SPARE.match(name)
             if not match:
@@ -924,6 +931,7 @@ class Binding(Patch):
             if kind in ("tielo", "tiehi"):
                 for net in pins.values():
                     self.ties.setdefault(island, {"0": [], "1": []})["0" if kind == "tielo" else "1"].append(net)
+                    self.tie_points[net] = self.placement.point(name)
                 continue
             self.spares[name] = {"island": island, "kind": kind, "master": master,
                                  "point": self.placement.point(name)}
@@ -945,6 +953,59 @@ class Binding(Patch):
             if spare["free"]:
                 counts[spare["kind"]] = counts.get(spare["kind"], 0) + 1
         log(f"spares: {len(self.ties)} islands, free " + ", ".join(f"{c} {k}" for k, c in sorted(counts.items())))
+
+    def tie_loads(self, constants):
+        # Move the pins whose new cone is a constant onto the nearest spare tie net of that value with room
+        # Where every load of a net goes to one constant and a buffer or inverter drives the net, its input moves
+        # instead, so that no cell is left without a load.
+        moving = {}
+        for change in constants:
+            for instance, pin in change["moved"]:
+                moving[(instance, pin)] = (change["net"], change["constant"])
+        climbed = True
+        while climbed:
+            climbed = False
+            nets = {}
+            for key, (net, value) in moving.items():
+                nets.setdefault(net, []).append((key, value))
+            for net, entries in sorted(nets.items()):
+                values = {value for _, value in entries}
+                if len(values) != 1 or len(entries) != len(self.old.loads.get(net, [])) or net not in self.old.driver:
+                    continue
+                driver, _ = self.old.driver[net]
+                master, pins = self.old.instances[driver]
+                kind = re.match(r"^sg13g2_(buf|inv)_\d+$", master)
+                if not kind or "A" not in pins:
+                    continue
+                value = values.pop()
+                for key, _ in entries:
+                    del moving[key]
+                moving[(driver, "A")] = (pins["A"], value if kind.group(1) == "buf" else str(1 - int(value)))
+                log(f"{net}: every load goes to {value}, so the input of its driver {driver} moves instead")
+                climbed = True
+                break
+        taken = {}
+        loads = []
+        longest = 0.0
+        for (instance, pin), (net, value) in sorted(moving.items()):
+            point = self.placement.point(instance, pin)
+            choices = []
+            for island, values in self.ties.items():
+                for tie in values[value]:
+                    if len(self.old.loads.get(tie, [])) + taken.get(tie, 0) < TIE_FANOUT:
+                        choices.append((distance(point, self.tie_points[tie]), island, tie))
+            if not choices:
+                fail(f"no spare tie net of {value} has room for {instance}/{pin}")
+            length, island, tie = min(choices)
+            if length > self.args.reach:
+                fail(f"the nearest spare tie net of {value} with room lies {length:.0f} um from {instance}/{pin}, "
+                     f"more than {self.args.reach:.0f} um")
+            taken[tie] = taken.get(tie, 0) + 1
+            longest = max(longest, length)
+            loads.append({"instance": instance, "pin": pin, "from": net, "to": {"net": tie, "tie": int(value)},
+                          "island": island})
+            log(f"load {instance}/{pin} moved from {net} to {tie} of island {island}, {length:.0f} um away")
+        return loads, longest
 
     def attempt(self, rectified, inputs, form, masters, name, budget=SEARCH_NODES):
         # Map one form of the functions and bind it
@@ -1238,9 +1299,28 @@ def make_binding(context):
 
     # Find each function, then map them all together
     rectified = [patch.rectify(end) for end in patch.changed if end[0] not in patch.new_kept]
+    constants = [change for change in rectified if "constant" in change]
+    rectified = [change for change in rectified if "constant" not in change]
+    tie_loads, tie_longest = patch.tie_loads(constants)
     for change in rectified:
         patch.closures |= change["closure"]
     inputs = {register: patch.register_input(register) for register in sorted(patch.new_registers)}
+
+    # A patch that only ties pins needs no logic
+    if not rectified and not inputs:
+        islands = sorted({load["island"] for load in tie_loads})
+        log(f"no logic to bind: {len(tie_loads)} pins move to tie nets of islands {', '.join(islands)}")
+        return {
+            "patch": patch.name,
+            "gates": [],
+            "registers": [],
+            "loads": tie_loads,
+            "islands": {},
+            "summary": {"gates": 0, "registers": 0, "islands": 0, "kinds": {}, "functions": {}, "new_nets": 0,
+                        "loads_moved": len(tie_loads), "longest_um": round(tie_longest, 1), "longest_link_um": 0.0,
+                        "reach_um": patch.args.reach,
+                        "endpoints": [f"{e[0] or 'port'} {e[1]}" for e in patch.changed]},
+        }
     functions = [change["function"] for change in rectified] + list(inputs.values())
     for change in rectified:
         if any(instance == "" for instance, _ in change["moved"]):
@@ -1331,7 +1411,7 @@ def make_binding(context):
             entry["reset_like"] = min(entry["resets"], key=lambda n: (distance(place, entry["resets"][n]), n))
             pins["RESET_B"] = {"reset_like": entry["reset_like"]}
         registers.append({"spare": spare, "register": register, "pins": pins, "q_net": patch.spares[spare]["q_net"]})
-    loads = []
+    loads = list(tie_loads)
     for change in rectified:
         for instance, pin in change["moved"]:
             loads.append({"instance": instance, "pin": pin, "from": change["net"], "to": signal_json(change["signal"])})

@@ -14,6 +14,7 @@ module kfq_ahb_slave_35b (
   output reg  [31:0] hrdata,
   output wire        hreadyout,
   output wire        hresp,
+  input  wire        rst_n,
   input  wire        main_ready,
   input  wire        main_ack,
   input  wire [31:0] main_rdata,
@@ -50,19 +51,18 @@ module kfq_ahb_slave_35b (
   reg         read_held;
 
   // Track main domain reset
-  // Neither synchronizer has a reset. The main reset reaches hclk only through
-  // their stages, and an acknowledge still high after an AHB reset holds off the
-  // next request.
+  // Both synchronizers clear on the main reset pin, not on hresetn, so that an
+  // acknowledge still high after an AHB reset holds off the next request.
   feq_sync2 u_ready_sync (
     .clk   (hclk),
-    .rst_n (1'b1),
+    .rst_n (rst_n),
     .d     (main_ready),
     .q     (main_running)
   );
 
   feq_sync2 u_ack_sync (
     .clk   (hclk),
-    .rst_n (1'b1),
+    .rst_n (rst_n),
     .d     (main_ack),
     .q     (acknowledged)
   );

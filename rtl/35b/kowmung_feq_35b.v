@@ -282,6 +282,7 @@ module kowmung_feq_35b (
     .hrdata       (hrdata),
     .hreadyout    (hreadyout),
     .hresp        (hresp),
+    .rst_n        (rst_n),
     .main_ready   (rst_top_n),
     .main_ack     (main_ack),
     .main_rdata   (main_rdata),

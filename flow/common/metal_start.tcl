@@ -21,8 +21,8 @@ proc release_sums {path} {
   }
   return $sums
 }
-set sums [release_sums flow/kowmung_feq/release_2.0_layout.sha256]
-set band_sums [release_sums flow/feq_band/release_2.0_layout.sha256]
+set sums [release_sums $::env(METAL_SUMS)]
+set band_sums [release_sums $::env(METAL_BAND_SUMS)]
 
 proc sha256 {path} {
   if {![file exists $path]} {

@@ -412,7 +412,11 @@ proc changed_slacks {nets} {
   set slacks {}
   foreach {kind corner} {max slow min fast} {
     set paths [find_timing_paths -through $signals -path_delay $kind -corner $corner -group_path_count 1 -sort_by_slack]
-    lappend slacks [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "nan"}]
+    if {[llength $paths]} {
+      lappend slacks [get_property [lindex $paths 0] slack]
+    } else {
+      lappend slacks none
+    }
   }
   return $slacks
 }
@@ -518,7 +522,14 @@ for {set round 1} {1} {incr round} {
   set antennas [cure_antennas $changed_nets]
   check_routing change_repaired
 }
-puts [format "metal: changed paths worst setup slack %.3f ns at slow, worst hold slack %.3f ns at fast" {*}[changed_slacks $changed_nets]]
+proc slack_text {value} {
+  if {![string is double -strict $value] || abs($value) > 1e29} {
+    return "none, no timed path"
+  }
+  return [format "%.3f ns" $value]
+}
+lassign [changed_slacks $changed_nets] setup_slack hold_slack
+puts "metal: changed paths worst setup slack [slack_text $setup_slack] at slow, worst hold slack [slack_text $hold_slack] at fast"
 
 # Check that the clock nets routed again keep the non-default rule that they have, and that their new wires use it
 foreach name $changed_nets {
@@ -605,8 +616,12 @@ dict for {name entry} $taken {
 }
 puts "metal: nets rerouted [llength $rerouted]"
 set islands [lsort -unique [lmap entry [dict values $taken] {lindex $entry 1}]]
-puts "metal: spares used [dict size $taken] on [expr {[llength $islands] == 1 ? "island" : "islands"}] [join $islands {, }]:\
-  [join [lmap {kind count} $kinds {list $count $kind}] {, }]"
+if {[dict size $taken]} {
+  puts "metal: spares used [dict size $taken] on [expr {[llength $islands] == 1 ? "island" : "islands"}] [join $islands {, }]:\
+    [join [lmap {kind count} $kinds {list $count $kind}] {, }]"
+} else {
+  puts "metal: no spare gate or flop used"
+}
 dict for {step values} $slack {
   puts [format "metal: %-8s worst setup slack %.3f ns at slow, worst hold slack %.3f ns at fast" $step {*}$values]
 }
