@@ -135,9 +135,10 @@ figures with ``make clock-report-35b``, which reads the layouts and
 parasitics of the sign-off runs in ``build/signoff`` and the partition's
 views in ``build/feq_band_35b/views``, and which fails when the insertion
 delay or the mean arrival of ``clk`` or ``hclk`` leaves the tolerance of
-release 3.0.1. The table below comes from that report on the layouts of
-release 3.1.1 in ``make-signoff-12``, with the partition's views written
-from its sign-off parasitics:
+release 3.0.1, or where a mean arrival is later than release 3.1 lists
+it. The table below comes from that report on the layouts of release
+3.1.1 in ``make-signoff-13``, whose clock trees are those of release 3.1,
+with the partition's views written from its sign-off parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -150,38 +151,38 @@ from its sign-off parasitics:
      - Insertion, fast (ns)
      - Registers, fast (ns)
    * - ``u_band0``
-     - 2.101
-     - 1.863
-     - 3.964
-     - 0.817
-     - 0.815
-     - 1.632
-   * - ``u_band1``
-     - 2.107
-     - 1.868
-     - 3.975
-     - 0.818
+     - 1.754
+     - 1.865
+     - 3.620
+     - 0.723
      - 0.816
-     - 1.634
+     - 1.538
+   * - ``u_band1``
+     - 1.762
+     - 1.870
+     - 3.632
+     - 0.724
+     - 0.817
+     - 1.541
    * - ``u_band2``
-     - 2.191
-     - 1.862
-     - 4.053
-     - 0.855
-     - 0.815
-     - 1.670
+     - 1.929
+     - 1.874
+     - 3.803
+     - 0.786
+     - 0.817
+     - 1.604
    * - ``u_band3``
-     - 2.162
-     - 1.862
-     - 4.023
-     - 0.842
-     - 0.815
-     - 1.657
+     - 1.923
+     - 1.869
+     - 3.792
+     - 0.787
+     - 0.816
+     - 1.604
 
 The partition's own clock report on its sign-off parasitics puts the mean
 arrival at its registers at 1.918 ns at slow and 0.816 ns at fast, with
 the latest at 2.004 and 0.862 ns (``make-signoff-11`` and
-``make-signoff-12`` alike). In release 3.0.1 (``make-signoff-8``)
+``make-signoff-13`` alike). In release 3.0.1 (``make-signoff-8``)
 the views gave an insertion delay of 1.553 to 1.560 ns at slow and 0.695
 to 0.696 ns at fast, and the mean arrival was 1.555 and 0.674 ns: the
 register gates of 3.1 put ``clk`` 0.36 ns later at slow inside the
@@ -200,7 +201,7 @@ enable must settle ahead of the gate's clock, which the gate takes ahead
 of the registers, so its path has less of the cycle than a flop's at the
 same pin. ``make gate-enable-35b`` times each enable from its pin, with
 the input delay of the pin's budget, on the sign-off run's layout and
-parasitics. In ``make-signoff-11``, and the same in ``make-signoff-12``:
+parasitics. In ``make-signoff-11``, and the same in ``make-signoff-13``:
 
 .. list-table::
    :header-rows: 1
@@ -235,8 +236,8 @@ netlist and extracted parasitics and the partition's two-cycle exception
 on each ``u_band*``, gives each share against its budget (``make
 own-timing PRODUCT=35b`` on the derivative's sign-off runs). The table
 gives the worst band of each group in ``func`` at slow from
-``make-signoff-12``, with release 3.1's figure from ``make-signoff-11``
-and release 3.0.1's from ``make-signoff-8``.
+``make-signoff-13``, equal to release 3.1's in ``make-signoff-11``, with
+release 3.0.1's figure from ``make-signoff-8``.
 The partition's use is counted against the rest of the cycle, 10 ns less
 the budget and 0.3 ns of uncertainty.
 
@@ -247,55 +248,48 @@ the budget and 0.3 ns of uncertainty.
      - Budget (ns)
      - Top's use (ns)
      - Partition's use (ns)
-     - 3.1: top's / partition's use (ns)
      - 3.0.1: top's / partition's use (ns)
    * - ``tone_*``, in
      - 5.0
-     - 2.26 at ``u_band0``
-     - 0.93 of 4.7 at ``u_band1``
-     - 2.32 / 0.61
+     - 2.32 at ``u_band0``
+     - 0.61 of 4.7 at ``u_band1``
      - 2.36 / 0.59
    * - ``acc_*``, in
      - 6.0
-     - 5.55 at ``u_band3``
-     - 0.47 of 3.7 at ``u_band2``
-     - 5.35 / 0.68
+     - 5.35 at ``u_band3``
+     - 0.68 of 3.7 at ``u_band0``
      - 5.26 / 0.60
    * - ``err_*``, in
      - 6.0
-     - 4.79 at ``u_band0``
-     - 0.72 of 3.7 at ``u_band0``
-     - 4.89 / 0.37
+     - 4.89 at ``u_band0``
+     - 0.37 of 3.7 at ``u_band2``
      - 3.76 / 0.61
    * - ``eq_*``, out
      - 5.0
-     - 1.33 at ``u_band3``
-     - 1.45 of 4.7 at ``u_band3``
-     - 1.95 / 1.33
+     - 1.95 at ``u_band0``
+     - 1.33 of 4.7 at ``u_band2``
      - 1.72 / 1.45
    * - ``acc_*``, out
      - 6.0
-     - 4.08 at ``u_band3``
-     - 1.36 of 3.7 at ``u_band0``
-     - 3.99 / 1.38
+     - 3.99 at ``u_band3``
+     - 1.38 of 3.7 at ``u_band0``
      - 3.48 / 1.36
    * - ``err_*``, out
      - 6.0
-     - 3.62 at ``u_band0``
-     - 1.89 of 3.7 at ``u_band2``
-     - 4.72 / 1.85
+     - 4.72 at ``u_band1``
+     - 1.85 of 3.7 at ``u_band3``
      - 3.41 / 1.99
 
 Every share of the top lies within its budget, and the flat run meets
-setup by +0.572 ns at slow and hold by +0.070 ns at fast in ``func``
-(``make-signoff-12``). The top's own sign-off times each of these paths
+setup by +0.572 ns at slow and hold by +0.086 ns at fast in ``func``
+(``make-signoff-13``). The top's own sign-off times each of these paths
 whole, through the partition's timing model, and passes with every path
-met, +1.326 ns at worst (``make-signoff-12``).
+met, +1.804 ns at worst (``make-signoff-13``).
 
-The access inputs of ``u_band3`` are the tight group. The top's path
-from the hub to the band's pins takes 5.55 of its 6.0 ns (5.35 ns in 3.1
-and 5.26 ns in 3.0.1), and the report inputs of ``u_band0`` take 4.79 ns
-(4.89 ns in 3.1 and 3.76 ns in 3.0.1). Both are held by the input bounds
-of the budget repair (*Budgets* above). The scan, ``test_mode``, ``scan_en`` and
+The access inputs of ``u_band3`` are the tight group: the top's path
+from the hub to the band's pins takes 5.35 of its 6.0 ns, 0.09 ns more
+than in 3.0.1, and the report inputs of ``u_band0`` take 4.89 ns, 1.13 ns
+more than the worst of 3.0.1. Both are held by the input bounds of the
+budget repair (*Budgets* above). The scan, ``test_mode``, ``scan_en`` and
 ``rst_n`` ports have no group in the flat run, so their shares stay
 estimates.

@@ -22,7 +22,7 @@ Geometry
 The floorplan sizes the top from the partition's abstract: the stack of
 four partitions with channels of whole rows, 15 um above and below it,
 and a core at 3:2. The figures below are those of the final layout of
-``make-signoff-12``, which the ``frozen`` check holds to that of
+``make-signoff-13``, which the ``frozen`` checks hold to that of
 ``make-signoff-8``.
 
 .. list-table::
@@ -86,7 +86,7 @@ edges, two tracks apart at the least.
      - ``hclk``, ``hresetn``, ``scan_in[8]``, ``scan_out[8]``
      - packed under the middle of the east strip (3,177 to 3,180 um)
 
-The pin places are read from the final layout of ``make-signoff-12``.
+The pin places are read from the final layout of ``make-signoff-13``.
 ``clk`` enters beside the other pins of the main domain and the root of
 its tree in the west strip. At the middle of the edge the pin lay under
 the stack, where no row is, and its wire to the root was 1.2 mm long.
@@ -118,48 +118,48 @@ horizontal hops on Metal3 and Metal5 into the partition pins.
    * - tone (``tone_*`` to each band's ``tone_*``)
      - the top input register in the west strip at the tone pins, and the west station of band b in a 30 um column beside the band's west edge
      - up to about 1.5 mm from the input register to the outer bands' stations in a full cycle, then under 150 um from a station to its partition
-     - 13, on the vertical runs
-     - 81.80, 1.17
+     - 16, on the vertical runs
+     - 78.99, 1.02
      - Metal1 to TopMetal1
    * - equalized tone (each band's ``eq_*`` to ``eq_*``)
      - the east station of band b in a 30 um column beside the band's east edge, and the top output register and merge in the east strip
      - under 150 um from a partition to its station, and short again to the pins, since each ``eq_data`` pin lies level with its partition pin
-     - 241
-     - 13.76, 0.68
-     - Metal1 to Metal4
+     - 252
+     - 13.36, 0.68
+     - Metal1 to Metal5
    * - error report reads (``err_*``)
      - the packer, held in a 400 um band of the east strip level with the middle of the four bands' ``err_`` pins, and the partition's own request and read-data flops, with no station between
      - up to about 2.1 mm from the packer to the outer bands in a full cycle, with 6.0 ns of budget outside the partition
-     - 152, with trees on the shared ``err_addr``, ``err_arm`` and ``err_release``
-     - 170.17, 2.69
+     - 201, with trees on the shared ``err_addr``, ``err_arm`` and ``err_release``
+     - 210.02, 2.75
      - Metal1 to TopMetal1
    * - register access (``acc_*``)
-     - the access hub in the east strip beside the AHB slave, whose request flops the placer puts level with the middle of ``u_band0`` and whose read data level with ``u_band1`` (``make-signoff-12``), and the partition's request flops on its free clock
+     - the access hub in the east strip beside the AHB slave, and the partition's request flops on its free clock
      - up to about 3.5 mm from the hub to ``u_band3``
-     - 222, with trees on the shared ``acc_write``, ``acc_addr`` and ``acc_wdata``
-     - 259.12, 2.38
+     - 223, with trees on the shared ``acc_write``, ``acc_addr`` and ``acc_wdata``
+     - 265.78, 2.30
      - Metal1 to TopMetal1
    * - clock (``clk``, ``hclk``)
      - none, since ``clk`` enters under the west strip and its tree reaches every partition's ``clk`` pin on the west edge, and ``hclk`` reaches the AHB slave at the north end of the east strip
      - about 4.7 mm from the south pin to the ``clk`` pin of ``u_band0``, measured along the axes
-     - 15, the tree's buffers
-     - 9.70, 1.47
+     - 10, the tree's buffers
+     - 10.08, 2.46
      - Metal1 to TopMetal1
    * - reset (``rst_n``)
      - the two-stage synchronizer and its five further stages in the west strip, and each partition synchronizes both edges again
      - from the synchronizer to each partition's west ``rst_n`` pin, bounded at 10 ns, and across a channel to the east strip
-     - 3
-     - 3.99, 1.54
-     - Metal1 to Metal5
+     - 6
+     - 4.02, 1.31
+     - Metal1 to TopMetal1
    * - scan (``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``)
      - none, since chains 0 to 7 enter at the south pins, pass one chain of band j/2 from its west edge and then a share of the top's ``clk`` flops, and chain 8 holds the ``hclk`` flops
      - about 4.7 mm for ``scan_en`` and ``test_mode`` from the south pins to the west edge of ``u_band0``, measured along the axes
-     - 78, with trees on ``scan_en`` and ``test_mode`` within the fanout limit of 8
-     - 47.90, 2.53
-     - Metal1 to Metal5
+     - 85, with trees on ``scan_en`` and ``test_mode`` within the fanout limit of 8
+     - 47.56, 3.04
+     - Metal1 to TopMetal1
 
 The repeaters, the wire and the layers are those that the own bus plan
-check measured on the final layout of ``make-signoff-12``. A repeater
+check measured on the final layout of ``make-signoff-13``. A repeater
 splits a net, so the longest net is shorter than the longest run.
 
 Only the reset, the test pins, the clock tree and the scan chains cross
@@ -172,9 +172,9 @@ Revision ties
 The four tie cells of the ``REVISION`` field of ``ID``
 (``u_ahb_slave.u_revision.u_bit0`` to ``u_bit3``) stand side by side on
 the row of the gates of the AHB slave's read multiplexer that they feed,
-fixed at the middle of those gates in the place stage (3,048.0 to 3,053.8
-um east, 3,360.4 um north, at the south end of the slave, in the final
-layout of ``make-signoff-12``). Repair leaves
+fixed at the middle of those gates in the place stage (3,023.5 to 3,029.3
+um east, 3,617.5 um north, at the south end of the slave, in the final
+layout of ``make-signoff-13``). Repair leaves
 them and their nets as the synthesis wrote them, so a later change of the
 metal alone moves one multiplexer input to a tie-high cell with a wire of
 a few microns.
@@ -197,7 +197,8 @@ of *Kowmung-FEQ bus plan*, and the route stage puts a diode of its own
 beside each partition pin whose gates join above the pin's layer or that
 hands the top 1 um2 or more of partition metal before the partition's
 gates or driver do. In the derivative these are 14 pins of each
-partition, 56 diodes over the four (route stage of ``make-signoff-12``).
+partition, 56 diodes over the four (route stage of ``make-signoff-13``,
+whose top is the routed 3.1 top).
 Every net across a partition edge is also judged flat, the top's routing
 together with the partition's, at 90% of the kit's limit.
 

@@ -34,33 +34,39 @@ given in *Kowmung-FEQ-35b plan* and *Kowmung-FEQ-35b interface*.
 
 The current release is 3.1.1, and it takes the place of release 3.1 in
 the chip. Its partition is exactly that of release 3.1, from the same
-source and flow. Its top was laid out again around that partition, with a
-mend of the AHB-Lite slave that *Resets* describes. For the chip, these
-things changed since release 3.1:
+source and flow. Its top is the routed top of release 3.1 with a mend of
+the AHB-Lite slave that *Resets* describes, made in the metal layers
+alone: the reset pins of the slave's two synchronizers are tied high
+through the buffers that carried ``rst_n`` to them, and two nets are
+routed again. Every cell, fill cell and diode keeps its master and place,
+and the clock trees are those of 3.1, so the clock arrivals and the
+figures below are those of 3.1 and your tree needs no change for 3.1.1.
+For the chip, these things changed since release 3.1:
 
-* The top's GDS, abstract, timing models, parasitics and netlist are new,
-  and so are the top's figures below, its clock insertion delays and mean
-  clock arrivals among them, so your tree must be balanced again
-  (*Clocks*).
+* The top's GDS, parasitics and netlist differ from those of 3.1 in the
+  metal and via layers of the two changed nets, and its timing models are
+  written again from the new parasitics.
 * The AHB-Lite slave answers a transfer that a main reset cuts with ERROR
   or with OKAY (*Resets*).
-* The top's spare islands are those of the new layout (*Spare cells*).
+* One tie cell of the spare island 75 drives the changed chain, and no
+  spare gate or flop is taken (*Spare cells*).
 
 The ports, pins, pin order and outline are still those of release 3.0.1,
-which the sign-off's ``frozen`` check holds. The register map, ``ID``, the
-clocks, the resets' lengths and release counts, the modes and the block's
-own constraints are those of release 3.1. Release 3.1 took the place of
-release 3.0.1 (``make-signoff-8``, commit 04afb21) with the same ports,
-pins and outline, and its power, clock gates and clock arrivals differ
-from those of 3.0.1, as *Power*, *Clock gating* and *Clocks* give them.
+which the sign-off's ``frozen`` check holds through the routed 3.1 top.
+The register map, ``ID``, the clocks, the resets' lengths and release
+counts, the modes and the block's own constraints are those of release
+3.1. Release 3.1 took the place of release 3.0.1 (``make-signoff-8``,
+commit 04afb21) with the same ports, pins and outline, and its power,
+clock gates and clock arrivals differ from those of 3.0.1, as *Power*,
+*Clock gating* and *Clocks* give them.
 
-Each figure below is named with its run. The top's figures come from run
-``make-signoff-12``, a ``make signoff`` from a clean checkout of commit
-9152eb1, which built and signed off both levels, ran the own checks of
+Each figure below is named with its run. The figures come from run
+``make-signoff-13``, a ``make signoff`` from a clean checkout of commit
+bf86f58, which built and signed off both levels, ran the own checks of
 the derivative and wrote and read back its views. Pin and cell positions
-are read from that run's final layouts. The partition's own figures are
-those of release 3.1 from run ``make-signoff-11``, a ``make signoff`` of
-commit 4cfd573, and ``make-signoff-12`` gave the same figures for it.
+are read from that run's final layouts. Where a figure equals that of
+release 3.1 in run ``make-signoff-11``, a ``make signoff`` of commit
+4cfd573, the text says so.
 
 Views
 -----
@@ -108,7 +114,7 @@ which sets the same two exceptions with ``current_instance`` on each
 partition. Without it each read is timed in one cycle and misses by
 1.448 ns at slow. The test ``flat timing without the partition's
 exceptions`` gave that figure on the first layouts of the derivative, and
-none of ``make-signoff-8``, ``make-signoff-11`` and ``make-signoff-12``
+none of ``make-signoff-8``, ``make-signoff-11`` and ``make-signoff-13``
 runs it.
 The file is written from the partition's delivered constraints, and the
 read-back derives it again from those of every corner and fails on any
@@ -123,14 +129,14 @@ The partition's parasitics of earlier layouts held one loop of resistors,
 on its ``rst_n`` net, which the timer solves exactly and reports with a
 warning once the top's net joins it. The flat runs accept that one warning
 and stop at any other. The flat runs of ``make-signoff-8``,
-``make-signoff-11`` and ``make-signoff-12`` gave no such warning.
+``make-signoff-11`` and ``make-signoff-13`` gave no such warning.
 
 Outline and pins
 ----------------
 
 The outline, the core and the pins below are those of the final layouts
-of ``make-signoff-8``, ``make-signoff-11`` and ``make-signoff-12``, which
-the ``frozen`` check holds equal, as *Kowmung-FEQ-35b bus plan* records
+of ``make-signoff-8``, ``make-signoff-11`` and ``make-signoff-13``, which
+the ``frozen`` checks hold equal, as *Kowmung-FEQ-35b bus plan* records
 them.
 
 .. list-table::
@@ -196,15 +202,18 @@ From release 3.1 the pins are frozen to release 3.0.1. Each level's
 pin table of the 3.0.1 layouts (``flow/feq_band_35b/release_3.0.1_pins.txt``
 and ``flow/kowmung_feq_35b/release_3.0.1_pins.txt``, written by
 ``scripts/pin_table.py``), as *Outline and pins* of *Kowmung-FEQ
-integration* describes for 17a, and both passed in ``make-signoff-12``.
+integration* describes for 17a, and both passed in ``make-signoff-11``. In
+release 3.1.1 the partition's check does so again, and the top's holds
+its ports, pins, pin order and outline to the routed 3.1 top
+(``make-signoff-13``).
 
 Every signal pin but ``htrans[0]`` carries antenna figures in the
-abstract, as in 17a. Inside the block, the top's route stage places 56
-antenna diodes, one beside each of 14 pins of each partition
-(``make-signoff-12``). The flat antenna check of every net across a
-partition edge gave 167.74 of 200 at worst (``own-antenna`` in
-``make-signoff-12``), within the 90% of the limit that is kept for a
-later change of the metal.
+abstract, as in 17a. Inside the block, the top's route stage places
+56 antenna diodes, one beside each of 14 pins of each partition
+(``make-signoff-11``). The flat antenna check of every net across a
+partition edge gave 169.61 of 200 at worst (``own-antenna`` in
+``make-signoff-13``, as in ``make-signoff-11``), within the 90% of the
+limit that is kept for a later change of the metal.
 
 The blockages and the halo are those of *Blockages and halo* in
 *Kowmung-FEQ integration*. Metal1 to TopMetal1 are blocked over the whole
@@ -231,7 +240,7 @@ from above.
    * - pitch
      - 60.0 um for each net, ``VSS`` and ``VDD`` alternating
    * - straps
-     - 84 of ``VDD`` at y = 72.68 to 5,052.68 um and 85 of ``VSS`` at y = 42.68 to 5,082.68 um, the centre lines in the abstracts of ``make-signoff-8``, ``make-signoff-11`` and ``make-signoff-12``
+     - 84 of ``VDD`` at y = 72.68 to 5,052.68 um and 85 of ``VSS`` at y = 42.68 to 5,082.68 um, the centre lines in the abstracts of ``make-signoff-8``, ``make-signoff-11`` and ``make-signoff-13``
 
 Your grid must join every strap on TopMetal2, as *Power* of *Kowmung-FEQ
 integration* describes. The split of the static drop is that of 17a. Of
@@ -247,21 +256,21 @@ pins and the top to 1.0% from its straps.
      - Static drop
      - Run
    * - the top, from its straps to the partitions' pins and its own cells
-     - 0.070% (0.84 mV, ``VSS``)
-     - ``make-signoff-12``
+     - 0.040% (0.48 mV, ``VSS``)
+     - ``make-signoff-13``
    * - a partition, from its TopMetal1 pins to its cells
      - 0.034% (0.41 mV, ``VDD``)
-     - ``make-signoff-11``, the same in ``make-signoff-12``
+     - ``make-signoff-13``
    * - the block, the worse rail of each level added (``own-ir-share``)
-     - 0.104%
-     - ``make-signoff-12``
+     - 0.073%
+     - ``make-signoff-13``
 
 In the sustained workload of the locked bench, at the typical corner,
-release 3.1.1 draws 40.69 mW: 9.62 mW in each partition
-(``make-signoff-11``, the same in ``make-signoff-12``) and 2.22 mW in the
-top's own cells (``make-signoff-12``). Release 3.0.1 drew 67.51 mW, of
-which 62.13 mW in the partitions (``make-signoff-8``), and the 17a block
-draws 35.88 mW (``make-signoff-12``). The top's figure adds four times
+release 3.1.1 draws 40.75 mW: 9.62 mW in each partition and 2.28 mW in
+the top's own cells (``make-signoff-13``, as in ``make-signoff-11``).
+Release 3.0.1 drew 67.51 mW, of which 62.13 mW in the partitions
+(``make-signoff-8``), and the 17a block draws 35.88 mW
+(``make-signoff-13``). The top's figure adds four times
 the partition's own run, so it is an estimate from the partition's
 Liberty view and workload.
 
@@ -281,17 +290,17 @@ Liberty view and workload.
      - 3.147
      - 9.619
    * - the top's own cells
-     - 0.803
-     - 1.207
-     - 0.206
+     - 0.801
+     - 1.264
+     - 0.214
      -
-     - 2.216
+     - 2.278
 
 The sign-off's clock figure holds the clock tree and the clock gates.
 Most of the saving lies in the flops' clock pins and the clock buffers,
 which the register-level gates (*Clock gating*) stop while their groups
-keep their values. The standard cells' idle power is 12.44% of their
-active power (``own-power`` in ``make-signoff-12``; limit 15%), so a
+keep their values. The standard cells' idle power is 12.66% of their
+active power (``own-power`` in ``make-signoff-13``; limit 15%), so a
 block that waits for symbols draws about an eighth of the standard
 cells' active power.
 
@@ -303,20 +312,20 @@ reaches are those of *Clocks* in *Kowmung-FEQ integration*. Only the pins
 have moved. ``clk`` enters under the west strip, at 246.7 um beside the
 main domain's reset and test pins, and ``hclk`` under the east strip,
 whose north end holds the AHB-Lite slave. At the slow corner ``clk``
-reaches the top's registers at a mean of 3.900 ns with a spread of
-0.696 ns (``make clock-report-35b`` on the layouts of ``make-signoff-12``),
-and the top's sign-off measured 0.279 ns of skew between the registers at
-the ports (``make-signoff-12``).
+reaches the top's registers at a mean of 3.665 ns with a spread of
+0.555 ns (``make clock-report-35b`` on the layouts of
+``make-signoff-13``), and the top's sign-off measured 0.296 ns of skew
+between the registers at the ports (``make-signoff-13``).
 
 As in 17a, every port budget counts from the block's mean clock arrival
 at its registers, and your tree must treat each clock pin as a sink that
-deep, less the delay of your own last buffer. The register-level clock
-gates of 3.1 (*Clock gating*) add levels to both trees, and the arrivals
-follow the top's layout as well, so release 3.1.1 keeps neither the
-arrivals of 3.1 nor those of 3.0.1. A chip built around either must
-balance its tree again. The figures to use are those of
-``make-signoff-12``, with those of 3.1 (``make-signoff-11``) and 3.0.1
-(``make-signoff-8``) beside them:
+deep, less the delay of your own last buffer. Release 3.1 does not keep
+the arrivals of 3.0.1: its register-level clock gates (*Clock gating*)
+add levels to both trees, so a chip built around 3.0.1 must balance its
+tree again. Release 3.1.1 keeps the clock trees of release 3.1, so a
+chip balanced to 3.1 keeps its tree. The figures to use are those of
+``make-signoff-13``, equal to those of 3.1 in ``make-signoff-11``, with
+those of 3.0.1 (``make-signoff-8``) beside them:
 
 .. list-table::
    :header-rows: 1
@@ -326,22 +335,12 @@ balance its tree again. The figures to use are those of
      - Insertion delay, fast (ns)
      - Mean arrival, slow (ns)
      - Mean arrival, fast (ns)
-   * - ``clk``, release 3.1.1
-     - 3.34 to 4.03
-     - 1.35 to 1.70
-     - 3.90
-     - 1.62
-   * - ``hclk``, release 3.1.1
-     - 1.95 to 2.05
-     - 0.74 to 0.80
-     - 2.20
-     - 0.85
-   * - ``clk``, release 3.1
+   * - ``clk``, releases 3.1 and 3.1.1
      - 3.16 to 3.72
      - 1.30 to 1.55
      - 3.67
      - 1.50
-   * - ``hclk``, release 3.1
+   * - ``hclk``, releases 3.1 and 3.1.1
      - 1.42 to 1.62
      - 0.58 to 0.67
      - 1.79
@@ -362,21 +361,23 @@ The insertion delays are read from the ``min_clock_tree_path`` and
 ideal input slew, and the mean arrivals are the sign-off's, with an
 ``sg13g2_buf_2`` ahead of the pin, as in 17a. ``make clock-report-35b``
 compares the arrivals with those of 3.0.1 and fails outside 0.10 ns at
-slow and 0.05 ns at fast. On the layouts of ``make-signoff-12`` it gives
-``clk`` +1.108 ns at slow and +0.352 ns at fast at the top's registers,
-+0.363 and +0.142 ns at the partition's, and ``hclk`` +1.128 and
-+0.405 ns. The top's tree delays the partitions' clock pins to 2.10 to
-2.19 ns at slow, and its own registers follow the partitions'. On the
-same partition as in 3.1, ``clk`` reaches the top's registers 0.235 ns
-later at slow than in ``make-signoff-11``, and ``hclk`` 0.413 ns later.
+slow and 0.05 ns at fast. On the layouts of ``make-signoff-13`` it gives
+``clk`` +0.873 ns at slow and +0.239 ns at fast at the top's registers,
++0.363 and +0.142 ns at the partition's, and ``hclk`` +0.715 and
++0.277 ns, as in ``make-signoff-11``. The top's tree delays the
+partitions' clock pins to 1.75 to 1.93 ns at slow, and its own registers
+follow the partitions'. The report also fails where a mean arrival is
+later than release 3.1 lists it (``clk`` 3.665 and 1.504 ns at the top's
+registers and 1.918 and 0.816 ns at the partition's, ``hclk`` 1.790 and
+0.718 ns, at slow and fast), and release 3.1.1 gives those figures
+exactly.
 
 The partition's timing view is written from the sign-off's parasitics.
 At the top's ``clk`` pins of the partitions it gives an insertion delay of
-1.862 to 1.868 ns at slow and 0.815 to 0.816 ns at fast on the layouts of
-``make-signoff-12`` (1.865 to 1.874 and 0.816 to 0.817 ns in 3.1, 1.553
-to 1.560 and 0.695 to 0.696 ns in 3.0.1), and each pin's arrival is
-listed under *Clock arrival at the partitions* in *Kowmung-FEQ-35b port
-budgets*.
+1.865 to 1.874 ns at slow and 0.816 to 0.817 ns at fast on the layouts of
+``make-signoff-13``, as in 3.1 (1.553 to 1.560 and 0.695 to 0.696 ns in
+3.0.1), and each pin's arrival is listed under *Clock arrival at the
+partitions* in *Kowmung-FEQ-35b port budgets*.
 
 Port budgets
 ------------
@@ -421,13 +422,15 @@ The budgets at the block's pins are those of *Port budgets* in
      -
 
 The top's sign-off times every path through the partition's timing model
-and met them all, with +1.326 ns of setup slack at slow and +0.070 ns of
-hold slack at fast in ``func`` (``make-signoff-12``). The bounds of
-``rst_n`` and the clock arrivals that the delivered constraints hold as
-numbers are derived as in 17a. In ``func``, ``rst_n`` reaches no register
-of ``hclk``, so that mode bounds it to ``clk`` alone. At slow the bound is
-10.0 ns less 3.445 ns of clock arrival (``make-signoff-12``, against
-3.384 ns in 3.1 and 2.529 ns in 3.0.1).
+and met them all, with +1.804 ns of setup slack at slow and +0.089 ns of
+hold slack at fast in ``func`` (``make-signoff-13``, as in
+``make-signoff-11``). The bounds of ``rst_n`` and the clock arrivals that
+the delivered constraints hold as numbers are derived as in 17a. In
+``func``, ``rst_n`` reaches no register of ``hclk``, so that mode bounds
+it to ``clk`` alone. At slow the bound is 10.0 ns less 3.384 ns of clock
+arrival (``make-signoff-13``; in 3.1, whose ``rst_n`` also cleared two
+``hclk`` flops, 3.384 ns for ``clk`` and 1.641 ns for ``hclk``, and 2.529
+and 1.019 ns in 3.0.1).
 
 Inside the block, each partition port is driven or taken by a flop on
 each side within one cycle of ``clk``, and the cycle is shared between
@@ -443,31 +446,31 @@ the taller stack in *Kowmung-FEQ-35b port budgets*.
      - In (ns)
      - Out (ns)
      - Top's share, estimate (ns)
-     - Top's share, ``make-signoff-12`` (ns)
+     - Top's share, ``make-signoff-13`` (ns)
    * - ``tone_valid``, ``tone_lead``, ``tone_data``, ``tone_upper``
      - west
      - 5.0
      -
      - about 1.0
-     - 2.26 at ``u_band0``
+     - 2.32 at ``u_band0``
    * - ``eq_valid``, ``eq_first``, ``eq_data``
      - east
      -
      - 5.0
      - about 1.3
-     - 1.33 at ``u_band3``
+     - 1.95 at ``u_band0``
    * - ``acc_req``, ``acc_write``, ``acc_addr``, ``acc_wdata``, ``err_arm``, ``err_release``, ``err_req``, ``err_addr``
      - east
      - 6.0
      -
      - about 4.5 at ``u_band3``
-     - ``acc_`` 5.55 at ``u_band3``, ``err_`` 4.79 at ``u_band0``
+     - ``acc_`` 5.35 at ``u_band3``, ``err_`` 4.89 at ``u_band0``
    * - ``acc_ack``, ``acc_rdata``, ``err_full``, ``err_rvalid``, ``err_rdata``
      - east
      -
      - 6.0
      - about 5.3 at ``u_band0``, about 5.8 at the outer bands
-     - ``acc_`` 4.08 at ``u_band3``, ``err_`` 3.62 at ``u_band0``
+     - ``acc_`` 3.99 at ``u_band3``, ``err_`` 4.72 at ``u_band1``
    * - ``scan_in``, ``scan_out``
      - west
      - 5.0
@@ -488,12 +491,12 @@ the taller stack in *Kowmung-FEQ-35b port budgets*.
      -
 
 Each measured share is that of the worst band in ``func`` at slow, from
-``own-timing`` in ``make-signoff-12``, and every share lies within its
-budget. The estimate gave the least margin to the report outputs of the
+``own-timing`` in ``make-signoff-13``, as in ``make-signoff-11``, and
+every share lies within its budget. The estimate gave the least margin to the report outputs of the
 outer bands, but the top's route and ECO stages repair the paths through
 the partitions' pins, inputs and outputs, to their share, and the access
-inputs of ``u_band3`` hold the least margin, 0.45 ns (0.65 ns in 3.1 and
-0.74 ns in 3.0.1). *Measured shares* in *Kowmung-FEQ-35b port budgets*
+inputs of ``u_band3`` hold the least margin, 0.65 ns, as in 3.1 (0.74 ns
+in 3.0.1). *Measured shares* in *Kowmung-FEQ-35b port budgets*
 gives the partition's side as well.
 
 Resets
@@ -537,8 +540,8 @@ release 2.0 is told apart from the later ones by ``TOPSTATUS.ARMLOST`` as
 Each bit of ``REVISION`` is driven by a tie-low cell of its own
 (``u_ahb_slave.u_revision.u_bit0`` to ``u_bit3``). The four cells stand
 side by side on the row of the slave's read multiplexer gates that they
-feed, with their origins at 3,048.0 to 3,053.8 um east and 3,360.4 um
-north (``make-signoff-12``). A later change in
+feed, with their origins at 3,023.5 to 3,029.3 um east and 3,617.5 um
+north (``make-signoff-13``). A later change in
 the metal layers alone sets a bit by moving that bit's multiplexer input
 from its tie-low cell to a tie-high cell with a short wire. The nearest
 spare island's tie-high cell is within 200 um, as the spare cover keeps
@@ -575,8 +578,7 @@ of its own below the root gate that feeds it, written in the RTL through
 the clock-gate wrapper (``sg13g2_slgcp_1``) with its test enable on
 ``test_mode``. A gate is closed in every cycle in which its registers
 would keep their value. The flop counts below are those of the final
-layouts of ``make-signoff-12``, whose partition is that of
-``make-signoff-11``.
+layouts of ``make-signoff-13``.
 
 .. list-table::
    :header-rows: 1
@@ -695,26 +697,26 @@ gate is closed, as the timing model gives it.
      - Value
      - Run
    * - shift setup slack at slow, top
-     - +2.051 ns
-     - ``make-signoff-12``
+     - +2.099 ns
+     - ``make-signoff-13``
    * - shift setup slack at slow, partition
      - +5.101 ns
-     - ``make-signoff-11``, the same in ``make-signoff-12``
+     - ``make-signoff-13``
    * - shift hold slack at fast, top
-     - +0.070 ns
-     - ``make-signoff-12``
+     - +0.089 ns
+     - ``make-signoff-13``
    * - flops on chains
-     - 10,082 of 10,082, of which 1,274 in the top and 2,202 in each partition
-     - ``own-scan`` in ``make-signoff-12``
+     - 10,076 of 10,076, of which 1,268 in the top and 2,202 in each partition
+     - ``own-scan`` in ``make-signoff-13``
    * - chains 0 to 7
-     - 1,291, 1,230, 1,257, 1,220, 1,254, 1,227, 1,262 and 1,261 flops
-     - ``own-scan`` in ``make-signoff-12``
+     - 1,284, 1,235, 1,256, 1,220, 1,258, 1,219, 1,259 and 1,265 flops
+     - ``own-scan`` in ``make-signoff-13``
    * - chain 8
      - 80 flops
-     - ``own-scan`` in ``make-signoff-12``
+     - ``own-scan`` in ``make-signoff-13``
    * - a partition's chains 0 and 1
      - 1,120 and 1,082 flops
-     - ``own-scan`` in ``make-signoff-12``
+     - ``own-scan`` in ``make-signoff-13``
 
 The twelve SRAMs are outside the chains. Their wrappers tie every BIST
 input low and ``A_DLY`` high. The tap stores' bit mask is tied to all
@@ -743,16 +745,14 @@ cover takes the columns beside the tap stores as well. The rows hold about
 the cover needs at least 27 islands. The columns, 416 um wide, and the
 edges of the rows leave each island only part of its reach, and the cover
 takes 51 islands of 1,173 cells. The farthest logic cell of the final
-layout lies 178.4 um from a spare cell (``own-spares`` in
-``make-signoff-11`` and ``make-signoff-12``). The top holds 154 islands
-of 1,848 cells, and its farthest logic cell lies 187.6 um from one on the
-placed layout and 185.8 um on the final layout (``own-spares`` in
-``make-signoff-12``).
+layout lies 178.4 um from a spare cell. The top holds 148 islands of
+1,776 cells, and its farthest logic cell lies 189.4 um from one. Both
+figures come from ``own-spares`` in ``make-signoff-13``.
 
 The tables below give each island's position and its contents.
 ``make own-spares PRODUCT=35b`` writes them from the final layouts and
-checks the 200 um bound and the chains, and ``make-signoff-12`` wrote
-the tables below.
+checks the 200 um bound and the chains, and ``make-signoff-13`` wrote
+them again as committed.
 
 .. include:: spare_islands_feq_band_35b.rst
 
@@ -774,9 +774,9 @@ behind the gate count as logic for the 200 um cover.
 The tree behind the gate is balanced against the rest of ``clk``. The
 partition's gate stands beside the clock pin and drives 100 buffers to its
 102 flops. The top's gate is moved before the tree is built to the
-flops' mean place, which legalization puts on the east strip's west
-edge, and drives 172 buffers to its 154 flops (the final layout of
-``make-signoff-12``). Beside the pin, the top's spare branch arrived so
+flops' mean place, which legalization puts on the west strip's edge, and
+drives 187 buffers to its 148 flops (the final layouts of
+``make-signoff-13``). Beside the pin, the top's spare branch arrived so
 late that the balanced tree held every register of ``clk`` about 1.4 ns
 later.
 
@@ -799,12 +799,11 @@ net, and the clock gates above the leaf, nearest first. From release 3.1
 most leaves lie behind register gates, so a flop on such a leaf takes an
 edge only while its gate is open: take a leaf behind the gate whose
 enable covers the new logic, or the nearest leaf behind no gate, which
-the last two columns give (8 such leaves in the partition, 15 in the
+the last two columns give (8 such leaves in the partition, 21 in the
 top). Islands in rows that hold no functional logic lie far from any
-leaf (up to 1,029.6 um in the partition and 1,550.5 um in the top, and
+leaf (up to 1,029.6 um in the partition and 1,479.4 um in the top, and
 up to 1,421.2 um from a leaf behind no gate in the partition), so the new
-wire adds clock delay (``make spare-leaves-35b`` on the layouts of
-``make-signoff-12``).
+wire adds clock delay.
 Time the changed layout at both corners before you release it, and use
 a spare buffer of the island on a long wire. ``make spare-leaves-35b``
 writes the tables from both levels' final layouts.
@@ -834,22 +833,22 @@ check and its views' read-back after those of 17a.
 
    * - Check
      - Limit
-     - Result in ``make-signoff-12``
+     - Result in ``make-signoff-13``
    * - ``own-timing``, setup at slow
      - every share within its budget
      - ``flat budget: all 24 shares of the top within their budgets``, setup +0.572 ns in ``func``
    * - ``own-timing``, hold at fast
      - 0.0 ns against the block's mean clock arrival
-     - ``flat timing: PASS``, hold +0.070 ns in ``func``
+     - ``flat timing: PASS``, hold +0.086 ns in ``func``
    * - ``own-latency``
      - 25 cycles, spread 0
      - ``bench figures: latency 25, spread 0``
    * - ``own-power``
      - idle at most 15% of active
-     - ``idle power: 12.44 % of active, limit 15 %``
+     - ``idle power: 12.66 % of active, limit 15 %``
    * - ``own-scan``
      - every flop on a chain
-     - ``scan: kowmung_feq_35b flops: 10082 on chains of 10082``
+     - ``scan: kowmung_feq_35b flops: 10076 on chains of 10076``
    * - ``own-reset``
      - every control output known after reset
      - ``reset: PASS``, 0 of 600 samples unknown on each of 22 outputs
@@ -858,22 +857,22 @@ check and its views' read-back after those of 17a.
      - ``check_bus_plan: all passed``
    * - ``own-antenna``
      - 180 of 200
-     - ``antenna: PASS, worst ratio 167.74 of 200``
+     - ``antenna: PASS, worst ratio 169.61 of 200``
    * - ``own-ir-share``
      - 1.0%
-     - ``ir share: block 0.104 % of the rail, share 1.0 %``
+     - ``ir share: block 0.073 % of the rail, share 1.0 %``
    * - ``own-spares``
      - 200 um
-     - 178.4 um in the partition and 187.6 um in the top, ``spares: kowmung_feq_35b: PASS``
+     - 178.4 um in the partition and 189.4 um in the top, ``spares: kowmung_feq_35b: PASS``
    * - ``check-floorplan``
      - the specification's utilization, ratios and channels
      - ``check_floorplan: all passed`` on both levels
    * - ``check-handoff-35b``
      - the top's model within 25 ps of flat timing, and the clock arrivals within the tolerance of 3.0.1
-     - ``func at slow, 402 ports, the model within 0.012 ns of flat timing``, but ``check-handoff: FAIL`` on the clock arrivals (*Clocks*)
+     - ``func at slow, 402 ports, the model within 0.011 ns of flat timing``, but ``check-handoff: FAIL`` on the clock arrivals (*Clocks*)
    * - ``make clock-report-35b``
-     - the clock arrivals within 0.10 ns at slow and 0.05 ns at fast of 3.0.1
-     - fails at both levels and corners (*Clocks*)
+     - the clock arrivals within 0.10 ns at slow and 0.05 ns at fast of 3.0.1, and no mean arrival later than release 3.1 lists
+     - fails at both levels and corners on the arrivals of 3.0.1, and every mean arrival equals the listed figure (*Clocks*)
    * - ``make gate-enable-35b``
      - slack of the pin-enabled gates >= 0
      - ``gate enable: PASS`` at slow and fast, setup +2.496 ns and hold +0.149 ns at worst
@@ -893,12 +892,13 @@ What is estimated or unchecked
   estimates.
 * The bench has no run that refuses an inverted control of the tap
   store's second read cycle (a surviving mutant of ``make-signoff-8``,
-  ``make-signoff-9``, ``make-signoff-11`` and ``make-signoff-12``). The
+  ``make-signoff-9``, ``make-signoff-11``, ``make-signoff-12`` and ``make-signoff-13``). The
   store's assertion still refuses a capture on the first edge, which the
   sign-off's planted fault shows. The other mutants that survive in 3.1
   and their reading are in the project's mutant record of release 3.1
   (``runs/mutants-35b.rst``).
-* The clock arrivals of releases 3.0.1 and 3.1 are not held (*Clocks*).
+* Releases 3.1 and 3.1.1 do not hold the clock arrivals of release 3.0.1
+  (*Clocks*).
 * The netlists of 3.1 and 3.1.1 are not proved equal to the 3.0.1 RTL,
   because the data and address registers behind the pin-enabled gates
   keep their values where 3.0.1 loaded them at every edge. Each netlist

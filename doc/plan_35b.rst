@@ -479,7 +479,11 @@ From release 3.1.1 the AHB slave's synchronizers of the main domain's
 released-reset flag and of the hub's acknowledge have no reset, as in
 release 2.1.1 of 17a (*Release 2.1.1* in *Kowmung-FEQ specification*),
 so ``rst_n`` clears no ``hclk`` register. The partition of release 3.1
-is kept, and the top is laid out again.
+is kept, and so is the routed top of release 3.1, whose clock trees the
+chip is balanced to. The change is made in its metal layers alone: the
+four synchronizer flops' reset pins are tied high through the buffers
+that carried ``rst_n`` to them alone, from a spare tie cell, and no cell
+is added, removed or moved.
 
 Port budgets
 ------------

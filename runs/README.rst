@@ -607,19 +607,36 @@ the real track capacity. Area is the standard-cell area without macros.
      - 
      - 
    * - ``make-signoff-12``
-     - both products from a clean checkout of 9152eb1, both tops laid out again with the reset mend: all four configurations SIGNOFF PASS, releases 2.1.1 and 3.1.1; 17a top / 35b top shown
+     - both products from a clean checkout of 9152eb1, both tops laid out again with the reset mend: all four configurations SIGNOFF PASS, release 2.1.1 and a first layout of 3.1.1, which ``metal-35b`` replaces; 17a top / 35b top shown
      - +2.156 / +1.326
      - 0
      - +0.106 / +0.070
      - 
      - 0
      - 127,861 / 148,280
+   * - ``metal-35b``
+     - release 3.1.1 of the 35b top as a change in the metal layers of the routed 3.1 top: the rebuilt 3.1 layouts equal a clean checkout of 4cfd573, two nets rerouted, no cell changed, the clock arrivals of 3.1 (``runs/metal-35b.rst``); flow's slack shown
+     - +1.475
+     - 0
+     - +0.093
+     - 
+     - 0
+     - 
+   * - ``make-signoff-13``
+     - both products from a clean checkout of bf86f58: all four configurations SIGNOFF PASS, release 3.1.1 of the derivative as the metal-only change; 17a top / 35b top shown
+     - +2.156 / +1.804
+     - 0
+     - +0.106 / +0.089
+     - 
+     - 0
+     - 127,861 / 142,559
 
-The layouts that ``make`` now builds are those of ``make-signoff-12``:
+The layouts that ``make`` now builds are those of ``make-signoff-13``:
 release 2.1.1, whose partition is that of release 2.0
-(``make-signoff-5``), and release 3.1.1 of the derivative, whose
-partition is that of release 3.1 (``make-signoff-11``). ``signoff.csv``
-holds the main figures of ``make-signoff-12`` for its four
+(``make-signoff-5``) and whose layouts are those of ``make-signoff-12``
+byte for byte, and release 3.1.1 of the derivative, the routed top of
+release 3.1 (``make-signoff-11``) with its change in the metal layers.
+``signoff.csv`` holds the main figures of ``make-signoff-13`` for its four
 configurations, which the sign-off's ``record`` check compares later runs
 with; the rows of the 2.1 configurations (``feq_band_eco2``,
 ``kowmung_feq_eco2``) are those of ``make-signoff-6``, and they are

@@ -87,19 +87,19 @@ kowmung_feq_35b,bench_idle_to_ns,598290
 kowmung_feq_35b,bench_latency,25
 kowmung_feq_35b,bench_latency_spread,0
 kowmung_feq_35b,bench_symbol_cycles,16384
-kowmung_feq_35b,cell_area_um2,148280
+kowmung_feq_35b,cell_area_um2,142559
 kowmung_feq_35b,core_area_um2,1.72339e+07
 kowmung_feq_35b,die_area_um2,1.75945e+07
 kowmung_feq_35b,excepted_endpoints,750
 kowmung_feq_35b,exceptions,8
-kowmung_feq_35b,hold_slack_ns,0.069527
+kowmung_feq_35b,hold_slack_ns,0.088901
 kowmung_feq_35b,max_delays_ns,10
 kowmung_feq_35b,period_ns,10
-kowmung_feq_35b,power_mw,40.692
-kowmung_feq_35b,setup_slack_ns,1.3258
+kowmung_feq_35b,power_mw,40.7546
+kowmung_feq_35b,setup_slack_ns,1.8036
 kowmung_feq_35b,synth_cells,1889
-kowmung_feq_35b,timed_endpoints,6396
-kowmung_feq_35b,wire_length_um,1.58431e+06
+kowmung_feq_35b,timed_endpoints,6395
+kowmung_feq_35b,wire_length_um,1.62419e+06
 kowmung_feq_eco2,bench_active_from_ns,588250
 kowmung_feq_eco2,bench_active_to_ns,670420
 kowmung_feq_eco2,bench_idle_from_ns,420420
